@@ -1,0 +1,887 @@
+Cranesbill-MIS specification
+============================
+
+Cranesbill-MIS is a phase-coded mutual interference suppressor for one receive
+channel of an automotive PMCW radar. It takes the channel's complex baseband
+stream at one chip per ``clk`` cycle, finds the codes of other radars in the
+listen period that opens each frame, subtracts up to three of them from the
+periods that follow, and correlates the result with the radar's own code. One
+complex range bin leaves the block in each of ``LANES`` cycles out of every 256.
+The block is a hard macro in IHP SG13G2 with five SRAM macros, closed at
+140 MHz. The SoC places four identical instances in a column, one for each
+receive channel.
+
+What is seen at the ports and in the ring registers, with the figures that a
+testbench needs, is given in the *Cranesbill-MIS interface*. This document
+describes how the block produces it and how the block is built. ``LANES`` is 64
+until the first synthesis has been run (see `Lane count`_).
+
+Function
+--------
+
+Frames and periods
+~~~~~~~~~~~~~~~~~~
+
+A period is 256 chips, one chip per ``clk`` cycle, and the stream never stalls.
+A chip whose ``smp_valid`` is low keeps its place in the period and is processed
+as a zero sample. ``rb_valid`` follows the bin schedule alone and does not mark
+bins that contain such chips.
+
+A frame begins with a listen period, in which the radar's own transmitter is
+muted, and lasts ``FRAME_LENGTH`` periods (4 to 1023). The frame markers arrive
+on the north edge with chip 0 of each period, are registered once, and leave on
+the south edge one cycle later for the next instance. The input unit aligns its
+chip counter to the first period start after reset and sequences frames by the
+table in the *Cranesbill-MIS interface*, section "Samples and frame markers".
+
+In this document T is the cycle in which the listen chip (chip 0 of the listen
+period) of a frame is in the input register, and N is ``CODES_SEARCHED``. The
+units work to the schedule below.
+
+.. list-table:: Frame schedule
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cycle
+     - event
+   * - T
+     - frame start, configuration and hit list of the frame fixed
+   * - T to T + 255
+     - stage 1 loads its code while the listen period passes its input
+   * - T + 258 to T + 513
+     - stage 2 loads its code
+   * - T + 516 to T + 771
+     - stage 3 loads its code
+   * - T + 776
+     - code bank write slot
+   * - T + 780
+     - first listen-buffer read of the search (cycle R)
+   * - R + 2048 N + 38
+     - hit list final
+   * - T + 256 ``FRAME_LENGTH``
+     - next frame start
+
+The three load windows are disjoint and end before the slot. Because a frame is
+at least four periods long, the next frame's first window opens no earlier than
+T + 1,024, after the slot and after the start of the search. A search that has
+not finished when the next frame starts, or when an expected listen flag is
+missed, stops there and keeps the hits ranked before that cycle. It completes if
+818 + 2048 N < 256 ``FRAME_LENGTH``, so a search of all 16 codes needs
+``FRAME_LENGTH`` 132. Its hit list is then final at T + 33,586, inside the
+33,792 cycles of 132 periods, whereas 131 periods end at T + 33,536.
+
+A missed listen flag ends the frame as well as the search. No frame then runs
+until the next listen flag, and a bank write issued in that time is executed at
+once (see `Code bank`_).
+
+Interferer search
+~~~~~~~~~~~~~~~~~
+
+Each chip of the listen period is written into the listen buffer at its chip
+number. From cycle R the search correlates codes 0 to N - 1 with the stored
+period at every cyclic lag. The sum, magnitude, threshold and ranking rules are
+those of the *Cranesbill-MIS interface*, section "Search and hits".
+
+The correlator has 32 lanes and runs in passes of 256 cycles, eight passes for
+each code. In pass p, lane j sums lag 32 (p mod 8) + j of code p div 8. The
+listen buffer is read at address t mod 256, and all lanes see this one sample
+stream. The code bank is read at an address that steps by one each cycle and
+moves back by 32 at each pass boundary. Bit k of the word read feeds a 32-tap
+code delay line whose tap j serves lane j. Lane j therefore runs j cycles behind
+lane 0, one lane finishes in each cycle, and a single magnitude and ranking unit
+serves all of them.
+
+The ranking cycle of each candidate, given in the interface, is made of the 256
+cycles of a lane's sum, the lane's offset of j cycles and a pipeline of seven
+cycles (buffer and bank reads, delay line, magnitude and ranking). The last of
+8N passes ends 2048 N cycles after R, and its lane 31 is ranked 38 cycles after
+that. ``search_cycles``, counted from the first listen-buffer read to the cycle
+in which the hit list is final, is therefore 2048 N + 38, which is 32,806 for
+16 codes against the specification's 32,832. The workload run prints it as
+``FIGURE search_cycles``.
+
+The search sums are kept in 21 bits, which makes the single case S = +2^19 (all
+products +2048) exact. The magnitude is at most 2^19 + 2^18 = 786,432 and fits
+in 20 unsigned bits. The three strongest hits are used by stages 1 to 3 in the
+next frame. The hit list is empty after ``rst_n``, and it is cleared when a bank
+write is executed while no frame runs.
+
+Code bank
+~~~~~~~~~
+
+The code bank holds sixteen codes of 256 chips. Bit k of word n is chip n of
+code k, and a stored 0 stands for +1, a stored 1 for -1. The bank has a single
+port and serves one access per cycle. Its users (stage loads, the write slot and
+the search) take turns in a fixed order, and no request waits. They are listed
+in the *Cranesbill-MIS interface*, section "Code bank".
+
+The ring holds at most one pending bank write. While a frame runs, the write is
+executed in the slot at T + 776. It then takes effect for the search of that
+frame and for the loads of the next. A stage therefore loads the code with which
+its hit was found. While no frame runs, the write is executed as soon as the
+search has been idle for two cycles, and the hit list is cleared because the
+hits may refer to the old code. If a frame starts before that, the write moves
+to that frame's slot.
+
+Cancellation stages
+~~~~~~~~~~~~~~~~~~~
+
+Three identical stages are chained. Each delays a period by 258 cycles and,
+when active, subtracts its interferer's code scaled by the amplitude measured
+over that period. The rule for an active stage and the arithmetic are given in
+the *Cranesbill-MIS interface*, section "Cancellation stages".
+
+Each stage stores the period in its own two-port period buffer as the word
+{7'b0, code chip, Q[11:0], I[11:0]}. Port A writes chip n at address n. In the
+same cycle port B reads a word of the previous period ahead of the write
+address, not the word being written. The read data are captured in flops at
+the macro pins with no logic in front.
+
+While the period passes, the stage sums x[n] c[(n - lag) mod 256] in 21 bits for
+I and Q. After chip 255 it forms the amplitude A in 13 bits (-2048 to +2048) and
+replays the stored period, forming x - A c in 14 bits and saturating it to 12
+bits. The 258 cycles come about as follows. Chip 255 is accumulated at the end
+of its input cycle, and the rounded amplitude is ready one cycle later. The read
+of chip 0, issued one cycle earlier, is then in its capture flops, and the
+subtraction and saturation end in the output register in the next cycle.
+
+Because the code chip is stored beside the sample, the replay does not read the
+code register, which may be reloading for the next frame. An inactive stage uses
+A = 0 through the same path and keeps the same delay. The stage's gate (active,
+hit present, not a listen period) is sampled with chip 0 of each period at the
+stage input and travels with that period's sum and amplitude. The replay of the
+last period of a frame, which runs during the next frame's listen period, thus
+uses its own frame's gate.
+
+Code register loading
+~~~~~~~~~~~~~~~~~~~~~
+
+Each stage holds its code in 256 flops, arranged in 32 groups of eight behind
+one clock gate each. While the listen period passes the stage input, the stage
+reads the bank at address (n - lag) mod 256 for chip n and writes the returned
+chip into position n of the register when it arrives, three cycles later.
+Position m is first read 257 + m cycles after the window opens, by chip m of the
+period after the listen period. The bank latency therefore needs no prediction
+of the listen period. The first frame after reset or after a framing error is
+loaded like any other. For the later chips a 256-to-1 multiplexer indexed by the
+chip counter selects the code chip.
+
+Range correlator
+~~~~~~~~~~~~~~~~
+
+Lane r (0 to ``LANES`` - 1) correlates the 256 chips that start at chip r of
+each period with the own code, as defined in the *Cranesbill-MIS interface*,
+section "Range bins". Lanes finish one per cycle, and the output is a
+``LANES``-to-1 selection without shadow registers.
+
+The own code passes through a delay line ``LANES`` taps long, fed with own[n] at
+chip n, and lane r takes tap r. A lane whose window runs into the next period
+therefore keeps the code of the period in which it started. A new ``OWN_CODE``
+is loaded into the correlator's own copy when the listen period of the frame
+that takes it reaches the correlator.
+
+The 24-bit sample is registered at the entry of the correlator and again in one
+copy for each group of eight lanes. Synthesis keeps these copies apart, and the
+netlist is checked for it. Each lane adds or subtracts in one cycle from its
+group register into a 20-bit accumulator. The accumulator wraps in two's
+complement in the single case of 256 products of +2048. The selection has two
+registered levels, eight lanes into each group's selection register and the
+groups into the output register at the east pins.
+
+Control ring
+~~~~~~~~~~~~
+
+Each instance is one node of a word-wide ring on ``ring_clk``. A ring word
+enters at the north pins and leaves at the south pins one ring cycle later. The
+input pins feed a small block of logic and then the node's single register,
+which drives the output pins. That logic decrements the hop count of each
+header and puts the addressed register's value into the data word of a read that
+the node acts on. The decrement works whether or not ``ring_rst_n`` is
+asserted, and the nodes below count hops correctly while one node is in reset.
+A node in reset acts on nothing and forwards all other words unchanged.
+
+The hop count is a 6-bit two's complement number. The SoC sends counts from 0
+to 31, and a node acts on a unicast packet whose count is exactly 0 on arrival.
+A returned count is negative when a node acted on a unicast packet and zero or
+positive when none did, which tells the SoC whether any node acted. The packet
+format, the registers and their addresses are given in the *Cranesbill-MIS
+interface*, sections "Ring" and "Registers".
+
+Configuration hand-over
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring writes a shadow set (``OWN_CODE``, ``THRESHOLD``, ``ACTIVE_STAGES``,
+``CODES_SEARCHED`` and ``FRAME_LENGTH``) in the ring domain. A write of 1 to
+``CONTROL`` bit 0 requests an APPLY, and the set is then held unchanged until
+the compute domain acknowledges it. The compute domain stages a copy of the set
+and takes it at the next frame start. Each unit switches to the new values when
+the frame's first chip reaches it. Frame sequencing switches at T, the stage
+gates with chip 0 of each period, the range correlator when the listen period
+reaches it, and the search at R. No frame mixes two configurations.
+
+The interface requires that an APPLY be taken by the first frame whose listen
+chip reaches the west pins at least 400 ns after the APPLY's data word was at
+the ring input pins. The longest path is about 330 ns. Writing ``CONTROL`` and
+raising the request take up to two ring cycles (80 ns). If the previous APPLY
+has only just been acknowledged, its acknowledge must first fall, which takes up
+to about 190 ns (four clk cycles and four ring cycles). The two-flop
+synchronizer and the four-cycle confirmation in the compute domain take 57 ns.
+The same figure serves a bank write.
+
+Units
+-----
+
+One module per file. Cell counts are estimates for 64 lanes and are replaced by
+the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 20 43 12 8
+
+   * - unit
+     - module
+     - function
+     - macro
+     - cells
+   * - input
+     - ``mis_input``
+     - sample and marker registers, marker pass-through, chip and period
+       counters, frame sequencing, framing check
+     -
+     - 600
+   * - listen buffer
+     - ``mis_listen``
+     - stores the listen period, reads it for the search
+     - 1P 256x32
+     - 200
+   * - code bank
+     - ``mis_code_bank``
+     - stage loads, slot writes and search reads, one access a cycle
+     - 1P 256x16
+     - 300
+   * - interferer search
+     - ``mis_search``
+     - 32-lag complex correlator, magnitude, threshold, hit list, schedule
+     -
+     - 9,500
+   * - cancellation stage (3)
+     - ``mis_cancel_stage``
+     - period buffer, code register, complex correlator, replay and subtract
+     - 2P 256x32
+     - 3 x 1,200
+   * - range correlator
+     - ``mis_range``, ``mis_range_lane``
+     - ``LANES`` sliding lanes, own code delay line, output selection
+     -
+     - 21,000
+   * - control ring
+     - ``mis_ring``
+     - ring node and register file in the ring domain
+     -
+     - 1,200
+   * - domain crossing
+     - ``mis_config_cdc``
+     - APPLY, bank write and status handshakes, staged configuration
+     -
+     - 400
+   * - wrappers
+     - ``mis_sram_*``, ``mis_clock_gate``, ``mis_sync``, ``mis_reset_sync``
+     - SRAM macros, ``sg13g2_slgcp_1``, two-flop synchronizers, reset
+       synchronizers
+     -
+     -
+
+The estimate totals about 36,000 cells.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the cycle in which chip 0 of a period is at the west
+pins (cycle t) to the cycle in which its bin 0 is at the east pins. No
+configuration changes the depth of the data path, so the latency is the same in
+every configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 14
+
+   * - chip 0 of the period, or its bin 0
+     - cycle
+     - segment
+   * - at the west pins
+     - t
+     -
+   * - in the input register
+     - t + 1
+     - 1
+   * - in the output register of stage 1
+     - t + 259
+     - 258
+   * - in the output register of stage 2
+     - t + 517
+     - 258
+   * - in the output register of stage 3
+     - t + 775
+     - 258
+   * - in the range entry register
+     - t + 776
+     - 1
+   * - in the group registers
+     - t + 777
+     - 1
+   * - lane 0 holds the sum of chips 0 to 255
+     - t + 1,033
+     - 256
+   * - in the group selection register
+     - t + 1,034
+     - 1
+   * - in the output register, at the east pins
+     - t + 1,035
+     - 1
+
+The latency is 1,035 cycles against the specification's 1,045. Bin r follows r
+cycles after bin 0. The workload run prints the latency as
+``FIGURE latency_cycles``.
+
+Memories
+--------
+
+Each macro sits behind a wrapper. ``A_DLY`` and ``B_DLY`` are tied to 1 and the
+BIST inputs to 0. Read data go straight into capture flops at the macro pins,
+and each macro's clock pin is given an arrival no later than those flops'.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 16 38
+
+   * - instance
+     - macro
+     - size (um)
+     - use and ports
+   * - period buffer 1 to 3
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - port A writes the incoming chip and port B reads a word of the previous
+       period, both in each cycle
+   * - listen buffer
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - written during the listen period, read at t mod 256 by the search
+   * - code bank
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.80 x 118.78
+     - stage loads, slot writes and search reads, at most one a cycle
+
+The SRAM contents are not cleared by either reset.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - clock
+     - func
+     - shift
+     - use
+   * - ``clk``
+     - 7.142 ns
+     - 40 ns
+     - compute domain, the five macros, scan chains 0 to 7
+   * - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - ring node and register file, scan chain 8
+
+The two clocks are asynchronous. Uncertainty is 0.2 ns for setup and 50 ps for
+hold in both modes. Cell and net delays are derated by 5% early and late.
+
+Clock gates
+~~~~~~~~~~~
+
+The clock gates are ``sg13g2_slgcp_1`` cells behind ``mis_clock_gate``, with the
+test enable driven by ``scan_en``. The gates are placed as follows.
+
+* Stage code registers, one gate for each group of eight positions (96 gates),
+  open only while their group is loaded.
+* Search lanes, idle outside the search.
+* The staged and running configuration and the status snapshot in the compute
+  domain, loaded at their handshakes and frame starts.
+* The ring register file, one gate for each register.
+
+A gate that drives eight flops or fewer is one leaf of the clock tree.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the east edge. A pre-placed, buffered trunk on
+Metal4 and Metal5 with a double-width rule runs from there to the centre of the
+core, where a balanced H-tree feeds four regions (north-west, south-west, centre
+and east). Below the regional taps, CTS builds the leaves with clusters of at
+most eight sinks, the kit's fanout limit. The macro clock pins hang on the tree
+at the level of the flops around them, slightly early.
+
+Insertion delay must be at most 2.7 ns and skew at most 0.6 ns at each corner,
+over all sinks with the macro clock pins included. The tree is the same in all
+instances. The 7,000 or so ``clk`` flops make about 880 leaf clusters of
+eight. Below the four regional taps, three levels of fanout eight reach up to
+2,048 clusters, and two would reach only 256. The insertion delay is planned as follows.
+
+=================================  ==========
+part                               budget (ns)
+=================================  ==========
+trunk, east edge to centre         0.9
+H-tree, centre to regional taps    0.6
+leaf levels and clock gates        1.0
+reserve                            0.2
+total                              2.7
+=================================  ==========
+
+``ring_clk`` enters on the east edge near the ring node and has a separate small
+tree with about 450 sinks.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are
+active low. Each asserts at once and is released through a reset synchronizer
+(``mis_reset_sync``) in its own domain. Flops are reset in one of three ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset
+     - flops
+   * - asserted at once, released on the clock
+     - other control state of both domains
+   * - synchronous at both edges
+     - flops that drive SRAM pins, the flops and logic that compute their next
+       values (addresses, enables, the held bank write), and the compute side
+       of the crossings
+   * - none
+     - frame-marker and ring pass-through registers, data path registers whose
+       contents are overwritten before use, period buffer capture flops, snapshot
+       registers of the status crossing
+
+The SRAM pin flops and their input cones take a reset that is asserted and
+released on ``clk`` edges, from a separate two-flop synchronizer. A reset that
+asserted at once in part of the cone and on a clock edge elsewhere could, for up
+to three cycles, combine a reset address with a write enable that is still high
+and overwrite a word. With a single reset that changes only on clock edges, the
+pins never change between edges and no stray word is written. The cone treats a
+reset upstream state as idle, so a bank write whose execution has begun either
+completes or is not done at all.
+
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_n`` is asserted the sample inputs are ignored and ``rb_valid`` is low, and
+the ring domain refuses APPLY and bank writes. A ring node in reset acts on no
+packet. The frame markers and the ring words are forwarded through either reset.
+What each reset alone does, and the first clock edge at which inputs are taken
+after release, is given in the *Cranesbill-MIS interface*, section "Resets".
+Both clocks must run while either reset is asserted, because each domain learns
+of the other's reset through synchronizers and the SRAM pin flops take their
+reset on ``clk`` edges.
+
+A reset of one domain alone leaves the other domain running. ``rst_n`` alone
+clears the chip alignment, the frame, the hit list and the applied
+configuration and stops the range bins. The ring domain keeps its shadow set
+and sticky bits and drops its pending APPLY or bank write. ``ring_rst_n`` alone
+clears the shadow set and the pending and sticky bits. The compute domain goes
+on with its configuration, frames and hits, and completes a transfer that it
+has already taken.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 200 ns.
+
+For ``rst_n`` the binding case is a pending APPLY or bank write. The ring domain
+must see that the compute domain is in reset and drop its request before the
+compute domain leaves reset, or the freshly reset compute domain would take a
+transfer that the interface says is dropped. The compute domain's ready flag
+falls after the synchronous reset has passed its two flops and the flag's own
+register, which takes up to four ``clk`` edges (28.6 ns). The flag then passes a
+two-flop synchronizer on ``ring_clk``, which takes up to three ring edges when
+the first flop goes metastable (120 ns), and the ring domain drops the request
+at the next ring edge (40 ns). The request is therefore low 188.6 ns after
+``rst_n`` falls. The compute domain samples the request again no sooner than one
+``clk`` cycle after ``rst_n`` rises, so the reset must last at least 181.5 ns,
+and 200 ns leaves 18.5 ns of margin.
+
+For ``ring_rst_n`` the request levels and the ring's ready flag fall at once.
+The compute domain sees them within three ``clk`` edges, drops its
+acknowledges at the next edge (28.6 ns after assertion) and discards an
+unconfirmed capture. The ring domain's reset synchronizer keeps it in reset
+for at least one ring cycle (40 ns) after release, so a stale acknowledge is
+not taken. ``ring_rst_n`` alone would need well under 200 ns. The same figure
+is required of it so that one reset length serves both, alone and together.
+
+Clock-domain crossings
+----------------------
+
+Each crossing uses a request and an acknowledge, each passed through a two-flop
+synchronizer (``mis_sync``). The data that a request carries
+are held stable from the request to its acknowledge. Besides its request, each
+side also sees the other side's ready flag, which is low while that side is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 36 26
+
+   * - crossing
+     - request
+     - capture and confirmation
+     - acknowledge
+   * - APPLY (ring to ``clk``)
+     - raised when an APPLY is accepted, shadow set held
+     - the set is staged when the request is first seen, and kept only if the
+       request is still there four cycles later, then taken at the next frame
+       start
+     - raised when the frame's search starts (R), after all units have
+       their values, and lowered when the request has fallen
+   * - bank write (ring to ``clk``)
+     - raised when a ``BANK_DATA`` write is accepted, address and data held
+     - staged and confirmed as for APPLY, then executed in the slot or while
+       idle
+     - raised when the word is written
+   * - framing error, search truncated (``clk`` to ring)
+     - one level for each event, raised on the event, events merged while one
+       is in flight
+     - the ring domain sets the sticky bit when it sees the level
+     - raised by the ring domain, after which the request falls
+   * - hits and ``SEARCH_CYCLES`` (``clk`` to ring)
+     - toggled each time the ring domain has taken the last copy
+     - a snapshot, loaded with the toggle and held until the next, is taken
+       when the toggle is seen
+     - the ring domain returns the toggle
+   * - live bits (``clk`` to ring)
+     - compute ready and frame running, each a single synchronized level
+     -
+     -
+
+The confirmation protects the compute domain against a ring reset during a
+capture. A reset that changes the held data before the capture edge also drops
+the request before that edge, and the drop has passed the synchronizer by the
+fourth cycle. The status snapshot needs no confirmation. It has no reset and is
+loaded only on the clock edge at which the toggle changes, so it is stable
+whenever the ring domain sees a toggle. A toggle caused by a compute reset
+delivers the last snapshot again. While
+the ring domain sees the compute domain in reset, it holds its copies of the
+compute domain's live bits, hits and ``SEARCH_CYCLES`` at their reset values.
+After ``ring_rst_n`` the copies read their reset values until the next snapshot
+arrives.
+
+The slowest status update is an event that arrives just after the previous
+event's request was raised. That handshake takes up to about 380 ns to finish
+(three ring edges to see the request and one to acknowledge, three ``clk`` edges
+and one to drop the request, and the same again for the return to zero). The
+new request then takes up to 160 ns to set the sticky bit, about 540 ns or 14
+ring cycles in all. The interface allows 16.
+
+All paths from one clock to the other are bounded by a maximum delay of one
+``clk`` period (7.142 ns) and have no hold check. The held data are captured
+only after their request has passed a two-flop synchronizer, which takes at
+least one full period of the capturing clock. The bound keeps the data ahead of
+the request.
+
+Floorplan
+---------
+
+The die is a rectangle twice as wide as tall. The trial die is 2,080 x 1,040 um.
+At RTL freeze the die is sized so that standard cells (without fill and decap)
+and macros fill 54% of the core on the final layout, and it is not changed
+afterwards. The core is inset by a margin of 10 um, rounded up to whole sites
+(0.48 um) and rows (3.78 um), which gives a core of 2,059.68 x 1,016.82 um on
+the trial die.
+
+.. code-block:: text
+
+   north  [ P1 stage 1, R0 ][ P2 stage 2, R0 ]      fm_in_*, ring_in_*
+            stage 1 logic      stage 2 logic          ring node, pass-through
+   west   input registers                             range correlator    east
+   smp_*  search               stage 3 logic          output selection    rb_*, clk, test
+          [ B, MX ][ L, MX ]  [ P3 stage 3, MX ]      fm_out_*, ring_out_*
+   south
+
+Macro rows
+~~~~~~~~~~
+
+The macros sit in two rows against the north and south core edges, starting at
+the west core edge. The macro pins face the core, with the north row
+placed R0 and the south row MX. Each macro has a halo of 20 um, cut off at the
+core edge, and neighbours in a row are two halos (40 um) apart. Region
+boundaries and the pin window are derived in the floorplan script from the
+queried macro boxes plus halo rather than typed in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - row
+     - macros from west to east
+     - extent from the west core edge, halo included
+   * - north
+     - P1, P2
+     - 702.83 + 40 + 702.83 + 20 = 1,465.66 um
+   * - south
+     - B, L, P3
+     - 236.80 + 40 + 416.64 + 40 + 702.83 + 20 = 1,456.27 um
+
+With site rounding the north row ends at x = 1,475.95 um on the die, and the
+eastern strip beyond it is 2,069.76 - 1,475.95 = 593.81 um wide. On a die of
+2,000 um it would be 513.65 um. The north row with its halo is
+136.97 + 20 = 156.97 um deep and the south row 118.78 + 20 = 138.78 um, which
+leaves a middle band 721.07 um high. The band stays open for the west-to-east
+flow on all layers, because the macros block Metal1 to Metal4.
+
+Stage logic lies in the strip at its macro's pins, so the data run west to east
+along the north row and return to stage 3 in the south. The search lies beside
+the listen buffer and the code bank. The range correlator fills the eastern
+strip and the east end of the middle band, with its output selection at the east
+edge. The ring node and the pass-through registers lie in the eastern strip,
+where neither macro row blocks a path from north to south. The pass-through
+registers are placed midway between their north and south pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 10 18
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``smp_valid``, ``smp_i``, ``smp_q``, centred on the middle band
+     - 25
+     - Metal3
+   * - north
+     - ``fm_in_*``, ``ring_in_*``, in the eastern strip
+     - 20
+     - Metal2
+   * - south
+     - ``fm_out_*``, ``ring_out_*``, in the eastern strip
+     - 20
+     - Metal2
+   * - east
+     - ``clk`` at the middle, ``rb_*``, ``rst_n``, ``ring_clk``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 67
+     - Metal3
+
+Pins are spaced ten tracks apart. Each south pin is placed at the x of its
+north partner (``fm_out_listen`` under ``fm_in_listen``, ``ring_out_data[3]``
+under ``ring_in_data[3]``), within one track of the pin layer, so that the
+instances of the column abut. The supply pins are the TopMetal1 stripes of the
+power grid.
+
+Power grid
+----------
+
+The supplies are ``VDD`` and ``VSS``. The standard-cell rails are on Metal1. The
+grid has horizontal Metal5 stripes and vertical TopMetal1 stripes, and the
+TopMetal1 stripes are the block's supply pins. Metal5 stripes cross each SRAM
+and join its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4, with
+``VDDARRAY!`` on ``VDD``. TopMetal2 is left to the SoC, and no signal is routed
+above Metal5.
+
+The static drop must be at most 3% of the supply on each rail at the workload's
+power, which is 36 mV at the typical corner's 1.2 V. An early estimate of about
+90 mW gives about 75 mA. With TopMetal1 stripes about 75 um apart, a Metal1 VDD
+rail carries less than 20 uA between two via stacks, and its drop is well below
+1 mV. The larger drops are in the via stacks and in the Metal5 stripes that feed
+the SRAM pins, which are sized by the power grid stage. The SoC's own drop to
+the TopMetal1 pins adds to the block's and is the SoC's share of the chip's
+budget.
+
+Scan
+----
+
+All flops are scan flops. There are eight chains in the ``clk`` domain
+(``scan_in[7:0]`` to ``scan_out[7:0]``) and one in the ``ring_clk`` domain
+(``scan_in[8]`` to ``scan_out[8]``), stitched by location. No chain ends on the
+first stage of a synchronizer. At 64 lanes a ``clk`` chain holds about 870 flops
+and the ring chain about 450.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 40 ns.
+``test_mode`` bypasses the reset synchronizers, so that both resets reach their
+flops straight from the pins, and each clock gate passes the clock through its
+test enable. In functional mode both are 0.
+
+Sizes and margins
+-----------------
+
+Area
+~~~~
+
+The five macros cover 3 x 96,266.6 + 49,488.5 + 28,127.1 = 366,415 um². The
+trial core of 2,094,324 um² holds 1,130,935 um² at 54%, which leaves
+764,519 um² for standard cells, or 23.9 um² per cell at 32,000 cells. The cell
+area is estimated from the flops, which dominate it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - flop group (64 lanes)
+     - flops
+   * - range accumulators, sample copies, own code, selection
+     - 3,500
+   * - search lanes, delay line, magnitude and hit list
+     - 1,550
+   * - three stages (code register, sums, pin and capture flops)
+     - 1,400
+   * - ring, shadow set, staged and running configuration
+     - 800
+   * - input, listen buffer and code bank control
+     - 200
+   * - total
+     - 7,450
+
+At about 66 um² for a scan flop with reset (``sg13g2_sdfrbp_1`` is 68.9 um²,
+``sg13g2_sdfrbpq_1`` 63.5 um²) the flops take about 0.49 mm². The other 24,500
+cells at about 10.5 um² add 0.26 mm², for 0.75 mm² in all. The trial die is
+therefore about right. The die is set at RTL freeze from the synthesized area
+and the growth seen in the trial placement. Its height H (in um) then satisfies
+(2H - 20.16)(H - 22.68) = (cell area + 366,415) / 0.54, where the two terms are
+the core's width and height.
+
+Port timing
+~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers, as the sign-off
+timing measures them, and the port registers sit on the tree near that mean.
+Inputs go to their registers with no logic in front, except the ring node's
+decrement and read replacement, and outputs come straight from registers. The
+table gives what is left inside the block after the specification's port delay,
+0.2 ns of uncertainty and, for inputs, about 0.3 ns of register setup. The
+inside path is derated by 5% and must fit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 14 40
+
+   * - ports
+     - clock
+     - period (ns)
+     - delay (ns)
+     - inside (ns)
+   * - ``smp_*``
+     - clk
+     - 7.142
+     - in 2.9
+     - 3.7, west pin to input register
+   * - ``fm_in_*``
+     - clk
+     - 7.142
+     - in 3.2
+     - 3.4, north pin to the register at mid height (about 520 um)
+   * - ``fm_out_*``
+     - clk
+     - 7.142
+     - out 3.2
+     - 3.7, register to south pin (about 520 um)
+   * - ``rb_*``
+     - clk
+     - 7.142
+     - out 3.6
+     - 3.3, output register to east pin
+   * - ``ring_in_*``
+     - ring_clk
+     - 40
+     - in 18
+     - 21.5, decrement and read replacement
+   * - ``ring_out_*``
+     - ring_clk
+     - 40
+     - out 18
+     - 21.8, node register to south pin
+   * - ``scan_in`` (shift)
+     - chain's clock
+     - 40
+     - in 2.9
+     - 36.6
+   * - ``scan_out`` (shift)
+     - chain's clock
+     - 40
+     - out 3.6
+     - 36.2
+
+The scan ports take the figures of the functional data ports (2.9 ns in, 3.6 ns
+out) on their chain's clock in shift mode. ``scan_en`` and ``test_mode`` are
+held by case analysis in each mode. The minimum port delays are 0. An input
+register whose clock comes later than the mean therefore needs that much delay
+from its pin, and hold repair adds it where it is short.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The period buffer read is the tightest path in the block. The figures below are
+from the kit's Liberty at the slow corner (1.08 V, 125 C), for a clock slew of
+0.19 ns and 5 fF on the read data.
+
+=============================================  ==========
+item                                           ns
+=============================================  ==========
+clock period                                   7.142
+setup uncertainty                              -0.200
+2P 256x32 access, B_CLK to B_DOUT              -5.331
+5% late derate on the access                   -0.267
+capture flop setup                             -0.30
+remaining                                      1.04
+=============================================  ==========
+
+The single-port macros read in 5.20 ns (256x32) and 5.07 ns (256x16) and have
+more margin. The macro's clock arrives no later than its capture flops' clock,
+and skew between them only adds to the margin. Logic between a macro and its
+capture flops would come out of the remaining 1 ns and is not allowed.
+
+Lane count
+----------
+
+``LANES`` is planned at 64 and may be set from 48 to 80. A lane costs about 330
+cells, and a group of eight lanes about 2,600 cells with its sample copy. The
+first synthesis gives the cell count and area at 64 lanes, and ``LANES`` is then
+set to the value that comes nearest 32,000 cells. The estimate of 36,000 cells
+points to about 52 lanes, but the choice waits for the synthesis. A change of
+``LANES`` changes the number of bins per period and the interface, but not the
+latency. The die size follows from the same synthesis.
+
+Integration in a column
+-----------------------
+
+The SoC drives the frame markers and the ring into the north pins of the first
+instance. Each instance forwards them one cycle (markers) or one ring cycle
+(ring words) later, so the markers reach instance i (counted from 0) i cycles
+after instance 0. The SoC delays the samples of instance i by i cycles to match,
+and its bins leave i cycles later. The ring output of the last instance returns
+to the SoC.
+
+A unicast packet for instance i is sent with hop count i and comes back with
+count i - 4. A count of 4 or more comes back non-negative, and no node has acted
+on it.
+
+The 400 ns rule of the configuration hand-over holds for each instance on its
+own. A broadcast APPLY reaches instance i 40 i ns after instance 0, while the
+listen marker reaches it only 7.142 i ns later. For all four instances to switch
+in the same frame, the SoC must send a broadcast APPLY whose data word reaches
+the first instance at least 400 ns plus three ring hops (120 ns), 520 ns in all,
+before the listen chip reaches that instance's west pins. Otherwise the SoC must
+accept that the instances switch in different frames. A bank write follows the
+same rule.
+
+All instances have the same clock tree, which keeps the column balanced. Each
+instance's resets may be asserted alone, and the markers and the ring pass
+through an instance in reset.
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze, ``LANES`` and the die outline are fixed
+from the first synthesis and trial placement, and the outline becomes one of the
+specification's limits.
