@@ -13,6 +13,7 @@
     "rtl/mis_cancel_stage.sv",
     "rtl/mis_range_lane.sv",
     "rtl/mis_range.sv",
+    "rtl/mis_search_lane.sv",
     "rtl/mis_search.sv",
     "rtl/mis_ring.sv",
     "rtl/mis_config_cdc.sv",
@@ -20,16 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cranesbill_mis_tb",
-    "files": ["tb/cranesbill_mis_tb.sv"],
+    "files": [
+      "tb/cranesbill_mis_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -57,8 +80,17 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/config.mk",
-    "sdc": ["constraints/cranesbill_mis_func.sdc", "constraints/cranesbill_mis_shift.sdc"]
+    "sdc": [
+      "constraints/cranesbill_mis_func.sdc",
+      "constraints/cranesbill_mis_shift.sdc"
+    ]
   },
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

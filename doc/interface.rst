@@ -8,7 +8,7 @@ every 256 cycles. This document gives what is seen at the ports and in the
 ring registers, with every figure that a testbench needs. The function itself
 is described in the specification.
 
-``LANES`` is 64. All arithmetic is two's complement.
+``LANES`` is 48. All arithmetic is two's complement.
 
 Ports
 -----
