@@ -1,0 +1,223 @@
+Cranesbill-MIS reference model
+==============================
+
+The reference model predicts every output of one Cranesbill-MIS instance in
+every cycle from the stimulus at its pins. It is written in Python with numpy
+and follows the *Cranesbill-MIS interface* and, where that document leaves a
+detail to the design, the *Cranesbill-MIS specification*. The model writes the
+testbench cases in ``tests/cases/``. It does not read the RTL.
+
+Running it
+----------
+
+``python3 model/make_cases.py`` writes all twelve cases in a few seconds, and
+``python3 model/make_cases.py NAME`` writes one. ``python3 model/check_model.py``
+checks the arithmetic against its corner cases and against plain loops, and
+prints ``model check PASS`` or the failures.
+
+Organization
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - file
+     - content
+   * - ``timing.py``
+     - clock periods, the bounds of the interface, the fixed schedule
+       (search start, bank slot, ranking cycle) and the time of each edge
+   * - ``arith.py``
+     - rounding, magnitude, saturation, 20-bit wrap, search sums, one period
+       through an active stage, range bins
+   * - ``chip.py``
+     - both clock domains, cycle by cycle in time order: chip alignment, frame
+       sequencing and framing errors, configuration hand-over, bank writes,
+       search and hit list, ring node and registers
+   * - ``tracks.py``
+     - the values that a ring register may show at a given time, when a change
+       from the other domain lands somewhere inside a bound
+   * - ``datapath.py``
+     - the three stages and the range correlator, period by period, from the
+       frame record that ``chip.py`` leaves
+   * - ``scenario.py``
+     - the stimulus of a case: pins per cycle, ring packets and traffic
+   * - ``cases.py``
+     - the twelve cases
+   * - ``casefiles.py``
+     - the five files of a case, in the format that the testbench reads
+
+The control part runs first. It steps both clocks in the order of their edges
+(``clk`` at 7.142 ns, ``ring_clk`` at 40 ns with its first edge at 43 ns) and
+records for every period since the last chip alignment its frame, whether it is
+the frame's listen period, and the configuration in force. Each frame keeps its
+hit list, its ``ACTIVE_STAGES`` and a copy of the code bank as its stages load
+it. The search of a frame is computed at the bank slot, with the bank as the
+slot leaves it, and ranked when the search ends, so that a truncation keeps
+exactly the candidates ranked before the cycle that ends it. The data path then
+runs each segment between a chip alignment and the next ``rst_n``.
+
+What is modelled exactly
+------------------------
+
+Everything at the ports is exact except where the interface gives a bound. This
+covers the input unit (alignment, chip counter, the framing table, frame
+sequencing and the markers acted on after release), the listen buffer, the
+code bank with its slot and idle writes, the search with its candidate order,
+tie rule, threshold and truncation, the three stages with their per-period gate,
+21-bit sums, rounding and saturation, the range correlator with ``LANES`` lanes
+and 20-bit wrap, the own code per frame, the ring node (decrement in every cycle,
+read replacement, broadcast, discarded headers, no action in reset or on the
+first word after release), every register with its clamping, ``STATUS``
+with its sticky bits, and the APPLY hand-over at frame starts.
+
+Bounds
+------
+
+A crossing that the interface gives only as a bound (an APPLY or bank write
+400 ns before a listen chip, an idle bank write within 400 ns, a pending bit
+cleared within 400 ns or 1,300 cycles, a compute event seen in the ring
+registers within 16 ring cycles, ``rst_n`` and ``ring_rst_n`` releases) is
+modelled by its bound. A case keeps every event that depends on a bound at
+least 64 ``clk`` cycles (457 ns) away from either edge of the bound. The model
+checks this on every run and stops with ``Ambiguity`` when a case breaks it.
+Times are taken at the sampling edge: a listen chip at the pins in cycle c at
+(c + 1) x 7.142 ns, a ring data word in ring cycle k at (k + 1) x 40 + 3 ns.
+
+A ring read whose value is still free at its time has the free bits masked in
+``ringout.hex``. Besides the windows of the bounds, three readings are
+deliberately loose, because the interface does not fix them:
+
+* ``HIT0`` to ``HIT2`` are masked from each frame start until that frame's
+  search has ended and the result has had 16 ring cycles to arrive, since the
+  list changes while candidates are ranked.
+* ``SEARCH_CYCLES`` may read 0 or its old value after ``rst_n``, until the next
+  search finishes.
+* After ``ring_rst_n`` the ring copies of the hits and of ``SEARCH_CYCLES`` may
+  read 0 until the compute domain next changes them, and the live bits for 16
+  ring cycles.
+
+The sticky bits 3 and 4 are ring registers and keep their value through
+``rst_n``.
+
+Resets swept across a transfer
+------------------------------
+
+Where a reset meets a transfer inside its bound, the interface allows the old or
+the new state. The cases choose stimulus for which both give the same outputs
+and any other state does not:
+
+* A bank write swept by a reset writes a word that differs from the old one only
+  in bits of codes that no later search or stage uses. The model marks those
+  bits unknown and stops if a search or a stage load would read one, so a wrong
+  word, a word at a wrong address or a half-reset word shows in the bins.
+* An APPLY swept by ``ring_rst_n`` carries the configuration already in force,
+  which differs from the reset configuration in every field. A half-reset
+  capture shows in the bins, the frame lengths and the hits.
+* A request that the ring domain accepts in the last 457 ns before ``rst_n``
+  falls may also have been refused, so the refused bit and ``BANK_ADDR`` are
+  masked until they are written again.
+
+Cases
+-----
+
+Every case starts with both resets asserted. A case that searches first writes
+all 256 code bank words over the ring while no frame runs, one every 33 ring
+cycles (the 400 ns of execution and 400 ns of pending bit, plus the margin),
+which takes 46,000 cycles. Cases that need no codes keep ``THRESHOLD`` above the
+largest possible magnitude.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - case
+     - content
+     - findings
+   * - smoke
+     - reset, alignment, frames of 6 periods with one interferer and an echo,
+       no hits, ring writes and reads
+     -
+   * - workload
+     - three frames of 132 periods, 16 codes searched, three interferers, all
+       three stages active from the second frame, single invalid chips and one
+       invalid period, the ``SEARCH_CYCLES`` read marked as the figure
+     - D9 (132 completes), D12
+   * - active_stages
+     - ``ACTIVE_STAGES`` 3, 2, 3, 0, 1, 3 and three, two, none and one hits across
+       ten frames, one listen period with ``smp_valid`` low throughout
+     - D6, R6
+   * - codes_frame
+     - ``CODES_SEARCHED`` 1 and 16, ``FRAME_LENGTH`` 4, 12 and 131, the truncation
+       bit read and cleared
+     - D3, D9
+   * - framing
+     - listen flags at periods 1, 2, 3 and 13 of a frame, a missed and a late
+       one, period starts at chips 100 and none at chip 0, a listen flag
+       outside chip 0, the first frames after a framing error with hits at lags
+       0, 1 and 255
+     - D3, D10
+   * - arithmetic
+     - code 0 all 0 and code 1 all 1, ties of every lag and of both codes,
+       ``THRESHOLD`` equal to and one below the magnitude, full-scale samples
+       of both signs, stage sums of +/-127, 128, 383 and 384, range bins at
+       +2^19, slot writes that switch the winning code
+     - D8
+   * - ring
+     - unicast writes and reads with hop counts 0 to 4, 31 and 63, broadcast
+       writes, no-operation headers, headers without data, every register and
+       clamp, shadow writes refused while an APPLY is pending, a refused second
+       bank write, a broadcast APPLY before and after a listen chip
+     - D1, D2, R4, R5
+   * - bank_writes
+     - bank writes in the load windows of stages 1, 2 and 3, during the search
+       and while idle, a refused second write, a search cut by a missed listen
+       flag and an idle write that clears its hits
+     - D5, R2
+   * - reset_compute
+     - ``rst_n`` for 207 ns in mid-traffic with the next period start the first
+       acted on, a long ``rst_n`` with markers and ring requests, ``rst_n``
+       swept over 26 offsets of an APPLY hand-over and over 72 cycles of an
+       idle bank write, then a search and cancellation with code 0
+     - D4, D11, R3
+   * - reset_ring
+     - ``ring_rst_n`` for 200 ns with packets in flight and the first word acted
+       on after release, 20 cycles of headers decremented in reset,
+       ``ring_rst_n`` swept across APPLY hand-overs, bank slots and idle bank
+       writes, then a search and cancellation with code 0
+     - D4, D11, R1
+   * - reset_both
+     - three random states (frames, framing errors, pending APPLY and bank
+       write, refused requests), both resets together for their minimum
+       length, the first period start and ring word after release, a clean
+       configuration and frames
+     - D4
+   * - sample_valid
+     - single chips and whole periods with ``smp_valid`` low and junk on the
+       sample pins, inside and outside frames and listen periods
+     - R6
+
+After ``rst_n`` the hit list is empty, so no stage is active in the first frame
+after reset. The frame start from a state with no frame running is exercised with
+hits at lags 0, 1 and 255 in framing, where a late listen flag follows a missed
+one.
+
+Limits
+------
+
+The bench holds one instance. The 400 ns rule for a broadcast APPLY is tested
+at that instance alone. The column of four, with its three extra ring hops, is
+outside the bench.
+
+A refused second bank write is tested only while the first waits for its slot.
+An idle write's pending bit may clear at once within the bounds, so a second
+idle write has no fixed outcome. The cases also avoid a frame that ends by a
+missed listen flag while a bank write waits for its slot, which the interface
+does not settle.
+
+The testbench finds each bin's period start 1,000 to 1,100 cycles before its
+first bin. A missing period start is therefore placed where its bins fall after
+the end of the run, and extra period starts lie between chips 36 and 190.
+
+The twelve cases hold about 690,000 ``clk`` cycles and 8.8 MB of files. Seven
+of them carry the 46,000-cycle bank load.

@@ -1,0 +1,985 @@
+import numpy as np
+
+from . import arith
+from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL, FRAME_LENGTH, HIT,
+                   OWN_CODE, SEARCH_CYCLES, STATUS, THRESHOLD_HI, THRESHOLD_LO)
+from .scenario import Scenario
+from .timing import LATENCY, PERIOD, ring_sample
+
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+def random_own(rng):
+    return [int(value) for value in rng.integers(0, 1 << 16, 16)]
+
+
+def own_chips(own):
+    bits = [(own[chip // 16] >> (chip % 16)) & 1 for chip in range(PERIOD)]
+    return arith.chips(bits)
+
+
+def bank_chips(words, code):
+    return arith.chips(arith.code_column(words, code))
+
+
+def start(name, cycles, seed, reset_cycles=40, ring_reset_cycles=6):
+    scenario = Scenario(name, cycles, seed)
+    scenario.reset(0, reset_cycles)
+    scenario.ring_reset(0, ring_reset_cycles)
+    return scenario
+
+
+def bins_end(first_chip, periods):
+    """Cycle after the last bin of the given number of periods."""
+    return first_chip + PERIOD * (periods - 1) + LATENCY + 64
+
+
+@case
+def smoke():
+    first_chip = 100
+    periods = 14
+    sc = start("smoke", bins_end(first_chip, periods) + 20, seed=1)
+    rng = sc.rng
+    starts = sc.periods(first_chip, periods + 1)
+    sc.noise(first_chip, PERIOD * (periods + 1), 60)
+    interferer = arith.chips(rng.integers(0, 2, PERIOD))
+    sc.interferer(first_chip, interferer, 37, 300, -200, periods + 1)
+    own = random_own(rng)
+    sc.echo(first_chip, own_chips(own), 21, 150, 90, PERIOD * (periods + 1))
+    sc.mark_listen(starts[2])
+    sc.mark_listen(starts[8])
+
+    sc.at(10)
+    sc.configure(own=own, frame_length=6, codes=1)
+    sc.read(OWN_CODE + 3)
+    sc.read(FRAME_LENGTH)
+    sc.at(60)
+    sc.apply()
+    sc.read(STATUS)
+
+    sc.at(sc.ring_after(starts[4]))
+    sc.read(STATUS)
+    sc.at(sc.ring_after(starts[2], 1400 * 7142))
+    sc.write(THRESHOLD_LO, 0x5A5A)
+    sc.read(THRESHOLD_LO)
+    sc.read(THRESHOLD_HI)
+    sc.write(THRESHOLD_LO, 0xFFFF)
+    sc.at(sc.ring_after(starts[12]))
+    sc.read(STATUS)
+    sc.read(HIT)
+    sc.read(SEARCH_CYCLES)
+    return sc
+
+
+def random_bank(rng):
+    return rng.integers(0, 1 << 16, PERIOD)
+
+
+def rotating(radius, phase, step, periods):
+    """Per-period complex amplitudes on a slowly turning phase."""
+    angles = phase + step * np.arange(periods)
+    return np.round(radius * np.cos(angles)).astype(int), np.round(radius * np.sin(angles)).astype(int)
+
+
+def interferers(sc, starts, periods, words, sources):
+    """Adds each (code, lag, radius, phase) source to the given periods."""
+    for code, lag, radius, phase in sources:
+        amplitude_i, amplitude_q = rotating(radius, phase, 0.04, len(periods))
+        chips = bank_chips(words, code)
+        for index, period in enumerate(periods):
+            sc.interferer(starts[period], chips, lag, amplitude_i[index], amplitude_q[index])
+
+
+@case
+def workload():
+    sc = start("workload", 0, seed=2)
+    rng = sc.rng
+    words = random_bank(rng)
+    own = random_own(rng)
+
+    # configuration, then the whole bank while no frame runs
+    sc.at(10)
+    sc.configure(threshold=30000, active=3, codes=16, frame_length=132, own=own)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+    sc.read(STATUS)
+
+    # three frames of 132 periods from period 1, the third cut short
+    periods = 274
+    first_chip = sc.clk_after(apply_word) + 20
+    starts = sc.periods(first_chip, periods + 1)
+    for period in (1, 133, 265):
+        sc.mark_listen(starts[period])
+    sc.noise(first_chip, PERIOD * (periods + 1), 80)
+    sc.echo(first_chip, own_chips(own), 21, 150, 90, PERIOD * (periods + 1))
+    interferers(sc, starts, range(0, 265), words, [(3, 45, 420, 0.3), (9, 200, 330, 2.0), (14, 7, 250, 4.1)])
+    interferers(sc, starts, range(265, periods + 1), words, [(3, 45, 420, 1.5), (5, 100, 300, 0.7)])
+    for cycle in rng.choice(np.arange(starts[140], starts[260]), 24, replace=False):
+        sc.invalid(int(cycle))
+    sc.invalid(starts[200], PERIOD)
+
+    # register traffic while the frames run
+    listen_register = starts[1] + 1
+    search_final = listen_register + 780 + 32806
+    for period in range(10, periods - 4, 20):
+        sc.at(sc.ring_after(starts[period] + 100))
+        sc.read(STATUS)
+        sc.read(OWN_CODE + period % 16)
+    sc.near(after_status(sc, starts[133] + 1), 4)
+    sc.read(STATUS)
+    sc.at(sc.ring_after(search_final, 3_000_000))
+    sc.read(SEARCH_CYCLES, figure=True)
+    sc.read(THRESHOLD_LO)
+    sc.read(CODES_SEARCHED)
+
+    sc.flags = 3
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
+
+
+def code_zero_sources(lags, radii, phases=None):
+    phases = phases or [0.5 * index for index in range(len(lags))]
+    return [(0, lag, radius, phase) for lag, radius, phase in zip(lags, radii, phases)]
+
+
+def apply_window(sc, taken_listen_cycle, next_listen_cycle, words=8):
+    """Ring cycle to start the shadow writes and APPLY (words ring words in all) for the frame
+    at next_listen_cycle: after the last APPLY has cleared, well before the listen chip."""
+    earliest = sc.ring_after(taken_listen_cycle, (1300 + 64) * 7142 + 40000)
+    latest = sc.ring_after(next_listen_cycle, -(400_000 + 2 * 457_088 + 300_000)) - words
+    if earliest > latest:
+        raise ValueError("%s: no room for an APPLY before cycle %d" % (sc.name, next_listen_cycle))
+    return latest
+
+
+@case
+def active_stages():
+    sc = start("active_stages", 0, seed=3)
+    rng = sc.rng
+    words = random_bank(rng)
+    own = random_own(rng)
+    length = 13
+
+    sc.at(10)
+    sc.configure(threshold=25000, active=3, codes=1, frame_length=length, own=own)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+
+    # ACTIVE_STAGES per frame and the code 0 lags in each listen period
+    plan = [(3, [17, 90, 200]), (3, [17, 90, 200]), (2, [17, 200]), (3, [90]), (3, [90]),
+            (3, [17, 90, 200]), (0, [31, 90, 140]), (1, [31, 90, 140]), (3, [31, 140, 250]), (3, [31])]
+    first_chip = sc.clk_after(apply_word) + 20
+    periods = 1 + length * (len(plan) - 1) + 3
+    starts = sc.periods(first_chip, periods + 1)
+    listens = [starts[1 + length * index] for index in range(len(plan))]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+    sc.noise(first_chip, PERIOD * (periods + 1), 60)
+    sc.echo(first_chip, own_chips(own), 40, 120, -100, PERIOD * (periods + 1))
+
+    # each frame's interferers fill all its periods, so the hits change with the listen period
+    for index, (active, lags) in enumerate(plan):
+        first = 1 + length * index
+        span = range(first, min(first + length, periods + 1))
+        interferers(sc, starts, span, words, code_zero_sources(lags, [380, 300, 240][:len(lags)]))
+        if index == 0:
+            continue
+        if active != plan[index - 1][0]:
+            sc.at(apply_window(sc, listens[index - 1], listens[index]))
+            sc.write(ACTIVE_STAGES, active)
+            sc.apply()
+        sc.at(sc.ring_after(listens[index - 1], 3100 * 7142))
+        sc.read(HIT)
+        sc.read(HIT + 1)
+        sc.read(HIT + 2)
+        sc.read(STATUS)
+
+    # frame 3 hears nothing (smp_valid low all through its listen period), so frame 4 has no
+    # hit; later frames lose single chips in cancelled periods
+    sc.invalid(listens[3], PERIOD)
+    for cycle in rng.choice(np.arange(listens[5], listens[9]), 40, replace=False):
+        sc.invalid(int(cycle))
+
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
+
+
+def after_status(sc, cycle):
+    """Ring cycle whose word is sure to see a compute event of clk cycle."""
+    return sc.ring_after(cycle, 640_000 + 457_088 + 80_000)
+
+
+@case
+def codes_frame():
+    sc = start("codes_frame", 0, seed=4)
+    rng = sc.rng
+    own = random_own(rng)
+
+    # FRAME_LENGTH 4 and 12 with one code, then 131 with sixteen; the workload runs 132
+    lengths = [4, 4, 12, 131, 3]
+    codes = [1, 1, 1, 16, 16]
+    sc.at(10)
+    sc.configure(codes=1, frame_length=4, own=own)
+    apply_word = sc.apply()
+    first_chip = sc.clk_after(apply_word) + 20
+    periods = 1 + sum(lengths)
+    starts = sc.periods(first_chip, periods + 1)
+    listen_periods = [1 + sum(lengths[:index]) for index in range(len(lengths))]
+    listens = [starts[period] for period in listen_periods]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+    sc.noise(first_chip, PERIOD * (periods + 1), 300)
+
+    # a new set for frames 2 and 3
+    for index in (2, 3):
+        sc.near(apply_window(sc, listens[index - 2] if index == 2 else listens[index - 1], listens[index]), 6)
+        sc.write(FRAME_LENGTH, lengths[index])
+        sc.write(CODES_SEARCHED, codes[index])
+        sc.apply()
+
+    # truncation after the short frames, cleared once frame 2 has started
+    sc.at(after_status(sc, listens[1] + 1))
+    sc.read(STATUS)
+    sc.at(after_status(sc, listens[2] + 1))
+    sc.read(STATUS)
+    sc.write(STATUS, 1 << 3)
+    sc.read(STATUS)
+
+    # frame 2 completes: SEARCH_CYCLES for one code and no truncation
+    sc.at(after_status(sc, listens[3] + 1) + 10)
+    sc.read(SEARCH_CYCLES)
+    sc.read(STATUS)
+    sc.read(CODES_SEARCHED)
+
+    # frame 3 at 131 periods is cut short
+    sc.at(after_status(sc, listens[4] + 1) + 10)
+    sc.read(STATUS)
+    sc.read(SEARCH_CYCLES)
+    sc.read(FRAME_LENGTH)
+    sc.write(STATUS, 1 << 3)
+    sc.read(STATUS)
+
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
+
+
+@case
+def framing():
+    sc = start("framing", 0, seed=5)
+    rng = sc.rng
+    words = random_bank(rng)
+    own = random_own(rng)
+    length = 16
+
+    sc.at(10)
+    sc.configure(threshold=25000, active=3, codes=1, frame_length=length, own=own)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+
+    periods = 61
+    first_chip = sc.clk_after(apply_word) + 20
+    starts = sc.periods(first_chip, periods)
+    sc.noise(first_chip, PERIOD * periods, 60)
+    interferers(sc, starts, range(periods), words, code_zero_sources([0, 1, 255], [380, 300, 240]))
+
+    def chip(period, offset):
+        return starts[period] + offset
+
+    # frame 1 from period 1: flags at 1, 2 and 3 are ignored, the one at 13 starts frame 2
+    events = []
+    for period in (1, 2, 3, 4, 14, 32, 48, 53):
+        sc.mark_listen(starts[period])
+    events += [chip(2, 0), chip(3, 0), chip(4, 0)]
+    sc.period_start[chip(6, 100)] = 1
+    events.append(chip(6, 100))
+    sc.listen[chip(8, 120)] = 1
+    events.append(chip(8, 120))
+    events.append(chip(14, 0))
+    # frame 2 misses its flag at period 30, the late flag at 32 starts frame 3
+    events += [chip(30, 0), chip(32, 0)]
+    # frame 3 ends normally at 48, frame 4 is cut at 53 by an early flag
+    events += [chip(48, 0), chip(53, 0)]
+    # a missing period start, late enough that the bench never sees its bins
+    sc.period_start[chip(60, 0)] = 0
+    events.append(chip(60, 0))
+
+    for cycle in events:
+        sc.at(after_status(sc, cycle))
+        sc.read(STATUS)
+        sc.write(STATUS, (1 << 3) | (1 << 4))
+
+    # hits of frame 1 (complete) and of frame 2 (complete, kept after the missed flag)
+    sc.near(sc.ring_after(starts[1] + 1 + 780 + 2086, 1_200_000), 6)
+    for index in range(3):
+        sc.read(HIT + index)
+    sc.near(sc.ring_after(starts[30], 1_200_000), 6)
+    for index in range(3):
+        sc.read(HIT + index)
+
+    sc.set_length(starts[60] + 1000)
+    return sc
+
+
+def summing_to(rng, total):
+    values = rng.integers(-40, 41, PERIOD)
+    values[-1] += total - values.sum()
+    return values
+
+
+@case
+def arithmetic():
+    sc = start("arithmetic", 0, seed=6)
+    rng = sc.rng
+    # code 0 all 0, code 1 all 1, so every lag of either has the same magnitude
+    words = (random_bank(rng) & ~0x3) | 0x2
+    length = 21
+    all_ones = [0xFFFF] * 16
+    all_zeros = [0] * 16
+
+    periods = 1 + 4 * length + 3
+    sc.at(10)
+    sc.configure(active=3, codes=2, frame_length=length, own=all_ones)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_cycle = sc.cursor
+    first_chip = sc.clk_after(apply_cycle + 12) + 20
+    starts = sc.periods(first_chip, periods + 1)
+    listen_periods = [1 + length * index for index in range(5)]
+    listens = [starts[period] for period in listen_periods]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+
+    # listen periods near a constant, so the magnitude is the same at every lag
+    listen_data = {}
+    for index, period in enumerate(listen_periods):
+        if index == 2:
+            values_i, values_q = listen_data[1]
+        else:
+            values_i = 300 + np.round(rng.normal(0, 20, PERIOD)).astype(int)
+            values_q = -101 + np.round(rng.normal(0, 20, PERIOD)).astype(int)
+        listen_data[index] = (values_i, values_q)
+        sc.add(starts[period], values_i, values_q)
+    magnitude = [int(arith.magnitude(data[0].sum(), data[1].sum())) for data in listen_data.values()]
+
+    # frame 1: THRESHOLD equal to the magnitude, so no hit
+    sc.at(apply_cycle)
+    sc.write(THRESHOLD_LO, magnitude[0] & 0xFFFF)
+    sc.write(THRESHOLD_HI, magnitude[0] >> 16)
+    sc.apply()
+
+    # frame 2: one below, own code all 0
+    sc.at(apply_window(sc, listens[0], listens[1], words=44))
+    sc.write(THRESHOLD_LO, (magnitude[1] - 1) & 0xFFFF)
+    sc.write(THRESHOLD_HI, (magnitude[1] - 1) >> 16)
+    sc.configure(own=all_zeros)
+    sc.apply()
+    sc.read(THRESHOLD_LO)
+
+    # full scale in every frame, two periods running so every lane sees it
+    for frame in range(4):
+        base = listen_periods[frame]
+        for period, value_i, value_q in ((base + 2, -2048, 2047), (base + 3, -2048, 2047),
+                                          (base + 5, 2047, -2048), (base + 6, 2047, -2048)):
+            sc.add(starts[period], np.full(PERIOD, value_i), np.full(PERIOD, value_q))
+        # stage sums at the rounding edges
+        for offset, total in enumerate((127, 128, 383, 384)):
+            sign = 1 if frame != 3 else -1
+            sc.add(starts[base + 8 + offset], summing_to(rng, sign * total), summing_to(rng, -sign * total))
+        for period in range(base + 12, base + length):
+            sc.noise(starts[period], PERIOD, 150)
+    sc.noise(starts[periods - 3], 3 * PERIOD, 150)
+
+    # a slot write flips chip 0 of code 0 for frame 3's search, so code 1 wins there,
+    # and a second one puts it back for frame 4
+    sc.near(sc.ring_after(listens[1], 1_000_000), 4)
+    sc.write(BANK_ADDR, 0)
+    sc.write(BANK_DATA, int(words[0]) | 1)
+    sc.near(sc.ring_after(listens[2] + 776, 1_000_000), 4)
+    sc.write(BANK_ADDR, 0)
+    sc.write(BANK_DATA, int(words[0]))
+
+    for index in range(4):
+        sc.near(sc.ring_after(listens[index] + 1 + 780 + 4134, 1_200_000), 8)
+        for hit in range(3):
+            sc.read(HIT + hit)
+        sc.read(STATUS)
+
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
+
+
+NO_OPERATION = 0
+
+
+@case
+def ring():
+    sc = start("ring", 0, seed=7)
+    rng = sc.rng
+    first_chip = 100
+    periods = 30
+    starts = sc.periods(first_chip, periods + 1)
+    sc.noise(first_chip, PERIOD * (periods + 1), 200)
+    listen_period = 8
+    for period in (8, 14, 20, 26):
+        sc.mark_listen(starts[period])
+
+    # every register at its reset value
+    sc.at(sc.ring_after(40, 1_200_000))
+    every = list(range(0x00, 0x0B)) + list(range(0x10, 0x25)) + [0x30, 0x7F, 0xFF]
+    for address in every:
+        sc.read(address)
+
+    # unicast writes: only hop 0 is acted on, every count leaves one lower
+    for hop, value in ((0, 0x1234), (1, 0x1111), (2, 0x2222), (3, 0x3333), (4, 0x4444), (31, 0x3131), (63, 0x6363)):
+        sc.write(THRESHOLD_LO, value, hop=hop)
+        sc.read(THRESHOLD_LO)
+    for hop in (1, 2, 3, 4, 31, 63):
+        sc.read(THRESHOLD_LO, hop=hop, data=0xBEEF)
+    sc.read(THRESHOLD_LO, hop=0, data=0xBEEF)
+
+    # broadcast writes are acted on at any count
+    for hop, value in ((0, 1), (5, 2), (31, 3), (63, 0)):
+        sc.broadcast(ACTIVE_STAGES, value, hop=hop)
+        sc.read(ACTIVE_STAGES)
+
+    # no operation, a header without data, a data word without header, junk while valid is low
+    sc.packet(sc.cursor, NO_OPERATION, OWN_CODE, 0xAAAA, hop=0)
+    sc.cursor += 2
+    sc.read(OWN_CODE)
+    sc.word(sc.cursor, 1, 1, (1 << 14) | OWN_CODE)
+    sc.cursor += 2
+    sc.word(sc.cursor - 1, 0, 0, 0x5555)
+    sc.word(sc.cursor, 1, 0, 0x5555)
+    sc.cursor += 1
+    sc.read(OWN_CODE)
+    sc.word(sc.cursor, 1, 1, (2 << 14) | OWN_CODE)
+    sc.cursor += 1
+    sc.write(OWN_CODE + 1, 0x0F0F)
+    sc.read(OWN_CODE + 1)
+    sc.idle_words(6, junk=True)
+    sc.word(sc.cursor, 1, 0, 0x7777)
+    sc.cursor += 1
+
+    # fields are clamped and read back clamped; read-only and unlisted addresses ignore writes
+    for address, value in ((CODES_SEARCHED, 0), (CODES_SEARCHED, 20), (CODES_SEARCHED, 0x25),
+                           (FRAME_LENGTH, 2), (FRAME_LENGTH, 0xFFFF), (ACTIVE_STAGES, 7),
+                           (THRESHOLD_HI, 0xFFF5), (BANK_ADDR, 0x1FF), (OWN_CODE + 15, 0x8001),
+                           (HIT, 0x1234), (SEARCH_CYCLES, 0x1234), (0x07, 0x1234), (0x30, 0x1234),
+                           (CONTROL, 0)):
+        sc.write(address, value)
+        sc.read(address)
+
+    # the set that the frame will take: no hit is possible with unknown codes
+    sc.configure(threshold=0xFFFFF, codes=1, frame_length=6)
+    sc.read(STATUS)
+
+    # while an APPLY is pending the shadow set refuses writes
+    sc.apply()
+    sc.read(STATUS)
+    sc.write(THRESHOLD_LO, 0x0001)
+    sc.read(THRESHOLD_LO)
+    sc.write(OWN_CODE + 2, 0x0001)
+    sc.read(OWN_CODE + 2)
+    sc.read(STATUS)
+    sc.write(STATUS, 1 << 6)
+    sc.read(STATUS)
+    sc.apply()
+    sc.read(STATUS)
+    sc.write(BANK_ADDR, 0x40)
+    sc.read(BANK_ADDR)
+
+    listen_cycle = starts[listen_period]
+    if sc.clk_after(sc.cursor, 2_000_000) > listen_cycle:
+        raise ValueError("ring: the listen period comes too early")
+
+    # taken at the listen period
+    sc.at(sc.ring_after(listen_cycle, 200_000))
+    sc.read(STATUS)
+    sc.at(sc.ring_after(listen_cycle, (1300 + 64) * 7142 + 40_000))
+    sc.read(STATUS)
+
+    # a broadcast APPLY 400 ns and the margin before a listen chip is taken there
+    sc.at(sc.ring_after(starts[14], -(400_000 + 457_088 + 120_000)) - 3)
+    sc.write(OWN_CODE, 0x5A5A)
+    sc.broadcast(CONTROL, 1, hop=9)
+
+    # a bank write waits for the next frame's slot, so a second one is refused
+    sc.at(sc.ring_after(starts[14], 1_800_000))
+    sc.read(STATUS)
+    sc.write(BANK_DATA, 0x1234)
+    sc.write(BANK_DATA, 0x4321)
+    sc.read(BANK_ADDR)
+    sc.read(STATUS)
+    sc.write(STATUS, 1 << 2)
+    sc.read(STATUS)
+
+    # once the APPLY has cleared, shadow writes are accepted again
+    sc.at(sc.ring_after(starts[14], (1300 + 64) * 7142 + 40_000))
+    sc.read(STATUS)
+    sc.write(THRESHOLD_LO, 0x0001)
+    sc.read(THRESHOLD_LO)
+    sc.write(THRESHOLD_LO, 0xFFFF)
+    sc.write(OWN_CODE + 1, 0xA5A5)
+
+    # a broadcast APPLY that comes after the listen chip waits for the next frame
+    sc.at(sc.ring_after(starts[20], 457_088 + 40_000))
+    sc.broadcast(CONTROL, 1, hop=30)
+    sc.read(STATUS)
+    sc.at(sc.ring_after(starts[26], 1_800_000))
+    sc.read(STATUS)
+    sc.read(SEARCH_CYCLES)
+
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
+
+
+@case
+def bank_writes():
+    sc = start("bank_writes", 0, seed=8)
+    rng = sc.rng
+    words = random_bank(rng)
+    own = random_own(rng)
+    length = 12
+
+    sc.at(10)
+    sc.configure(threshold=25000, active=3, codes=1, frame_length=length, own=own)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+
+    # frames 1 to 6 of 12 periods, frame 7 of 8 that misses its next flag, then frame 8
+    first_chip = sc.clk_after(apply_word) + 20
+    frame_periods = [1 + length * index for index in range(7)]
+    gap = 4
+    frame_periods.append(frame_periods[-1] + 8 + gap)
+    periods = frame_periods[-1] + 5
+    starts = sc.periods(first_chip, periods + 1)
+    listens = [starts[period] for period in frame_periods]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+    sc.noise(first_chip, PERIOD * (periods + 1), 60)
+    interferers(sc, starts, range(periods + 1), words, code_zero_sources([30, 77, 120], [380, 300, 240]))
+
+    def bank_write(cycle, address):
+        sc.near(sc.ring_after(cycle), 8)
+        data = (int(words[address]) ^ 1 ^ (int(rng.integers(0, 1 << 15)) << 1)) & 0xFFFF
+        sc.write(BANK_ADDR, address)
+        sc.write(BANK_DATA, data)
+        sc.read(BANK_ADDR)
+        sc.read(STATUS)
+
+    # one write a frame: load windows of stages 1, 2, 2 and 3, and the search
+    bank_write(listens[0] + 128, 5)
+    bank_write(listens[1] + 1500, 200)
+    bank_write(listens[2] + 386, 90)
+    bank_write(listens[3] + 386, 91)
+    bank_write(listens[5] + 644, 150)
+    for index in (1, 2, 3, 5, 6):
+        sc.near(sc.ring_after(listens[index] + 776, 1_100_000), 4)
+        sc.read(STATUS)
+        sc.write(STATUS, 1 << 2)
+
+    # frame 7 is 8 periods long, so its search is cut by the missed flag
+    sc.near(apply_window(sc, listens[0], listens[6]), 4)
+    sc.write(FRAME_LENGTH, 8)
+    sc.apply()
+
+    # the hits stay after the missed flag, and an idle bank write clears them
+    missed = starts[frame_periods[6] + 8]
+    sc.near(sc.ring_after(missed, 1_200_000), 20)
+    for index in range(3):
+        sc.read(HIT + index)
+    sc.read(STATUS)
+    write_word = sc.cursor + 20
+    bank_write(sc.clk_after(write_word - 4), 33)
+    sc.at(write_word + 40)
+    for index in range(3):
+        sc.read(HIT + index)
+    sc.read(STATUS)
+
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
+
+
+RESET_CYCLES = 29  # 207 ns, the shortest whole number of cycles that is at least 200 ns
+RING_RESET_CYCLES = 5  # 200 ns
+SEEN_PS = 640_000 + 457_088 + 80_000  # a compute event is surely visible in the ring registers
+
+
+def free_release(starts, reset_start, length):
+    """Moves a reset later until no period start falls in the two cycles after its release
+    whose outcome is free."""
+    starts = set(starts)
+    while any(reset_start + length + offset in starts for offset in (1, 2)):
+        reset_start += 1
+    return reset_start
+
+
+@case
+def reset_compute():
+    sc = start("reset_compute", 0, seed=9)
+    rng = sc.rng
+    words = random_bank(rng)
+    own = random_own(rng)
+    length = 13
+    lags = [25, 110, 230]
+
+    sc.at(10)
+    sc.configure(threshold=25000, active=3, codes=1, frame_length=length, own=own)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+
+    # mid-traffic: frame 1 searches, frame 2 cancels, rst_n falls in frame 2
+    first_chip = sc.clk_after(apply_word) + 20
+    stream = sc.periods(first_chip, 30)
+    sc.noise(first_chip, PERIOD * 30, 60)
+    interferers(sc, stream, range(30), words, code_zero_sources(lags, [380, 300, 240]))
+    for period in (1, 14):
+        sc.mark_listen(stream[period])
+    sc.near(sc.ring_after(stream[1] + 1 + 2866 + 200), 10)
+    sc.read(STATUS)
+    sc.read(HIT)
+
+    # 29 cycles, released so that the next period start is the first one acted on
+    reset_start = stream[19] - 3 - RESET_CYCLES
+    sc.reset(reset_start, RESET_CYCLES)
+    sc.near(sc.ring_after(reset_start - 10), 10)
+    sc.read(THRESHOLD_LO)
+    sc.read(STATUS)
+    sc.read(OWN_CODE + 4)
+    sc.near(sc.ring_after(reset_start + RESET_CYCLES, SEEN_PS), 10)
+    sc.read(STATUS)
+    sc.read(HIT)
+    sc.read(SEARCH_CYCLES)
+
+    # a long reset with markers and ring words passing through, and requests refused in it
+    long_start = stream[22] - 100
+    long_end = stream[25] + 100
+    sc.reset(long_start, long_end - long_start)
+    sc.mark_listen(stream[23])
+    sc.near(sc.ring_after(long_start, SEEN_PS), 12)
+    sc.read(STATUS)
+    sc.apply()
+    sc.write(BANK_DATA, 0x1234)
+    sc.read(STATUS)
+    sc.read(BANK_ADDR)
+    sc.near(sc.ring_after(long_end, SEEN_PS), 8)
+    sc.read(STATUS)
+    sc.write(STATUS, 0xFF)
+    sc.read(STATUS)
+
+    # rst_n swept across the hand-over of an APPLY: the frame start that takes it, and after
+    cursor_cycle = long_end
+    base = stream[-1] + PERIOD
+    offsets = [-4, 0, 1, 2, 3, 4, 5, 6, 7, 8, 10, 12, 14, 16, 20, 24, 32, 48, 64, 128, 400, 800, 1100, 1250, 1300, 1400]
+    stream = sc.periods(base, 2 + (len(offsets) * 900 + sum(offsets)) // PERIOD)
+    sc.noise(base, stream[-1] - base, 100)
+    release = long_end
+    for offset in offsets:
+        sc.near(sc.ring_after(release, SEEN_PS), 4)
+        word = sc.apply()
+        ready = sc.clk_after(word, 400_000 + 457_088 + 40_000)
+        listen = next(cycle for cycle in stream if cycle >= ready)
+        sc.mark_listen(listen)
+        reset_start = free_release(stream, listen + offset, RESET_CYCLES)
+        sc.reset(reset_start, RESET_CYCLES)
+        release = reset_start + RESET_CYCLES
+        sc.near(sc.ring_after(release, SEEN_PS), 4)
+        sc.read(STATUS)
+    sweep_end = release
+    for cycle in stream:
+        if cycle > sweep_end:
+            sc.period_start[cycle] = 0
+
+    # rst_n swept across an idle bank write, one cycle further each time; the new word
+    # differs from the old one only in bits that no frame below uses
+    addresses = []
+    for step in range(72):
+        sc.near(sc.ring_after(release, SEEN_PS) + 16, 8)
+        address = (7 + 3 * step) % PERIOD
+        addresses.append(address)
+        sc.write(STATUS, 1 << 2)
+        sc.write(BANK_ADDR, address)
+        word = sc.write(BANK_DATA, (int(words[address]) & 1) | (int(rng.integers(0, 1 << 15)) << 1))
+        reset_start = -(-(ring_sample(word) - 1000) // 7142) + step
+        sc.reset(reset_start, RESET_CYCLES)
+        release = reset_start + RESET_CYCLES
+
+    # a clean configuration, then a frame that searches and one that cancels with code 0
+    sc.near(sc.ring_after(release, SEEN_PS), 8)
+    sc.read(STATUS)
+    word = sc.apply()
+    first_chip = sc.clk_after(word) + 20
+    stream = sc.periods(first_chip, 2 * length + 4)
+    sc.noise(first_chip, PERIOD * (2 * length + 4), 60)
+    interferers(sc, stream, range(2 * length + 4), words, code_zero_sources(lags, [380, 300, 240]))
+    for period in (1, 1 + length, 1 + 2 * length):
+        sc.mark_listen(stream[period])
+    sc.near(sc.ring_after(stream[1] + 1 + 2866 + 200), 8)
+    sc.read(HIT)
+    sc.read(HIT + 1)
+    sc.read(HIT + 2)
+    sc.read(STATUS)
+
+    sc.set_length(bins_end(first_chip, 2 * length + 3) + 10)
+    return sc
+
+
+@case
+def reset_ring():
+    sc = start("reset_ring", 0, seed=10)
+    rng = sc.rng
+    words = random_bank(rng)
+    own = random_own(rng)
+    length = 8
+    lags = [20, 50, 80]
+    config = dict(threshold=25000, active=3, codes=1, frame_length=length, own=own)
+
+    sc.at(10)
+    sc.configure(**config)
+    sc.at(60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+
+    # frames of 8 periods throughout; each search is cut, but lags below 128 are ranked in time
+    frames = 26
+    periods = 1 + length * frames + 2 * 13 + 4
+    first_chip = sc.clk_after(apply_word) + 20
+    stream = sc.periods(first_chip, periods)
+    sc.noise(first_chip, PERIOD * periods, 60)
+    interferers(sc, stream, range(periods), words, code_zero_sources(lags, [380, 300, 240]))
+    listens = [stream[1 + length * index] for index in range(frames)]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+
+    # ring_rst_n for 5 ring cycles in frame 2 with packets in flight; nothing is acted on
+    # until the fourth word after release, and that one returns a reset value
+    ring_reset = sc.ring_after(listens[1] + 3 * PERIOD)
+    sc.at(ring_reset - 4)
+    sc.write(THRESHOLD_LO, 0x1357)
+    sc.read(THRESHOLD_LO)
+    sc.ring_reset(ring_reset, RING_RESET_CYCLES)
+    sc.at(ring_reset)
+    sc.read(THRESHOLD_LO)
+    sc.write(ACTIVE_STAGES, 1)
+    sc.broadcast(FRAME_LENGTH, 9, hop=4)
+    sc.word(ring_reset + 6, 1, 1, (2 << 14) | (5 << 8) | THRESHOLD_LO)
+    sc.word(ring_reset + 7, 1, 0, 0x2468)
+    sc.at(ring_reset + 8)
+    sc.read(THRESHOLD_LO)
+    sc.read(ACTIVE_STAGES)
+    sc.read(FRAME_LENGTH)
+    sc.near(sc.ring_after(listens[1] + 5 * PERIOD), 40)
+    long_reset = sc.cursor
+    sc.ring_reset(long_reset, 20)
+    for hop in range(10):
+        sc.read(OWN_CODE + hop, hop=hop)
+    sc.near(long_reset + 20 + 3, 8)
+    sc.read(OWN_CODE)
+    sc.read(STATUS)
+    sc.at(sc.ring_after(sc.clk_after(sc.cursor), SEEN_PS))
+    sc.read(STATUS)
+
+    # ring_rst_n across the APPLY that a frame start takes (offsets in ring cycles), and
+    # across the slot of a bank write; each APPLY carries the set already in force
+    apply_offsets = [-15, -2, -1, 0, 1, 2, 15, 200, 225]
+    slot_offsets = [-2, 0, 2, 20]
+    trials = [("apply", offset) for offset in apply_offsets] + [("slot", offset) for offset in slot_offsets]
+    for index, (kind, offset) in enumerate(trials):
+        frame = 3 + index
+        sc.near(apply_window(sc, listens[frame - 1], listens[frame], words=54), 54)
+        sc.configure(**config)
+        sc.apply()
+        if kind == "slot":
+            address = int(rng.integers(0, PERIOD))
+            sc.write(BANK_ADDR, address)
+            sc.write(BANK_DATA, (int(words[address]) & 1) | (int(rng.integers(0, 1 << 15)) << 1))
+            anchor = sc.ring_after(listens[frame] + 776)
+        else:
+            anchor = sc.ring_after(listens[frame])
+        sc.ring_reset(anchor + offset, RING_RESET_CYCLES)
+    last_trial = 3 + len(trials) - 1
+
+    # frames end at a missed flag; an idle write clears the hits, then ring_rst_n is swept
+    # across idle bank writes
+    stop = 1 + length * (last_trial + 1)
+    for cycle in listens[last_trial + 1:]:
+        sc.listen[cycle] = 0
+    idle_from = stream[stop + length]
+    sc.near(sc.ring_after(idle_from, 1_500_000), 8)
+    sc.configure(**config)
+    sc.write(BANK_ADDR, 3)
+    clear_word = sc.write(BANK_DATA, int(words[3]))
+    sc.at(clear_word + 40)
+    for index in range(3):
+        sc.read(HIT + index)
+    sc.read(STATUS)
+    for step in range(13):
+        sc.near(sc.cursor + 20, 8)
+        address = (11 + 5 * step) % PERIOD
+        sc.write(BANK_ADDR, address)
+        word = sc.write(BANK_DATA, (int(words[address]) & 1) | (int(rng.integers(0, 1 << 15)) << 1))
+        sc.ring_reset(word + 1 + step, RING_RESET_CYCLES)
+        sc.at(word + 1 + step + RING_RESET_CYCLES + 3)
+
+    # a clean configuration with complete searches, then cancellation with code 0
+    sc.near(sc.cursor + 20, 60)
+    sc.configure(**dict(config, frame_length=13))
+    word = sc.apply()
+    restart = sc.clk_after(word, 1_000_000)
+    late = [cycle for cycle in stream if cycle >= restart]
+    for index in (0, 13, 26):
+        sc.mark_listen(late[index])
+    sc.near(sc.ring_after(late[0] + 1 + 2866 + 200), 8)
+    for index in range(3):
+        sc.read(HIT + index)
+    sc.read(STATUS)
+
+    sc.set_length(bins_end(first_chip, (late[28] - first_chip) // PERIOD) + 10)
+    return sc
+
+
+def random_config(rng):
+    own = random_own(rng)
+    return dict(threshold=int(rng.integers(0xC0000, 0x100000)), active=int(rng.integers(0, 4)),
+                codes=int(rng.integers(1, 17)), frame_length=int(rng.integers(4, 9)), own=own)
+
+
+@case
+def reset_both():
+    sc = start("reset_both", 0, seed=11)
+    rng = sc.rng
+
+    # the codes are never written, so every configuration keeps THRESHOLD out of reach
+    first_chip = 100
+    periods = 96
+    stream = sc.periods(first_chip, periods)
+    sc.noise(first_chip, PERIOD * periods, 300)
+    for _ in range(40):
+        sc.invalid(int(rng.integers(first_chip, first_chip + PERIOD * periods)))
+    sc.at(10)
+    release = 40
+    ring_release = 6
+    segment = 0
+    for event in range(3):
+        # a clean configuration, first packet acted on right after the ring release
+        sc.at(ring_release + 3)
+        sc.read(THRESHOLD_LO)
+        sc.read(STATUS)
+        sc.near(sc.ring_after(release, SEEN_PS), 50)
+        sc.read(STATUS)
+        config = random_config(rng)
+        sc.configure(**config)
+        word = sc.apply()
+        ready = sc.clk_after(word, 1_000_000)
+        begin = next(index for index, cycle in enumerate(stream) if cycle >= ready)
+
+        # random frames: regular flags, early ones, a missed one
+        flags = [begin]
+        while flags[-1] < begin + 20:
+            step = int(rng.choice([1, 2, 3, 4, config["frame_length"], config["frame_length"], config["frame_length"] + 2]))
+            flags.append(flags[-1] + step)
+        for index in flags:
+            sc.mark_listen(stream[index])
+        sc.near(sc.ring_after(stream[begin] + 1400), 40)
+        for address in rng.choice([STATUS, THRESHOLD_LO, ACTIVE_STAGES, FRAME_LENGTH, OWN_CODE + 3, HIT], 6):
+            sc.read(int(address))
+        sc.write(STATUS, 0xFF)
+        sc.configure(**random_config(rng))
+
+        # an APPLY and a bank write left pending, with refused requests behind them
+        quiet = [stream[index] for index in flags if index > begin + 6]
+        for low, high in zip(quiet, quiet[1:]):
+            if high - low >= 3 * PERIOD:
+                break
+        sc.near(sc.ring_after(low, 1_000_000), 12)
+        sc.apply()
+        sc.write(THRESHOLD_LO, 0x0101)
+        sc.write(BANK_ADDR, int(rng.integers(0, PERIOD)))
+        sc.write(BANK_DATA, int(rng.integers(0, 1 << 16)))
+        sc.write(BANK_DATA, int(rng.integers(0, 1 << 16)))
+        sc.read(STATUS)
+
+        # both resets together, at their shortest, away from any listen chip and slot
+        reset_start = low + 2 * PERIOD + 40 + int(rng.integers(0, 150))
+        reset_start = free_release(stream, reset_start, RESET_CYCLES)
+        sc.reset(reset_start, RESET_CYCLES)
+        ring_reset = sc.ring_after(reset_start - 1)
+        sc.ring_reset(ring_reset, RING_RESET_CYCLES)
+        for index in flags:
+            if stream[index] > reset_start:
+                sc.listen[stream[index]] = 0
+        release = reset_start + RESET_CYCLES
+        ring_release = ring_reset + RING_RESET_CYCLES
+
+        # the first period start acted on after release
+        for cycle in stream:
+            if cycle > release:
+                sc.period_start[cycle] = 0
+        stream = sc.periods(release + 3, periods)
+        segment = release + 3
+
+    # a last clean configuration and three frames
+    sc.at(ring_release + 3)
+    sc.read(THRESHOLD_LO)
+    sc.near(sc.ring_after(release, SEEN_PS), 50)
+    config = dict(random_config(rng), threshold=0xFFFFF, codes=1, frame_length=13)
+    sc.configure(**config)
+    word = sc.apply()
+    ready = sc.clk_after(word, 1_000_000)
+    begin = next(index for index, cycle in enumerate(stream) if cycle >= ready)
+    for index in (begin, begin + 13, begin + 26):
+        sc.mark_listen(stream[index])
+    sc.near(sc.ring_after(stream[begin] + 3100), 8)
+    sc.read(SEARCH_CYCLES)
+    sc.read(STATUS)
+
+    sc.set_length(bins_end(segment, begin + 28) + 10)
+    return sc
+
+
+@case
+def sample_valid():
+    sc = start("sample_valid", 0, seed=12)
+    rng = sc.rng
+    own = random_own(rng)
+    length = 5
+
+    # no code is written, so THRESHOLD stays at its reset value and no stage acts
+    sc.at(10)
+    sc.configure(codes=1, frame_length=length, own=own)
+    apply_word = sc.apply()
+    periods = 2 + 2 * length + 2
+    first_chip = sc.clk_after(apply_word) + 20
+    stream = sc.periods(first_chip, periods + 1)
+    sc.noise(first_chip, PERIOD * (periods + 1), 300)
+    sc.echo(first_chip, own_chips(own), 9, 400, 300, PERIOD * (periods + 1))
+    for period in (2, 2 + length, 2 + 2 * length):
+        sc.mark_listen(stream[period])
+
+    # single chips low in every period, on chip 0 and chip 255 too, and whole periods low
+    for period in range(periods):
+        for chip in rng.choice(PERIOD, 6, replace=False):
+            sc.invalid(stream[period] + int(chip))
+    for period in (0, 3, 7, 10):
+        sc.invalid(stream[period])
+        sc.invalid(stream[period] + PERIOD - 1)
+    for period in (1, 2 + length, 9):
+        sc.invalid(stream[period], PERIOD)
+    sc.invalid(stream[11] + 200, PERIOD)
+
+    sc.near(sc.ring_after(stream[4]), 4)
+    sc.read(STATUS)
+    sc.read(OWN_CODE)
+
+    sc.set_length(bins_end(first_chip, periods) + 10)
+    return sc
