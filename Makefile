@@ -1,0 +1,132 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export NUM_CORES
+export TMPDIR ?= /tmp
+export PYTHON_EXE ?= $(shell command -v python3)
+
+include flow/config.mk
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+OPENROAD_EXE := $(shell command -v openroad)
+YOSYS_EXE := $(shell command -v yosys)
+OPENROAD := $(OPENROAD_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+# headless save_image
+export QT_QPA_PLATFORM ?= offscreen
+
+FLOW_DIR ?= $(CURDIR)/build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+ORFS_WORK := $(FLOW_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) NUM_CORES=$(NUM_CORES)
+
+export FLOW_SDC := $(CURDIR)/constraints/cranesbill_mis_flow.sdc
+FUNC_SDC := $(CURDIR)/constraints/cranesbill_mis_func.sdc
+MODE_SDCS := $(FUNC_SDC) $(CURDIR)/constraints/cranesbill_mis_shift.sdc
+export REPORT_DIR
+
+SYNTH_DB := $(FLOW_DIR)/1_synth.odb
+SYNTH_NETLIST := $(CURDIR)/build/synth/cranesbill_mis.v
+FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
+SCAN_DB := $(FLOW_DIR)/2_2_scan.odb
+GRID_DB := $(FLOW_DIR)/2_3_grid.odb
+GLOBAL_PLACE_DB := $(FLOW_DIR)/3_1_global_place.odb
+PLACE_DB := $(FLOW_DIR)/3_2_place.odb
+export SYNTH_DB
+
+# Each stage runs again only when the content of its inputs or the flow settings differ from
+# the last successful run's, recorded as a hash in its stamp. Dates are never compared.
+SETTINGS := $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST \
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY NUM_CORES,$(name)=$($(name)))
+# $(call stage,name,inputs,outputs,command,settings)
+define stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@hash=$$({ sha256sum $(2); echo "$(5)"; } | sha256sum | cut -c1-64); \
+	present=1; for output in $(3); do [[ -f $$output ]] || present=0; done; \
+	if [[ $$present == 1 && -f $(FLOW_DIR)/$(1).stamp && "$$(< $(FLOW_DIR)/$(1).stamp)" == "$$hash" ]]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).stamp; \
+	  echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  ( $(4) ) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
+	  echo "$$hash" > $(FLOW_DIR)/$(1).stamp; \
+	fi
+endef
+
+# $(call openroad_stage,name,script,input database,output database)
+define openroad_stage
+$(call stage,$(1),$(2) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
+endef
+
+.PHONY: synth floorplan floorplan_stage scan grid global_place detail_place place constraints check-floorplan ci-flow clean-flow
+
+# synthesis
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl $(FLOW_SDC)
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_DB) $(SYNTH_NETLIST),\
+	  $(ORFS) clean_synth && $(ORFS) synth && \
+	  cp $(ORFS_RESULTS)/1_synth.odb $(SYNTH_DB) && \
+	  mkdir -p $(dir $(SYNTH_NETLIST)) && cp $(ORFS_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST))
+	$(call stage,synth_report,flow/synth_report.tcl $(SYNTH_DB),$(REPORT_DIR)/synth_cells.txt,$(OPENROAD) flow/synth_report.tcl)
+	@head -n 12 $(REPORT_DIR)/synth_cells.txt
+
+# floorplan, scan replacement and power grid
+floorplan: grid
+
+floorplan_stage: synth
+	$(call openroad_stage,floorplan,flow/floorplan.tcl,$(SYNTH_DB),$(FLOORPLAN_DB))
+
+scan: floorplan_stage
+	$(call openroad_stage,scan,flow/scan.tcl,$(FLOORPLAN_DB),$(SCAN_DB))
+
+grid: scan
+	$(call openroad_stage,grid,flow/grid.tcl,$(SCAN_DB),$(GRID_DB))
+
+# placement
+global_place: grid
+	$(call openroad_stage,global_place,flow/global_place.tcl,$(GRID_DB),$(GLOBAL_PLACE_DB))
+
+detail_place: global_place
+	$(call openroad_stage,detail_place,flow/detail_place.tcl,$(GLOBAL_PLACE_DB),$(PLACE_DB))
+
+place: detail_place
+	$(call stage,place_report,flow/place_report.tcl flow/load.tcl $(FUNC_SDC) $(PLACE_DB),$(REPORT_DIR)/place_timing.txt,\
+	  PREVIOUS_DB=$(PLACE_DB) REPORT_SDC=$(FUNC_SDC) $(OPENROAD) flow/place_report.tcl)
+	@cat $(REPORT_DIR)/place_summary.txt
+
+# sign-off modes on the placed design
+constraints: detail_place
+	$(call stage,constraints,flow/constraints.tcl flow/load.tcl $(MODE_SDCS) $(PLACE_DB),$(REPORT_DIR)/constraints.txt,\
+	  rm -f $(REPORT_DIR)/constraints.txt && \
+	  for sdc in $(MODE_SDCS); do PREVIOUS_DB=$(PLACE_DB) MODE_SDC=$$sdc $(OPENROAD) flow/constraints.tcl; done)
+	@cat $(REPORT_DIR)/constraints.txt
+
+check-floorplan: detail_place
+	$(OPENROAD_EXE) -python -exit scripts/check_floorplan.py $(PLACE_DB)
+
+ci-flow: place constraints check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+# continuous integration: lock, design and bench, the flow through placement, early sign-off
+SIGNOFF_CONFIG := signoff/cranesbill_mis.toml
+SIGNOFF_OUT := build/signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci -j $(NUM_CORES)
+
+ci-early: detail_place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
+
+ci: ci-signoff ci-flow ci-early

@@ -1,0 +1,45 @@
+export DESIGN_NAME = cranesbill_mis
+export DESIGN_NICKNAME = cranesbill_mis
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# sources: the design's own list unless the caller names other files
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(abspath $(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file))))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cranesbill_mis_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+# corners: map for the slow corner, time at slow and fast
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7142
+export SYNTH_HIER_SEPARATOR = /
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
+export SYNTH_REPEATABLE_BUILD = 1
+
+# floorplan
+export DIE_WIDTH = 2080
+export DIE_HEIGHT = 1040
+export CORE_MARGIN = 10
+export MACRO_HALO = 20
+export PIN_LAYER_NORTH_SOUTH = Metal2
+export PIN_LAYER_EAST_WEST = Metal3
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60

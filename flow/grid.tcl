@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# core grid
+# Metal1 rails under every row, horizontal Metal5 stripes and vertical TopMetal1 stripes.
+# The TopMetal1 stripes are the block's supply pins. TopMetal2 is left to the chip.
+# Each Metal5 stripe lies centred on a rail of its own net (VDD on the odd rails from the
+# core's lower edge, VSS on the even ones, 3.78 um apart) and is joined to it along its
+# length, because the stripe leaves no room for that rail's vias up to TopMetal1.
+define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 75.6 -offset [expr {3.78 * 9 - 1.0}] -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 Metal5}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# SRAM grids
+# The macros' VDD!, VDDARRAY! and VSS! pins are upright Metal4 bars, VDD! in the lower
+# third and VDDARRAY! above it. Metal5 stripes every 20 um cross both parts of every macro.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} \
+  -voltage_domains Core -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# every supply pin on its net
+set open {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+if {[llength $open] > 0} {
+  error "[llength $open] supply pins are not connected: [lrange $open 0 9]"
+}
+foreach net {VDD VSS} {
+  if {[check_power_grid -net $net] == 0} { error "$net grid does not reach every instance" }
+}
+
+check_constraints
+write_db $::env(STAGE_DB)

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage $::env(PREVIOUS_DB) $::env(REPORT_SDC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+set reports $::env(REPORT_DIR)
+
+# setup in functional mode at the slow corner, ideal clocks
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/place_timing.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout} -digits 3 > $reports/place_paths.txt
+report_tns -digits 3 >> $reports/place_timing.txt
+report_worst_slack -max -digits 3 >> $reports/place_timing.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.txt
+
+# utilization: cells and macros over the core
+set block [ord::get_db_block]
+set cell_area 0
+set macro_area 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+set summary [open $reports/place_summary.txt w]
+puts $summary "placement, [file rootname [file tail $::env(REPORT_SDC)]], slow corner, ideal clocks, placement parasitics (flow/place_report.tcl)"
+puts $summary [format "worst setup slack  %.3f ns" [sta::worst_slack -max]]
+puts $summary [format "total negative     %.3f ns" [sta::total_negative_slack -max]]
+puts $summary [format "cells              %d (%.0f um2), macros %.0f um2" $cells $cell_area $macro_area]
+puts $summary [format "utilization        %.1f%% of a %.0f um2 core" [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
+close $summary
+
+# picture
+save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/place.png
