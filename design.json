@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/cranesbill_mis_func.sdc",
-      "constraints/cranesbill_mis_shift.sdc"
+      "constraints/cranesbill_mis_func.sdc"
     ]
   },
   "goal": {

@@ -13,8 +13,8 @@ receive channel.
 
 What is seen at the ports and in the ring registers, with the figures that a
 testbench needs, is given in the *Cranesbill-MIS interface*. This document
-describes how the block produces it and how the block is built. ``LANES`` is 64
-until the first synthesis has been run (see `Lane count`_).
+describes how the block produces it and how the block is built. ``LANES`` is 48
+(see `Lane count`_).
 
 Function
 --------
@@ -845,12 +845,11 @@ Lane count
 ----------
 
 ``LANES`` is planned at 64 and may be set from 48 to 80. A lane costs about 330
-cells, and a group of eight lanes about 2,600 cells with its sample copy. The
-first synthesis gives the cell count and area at 64 lanes, and ``LANES`` is then
-set to the value that comes nearest 32,000 cells. The estimate of 36,000 cells
-points to about 52 lanes, but the choice waits for the synthesis. A change of
-``LANES`` changes the number of bins per period and the interface, but not the
-latency. The die size follows from the same synthesis.
+cells. The first synthesis at 64 lanes gave 54,311 cells (logic cells, flops and
+clock gates, with buffers and ties aside), well above the planned 32,000, so
+``LANES`` is set to 48, the accepted value nearest that figure. A change of
+``LANES`` changes the number of bins per period, but not the latency. The die
+size follows from the synthesis at 48 lanes.
 
 Integration in a column
 -----------------------
