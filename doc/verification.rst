@@ -1,0 +1,263 @@
+Cranesbill-MIS verification
+===========================
+
+Cranesbill-MIS is verified at its ports by one self-checking testbench,
+``cranesbill_mis_tb`` in ``tb/cranesbill_mis_tb.sv``. It holds one instance of
+``cranesbill_mis`` (named ``dut``), replays the stimulus that the reference
+model writes for a case, and compares every output in every cycle with the
+values that the model expects. The bench was written from the
+*Cranesbill-MIS interface* and the *Cranesbill-MIS specification*, not from the
+RTL. It reaches nothing inside the design and uses only port names, so it runs
+unchanged on the RTL and on the synthesized and final netlists.
+
+Running
+-------
+
+The bench is built by Verilator (``--binary --timing``, time unit 1 ns,
+precision 1 ps) and run once for each case, from the root of the repository:
+
+.. code-block:: sh
+
+   signoff run signoff/cranesbill_mis.toml --only design,bench
+
+Each run takes one case, named by ``+case=NAME``, and reads its files from
+``tests/cases/NAME/``. The ``clk`` period is taken from ``+period_ns`` (7.142
+when it is not given). The sign-off command adds ``+period_ns=7.142`` to every
+run. The case files are written by ``python3 model/make_cases.py`` and are
+described in the *Cranesbill-MIS reference model*.
+
+Time base
+---------
+
+Both clocks start low at time 0. Every input is driven 1 ns after the rising
+edge that opens its cycle and held through the edge that closes it, where the
+design samples it. Every output is compared 1 ns before the edge that closes
+its cycle. Inputs of cycle 0 stand from time 0, since no edge precedes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - clock
+     - rising edge n
+     - inputs of cycle c
+     - outputs of cycle c
+   * - ``clk``
+     - n x 7.142 ns
+     - c x 7.142 + 1 ns
+     - (c + 1) x 7.142 - 1 ns
+   * - ``ring_clk``
+     - n x 40 + 3 ns
+     - c x 40 + 4 ns
+     - (c + 1) x 40 + 2 ns
+
+A register that samples at the edge closing cycle c therefore shows its value
+in cycle c + 1. Both resets are driven like any other input, ``rst_n`` per
+``clk`` cycle and ``ring_rst_n`` per ring cycle. ``scan_en``, ``test_mode`` and
+``scan_in`` are held at 0.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - outputs
+     - expected value
+   * - ``rb_valid``, ``rb_first``, ``rb_listen``, ``rb_i``, ``rb_q``
+     - The bin that ``rb.hex`` lists for the cycle, or zero on all five in a
+       cycle that it does not list. Checked from two cycles after the first
+       release of ``rst_n``.
+   * - ``fm_out_period_start``, ``fm_out_listen``
+     - ``fm_in_period_start`` and ``fm_in_listen`` of the cycle before, in
+       every cycle from cycle 1, through both resets.
+   * - ``ring_out_valid``, ``ring_out_first``
+     - The value in ``ringout.hex``, in every ring cycle whose check bit is
+       set.
+   * - ``ring_out_data``
+     - The value in ``ringout.hex`` in the bits that its mask selects, in every
+       ring cycle whose check bit is set. The model clears a mask bit where the
+       interface leaves the value free.
+
+Latency is measured from the pins. For every ``rb_first`` that is seen, the
+bench looks for ``fm_in_period_start`` 1,000 to 1,100 cycles earlier and takes
+the distance as the latency of that period. Every latency in a run must be the
+same and must equal the value in ``meta.hex`` (1,035). Should more than one
+period start fall in that window, the one at the expected latency is taken.
+
+``scan_out`` is not compared. The RTL ties it low, while in the final netlist
+it carries the last flop of each scan chain, which has no defined functional
+value.
+
+Figures and verdict
+-------------------
+
+The workload run prints two figures, which the sign-off command reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - line
+     - value
+   * - ``FIGURE latency_cycles N``
+     - the latency measured above, in ``clk`` cycles
+   * - ``FIGURE search_cycles N``
+     - ``ring_out_data`` of the ring word that ``ringout.hex`` marks as the
+       ``SEARCH_CYCLES`` read, as the design returned it
+
+The workload run also prints the smallest and largest number of bins seen
+between two ``rb_first`` and the number of such periods, which is the
+throughput (``LANES`` bins in every period of 256 cycles).
+
+The bench stops at the eighth mismatch. Each mismatch is printed with its
+cycle, port, expected and seen value. The last line is ``BENCH PASS`` if no
+output differed, and ``BENCH FAIL`` otherwise. A run also fails when a case
+file is missing or holds a line count or a field that disagrees with
+``meta.hex``, when a figure that the case asks for cannot be measured, and when
+a watchdog finds the run still going 100 ``clk`` cycles after the last cycle of
+the case.
+
+Case files
+----------
+
+A case is five files for ``$readmemh``, one hexadecimal value a line. The first
+line may be a comment that names the command that wrote the file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - file
+     - lines
+     - fields
+   * - ``meta.hex``
+     - 5
+     - N (``clk`` cycles), M (ring cycles), B (expected bins), expected
+       latency, flags (bit 0: the run prints the figures, bit 1: the run is
+       the workload)
+   * - ``stim.hex``
+     - N
+     - [27] ``rst_n``, [26] ``smp_valid``, [25] ``fm_in_period_start``,
+       [24] ``fm_in_listen``, [23:12] ``smp_q``, [11:0] ``smp_i``
+   * - ``ring.hex``
+     - M
+     - [19] ``ring_rst_n``, [18] ``ring_in_valid``, [17] ``ring_in_first``,
+       [16] zero, [15:0] ``ring_in_data``
+   * - ``rb.hex``
+     - B
+     - [71:48] cycle, [47:42] zero, [41] ``rb_listen``, [40] ``rb_first``,
+       [39:20] ``rb_q``, [19:0] ``rb_i``, in rising cycle order
+   * - ``ringout.hex``
+     - M
+     - [39] check, [38] ``SEARCH_CYCLES`` figure, [37] ``ring_out_valid``,
+       [36] ``ring_out_first``, [35:32] zero, [31:16] data mask,
+       [15:0] ``ring_out_data``
+
+A case holds at most 262,144 ``clk`` cycles, 65,536 ring cycles and 65,536
+bins.
+
+Runs
+----
+
+The bench has twelve runs, one per case. The findings are those of the
+*Cranesbill-MIS design review* (D1 to D12 from the first review, R1 to R6 from
+the second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - run
+     - content
+     - findings
+   * - smoke
+     - reset, chip alignment, short frames with one interferer and no hits,
+       ring writes and reads
+     -
+   * - workload
+     - three frames of 132 periods, 16 codes searched, three interferers, all
+       three stages active, the latency, search and throughput figures
+     - D9, D12
+   * - active_stages
+     - ``ACTIVE_STAGES`` and the number of hits changed between frames, with
+       the last period of each frame checked like every other
+     - D6, R6
+   * - codes_frame
+     - ``CODES_SEARCHED`` 1 and 16, ``FRAME_LENGTH`` 4 and 131 with the
+       truncation bit read back
+     - D3, D9
+   * - framing
+     - early, late and missed listen flags, period starts at wrong chips, the
+       first frames after a framing error with hits at lags 0, 1 and 255
+     - D3, D10
+   * - arithmetic
+     - full-scale samples of both signs against all-0 and all-1 codes, stage
+       sums at the rounding points, ranking ties and the threshold edge, the
+       20-bit wrap of a range bin
+     - D8
+   * - ring
+     - unicast writes and reads at hop counts 0 to 4, 31 and 63, broadcast
+       writes, headers without data, the returned hop counts, every register,
+       refused shadow writes, a broadcast APPLY on both sides of a listen chip
+     - D1, D2, R4, R5
+   * - bank_writes
+     - bank writes in each load window, in the search and while idle, a
+       refused second write, an idle write that clears the hits after a
+       missed listen flag
+     - D5, R2
+   * - reset_compute
+     - ``rst_n`` alone in mid-traffic at its minimum length, swept across an
+       APPLY hand-over and a bank write, the first period start acted on after
+       release, markers and ring words passed on during reset
+     - D4, D11, R3
+   * - reset_ring
+     - ``ring_rst_n`` alone likewise, headers decremented in reset, the first
+       ring word acted on after release
+     - D4, D11, R1
+   * - reset_both
+     - both resets together at their minimum length from three random states,
+       then a clean configuration and frames
+     - D4, R3
+   * - sample_valid
+     - single chips and whole periods with ``smp_valid`` low, inside and
+       outside frames
+     - R6
+
+D7 concerns the floorplan and is covered by the CI floorplan check. The ring
+port budgets of D2 are a matter for sign-off timing.
+
+Checking the bench
+------------------
+
+Before the RTL existed, the bench was run against a replay model of the design
+that plays back the expected outputs of a case and can inject one fault. With
+no fault every run passed, with every ring data bit outside the mask inverted.
+Each of the following made the run fail: a flipped ``rb_i`` bit, a
+``rb_valid`` in a cycle that lists no bin, every bin one cycle late, a missing
+bin, a wrong ``rb_first``, a wrong ``fm_out_listen``, a wrong
+``ring_out_valid`` or ``ring_out_first``, and a wrong data bit under the mask.
+So did these faults of the case files: a missing file, a short ``stim.hex``,
+bins out of order, a wrong expected latency, a figure flag without a
+``SEARCH_CYCLES`` word, a ring stimulus longer than the run (caught by the
+watchdog), a missing ``+case`` and a ``clk`` period too short to drive and
+sample. On the RTL, a copy of the smoke case with one flipped bit in
+``rb.hex``, one in ``ringout.hex`` under a full mask, or an expected latency of
+1,036 failed as well.
+
+Not covered
+-----------
+
+* The bench holds one instance. The column of four, including R5's three
+  extra ring hops, is not simulated.
+* Where the interface gives a crossing only a bound, the cases keep their
+  events clear of the bound or mask the free ring bits, so the outcomes inside
+  a bound are not compared.
+* Range bins are not checked before two cycles after the first release of
+  ``rst_n``, where the design may still hold its start state.
+* The simulation has two states and no delays. Unknown values, metastability
+  and the spread of synchronizer delays are not seen. The relative phase of the
+  two clocks moves by 4.29 ns (40 ns modulo 7.142 ns) every ring cycle, so the
+  crossings see many phases, but always in the same order.
+* ``scan_out`` and the shift mode are outside the bench.
