@@ -1,0 +1,41 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are setup at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns uncertainty in the
+``func`` mode, from the flow's own reports unless the row says sign-off.
+Placement figures use ideal clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 16 9 9 8 10 8 18
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - r01
+     - RTL of 9a31a7d with LANES = 64
+     - detailed placement
+     - -5.153
+     - -7,695
+     - not run
+     - not run
+     - not run
+     - 54,311 cells after synthesis, 59.7% utilization
+   * - r02
+     - 0384273
+     - detailed placement
+     - +0.248
+     - 0
+     - not run
+     - not run
+     - not run
+     - 44,959 cells after synthesis, 916,194 um2 placed, 61.2% utilization
+
+Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_.
