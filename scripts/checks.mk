@@ -1,0 +1,36 @@
+# project checks beside the sign-off command, on the final layout and netlist
+CHECK_DIR ?= build/checks
+CHECK_DB ?= build/final/cranesbill_mis.odb
+CHECK_NETLIST ?= build/final/cranesbill_mis.v
+CHECK_SPEF ?= $(wildcard build/final/*.spef)
+CHECK_CHAINS ?= build/flow/reports/scan_chains.txt
+CHECK_SDC ?= constraints/cranesbill_mis_func.sdc
+CHECK_OUTLINE_FLAGS ?= --final
+CHECK_TARGETS := check-scan check-reset check-clock check-outline check-pins
+
+.PHONY: own-checks $(CHECK_TARGETS)
+
+check-scan:
+	$(PYTHON_EXE) scripts/scan_shift.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) --out $(CHECK_DIR)
+
+check-reset:
+	$(PYTHON_EXE) scripts/reset_sim.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)
+
+check-clock:
+	$(PYTHON_EXE) scripts/clock_tree.py --odb $(CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
+	  --slow-liberty $(SLOW_LIB_FILES) --typ-liberty $(TYP_LIB_FILES) --fast-liberty $(FAST_LIB_FILES) \
+	  --out $(CHECK_DIR)
+
+check-outline:
+	$(OPENROAD_EXE) -python -no_init -no_splash -exit scripts/outline.py --odb $(CHECK_DB) $(CHECK_OUTLINE_FLAGS) --out $(CHECK_DIR)
+
+check-pins:
+	$(OPENROAD_EXE) -python -no_init -no_splash -exit scripts/pin_match.py --odb $(CHECK_DB) --out $(CHECK_DIR)
+
+# every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [[ -n "$$failed" ]]; then echo "own checks failed:$$failed"; exit 1; fi

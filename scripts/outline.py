@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", *sys.argv])
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, need_file
+
+# cells that are not counted: fill and decap (CORE SPACER in this kit), taps and end caps
+UNCOUNTED_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT",
+                   "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
+UNCOUNTED_NAMES = re.compile(r"(fill|decap|tap)", re.I)
+
+
+def body():
+    parser = argparse.ArgumentParser(description="utilization and outline ratio of the layout")
+    parser.add_argument("--odb", default=os.path.join(PROJECT, "build/final/cranesbill_mis.odb"))
+    parser.add_argument("--final", action="store_true", help="hold utilization to its target")
+    parser.add_argument("--utilization", type=float, default=54.0, help="target, percent")
+    parser.add_argument("--utilization-margin", type=float, default=1.0, help="percentage points")
+    parser.add_argument("--ratio", type=float, default=2.0, help="die width over die height")
+    parser.add_argument("--ratio-margin", type=float, default=0.1, help="percent of the ratio")
+    parser.add_argument("--out", default=DEFAULT_OUT)
+    args = parser.parse_args()
+
+    REPORT.start(os.path.join(args.out, "outline.txt"),
+                 "utilization and outline ratio", f"database {os.path.abspath(args.odb)}", "")
+    need_file(args.odb, "database")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.odb)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise CheckError(f"{args.odb} holds no design")
+    block = chip.getBlock()
+    unit = block.getDbUnitsPerMicron()
+
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    die_width = die.dx() / unit
+    die_height = die.dy() / unit
+    core_area = core.dx() * core.dy() / unit ** 2
+    if die_height <= 0 or core_area <= 0:
+        raise CheckError("the die or the core has no area")
+
+    cell_area = 0.0
+    macro_area = 0.0
+    cells = 0
+    macros = 0
+    left_out = 0
+    unplaced = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / unit ** 2
+        if not inst.isPlaced():
+            unplaced += 1
+        if master.isBlock():
+            macro_area += area
+            macros += 1
+        elif master.getType() in UNCOUNTED_TYPES or UNCOUNTED_NAMES.search(master.getName()):
+            left_out += 1
+        else:
+            cell_area += area
+            cells += 1
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    ratio = die_width / die_height
+    ratio_error = 100.0 * abs(ratio - args.ratio) / args.ratio
+
+    REPORT.add("| figure | value | target |", "|---|---|---|",
+               f"| die | {die_width:.2f} x {die_height:.2f} um | |",
+               f"| core | {core.dx() / unit:.2f} x {core.dy() / unit:.2f} um, {core_area:.0f} um2 | |",
+               f"| standard cells | {cells}, {cell_area:.0f} um2 | |",
+               f"| macros | {macros}, {macro_area:.0f} um2 | |",
+               f"| fill, decap and tap cells left out | {left_out} | |",
+               f"| utilization | {utilization:.2f}% | {args.utilization:.0f}% within {args.utilization_margin} "
+               f"points{'' if args.final else ', reported only'} |",
+               f"| width over height | {ratio:.4f} | {args.ratio} within {args.ratio_margin}% |")
+
+    misses = []
+    if unplaced:
+        misses.append(f"{unplaced} instances are not placed")
+    if ratio_error > args.ratio_margin:
+        misses.append(f"width over height {ratio:.4f} is {ratio_error:.2f}% from {args.ratio}")
+    if args.final and abs(utilization - args.utilization) > args.utilization_margin:
+        misses.append(f"utilization {utilization:.2f}% is more than {args.utilization_margin} points "
+                      f"from {args.utilization}%")
+    summary = f"utilization {utilization:.2f}%, die {die_width:.2f} x {die_height:.2f} um, ratio {ratio:.4f}"
+    if misses:
+        REPORT.add("", "misses:", *("  " + miss for miss in misses))
+        return False, f"{'; '.join(misses)}; {summary}"
+    return True, summary
+
+
+if __name__ == "__main__":
+    main("outline", body)
