@@ -7,9 +7,9 @@ fault shown by a concrete failing case. Findings D1 to D12 come from the first
 review and R1 to R6 from a second one. The fixes are part of the
 *Cranesbill-MIS specification* and the *Cranesbill-MIS interface*.
 
-Tests are the testbench runs, named by their ``+case`` argument. The flow checks
-are the CI floorplan check and the placement run. A test marked planned has not
-yet been run against the fix.
+Tests are the testbench runs, named by their ``+case`` argument, and every run
+named passes on the RTL. The flow checks are the CI floorplan check and the
+placement run. A row marked open has a part that no run covers yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ yet been run against the fix.
      - Each node decrements every header that it forwards, the one it acts on
        included, and acts only on a count of 0 on arrival. Broadcast writes are
        acted on by all nodes.
-     - ring (planned)
+     - ring
    * - D2
      - The data word of a read at hop count 0 must be replaced on its way into
        the node register, which the rule of no logic in front of input
@@ -37,7 +37,7 @@ yet been run against the fix.
      - The decrement and the read replacement sit between the ring input pins
        and the node register, within the 21.5 ns that the 18 ns port budgets
        leave. The frame markers keep a plain register.
-     - ring (planned), placement run with the ring port budgets (planned)
+     - ring. Open: placement and sign-off timing with the ring port budgets.
    * - D3
      - With ``FRAME_LENGTH`` 3 the next frame's stage 1 load window (cycles 769
        to 1024) overlaps stage 3's (517 to 772) on the single-port code bank,
@@ -46,7 +46,7 @@ yet been run against the fix.
      - serious
      - ``FRAME_LENGTH`` is at least 4, and a listen flag one to three periods
        after a frame start is a framing error and is ignored.
-     - framing, codes_frame (planned)
+     - framing, codes_frame
    * - D4
      - ``ring_rst_n`` falls 0.3 ns before the ``clk`` edge that takes an APPLY,
        and the compute domain captures a half-reset shadow set. A compute reset
@@ -56,7 +56,7 @@ yet been run against the fix.
      - A capture is kept only if its request is still present four ``clk``
        cycles later. Flops that drive SRAM pins are reset on clock edges only
        (see R3).
-     - reset_compute, reset_ring, reset_both (planned)
+     - reset_compute, reset_ring, reset_both
    * - D5
      - A bank write to word 60 that reaches the compute domain during stage 1's
        load window is executed in a free cycle. Stage 2 then loads the new chip
@@ -65,14 +65,14 @@ yet been run against the fix.
      - A bank write is executed only in one slot per frame, after the third
        load window and before the search, or at once while no frame runs. A
        second write while one is pending is refused and flagged.
-     - bank_writes (planned)
+     - bank_writes
    * - D6
      - When ``ACTIVE_STAGES`` drops from 3 to 2, stage 3 replays the last period
        of the previous frame with A = 0 and leaves interferer 3 in it.
      - serious
      - The stage gate is sampled with chip 0 of each period and travels with
        that period's sum and amplitude.
-     - active_stages (planned)
+     - active_stages
    * - D7
      - The north row is 1,405.66 um of macro against the 1,386.67 um of the
        western two thirds of a 2,080 um die, and with halos it ends inside the
@@ -81,7 +81,7 @@ yet been run against the fix.
      - The rows' real extents are stated (1,465.66 um from the west core edge
        in the north row), and the eastern strip and the pin window are derived
        from the queried macro boxes plus halo.
-     - CI floorplan check (planned)
+     - Open: the CI floorplan check. No bench run applies.
    * - D8
      - All I samples at -2048 against an all-one code give S = +2^19, which
        wraps in 20 bits, and S = 524,160 rounds to A = -2048 instead of +2048.
@@ -89,14 +89,14 @@ yet been run against the fix.
      - Stage and search sums have 21 bits, A has 13, and the replay is formed
        in 14 bits before saturation. The range lanes keep 20 bits and wrap in
        the single case that the specification states.
-     - arithmetic (planned)
+     - arithmetic
    * - D9
      - The plan asked for 133 periods for a search of 16 codes, although its hit
        list is final at T + 33,586, inside 132 periods (33,792 cycles).
      - minor
      - The condition is 818 + 2048 N < 256 ``FRAME_LENGTH``, which gives 132 for
        16 codes.
-     - codes_frame (planned)
+     - workload, codes_frame
    * - D10
      - In the first frame after reset, a stage that shifts its code in serially
        finishes in cycle 258, after chip 0 of period 1 has read position 0 in
@@ -104,22 +104,22 @@ yet been run against the fix.
      - minor
      - Each register position is written when its bank data arrive, three
        cycles after the read.
-     - framing, with the first frame after reset and after a framing error and
-       lags 0, 1 and 255 (planned)
+     - framing, with the first frames after a framing error and hits at lags
+       0, 1 and 255
    * - D11
      - ``rst_n`` of instance 2 pulsed across a listen chip holds ``fm_out`` low,
        and instances 3 and 4 miss the listen flag.
      - minor
      - The marker and ring pass-through registers have no reset, and a node in
        reset forwards the ring words.
-     - reset_compute, reset_ring (planned)
+     - reset_compute, reset_ring
    * - D12
      - The statement of work quotes 32,768 cycles for the search and the plan
        allowed 32,832 without saying what is counted.
      - minor
      - ``search_cycles`` counts from the first listen-buffer read to the cycle
        in which the hit list is final, which is 2048 N + 38.
-     - workload, ``FIGURE search_cycles`` (planned)
+     - workload, with ``FIGURE search_cycles``
    * - R1
      - Instance 2, held in ring reset, forwards headers unchanged. A read sent to
        instance 3 with hop count 2 then reaches instance 4 with count 0, and
@@ -127,7 +127,7 @@ yet been run against the fix.
      - serious
      - The hop count of each header is decremented whether or not the node is
        in ring reset. Only acting on packets stops in reset.
-     - reset_ring, ring (planned)
+     - reset_ring
    * - R2
      - A frame ended by a missed listen flag left the search running with no
        frame, so a bank write was executed at once under the running search,
@@ -136,7 +136,7 @@ yet been run against the fix.
      - serious
      - A missed listen flag ends the search as truncated, and a bank write
        executed while no frame runs clears the hit list.
-     - framing, bank_writes (planned)
+     - bank_writes
    * - R3
      - A bank write's held address is reset at once while its write enable,
        reset through the synchronizer, stays high for up to three cycles, and
@@ -144,7 +144,7 @@ yet been run against the fix.
      - serious
      - The SRAM pin flops and their input cones use one reset that is asserted
        and released on ``clk`` edges.
-     - reset_compute, reset_both (planned)
+     - reset_compute
    * - R4
      - A packet addressed beyond the last instance was to return with a
        non-zero count, but a read of instance 0 sent with count 0 also returns
@@ -153,7 +153,7 @@ yet been run against the fix.
      - The hop count is 6-bit two's complement and the SoC sends 0 to 31. A
        returned count is negative if a node acted on a unicast packet, zero or
        positive if none did.
-     - ring (planned)
+     - ring
    * - R5
      - A broadcast APPLY whose data word reaches the first instance 450 ns
        before its listen chip must be taken there and by the second instance,
@@ -164,8 +164,8 @@ yet been run against the fix.
        sends a broadcast APPLY at least 520 ns (400 ns plus three ring hops)
        before the listen chip reaches the first instance, or accepts that the
        instances switch in different frames.
-     - codes_frame for one instance (planned). The column is not simulated,
-       because the testbench holds one instance.
+     - ring, for one instance. Open: the column of four, which the testbench
+       does not hold.
    * - R6
      - The plan did not say whether a chip with ``smp_valid`` low is skipped,
        held or zeroed, nor whether ``rb_valid`` marks bins that contain one, so
@@ -173,7 +173,7 @@ yet been run against the fix.
      - minor
      - Such a chip keeps its place in the period and is processed as zero.
        ``rb_valid`` follows the bin schedule alone.
-     - sample_valid (planned)
+     - sample_valid, active_stages
 
 The first review also worked through the following and found them sound: the
 rounding formula at -384, -383, -128, -127, 127, 128, 383 and 384, the magnitude

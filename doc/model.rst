@@ -159,14 +159,17 @@ largest possible magnitude.
      - D3, D10
    * - arithmetic
      - code 0 all 0 and code 1 all 1, ties of every lag and of both codes,
-       ``THRESHOLD`` equal to and one below the magnitude, full-scale samples
+       ``THRESHOLD`` equal to the magnitude with the Q channel dominating and a
+       Q sum that is an odd multiple of 128, one below it with the I channel
+       dominating, full-scale samples
        of both signs, stage sums of +/-127, 128, 383 and 384, range bins at
        +2^19, slot writes that switch the winning code
      - D8
    * - ring
      - unicast writes and reads with hop counts 0 to 4, 31 and 63, broadcast
-       writes, no-operation headers, headers without data, every register and
-       clamp, shadow writes refused while an APPLY is pending, a refused second
+       writes, no-operation headers, headers without data, a write header and
+       a read header each directly followed by another header, every register
+       and clamp, shadow writes refused while an APPLY is pending, a refused second
        bank write, a broadcast APPLY before and after a listen chip
      - D1, D2, R4, R5
    * - bank_writes
@@ -184,7 +187,8 @@ largest possible magnitude.
      - ``ring_rst_n`` for 200 ns with packets in flight and the first word acted
        on after release, 20 cycles of headers decremented in reset,
        ``ring_rst_n`` swept across APPLY hand-overs, bank slots and idle bank
-       writes, then a search and cancellation with code 0
+       writes, ``ring_rst_n`` two ring cycles after an APPLY at six ``clk``
+       phases, then a search and cancellation with code 0
      - D4, D11, R1
    * - reset_both
      - three random states (frames, framing errors, pending APPLY and bank
@@ -219,5 +223,5 @@ The testbench finds each bin's period start 1,000 to 1,100 cycles before its
 first bin. A missing period start is therefore placed where its bins fall after
 the end of the run, and extra period starts lie between chips 36 and 190.
 
-The twelve cases hold about 690,000 ``clk`` cycles and 8.8 MB of files. Seven
+The twelve cases hold about 690,000 ``clk`` cycles and 8.7 MB of files. Seven
 of them carry the 46,000-cycle bank load.

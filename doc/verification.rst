@@ -194,13 +194,15 @@ the second).
      - D3, D10
    * - arithmetic
      - full-scale samples of both signs against all-0 and all-1 codes, stage
-       sums at the rounding points, ranking ties and the threshold edge, the
-       20-bit wrap of a range bin
+       sums at the rounding points, ranking ties and the threshold edge with
+       the I and with the Q channel dominating the magnitude, the 20-bit wrap
+       of a range bin
      - D8
    * - ring
      - unicast writes and reads at hop counts 0 to 4, 31 and 63, broadcast
-       writes, headers without data, the returned hop counts, every register,
-       refused shadow writes, a broadcast APPLY on both sides of a listen chip
+       writes, headers without data, a write header directly followed by
+       another header, the returned hop counts, every register, refused shadow
+       writes, a broadcast APPLY on both sides of a listen chip
      - D1, D2, R4, R5
    * - bank_writes
      - bank writes in each load window, in the search and while idle, a
@@ -214,19 +216,20 @@ the second).
      - D4, D11, R3
    * - reset_ring
      - ``ring_rst_n`` alone likewise, headers decremented in reset, the first
-       ring word acted on after release
+       ring word acted on after release, ``ring_rst_n`` two ring cycles after
+       an APPLY at several ``clk`` phases
      - D4, D11, R1
    * - reset_both
      - both resets together at their minimum length from three random states,
        then a clean configuration and frames
-     - D4, R3
+     - D4
    * - sample_valid
      - single chips and whole periods with ``smp_valid`` low, inside and
        outside frames
      - R6
 
-D7 concerns the floorplan and is covered by the CI floorplan check. The ring
-port budgets of D2 are a matter for sign-off timing.
+D7 concerns the floorplan and is left to the CI floorplan check, and the ring
+port budgets of D2 to sign-off timing. Neither is a bench run.
 
 Checking the bench
 ------------------
@@ -244,7 +247,71 @@ bins out of order, a wrong expected latency, a figure flag without a
 watchdog), a missing ``+case`` and a ``clk`` period too short to drive and
 sample. On the RTL, a copy of the smoke case with one flipped bit in
 ``rb.hex``, one in ``ringout.hex`` under a full mask, or an expected latency of
-1,036 failed as well.
+1,036 failed as well. So did a copy of reset_ring whose expected values were
+written by a model that takes the first of the APPLYs that ``ring_rst_n``
+drops right after acceptance, instead of dropping it.
+
+The twelve runs also pass on the RTL, assertions included, from Verilator's
+all-ones start and from its random start with seed 1
+(``+verilator+rand+reset+1`` and ``+2``).
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws 30 mutants over the whole RTL and 20 more in the
+control logic, and a mutant is caught when some run fails or hangs. In the
+default draw the runs catch 27 of the 30 and 18 of the 20, where one more of
+the 20 is proved to change no output. All runs together
+reach 99.7% of the lines (663 of 665) and 97.7% of the branches (257 of 263),
+with no exclusion.
+
+Two mutants that survived the earlier cases are caught by additions to the
+ring and arithmetic cases. A write header directly followed by another header must be
+discarded, so a node that takes the second header as the first one's data word
+shows in the read-back. In the first listen period of the arithmetic case the Q
+channel dominates the magnitude, its sum is an odd multiple of 128 and
+``THRESHOLD`` equals the magnitude, so a bit 7 lost from the selected Q sum in
+any search lane turns a candidate into a hit.
+
+The other five survivors change no port, for the reasons below, so no run can
+catch them. The reasons are argued from the design and are not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why the ports do not show it
+   * - code bank read data, bit 14 inverted
+     - Code 14 then reads as its complement in the search and in every stage
+       load alike. The magnitude of a search sum is the same for either sign,
+       so hits and their order are unchanged, and a stage that cancels with
+       the complement forms -A and subtracts the same product. The rounding is
+       symmetric and no sum reaches -2^20, so the complement is exact.
+   * - listen buffer read enable held high outside reset
+     - The buffer macro then also reads while it is written, and its output
+       follows the written word. Writes happen only in a listen period, whose
+       chip 0 ends any search, and the search lanes are clocked only while a
+       search runs and restart at each pass start, so no such word reaches a
+       lane.
+   * - stage 3, ``entry_listen`` loaded in every chip but chip 0
+     - The listen flag at the input of stage 3 changes only at the stage's
+       chip 0 and is 0 from reset until the first alignment, so the value
+       handed on at chip 0 is the same.
+   * - compute-side synchronizer of the bank request without reset (control)
+     - The ring domain drops its request within about 160 ns of the fall of
+       ``rst_n``, once it sees the compute reset. With ``rst_n`` held for the
+       specified 200 ns the synchronizer holds 0 at release in either form.
+   * - code bank data pin register loaded in every cycle without a write,
+       instead of with one (control)
+     - The bank write data are captured at least four cycles before the write
+       and held, so the register holds the same word in the write cycle. The
+       macro ignores its data pins in every other cycle.
+
+The lines and branches not reached are the default arms of the APPLY and bank
+write state machines (no unused state code is ever entered), their wait for a
+request to fall after ``rst_n`` (the ring drops it before any legal ``rst_n``
+ends), and the test mode arms of the reset synchronizer.
 
 Not covered
 -----------

@@ -74,6 +74,15 @@ module mis_code_bank (
 
   assign users = {stage1_request, stage2_request, stage3_request, search_request, write_request};
 
-  one_user : assert property (@(posedge clk) disable iff (!rst_n) (users & (users - 5'd1)) == 5'd0);
+  // The synchronized reset reads high until the reset has reached it, so the
+  // check waits for a flop that the reset sets. Its initial value serves
+  // simulation alone, and synthesis drops the flop with the assertion.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
+  one_user : assert property (@(posedge clk) disable iff (!rst_n || !checking) (users & (users - 5'd1)) == 5'd0);
 
 endmodule

@@ -50,6 +50,15 @@ module mis_listen (
   assign read_i = read_word[11:0];
   assign read_q = read_word[23:12];
 
-  write_read_exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(write_request && read_request));
+  // The synchronized reset reads high until the reset has reached it, so the
+  // check waits for a flop that the reset sets. Its initial value serves
+  // simulation alone, and synthesis drops the flop with the assertion.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checking <= 1'b1;
+
+  write_read_exclusive : assert property (@(posedge clk) disable iff (!rst_n || !checking) !(write_request && read_request));
 
 endmodule

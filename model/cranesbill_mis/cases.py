@@ -3,8 +3,8 @@ import numpy as np
 from . import arith
 from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL, FRAME_LENGTH, HIT,
                    OWN_CODE, SEARCH_CYCLES, STATUS, THRESHOLD_HI, THRESHOLD_LO)
-from .scenario import Scenario
-from .timing import LATENCY, PERIOD, ring_sample
+from .scenario import WRITE, Scenario
+from .timing import CLK_PS, LATENCY, PERIOD, ring_sample
 
 CASES = {}
 
@@ -334,6 +334,11 @@ def summing_to(rng, total):
     return values
 
 
+def q_sum_edge(total):
+    """Change to the last Q sample that makes the Q sum an odd multiple of 128."""
+    return (128 - total + 128) % 256 - 128
+
+
 @case
 def arithmetic():
     sc = start("arithmetic", 0, seed=6)
@@ -362,6 +367,12 @@ def arithmetic():
     for index, period in enumerate(listen_periods):
         if index == 2:
             values_i, values_q = listen_data[1]
+        elif index == 0:
+            # Q dominates and its sum has bit 7 set with nothing below, so a Q sum
+            # off by 128 in any lane moves the magnitude across THRESHOLD
+            values_i = 101 + np.round(rng.normal(0, 20, PERIOD)).astype(int)
+            values_q = -300 + np.round(rng.normal(0, 20, PERIOD)).astype(int)
+            values_q[-1] += q_sum_edge(values_q.sum())
         else:
             values_i = 300 + np.round(rng.normal(0, 20, PERIOD)).astype(int)
             values_q = -101 + np.round(rng.normal(0, 20, PERIOD)).astype(int)
@@ -467,6 +478,16 @@ def ring():
     sc.idle_words(6, junk=True)
     sc.word(sc.cursor, 1, 0, 0x7777)
     sc.cursor += 1
+
+    # a write header directly followed by another header is discarded
+    sc.word(sc.cursor, 1, 1, (WRITE << 14) | (OWN_CODE + 2))
+    sc.cursor += 1
+    sc.read(OWN_CODE + 3, hop=3, data=0xC3C3)
+    sc.word(sc.cursor, 1, 1, (WRITE << 14) | (OWN_CODE + 4))
+    sc.cursor += 1
+    sc.write(OWN_CODE + 5, 0x3C3C)
+    for word in (2, 4, 5):
+        sc.read(OWN_CODE + word)
 
     # fields are clamped and read back clamped; read-only and unlisted addresses ignore writes
     for address, value in ((CODES_SEARCHED, 0), (CODES_SEARCHED, 20), (CODES_SEARCHED, 0x25),
@@ -831,6 +852,18 @@ def reset_ring():
         sc.ring_reset(word + 1 + step, RING_RESET_CYCLES)
         sc.at(word + 1 + step + RING_RESET_CYCLES + 3)
 
+    # ring_rst_n two ring cycles after an APPLY's data word, at several clk phases, so
+    # that some fall inside the compute domain's four-cycle check of the request. Every
+    # such APPLY is dropped, and a kept one would bring frames of 9 periods.
+    for phase_ps in (200, 500, 800, 1500, 3000, 5000):
+        cycle = sc.near(sc.cursor + 20, 12)
+        while abs(request_phase(cycle + 6) - phase_ps) > 150:
+            cycle = sc.near(cycle + 1, 12)
+        sc.write(FRAME_LENGTH, 9)
+        word = sc.apply()
+        sc.ring_reset(word + 3, RING_RESET_CYCLES)
+        sc.at(word + 3 + RING_RESET_CYCLES + 3)
+
     # a clean configuration with complete searches, then cancellation with code 0
     sc.near(sc.cursor + 20, 60)
     sc.configure(**dict(config, frame_length=13))
@@ -846,6 +879,12 @@ def reset_ring():
 
     sc.set_length(bins_end(first_chip, (late[28] - first_chip) // PERIOD) + 10)
     return sc
+
+
+def request_phase(ring_cycle):
+    """Time from the ring edge that opens ring_cycle to the next clk edge, in ps."""
+    edge = ring_sample(ring_cycle - 1)
+    return -edge % CLK_PS
 
 
 def random_config(rng):
