@@ -38,13 +38,21 @@ FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
 SCAN_DB := $(FLOW_DIR)/2_2_scan.odb
 GRID_DB := $(FLOW_DIR)/2_3_grid.odb
 GLOBAL_PLACE_DB := $(FLOW_DIR)/3_1_global_place.odb
-PLACE_DB := $(FLOW_DIR)/3_2_place.odb
+CHAINS_DB := $(FLOW_DIR)/3_2_chains.odb
+PLACE_DB := $(FLOW_DIR)/3_3_place.odb
+CLOCK_TREE_DB := $(FLOW_DIR)/4_1_clock_tree.odb
+REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
+GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
+ROUTE_DB := $(FLOW_DIR)/5_2_route.odb
+FINAL_DIR := $(CURDIR)/build/final
+FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
 export SYNTH_DB
 
 # Each stage runs again only when the content of its inputs or the flow settings differ from
 # the last successful run's, recorded as a hash in its stamp. Dates are never compared.
 SETTINGS := $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY NUM_CORES,$(name)=$($(name)))
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN NUM_CORES,$(name)=$($(name)))
 # $(call stage,name,inputs,outputs,command,settings)
 define stage
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
@@ -60,12 +68,13 @@ define stage
 	fi
 endef
 
-# $(call openroad_stage,name,script,input database,output database)
+# $(call openroad_stage,name,script,input database,output database,other inputs)
 define openroad_stage
-$(call stage,$(1),$(2) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
+$(call stage,$(1),$(2) $(5) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
 endef
 
-.PHONY: synth floorplan floorplan_stage scan grid global_place detail_place place constraints check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan floorplan_stage scan grid global_place scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \
+	clock_tree cts repair global_route detail_route route final_stage final gds
 
 # synthesis
 SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl $(FLOW_SDC)
@@ -93,13 +102,80 @@ grid: scan
 global_place: grid
 	$(call openroad_stage,global_place,flow/global_place.tcl,$(GRID_DB),$(GLOBAL_PLACE_DB))
 
-detail_place: global_place
-	$(call openroad_stage,detail_place,flow/detail_place.tcl,$(GLOBAL_PLACE_DB),$(PLACE_DB))
+scan_chains: global_place
+	$(call openroad_stage,scan_chains,flow/scan_chains.tcl,$(GLOBAL_PLACE_DB),$(CHAINS_DB),flow/scan_trace.tcl)
+
+detail_place: scan_chains
+	$(call openroad_stage,detail_place,flow/detail_place.tcl,$(CHAINS_DB),$(PLACE_DB))
 
 place: detail_place
 	$(call stage,place_report,flow/place_report.tcl flow/load.tcl $(FUNC_SDC) $(PLACE_DB),$(REPORT_DIR)/place_timing.txt,\
 	  PREVIOUS_DB=$(PLACE_DB) REPORT_SDC=$(FUNC_SDC) $(OPENROAD) flow/place_report.tcl)
 	@cat $(REPORT_DIR)/place_summary.txt
+
+# clock tree, then setup and hold repair against the port budgets of the built tree
+clock_tree: detail_place
+	$(call openroad_stage,clock_tree,flow/clock_tree.tcl,$(PLACE_DB),$(CLOCK_TREE_DB),flow/scan_trace.tcl flow/clock_arrival.tcl)
+
+repair: clock_tree
+	$(call openroad_stage,repair,flow/repair.tcl,$(CLOCK_TREE_DB),$(REPAIR_DB))
+
+# $(call timing_reports,stage,database,parasitics)
+define timing_reports
+	$(call stage,$(1)_timing,flow/timing_report.tcl flow/load.tcl $(FUNC_SDC) $(2),$(REPORT_DIR)/$(1)_slow_timing.txt $(REPORT_DIR)/$(1)_fast_timing.txt,\
+	  for corner in slow fast; do PREVIOUS_DB=$(2) REPORT_SDC=$(FUNC_SDC) CORNER=$$corner REPORT_STAGE=$(1) PARASITICS=$(3) \
+	    $(OPENROAD) flow/timing_report.tcl; done)
+endef
+
+# $(call clock_reports,stage,database,extract)
+define clock_reports
+	$(call stage,$(1)_clocks,flow/clock_report.tcl flow/clock_arrival.tcl flow/load.tcl $(FUNC_SDC) $(2),$(REPORT_DIR)/$(1)_clocks.txt,\
+	  rm -f $(REPORT_DIR)/$(1)_clocks.txt && for corner in slow typ fast; do PREVIOUS_DB=$(2) REPORT_SDC=$(FUNC_SDC) CORNER=$$corner \
+	    REPORT_STAGE=$(1) EXTRACT=$(if $(3),1,0) $(OPENROAD) flow/clock_report.tcl; done)
+endef
+
+cts: repair
+	$(call clock_reports,cts,$(REPAIR_DB))
+	$(call timing_reports,cts,$(REPAIR_DB),placement)
+	@cat $(REPORT_DIR)/cts_clocks.txt
+	@grep -h "^cts " $(REPORT_DIR)/timing_summary.txt | tail -n 2
+
+# routing
+global_route: repair
+	$(call openroad_stage,global_route,flow/global_route.tcl,$(REPAIR_DB),$(GLOBAL_ROUTE_DB))
+
+detail_route: global_route
+	$(call openroad_stage,detail_route,flow/detail_route.tcl,$(GLOBAL_ROUTE_DB),$(ROUTE_DB))
+
+route: detail_route
+	@grep -h "^global_route " $(REPORT_DIR)/timing_summary.txt | tail -n 1
+	@grep -h "router violations" $(LOG_DIR)/detail_route.log
+
+# fill, the final database and its reports
+final_stage: detail_route
+	@mkdir -p $(FINAL_DIR)
+	$(call openroad_stage,final,flow/final.tcl,$(ROUTE_DB),$(FINAL_DB),flow/scan_trace.tcl $(REPORT_DIR)/scan_chains.txt)
+
+final: final_stage
+	$(call stage,final_report,flow/final_report.tcl flow/load.tcl $(FINAL_DB),$(REPORT_DIR)/final_summary.txt,\
+	  PREVIOUS_DB=$(FINAL_DB) $(OPENROAD) flow/final_report.tcl)
+	$(call clock_reports,final,$(FINAL_DB),1)
+	$(call timing_reports,final,$(FINAL_DB),extracted)
+	@cat $(REPORT_DIR)/final_summary.txt $(REPORT_DIR)/final_clocks.txt
+	@grep -h "^final " $(REPORT_DIR)/timing_summary.txt | tail -n 2
+
+# GDS, with the cells' and the memories' layouts merged in
+# The technology file names its LEFs relative to the DEF's folder, so it is written there.
+KLAYOUT_TECH := $(FINAL_DIR)/$(DESIGN_NAME).lyt
+gds: final_stage
+	$(call stage,gds,flow/check_gds.py $(FINAL_DB) $(KLAYOUT_TECH_FILE),$(FINAL_GDS),\
+	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $(KLAYOUT_TECH) \
+	    --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FINAL_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DIR)/$(DESIGN_NAME).def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FINAL_GDS) -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py && \
+	  klayout -zz -rd gds=$(FINAL_GDS) -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) -r flow/check_gds.py)
+	@tail -n 3 $(LOG_DIR)/gds.log
 
 # sign-off modes on the placed design
 constraints: detail_place
@@ -119,7 +195,7 @@ clean-flow:
 # continuous integration: lock, design and bench, the flow through placement, early sign-off
 SIGNOFF_CONFIG := signoff/cranesbill_mis.toml
 SIGNOFF_OUT := build/signoff
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-signoff ci-early
 

@@ -32,8 +32,8 @@ export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export SYNTH_REPEATABLE_BUILD = 1
 
 # floorplan
-export DIE_WIDTH = 2080
-export DIE_HEIGHT = 1040
+export DIE_WIDTH = 2280
+export DIE_HEIGHT = 1140
 export CORE_MARGIN = 10
 export MACRO_HALO = 20
 export PIN_LAYER_NORTH_SOUTH = Metal2
@@ -43,3 +43,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# timing repair after the clock tree
+export SETUP_MARGIN = 0.1
+export HOLD_MARGIN = 0.03

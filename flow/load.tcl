@@ -1,8 +1,10 @@
-# libraries, one corner each for setup and hold
-proc read_libraries {} {
-  define_corners slow fast
-  foreach file $::env(SLOW_LIB_FILES) { read_liberty -corner slow $file }
-  foreach file $::env(FAST_LIB_FILES) { read_liberty -corner fast $file }
+# libraries, one corner each for setup and hold unless others are named
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set files [dict get {slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES} $corner]
+    foreach file $::env($files) { read_liberty -corner $corner $file }
+  }
 }
 
 # constraints
@@ -35,4 +37,20 @@ proc load_stage {database sdc} {
   read_db $database
   read_constraints $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# a stage after the clock tree
+# The port budgets count from the mean clock arrival, so the SDC is read once the tree has
+# wires. The first estimate runs before any clock exists, because clock nets get no wires
+# while their clock is ideal. The second gives them the clock wire values.
+proc load_clocked_stage {database sdc {corners {slow fast}}} {
+  read_libraries $corners
+  read_db $database
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 }

@@ -3,6 +3,7 @@
 that make exports from flow/config.mk in the environment."""
 
 import os
+import re
 import sys
 
 try:
@@ -67,6 +68,124 @@ def side_of(box, die):
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+REPEATER = re.compile(r"^sg13g2_(buf_|dlygate|dlyb|inv_)")
+FIRST_STAGE = re.compile(r"^(.*_sync/)first_stage$|^(.*_rst_sync/)(a?sync)_first$")
+CLK_CHAINS = 8
+CHAINS = 9
+
+
+def is_flop(inst):
+    return inst.getMaster().getName().startswith("sg13g2_sdf")
+
+
+def register(inst):
+    return re.sub(r"\$.*$", "", plain(inst.getName()))
+
+
+def source_port(net, through_gates):
+    """The input port behind a net, through buffers (and clock gates), with the inversions counted."""
+    inverted = False
+    while net is not None:
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName(), inverted
+        driver = net.getFirstOutput()
+        if driver is None:
+            return None, inverted
+        inst = driver.getInst()
+        name = inst.getMaster().getName()
+        if through_gates and name.startswith("sg13g2_slgcp"):
+            net = inst.findITerm("CLK").getNet()
+        elif REPEATER.match(name):
+            inverted ^= name.startswith("sg13g2_inv_")
+            net = inst.findITerm("A").getNet()
+        else:
+            return None, inverted
+    return None, inverted
+
+
+def scan_loads(net):
+    """Scan inputs and scan outputs reached from a net through repeaters."""
+    found = []
+    pending = [(net, False)]
+    while pending:
+        net, inverted = pending.pop()
+        for bterm in net.getBTerms():
+            if bterm.getName().startswith("scan_out"):
+                found.append(("port", bterm.getName(), inverted))
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            name = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SCD":
+                found.append(("flop", inst, inverted))
+            elif REPEATER.match(name):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append((output.getNet(), inverted ^ name.startswith("sg13g2_inv_")))
+    return found
+
+
+def check_scan(block):
+    """Chains, their clocks and ends, and the scan enable at every flop."""
+    flops = [inst for inst in block.getInsts() if is_flop(inst)]
+    by_register = {register(inst): inst for inst in flops}
+    second_of = {}
+    for name, inst in by_register.items():
+        match = FIRST_STAGE.match(name)
+        if match:
+            prefix, reset_prefix, kind = match.groups()
+            second = f"{prefix}q" if prefix else f"{reset_prefix}{kind}_second"
+            if check(second in by_register, f"synchronizer stage {name} has no second stage {second}"):
+                second_of[inst.getName()] = by_register[second]
+    clock_of = {}
+    for inst in flops:
+        clock, inverted = source_port(inst.findITerm("CLK").getNet(), True)
+        clock_of[inst.getName()] = clock
+        check(clock in ("clk", "ring_clk") and not inverted, f"flop {plain(inst.getName())} is clocked by {clock}{' inverted' if inverted else ''}")
+        enable, inverted = source_port(inst.findITerm("SCE").getNet(), False)
+        check(enable == "scan_en" and not inverted, f"flop {plain(inst.getName())} has its scan enable from {enable}")
+
+    seen = set()
+    lengths = []
+    for index in range(CHAINS):
+        bterm = block.findBTerm(f"scan_in[{index}]")
+        if not check(bterm is not None and bterm.getNet() is not None, f"scan_in[{index}] is not connected"):
+            lengths.append(0)
+            continue
+        net = bterm.getNet()
+        chain = []
+        while True:
+            loads = scan_loads(net)
+            if not check(len(loads) == 1, f"chain {index} forks or breaks after {len(chain)} flops ({len(loads)} scan loads)"):
+                break
+            kind, target, inverted = loads[0]
+            check(not inverted, f"chain {index} is inverted after {len(chain)} flops")
+            if kind == "port":
+                check(target == f"scan_out[{index}]", f"chain {index} ends at {target}")
+                break
+            if not check(target.getName() not in seen, f"flop {plain(target.getName())} is in two chains or twice in one"):
+                break
+            seen.add(target.getName())
+            chain.append(target)
+            net = target.findITerm("Q").getNet()
+        lengths.append(len(chain))
+        clocks = {clock_of.get(inst.getName()) for inst in chain}
+        expected = "clk" if index < CLK_CHAINS else "ring_clk"
+        check(clocks <= {expected}, f"chain {index} holds flops of {sorted(str(c) for c in clocks)}, not {expected} alone")
+        for position, inst in enumerate(chain):
+            if inst.getName() in second_of:
+                following = chain[position + 1] if position + 1 < len(chain) else None
+                check(following is not None, f"chain {index} ends on the synchronizer stage {register(inst)}")
+                check(following is None or following.getName() == second_of[inst.getName()].getName(),
+                      f"synchronizer stage {register(inst)} shifts into something other than its second stage")
+    check(len(seen) == len(flops), f"{len(flops) - len(seen)} flops are in no chain")
+    clk_lengths = lengths[:CLK_CHAINS]
+    check(max(clk_lengths) - min(clk_lengths) <= 2, f"clk chains are not balanced: {clk_lengths}")
+    print(f"scan chains {lengths}, {len(second_of)} synchronizers")
 
 
 def main():
@@ -203,6 +322,8 @@ def main():
                 for box in pin.getBoxes():
                     check(box.getTechLayer().getName() == TOP_SUPPLY_LAYER,
                           f"supply pin {bterm.getName()} is on {box.getTechLayer().getName()}, not {TOP_SUPPLY_LAYER}")
+
+    check_scan(block)
 
     # utilization, reported only: the target applies to the final layout
     cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts())

@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] load.tcl]
+load_clocked_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# layers
+# Clock nets that reach no flop (the trunk, the branches and the upper tree) stay on
+# Metal4 and Metal5. The router keeps the signal range for the leaf nets.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# global route
+# The route is written even when it overflows, so that its congestion can be read, and the
+# stage fails after that. Every overflowing gcell is a marker in the congestion report.
+pin_access
+set congestion $::env(REPORT_DIR)/congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+set overflow 0
+if {[file exists $congestion]} {
+  set input [open $congestion]
+  set overflow [regexp -all -line {^\s*violation type:} [read $input]]
+  close $input
+}
+puts "congested gcells: $overflow"
+
+# layers of the trunk and one leaf net
+foreach pattern {clock_trunk_* clock_*_1 clknet_leaf_*} {
+  set layers {}
+  foreach net [$block getNets] {
+    if {![string match $pattern [$net getName]]} continue
+    foreach guide [$net getGuides] { dict incr layers [[$guide getLayer] getName] }
+    break
+  }
+  puts "route guides of the first $pattern net: $layers"
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+set antennas [check_antennas -report_file $::env(REPORT_DIR)/global_route_antennas.txt]
+puts "antenna violations after repair: $antennas"
+
+# timing on the global route
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+set summary [open $::env(REPORT_DIR)/timing_summary.txt a]
+puts $summary [format "%-14s %-20s %-5s %-13s setup WNS %7.3f TNS %9.3f (%d failing)  hold WNS %7.3f TNS %8.3f (%d failing)" \
+  global_route flow both global_route \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] [sta::endpoint_violation_count min]]
+close $summary
+
+check_constraints
+write_db $::env(STAGE_DB)
+if {$overflow > 0} { error "global route overflows in $overflow gcells; see $congestion" }
