@@ -37,5 +37,24 @@ Placement figures use ideal clocks and placement parasitics.
      - not run
      - not run
      - 44,959 cells after synthesis, 916,194 um2 placed, 61.2% utilization
+   * - r03
+     - 0c74cd2
+     - detailed placement, 2,280 x 1,140 um die
+     - +0.204
+     - 0
+     - not run
+     - not run
+     - not run
+     - 917,431 um2 placed, 50.9% utilization
+   * - r04
+     - 0c74cd2
+     - clock tree and repair
+     - +0.222
+     - 0
+     - +0.021 (fast)
+     - not run
+     - not run
+     - 248 hold buffers added
 
-Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_.
+Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
+`r04 <r04_clock_tree.rst>`_.
