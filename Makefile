@@ -120,11 +120,12 @@ clock_tree: detail_place
 repair: clock_tree
 	$(call openroad_stage,repair,flow/repair.tcl,$(CLOCK_TREE_DB),$(REPAIR_DB))
 
-# $(call timing_reports,stage,database,parasitics)
+# $(call timing_reports,stage,database,parasitics,mode)
 define timing_reports
-	$(call stage,$(1)_timing,flow/timing_report.tcl flow/load.tcl $(FUNC_SDC) $(2),$(REPORT_DIR)/$(1)_slow_timing.txt $(REPORT_DIR)/$(1)_fast_timing.txt,\
-	  for corner in slow fast; do PREVIOUS_DB=$(2) REPORT_SDC=$(FUNC_SDC) CORNER=$$corner REPORT_STAGE=$(1) PARASITICS=$(3) \
-	    $(OPENROAD) flow/timing_report.tcl; done)
+	$(call stage,$(1)_$(4)_timing,flow/timing_report.tcl flow/load.tcl $(CURDIR)/constraints/$(DESIGN_NAME)_$(4).sdc $(2),\
+	  $(REPORT_DIR)/$(1)_$(4)_slow_timing.txt $(REPORT_DIR)/$(1)_$(4)_fast_timing.txt,\
+	  for corner in slow fast; do PREVIOUS_DB=$(2) REPORT_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_$(4).sdc CORNER=$$corner \
+	    REPORT_STAGE=$(1) PARASITICS=$(3) $(OPENROAD) flow/timing_report.tcl; done)
 endef
 
 # $(call clock_reports,stage,database,extract)
@@ -136,7 +137,7 @@ endef
 
 cts: repair
 	$(call clock_reports,cts,$(REPAIR_DB))
-	$(call timing_reports,cts,$(REPAIR_DB),placement)
+	$(call timing_reports,cts,$(REPAIR_DB),placement,func)
 	@cat $(REPORT_DIR)/cts_clocks.txt
 	@grep -h "^cts " $(REPORT_DIR)/timing_summary.txt | tail -n 2
 
@@ -160,9 +161,10 @@ final: final_stage
 	$(call stage,final_report,flow/final_report.tcl flow/load.tcl $(FINAL_DB),$(REPORT_DIR)/final_summary.txt,\
 	  PREVIOUS_DB=$(FINAL_DB) $(OPENROAD) flow/final_report.tcl)
 	$(call clock_reports,final,$(FINAL_DB),1)
-	$(call timing_reports,final,$(FINAL_DB),extracted)
+	$(call timing_reports,final,$(FINAL_DB),extracted,func)
+	$(call timing_reports,final,$(FINAL_DB),extracted,shift)
 	@cat $(REPORT_DIR)/final_summary.txt $(REPORT_DIR)/final_clocks.txt
-	@grep -h "^final " $(REPORT_DIR)/timing_summary.txt | tail -n 2
+	@grep -h "^final " $(REPORT_DIR)/timing_summary.txt | tail -n 4
 
 # GDS, with the cells' and the memories' layouts merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
@@ -195,7 +197,7 @@ clean-flow:
 # continuous integration: lock, design and bench, the flow through placement, early sign-off
 SIGNOFF_CONFIG := signoff/cranesbill_mis.toml
 SIGNOFF_OUT := build/signoff
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-early
 
@@ -206,3 +208,15 @@ ci-early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
 
 ci: ci-signoff ci-flow ci-early
+
+# the project's own checks on the final layout and netlist
+include scripts/checks.mk
+
+# full sign-off: the sign-off command on the final layout, then the own checks; every part
+# runs, and the target fails if any failed
+.PHONY: signoff
+signoff: gds final
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi

@@ -683,11 +683,17 @@ power grid.
 Power grid
 ----------
 
-The supplies are ``VDD`` and ``VSS``. The standard-cell rails are on Metal1. The
-grid has horizontal Metal5 stripes and vertical TopMetal1 stripes, and the
-TopMetal1 stripes are the block's supply pins. Metal5 stripes cross each SRAM
-and join its ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on Metal4, with
-``VDDARRAY!`` on ``VDD``. TopMetal2 is left to the SoC, and no signal is routed
+The supplies are ``VDD`` and ``VSS``. The standard-cell rails are on Metal1 and
+are fed from vertical TopMetal1 stripes through via stacks where the two cross.
+The TopMetal1 stripes are the block's supply pins. Horizontal Metal5 stripes are
+kept to the SRAMs, where they cross each macro and join its ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins on Metal4, with ``VDDARRAY!`` on ``VDD``.
+
+The plan had horizontal Metal5 stripes over the cells too. Each of them joined
+the Metal1 rail under it with a via stack at every routing pitch along the core,
+which left no vertical track on Metal2 to Metal4 under the stripe, and the first
+global route overflowed in 22,300 gcells. Without them the route has no
+overflow. TopMetal2 is left to the SoC, and no signal is routed
 above Metal5.
 
 The static drop must be at most 3% of the supply on each rail at the workload's

@@ -6,7 +6,7 @@ set corner $::env(CORNER)
 load_clocked_stage $::env(PREVIOUS_DB) $::env(REPORT_SDC) [list $corner]
 if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 set block [ord::get_db_block]
 set rows [sink_arrivals]

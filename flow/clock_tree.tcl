@@ -176,8 +176,8 @@ foreach net [concat $trunk_nets $branch_nets] {
 }
 
 # gated clocks
-# A gate over more than eight flops gets a tree of its own. One over eight or fewer drives
-# them directly, since the gate alone then matches the delay of a leaf buffer.
+# A gate over more than eight flops gets a tree of its own. One over eight or fewer is left
+# to the step after the tree builder, which would give it two levels.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
@@ -191,6 +191,52 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}] " "] 
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
+
+# stray leaves
+# The tree builder now and then puts a far sink into a leaf cluster (the ring reset
+# synchronizer, 900 um from its leaf buffer). Sinks over 400 um from their leaf buffer get
+# a buffer amid each group of them.
+set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
+set reach [ord::microns_to_dbu 400]
+set group_size [ord::microns_to_dbu 100]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] first first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_size} {
+        lset groups $index [concat [lindex $groups $index] [list [list $iterm $x $y]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} { lappend groups [list [list $iterm $x $y]] }
+  }
+  set index 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+    set stray [place_buffer "[$net getName]_stray_$index" $drive_master $x $y]
+    set stray_net [odb::dbNet_create $block "[$net getName]_stray_$index"]
+    $stray_net setSigType CLOCK
+    [$stray findITerm A] connect $net
+    [$stray findITerm X] connect $stray_net
+    foreach item $group {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $stray_net
+    }
+    puts "[$net getName]: [llength $group] far sinks on a buffer of their own"
+    incr index
+  }
+}
 
 # the clock gate right above a net, or none
 proc gate_above {net} {
@@ -206,8 +252,7 @@ proc gate_above {net} {
 
 # small gated clocks
 # A gate over eight or fewer flops gets one buffer amid them, because the gate cell alone
-# gives its flops too slow an edge.
-set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
+# gives its flops too slow an edge (0.154 ns at the typical corner).
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -235,9 +280,10 @@ foreach inst [$block getInsts] {
 }
 
 # macro clocks
-# Each macro clock pin joins the net that feeds the leaf buffer nearest to it, one buffer
-# ahead of the flops around it, so the read data leave the macro early enough for the
-# capture flops at its pins.
+# Each macro gets a buffer at its clock pins, fed from two levels above the leaf buffer
+# nearest to them, so the macro is clocked one buffer ahead of the flops around it and the
+# read data leave it early enough for the capture flops at its pins. The nets near the
+# leaves are full at eight loads, so the feed goes further up only where a net has room.
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -250,18 +296,37 @@ foreach inst [$block getInsts] {
   }
   if {$clocked && [clock_source $output] eq "clk" && [gate_above $output] eq ""} { lappend leaf_buffers $inst }
 }
-foreach iterm $macro_pins {
-  lassign [$iterm getAvgXY] found x y
+set fanout_limit 8
+set by_macro {}
+foreach iterm $macro_pins { dict lappend by_macro [$iterm getInst] $iterm }
+dict for {macro pins} $by_macro {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
   set best ""
   foreach inst $leaf_buffers {
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $inst] }
   }
-  set leaf [lindex $best 1]
-  $iterm connect [[$leaf findITerm A] getNet]
-  puts [format "%s/%s on %s, %.0f um from its leaf buffer" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[[$leaf findITerm A] getNet] getName] [ord::dbu_to_microns [lindex $best 0]]]
+  set net [[[lindex $best 1] findITerm A] getNet]
+  set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  while {[llength [$net getITerms]] > $fanout_limit} {
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  }
+  set feed [place_buffer "[$macro getName]_clock" $drive_master $x $y]
+  set feed_net [odb::dbNet_create $block "[$macro getName]_clock"]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect $net
+  [$feed findITerm X] connect $feed_net
+  foreach iterm $pins { $iterm connect $feed_net }
+  puts [format "%s clocked from %s, %.0f um from the nearest leaf buffer" [$macro getName] [$net getName] [ord::dbu_to_microns [lindex $best 0]]]
 }
 
 # legal placement
@@ -309,7 +374,7 @@ proc delay_ahead {inst count} {
     set delay [place_buffer "[$inst getName]_delay_$index" $tree_master [expr {$x - $index * 2 * [$tree_master getWidth]}] $y]
     [$inst findITerm A] disconnect
     [$delay findITerm A] connect $input
-    set net [odb::dbNet_create $block "[$inst getName]_delay_$index"]
+    set net [odb::dbNet_create $block "[$inst getName]_delay_${index}_net"]
     $net setSigType CLOCK
     [$delay findITerm X] connect $net
     [$inst findITerm A] connect $net
@@ -363,7 +428,6 @@ estimate_parasitics -placement
 # whose arrival makes up the difference, provided that net has room for one more load. The
 # buffer sits at the gate, so the long wire is driven by a tree buffer and the gate's clock
 # pin keeps a sharp edge.
-set fanout_limit 8
 set means [flop_means]
 set lifted 0
 dict for {group late_mean} $means {

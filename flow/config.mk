@@ -45,5 +45,5 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.60
 
 # timing repair after the clock tree
-export SETUP_MARGIN = 0.1
-export HOLD_MARGIN = 0.03
+export SETUP_MARGIN = 0.3
+export HOLD_MARGIN = 0.05

@@ -5,8 +5,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 if {![grt::have_routes]} { error "$::env(PREVIOUS_DB) has no global route" }
 
 # detailed route
-set arguments [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -bottom_routing_layer Metal1 \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1]
+set arguments [list -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1]
 detailed_route {*}$arguments
 
 # antennas

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # fill
 # Plain fill only, since decap cells break Metal1 spacing here.
-filler_placement sg13g2_fill_1 sg13g2_fill_2
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_placement -verbose
 
@@ -27,7 +27,24 @@ foreach chain $chains {
 }
 puts "scan chains as in scan_chains.txt: [lmap chain $chains {llength $chain}]"
 
+# names
+# The clock-tree stage named some buffers after the nets they drive, and Verilog cannot hold
+# a cell and a net of one name. Such cells take a suffix; nothing else changes.
+set nets {}
+foreach net [$block getNets] { dict set nets [$net getName] 1 }
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $nets $name]} continue
+  $inst rename "${name}_cell"
+  incr renamed
+}
+puts "cells renamed apart from nets: $renamed"
+foreach inst [$block getInsts] {
+  if {[dict exists $nets [$inst getName]]} { error "cell [$inst getName] has a net's name" }
+}
+
 # views
 write_db $::env(STAGE_DB)
 write_def [file rootname $::env(STAGE_DB)].def
-write_verilog [file rootname $::env(STAGE_DB)].v
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file rootname $::env(STAGE_DB)].v

@@ -33,20 +33,11 @@ if {[file exists $::env(REPORT_DIR)/route_drc.rpt]} {
   error "no router report $::env(REPORT_DIR)/route_drc.rpt"
 }
 
-# signal wire length
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { set length [expr {$length + [$wire getLength]}] }
-}
-
 set summary [open $::env(REPORT_DIR)/final_summary.txt w]
 puts $summary "final layout [file tail $::env(PREVIOUS_DB)] (flow/final_report.tcl)"
 puts $summary [format "cells              %d (%.0f um2), fill %d, macros %.0f um2" $cells $cell_area $fill $macro_area]
 puts $summary [format "utilization        %.1f%% of a %.0f um2 core" [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
 puts $summary [format "router markers     %d" $markers]
-puts $summary [format "signal wire        %.0f um" [ord::dbu_to_microns $length]]
 close $summary
 
 # picture

@@ -51,7 +51,7 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 set summary [open $::env(REPORT_DIR)/timing_summary.txt a]
-puts $summary [format "%-14s %-20s %-5s %-13s setup WNS %7.3f TNS %9.3f (%d failing)  hold WNS %7.3f TNS %8.3f (%d failing)" \
+puts $summary [format "%-14s %-6s %-5s %-13s setup WNS %7.3f TNS %9.3f (%d failing)  hold WNS %7.3f TNS %8.3f (%d failing)" \
   global_route flow both global_route \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] [sta::endpoint_violation_count min]]

@@ -11,18 +11,17 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # core grid
-# Metal1 rails under every row, horizontal Metal5 stripes and vertical TopMetal1 stripes.
+# Metal1 rails under every row, fed from vertical TopMetal1 stripes where the two cross.
 # The TopMetal1 stripes are the block's supply pins. TopMetal2 is left to the chip.
-# Each Metal5 stripe lies centred on a rail of its own net (VDD on the odd rails from the
-# core's lower edge, VSS on the even ones, 3.78 um apart) and is joined to it along its
-# length, because the stripe leaves no room for that rail's vias up to TopMetal1.
+# The horizontal Metal5 stripes are kept to the SRAMs. Over the cells, a Metal5 stripe
+# joined to the rail under it needs vias along its whole length, and that wall of Metal2 to
+# Metal4 pads closes every vertical track across it (22,000 overflowing gcells at global
+# route). Set between the rails instead, the stripes leave pdngen unable to feed the rails
+# beside them from TopMetal1.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 75.6 -offset [expr {3.78 * 9 - 1.0}] -starts_with POWER
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grids
 # The macros' VDD!, VDDARRAY! and VSS! pins are upright Metal4 bars, VDD! in the lower

@@ -8,12 +8,12 @@ switch $::env(PARASITICS) {
   placement {}
   extracted {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
   default { error "unknown parasitics $::env(PARASITICS)" }
 }
-set mode [file rootname [file tail $::env(REPORT_SDC)]]
-set path $::env(REPORT_DIR)/${stage}_${corner}_timing.txt
+set mode [lindex [split [file rootname [file tail $::env(REPORT_SDC)]] _] end]
+set path $::env(REPORT_DIR)/${stage}_${mode}_${corner}_timing.txt
 
 set report [open $path w]
 puts $report "$stage, $mode, $corner corner, propagated clocks, $::env(PARASITICS) parasitics (flow/timing_report.tcl)"
@@ -27,7 +27,7 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 >> $path
 
 set summary [open $::env(REPORT_DIR)/timing_summary.txt a]
-puts $summary [format "%-14s %-20s %-5s %-13s setup WNS %7.3f TNS %9.3f (%d failing)  hold WNS %7.3f TNS %8.3f (%d failing)" \
+puts $summary [format "%-14s %-6s %-5s %-13s setup WNS %7.3f TNS %9.3f (%d failing)  hold WNS %7.3f TNS %8.3f (%d failing)" \
   $stage $mode $corner $::env(PARASITICS) \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] [sta::endpoint_violation_count min]]

@@ -55,6 +55,16 @@ Placement figures use ideal clocks and placement parasitics.
      - not run
      - not run
      - 248 hold buffers added
+   * - r05
+     - the commit that follows a5e8ea3
+     - global route
+     - -0.104
+     - -0.382
+     - +0.033
+     - 22,300 gcells, then 0
+     - not run
+     - 252 hold buffers
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
-`r04 <r04_clock_tree.rst>`_.
+`r04 <r04_clock_tree.rst>`_,
+`r05 <r05_global_route.rst>`_.

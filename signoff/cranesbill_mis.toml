@@ -7,6 +7,11 @@ synth = "build/synth/cranesbill_mis.v"
 odb = "build/final/cranesbill_mis.odb"
 gds = "build/final/cranesbill_mis.gds"
 
+# The kit's extra DRC rules run on one core each and took over an hour on this die. They are
+# left out of the routine run, as at a release over 10,000 cells, and run on their own.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cranesbill_mis_func.sdc"]
@@ -166,3 +171,7 @@ reason = "a bank write's address and data are held until acknowledged and are ca
 scheme = "qualified"
 from = ["u_config.snapshot"]
 reason = "the hit list and search cycles snapshot is held in clk until acknowledged and is captured in ring_clk behind the synchronized snapshot request"
+
+[[retimed]]
+registers = ["u_stage*.u_buffer.write_data", "u_stage*.u_buffer.write_address", "u_stage*.sum_sample_i", "u_stage*.sum_sample_q", "u_stage*.sum_code", "u_stage*.read_address", "u_stage*.buffer_enable", "u_search.code_pipe", "u_input.period_listen"]
+reason = "synthesis merges registers that always hold the same value as another register (the period buffer's write registers and the stage's own copies, a search pipeline copy, the listen flag of the input unit), so these RTL registers have no partner in the netlist"
