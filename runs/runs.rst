@@ -56,7 +56,7 @@ Placement figures use ideal clocks and placement parasitics.
      - not run
      - 248 hold buffers added
    * - r05
-     - the commit that follows a5e8ea3
+     - 4b50dad
      - global route
      - -0.104
      - -0.382
@@ -64,7 +64,26 @@ Placement figures use ideal clocks and placement parasitics.
      - 22,300 gcells, then 0
      - not run
      - 252 hold buffers
+   * - r06
+     - between a5e8ea3 and 4b50dad
+     - GDS, sign-off run
+     - met (sign-off)
+     - 0
+     - -0.024 (fast)
+     - 0
+     - not finished
+     - 54.5% utilization
+   * - r07
+     - 4b50dad
+     - GDS, sign-off run
+     - +0.396 (sign-off)
+     - 0
+     - -0.114 (slow)
+     - 0
+     - 0
+     - 1,006,645 um2 cells, 54.49% utilization
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
-`r05 <r05_global_route.rst>`_.
+`r05 <r05_global_route.rst>`_,
+`r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_.

@@ -175,3 +175,19 @@ reason = "the hit list and search cycles snapshot is held in clk until acknowled
 [[retimed]]
 registers = ["u_stage*.u_buffer.write_data", "u_stage*.u_buffer.write_address", "u_stage*.sum_sample_i", "u_stage*.sum_sample_q", "u_stage*.sum_code", "u_stage*.read_address", "u_stage*.buffer_enable", "u_search.code_pipe", "u_input.period_listen"]
 reason = "synthesis merges registers that always hold the same value as another register (the period buffer's write registers and the stage's own copies, a search pipeline copy, the listen flag of the input unit), so these RTL registers have no partner in the netlist"
+
+# outline fixed at RTL freeze: a 2:1 die at 54% utilization, within one point
+[[goal]]
+figure = "die_width_um"
+min = 2280
+max = 2280
+
+[[goal]]
+figure = "die_height_um"
+min = 1140
+max = 1140
+
+[[goal]]
+figure = "utilisation_pct"
+min = 53
+max = 55
