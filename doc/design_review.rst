@@ -37,7 +37,7 @@ placement run. A row marked open has a part that no run covers yet.
      - The decrement and the read replacement sit between the ring input pins
        and the node register, within the 21.5 ns that the 18 ns port budgets
        leave. The frame markers keep a plain register.
-     - ring. Open: placement and sign-off timing with the ring port budgets.
+     - ring, and the ring port budgets in sign-off timing, run r07 (setup and hold met on every ring port path).
    * - D3
      - With ``FRAME_LENGTH`` 3 the next frame's stage 1 load window (cycles 769
        to 1024) overlaps stage 3's (517 to 772) on the single-port code bank,
@@ -81,7 +81,7 @@ placement run. A row marked open has a part that no run covers yet.
      - The rows' real extents are stated (1,465.66 um from the west core edge
        in the north row), and the eastern strip and the pin window are derived
        from the queried macro boxes plus halo.
-     - Open: the CI floorplan check. No bench run applies.
+     - The CI floorplan check (scripts/check_floorplan.py) on every placed database, and the sign-off macros and placement checks, run r07.
    * - D8
      - All I samples at -2048 against an all-one code give S = +2^19, which
        wraps in 20 bits, and S = 524,160 rounds to A = -2048 instead of +2048.
