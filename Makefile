@@ -118,11 +118,11 @@ clock_tree: detail_place
 	$(call openroad_stage,clock_tree,flow/clock_tree.tcl,$(PLACE_DB),$(CLOCK_TREE_DB),flow/scan_trace.tcl flow/clock_arrival.tcl)
 
 repair: clock_tree
-	$(call openroad_stage,repair,flow/repair.tcl,$(CLOCK_TREE_DB),$(REPAIR_DB))
+	$(call openroad_stage,repair,flow/repair.tcl,$(CLOCK_TREE_DB),$(REPAIR_DB),flow/macro_inputs.tcl)
 
 # $(call timing_reports,stage,database,parasitics,mode)
 define timing_reports
-	$(call stage,$(1)_$(4)_timing,flow/timing_report.tcl flow/load.tcl $(CURDIR)/constraints/$(DESIGN_NAME)_$(4).sdc $(2),\
+	$(call stage,$(1)_$(4)_timing,flow/timing_report.tcl flow/macro_inputs.tcl flow/load.tcl $(CURDIR)/constraints/$(DESIGN_NAME)_$(4).sdc $(2),\
 	  $(REPORT_DIR)/$(1)_$(4)_slow_timing.txt $(REPORT_DIR)/$(1)_$(4)_fast_timing.txt,\
 	  for corner in slow fast; do PREVIOUS_DB=$(2) REPORT_SDC=$(CURDIR)/constraints/$(DESIGN_NAME)_$(4).sdc CORNER=$$corner \
 	    REPORT_STAGE=$(1) PARASITICS=$(3) $(OPENROAD) flow/timing_report.tcl; done)
@@ -143,7 +143,7 @@ cts: repair
 
 # routing
 global_route: repair
-	$(call openroad_stage,global_route,flow/global_route.tcl,$(REPAIR_DB),$(GLOBAL_ROUTE_DB))
+	$(call openroad_stage,global_route,flow/global_route.tcl,$(REPAIR_DB),$(GLOBAL_ROUTE_DB),flow/macro_inputs.tcl)
 
 detail_route: global_route
 	$(call openroad_stage,detail_route,flow/detail_route.tcl,$(GLOBAL_ROUTE_DB),$(ROUTE_DB))
@@ -165,6 +165,7 @@ final: final_stage
 	$(call timing_reports,final,$(FINAL_DB),extracted,shift)
 	@cat $(REPORT_DIR)/final_summary.txt $(REPORT_DIR)/final_clocks.txt
 	@grep -h "^final " $(REPORT_DIR)/timing_summary.txt | tail -n 4
+	@grep -h "^macro inputs" $(REPORT_DIR)/timing_summary.txt | tail -n 4
 
 # GDS, with the cells' and the memories' layouts merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.

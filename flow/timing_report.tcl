@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] macro_inputs.tcl]
 
 # one corner a session, as sign-off times it
 set corner $::env(CORNER)
@@ -31,4 +32,18 @@ puts $summary [format "%-14s %-6s %-5s %-13s setup WNS %7.3f TNS %9.3f (%d faili
   $stage $mode $corner $::env(PARASITICS) \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] [sta::endpoint_violation_count min]]
+close $summary
+
+# memory inputs
+# The slew is held against the slow view's limit at every corner.
+set macro_pins [macro_inputs]
+lassign [macro_hold_slack $macro_pins $corner] corner slack endpoint
+lassign [worst_macro_slew $macro_pins] slew_pin ratio
+set line [format "macro inputs   %-6s %-5s %-13s hold WNS %7.3f at %s  slew %.0f%% of its limit at %s" \
+  $mode $corner $::env(PARASITICS) $slack $endpoint [expr {100 * $ratio}] $slew_pin]
+set report [open $path a]
+puts $report $line
+close $report
+set summary [open $::env(REPORT_DIR)/timing_summary.txt a]
+puts $summary $line
 close $summary
