@@ -889,13 +889,14 @@ RTL freeze
 
 The RTL is frozen at commit 759eebf, the last commit that changes rtl/. The
 first full pass to GDS and its sign-off runs called for no RTL change: their
-misses are hold and slew at SRAM inputs, which the physical flow repairs. From
+misses were hold and slew at SRAM inputs, which the physical flow repaired. From
 the freeze on, an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
 ``LANES`` is 48. The die is 2,280 x 1,140 um (2,599,200 um2), with a core of
-2,259.84 x 1,115.10 um (2,519,948 um2). On the routed layout of that die the
-standard cells without fill (1,006,645 um2) and the macros (366,415 um2) fill
-54.49% of the core. A die of 2,290 x 1,145 um (2,622,050 um2) would give 54.0%
-exactly. The difference is within one point of the target, so the outline is
-fixed at 2,280 x 1,140 um and is not changed afterwards.
+2,259.84 x 1,115.10 um (2,519,948 um2). On the routed layout of that die (run
+r08) the standard cells without fill (1,010,588 um2) and the macros
+(366,415 um2) fill 54.64% of the core. A die of about 2,294 x 1,147 um
+(2,631,218 um2) would give 54.0% exactly. The difference is within one point of
+the target, so the outline is fixed at 2,280 x 1,140 um and is not changed
+afterwards.

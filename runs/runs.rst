@@ -82,8 +82,19 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - 1,006,645 um2 cells, 54.49% utilization
+   * - r08
+     - 5f3ce84
+     - GDS, sign-off run
+     - +0.478 (sign-off)
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0
+     - 1,010,588 um2 cells, 54.64% utilization
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
-`r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_.
+`r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_,
+`r08 <r08_signoff_pass.rst>`_. ``signoff.csv`` holds the main figures of
+run r08, written by ``signoff run --record``.

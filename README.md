@@ -10,48 +10,48 @@ SRAMs, placed four times in a column on the SoC.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed design of run r07 (commit 4b50dad) on the
+The picture is the routed design of run r08 (commit 5f3ce84) on the
 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip.
 
 ## Status
 
-The design is not signed off. The first full pass reached a routed GDS, and its
-sign-off run (r07, commit 4b50dad) passed 26 checks, among them DRC, LVS,
-routing, antennas, gate-level simulation, equivalence, power and IR drop. Hold
-at a few SRAM inputs and slew at two code bank data pins are still open, and
-runs/signoff.csv has not been recorded; `signoff/pending` lists them with
-their figures. The RTL is frozen at commit 759eebf, and the die at
-2,280 x 1,140 um.
+The sign-off command gave SIGNOFF PASS on the routed layout of commit 5f3ce84
+(run r08, `build/signoff/full4`), and the project's own checks passed on the
+same layout. The RTL is frozen at commit 759eebf, and the die at
+2,280 x 1,140 um. The layout was built stage by stage in one build folder;
+`make signoff` has not yet been run in one piece from a clean checkout. The
+kit's extra DRC rules are left out of the routine run, as a release over 10,000
+cells leaves them out, and the hand-off views (LEF abstract, Liberty models,
+SPEF) and their model-accuracy check are not built yet.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| bench, all twelve runs bit-exact against the model | pass | pass | 4b50dad, r07 |
-| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 4b50dad, r07 (workload) |
-| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 4b50dad, r07 (workload) |
+| bench, all twelve runs bit-exact against the model | pass | pass | 5f3ce84, r08 |
+| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 5f3ce84, r08 (workload) |
+| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 5f3ce84, r08 (workload) |
 | range bins per period | equal to the lane count | 48 of 48 | 3352938, bench run workload |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 4b50dad, r07 |
-| coverage | 90% of lines and branches | 99.7% and 97.7% | 4b50dad, r07 |
-| cells after synthesis (logic, flops, gates) | about 32,000, at most 96,000 | 44,959 at 48 lanes | 4b50dad, r07 |
-| setup, 140 MHz, slow corner with OCV | met | +0.396 ns (fast +3.027, typical +2.858) | 4b50dad, r07 |
-| hold, every corner | met | -0.114 ns slow, -0.067 fast, -0.015 typical (open) | 4b50dad, r07 |
-| slew, capacitance, fanout | within limits | 2 SRAM pins over slew (open) | 4b50dad, r07 |
-| clock insertion and skew, every sink | at most 2.7 ns and 0.6 ns | 1.865 and 0.512 ns slow, 1.233 and 0.337 typical, 0.871 and 0.229 fast | 4b50dad, r07 (own check) |
-| utilization | 54% | 54.49% | 4b50dad, r07 |
-| outline | 2:1 rectangle | 2,280 x 1,140 um | 4b50dad, r07 |
-| static IR drop | at most 3% per rail | 0.12% (1.47 mV) at 112.8 mW | 4b50dad, r07 |
-| DRC, LVS, antennas | clean | 0, clean, 0 (the kit's extra DRC rules not run) | 4b50dad, r07 |
-| scan shift, nine chains | pass | 7,153 flops, 30,249 bits, no mismatch | 4b50dad, r07 (own check) |
-| no control output unknown after reset | pass | pass | 4b50dad, r07 (own check) |
-| north and south pins matched | within one track | 20 of 20 at offset 0 | 4b50dad, r07 (own check) |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 5f3ce84, r08 |
+| coverage | 90% of lines and branches | 99.7% and 97.7% | 5f3ce84, r08 |
+| cells after synthesis (logic, flops, gates) | about 32,000, at most 96,000 | 44,959 at 48 lanes | 5f3ce84, r08 |
+| setup, 140 MHz with OCV | met at every corner | +0.478 ns slow, +2.857 typical, +3.028 fast | 5f3ce84, r08 |
+| hold | met at every corner | +0.219 ns slow, +0.130 typical, +0.054 fast | 5f3ce84, r08 |
+| slew, capacitance, fanout | within limits | met | 5f3ce84, r08 |
+| clock insertion and skew, every sink | at most 2.7 ns and 0.6 ns | 1.865 and 0.514 ns slow, 1.233 and 0.337 typical, 0.871 and 0.229 fast | 5f3ce84, r08 (own check) |
+| port registers near the mean clock arrival | sign-off's bound | port skew 0.103 ns | 5f3ce84, r08 |
+| utilization | 54% | 54.64% | 5f3ce84, r08 |
+| outline | 2:1 rectangle | 2,280 x 1,140 um | 5f3ce84, r08 |
+| power on the workload | | 112.9 mW | 5f3ce84, r08 |
+| static IR drop | at most 3% per rail | 0.12% (1.48 mV) | 5f3ce84, r08 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 5f3ce84, r08 |
+| scan shift, nine chains | pass | 7,153 flops, 30,249 bits, no mismatch | 5f3ce84, r08 (own check) |
+| no control output unknown after reset | pass | pass | 5f3ce84, r08 (own check) |
+| north and south pins matched | within one track | 20 of 20 at offset 0 | 5f3ce84, r08 (own check) |
 | Liberty models within 5% of the routed block | slow, typical, fast | not built yet | |
 
-The kit's extra DRC rules run on one core each and had not finished after
-80 minutes on the first layout (r06), where the four that finished found
-nothing; the routine run leaves them out, as a release over 10,000 cells does.
-The hand-off views (LEF abstract, Liberty models, SPEF) are not written by the
-Makefile yet. The run records are in `runs/`.
+The run records are in `runs/`, and open items, when there are any, in
+`signoff/pending`.
 
 ## Building and testing
 
