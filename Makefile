@@ -63,8 +63,10 @@ define stage
 	else \
 	  rm -f $(FLOW_DIR)/$(1).stamp; \
 	  echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  start=$$(date +%s); \
 	  ( $(4) ) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
 	  echo "$$hash" > $(FLOW_DIR)/$(1).stamp; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/stage_times.txt; \
 	fi
 endef
 
@@ -77,7 +79,7 @@ endef
 	clock_tree cts repair global_route detail_route route final_stage final gds
 
 # synthesis
-SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth_keep.tcl $(FLOW_SDC)
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/abc_area.script flow/synth_keep.tcl $(FLOW_SDC)
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_DB) $(SYNTH_NETLIST),\
 	  $(ORFS) clean_synth && $(ORFS) synth && \
@@ -111,7 +113,9 @@ detail_place: scan_chains
 place: detail_place
 	$(call stage,place_report,flow/place_report.tcl flow/load.tcl $(FUNC_SDC) $(PLACE_DB),$(REPORT_DIR)/place_timing.txt,\
 	  PREVIOUS_DB=$(PLACE_DB) REPORT_SDC=$(FUNC_SDC) $(OPENROAD) flow/place_report.tcl)
+	$(call outline_report,place,$(PLACE_DB))
 	@cat $(REPORT_DIR)/place_summary.txt
+	@tail -n 1 $(REPORT_DIR)/place_outline/outline.txt
 
 # clock tree, then setup and hold repair against the port budgets of the built tree
 clock_tree: detail_place
@@ -119,6 +123,12 @@ clock_tree: detail_place
 
 repair: clock_tree
 	$(call openroad_stage,repair,flow/repair.tcl,$(CLOCK_TREE_DB),$(REPAIR_DB),flow/macro_inputs.tcl)
+
+# $(call outline_report,stage,database): cells, area and utilization, reported only
+define outline_report
+	$(call stage,$(1)_outline,scripts/outline.py scripts/check_common.py $(2),$(REPORT_DIR)/$(1)_outline/outline.txt,\
+	  $(OPENROAD_EXE) -python -no_init -no_splash -exit scripts/outline.py --odb $(2) --out $(REPORT_DIR)/$(1)_outline)
+endef
 
 # $(call timing_reports,stage,database,parasitics,mode)
 define timing_reports
@@ -160,10 +170,12 @@ final_stage: detail_route
 final: final_stage
 	$(call stage,final_report,flow/final_report.tcl flow/load.tcl $(FINAL_DB),$(REPORT_DIR)/final_summary.txt,\
 	  PREVIOUS_DB=$(FINAL_DB) $(OPENROAD) flow/final_report.tcl)
+	$(call outline_report,final,$(FINAL_DB))
 	$(call clock_reports,final,$(FINAL_DB),1)
 	$(call timing_reports,final,$(FINAL_DB),extracted,func)
 	$(call timing_reports,final,$(FINAL_DB),extracted,shift)
 	@cat $(REPORT_DIR)/final_summary.txt $(REPORT_DIR)/final_clocks.txt
+	@tail -n 1 $(REPORT_DIR)/final_outline/outline.txt
 	@grep -h "^final " $(REPORT_DIR)/timing_summary.txt | tail -n 4
 	@grep -h "^macro inputs" $(REPORT_DIR)/timing_summary.txt | tail -n 4
 
@@ -215,9 +227,12 @@ include scripts/checks.mk
 
 # full sign-off: the sign-off command on the final layout, then the own checks; every part
 # runs, and the target fails if any failed
+# RELEASE=1 runs the sign-off command with --release, which allows nothing open
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+
 .PHONY: signoff
 signoff: gds final
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi

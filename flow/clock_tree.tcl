@@ -94,7 +94,7 @@ proc place_buffer {name master x y} {
       set row_x [expr {[$other_box xMax] + $site}]
     }
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   $inst setOrient [$row getOrient]
   $inst setLocation $row_x [$box yMin]
   $inst setPlacementStatus FIRM

@@ -26,6 +26,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
 export ABC_AREA = 1
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 7142
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl

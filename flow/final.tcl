@@ -27,23 +27,6 @@ foreach chain $chains {
 }
 puts "scan chains as in scan_chains.txt: [lmap chain $chains {llength $chain}]"
 
-# names
-# The clock-tree stage named some buffers after the nets they drive, and Verilog cannot hold
-# a cell and a net of one name. Such cells take a suffix; nothing else changes.
-set nets {}
-foreach net [$block getNets] { dict set nets [$net getName] 1 }
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $nets $name]} continue
-  $inst rename "${name}_cell"
-  incr renamed
-}
-puts "cells renamed apart from nets: $renamed"
-foreach inst [$block getInsts] {
-  if {[dict exists $nets [$inst getName]]} { error "cell [$inst getName] has a net's name" }
-}
-
 # views
 write_db $::env(STAGE_DB)
 write_def [file rootname $::env(STAGE_DB)].def

@@ -2,9 +2,10 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage $::env(SYNTH_DB) $::env(FLOW_SDC)
 set block [ord::get_db_block]
 
-# synthesis buffers
-# Resizing after placement buffers what needs it, so every buffer that ABC left is dropped.
-# With no argument remove_buffers takes them all, which is safe only before the clock tree.
+# scan output buffers
+# Synthesis drives the nine scan outputs, tied low in the RTL, through buffers. They go here,
+# and the scan stage connects the chain ends. With no argument remove_buffers takes every
+# buffer, which is safe only before the clock tree.
 remove_buffers
 
 # die and core

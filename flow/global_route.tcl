@@ -43,7 +43,7 @@ foreach pattern {clock_trunk_* clock_*_1 clknet_leaf_*} {
 # Macro inputs still above 70% of their slew limit get a buffer at the pin, as after the
 # clock tree, since extraction at max RC reads them slower again.
 estimate_parasitics -global_routing
-set macro_pins [macro_inputs]
+set macro_pins [macro_pins data]
 repair_design -match_cell_footprint
 set over [macro_slews_over $macro_pins 0.7]
 puts "macro inputs above 70% of their slew limit: [llength $over]"

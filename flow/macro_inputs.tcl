@@ -1,28 +1,17 @@
 # memory input pins and their slew limits
 
-# every connected data, address and control input of the macros; clock pins aside
-proc macro_inputs {} {
+# connected inputs of the macros: the clock pins, or every data, address and control pin
+proc macro_pins {kind} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[string match *_CLK [get_property $pin lib_pin_name]]} continue
       if {[get_nets -quiet -of_objects $pin] eq ""} continue
-      lappend pins $pin
+      set clock [string match *_CLK [get_property $pin lib_pin_name]]
+      if {$clock == ($kind eq "clock")} { lappend pins $pin }
     }
   }
-  if {[llength $pins] == 0} { error "no macro inputs found" }
-  return $pins
-}
-
-proc macro_clock_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-      if {[string match *_CLK [get_property $pin lib_pin_name]]} { lappend pins $pin }
-    }
-  }
+  if {[llength $pins] == 0} { error "no macro $kind pins found" }
   return $pins
 }
 

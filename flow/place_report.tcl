@@ -11,30 +11,10 @@ report_tns -digits 3 >> $reports/place_timing.txt
 report_worst_slack -max -digits 3 >> $reports/place_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.txt
 
-# utilization: cells and macros over the core
-set block [ord::get_db_block]
-set cell_area 0
-set macro_area 0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-  }
-}
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-
 set summary [open $reports/place_summary.txt w]
 puts $summary "placement, [file rootname [file tail $::env(REPORT_SDC)]], slow corner, ideal clocks, placement parasitics (flow/place_report.tcl)"
 puts $summary [format "worst setup slack  %.3f ns" [sta::worst_slack -max]]
 puts $summary [format "total negative     %.3f ns" [sta::total_negative_slack -max]]
-puts $summary [format "cells              %d (%.0f um2), macros %.0f um2" $cells $cell_area $macro_area]
-puts $summary [format "utilization        %.1f%% of a %.0f um2 core" [expr {100 * ($cell_area + $macro_area) / $core_area}] $core_area]
 close $summary
 
 # picture

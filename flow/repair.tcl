@@ -7,7 +7,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Wires to the macro pins come out up to 1.4 times slower once routed and extracted at max
 # RC, and the pin limit is 0.595 ns at the slow corner. So every macro input above half its
 # limit here gets a strong buffer placed at the pin.
-set macro_pins [macro_inputs]
+set macro_pins [macro_pins data]
 repair_design -match_cell_footprint
 set over [macro_slews_over $macro_pins 0.5]
 puts "macro inputs above half their slew limit: [llength $over]"
@@ -22,7 +22,7 @@ repair_design -match_cell_footprint
 # hold uncertainty on the macro clock pins. Sign-off read these pins up to 0.16 ns worse
 # than the placement estimate, because their hold requirement grows with the input slew.
 set macro_hold_margin 0.15
-set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [macro_clock_pins]
+set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [macro_pins clock]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
 

@@ -36,7 +36,7 @@ close $summary
 
 # memory inputs
 # The slew is held against the slow view's limit at every corner.
-set macro_pins [macro_inputs]
+set macro_pins [macro_pins data]
 lassign [macro_hold_slack $macro_pins $corner] corner slack endpoint
 lassign [worst_macro_slew $macro_pins] slew_pin ratio
 set line [format "macro inputs   %-6s %-5s %-13s hold WNS %7.3f at %s  slew %.0f%% of its limit at %s" \

@@ -20,6 +20,12 @@ SRAM_CORES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_beh
 OUTPUT_DELAY = "0.1"
 
 
+# cells that are not counted: fill and decap (CORE SPACER in this kit), taps and end caps
+UNCOUNTED_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT",
+                   "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
+UNCOUNTED_NAMES = re.compile(r"(fill|decap|tap)", re.I)
+
+
 class CheckError(Exception):
     pass
 
@@ -87,6 +93,30 @@ def main(name, body):
     REPORT.write(verdict)
     print(verdict)
     sys.exit(0 if passed else 1)
+
+
+def layout_areas(block):
+    unit = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    areas = {"cells": 0, "cell_area": 0.0, "macros": 0, "macro_area": 0.0, "left_out": 0, "unplaced": 0,
+             "core_area": core.dx() * core.dy() / unit ** 2}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / unit ** 2
+        if not inst.isPlaced():
+            areas["unplaced"] += 1
+        if master.isBlock():
+            areas["macro_area"] += area
+            areas["macros"] += 1
+        elif master.getType() in UNCOUNTED_TYPES or UNCOUNTED_NAMES.search(master.getName()):
+            areas["left_out"] += 1
+        else:
+            areas["cell_area"] += area
+            areas["cells"] += 1
+    if areas["core_area"] <= 0:
+        raise CheckError("the core has no area")
+    areas["utilization"] = 100.0 * (areas["cell_area"] + areas["macro_area"]) / areas["core_area"]
+    return areas
 
 
 def prepare_cell_models(work):

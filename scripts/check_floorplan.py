@@ -11,6 +11,9 @@ try:
 except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-exit", *sys.argv])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_common import layout_areas
+
 # floorplan targets
 ASPECT_RATIO = 2.0
 MIN_HALO_UM = 20.0
@@ -326,8 +329,7 @@ def main():
     check_scan(block)
 
     # utilization, reported only: the target applies to the final layout
-    cell_area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts())
-    print(f"utilization {100 * cell_area / (core.dx() * core.dy()):.1f}% (cells and macros over the core)")
+    print(f"utilization {layout_areas(block)['utilization']:.1f}% (cells and macros over the core, fill aside)")
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import os
-import re
 import sys
 
 try:
@@ -10,13 +9,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", *sys.argv])
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, need_file
-
-# cells that are not counted: fill and decap (CORE SPACER in this kit), taps and end caps
-UNCOUNTED_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST", "ENDCAP_TOPLEFT",
-                   "ENDCAP_TOPRIGHT", "ENDCAP_BOTTOMLEFT", "ENDCAP_BOTTOMRIGHT"}
-UNCOUNTED_NAMES = re.compile(r"(fill|decap|tap)", re.I)
-
+from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, layout_areas, main, need_file
 
 def body():
     parser = argparse.ArgumentParser(description="utilization and outline ratio of the layout")
@@ -48,26 +41,11 @@ def body():
     if die_height <= 0 or core_area <= 0:
         raise CheckError("the die or the core has no area")
 
-    cell_area = 0.0
-    macro_area = 0.0
-    cells = 0
-    macros = 0
-    left_out = 0
-    unplaced = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        area = master.getWidth() * master.getHeight() / unit ** 2
-        if not inst.isPlaced():
-            unplaced += 1
-        if master.isBlock():
-            macro_area += area
-            macros += 1
-        elif master.getType() in UNCOUNTED_TYPES or UNCOUNTED_NAMES.search(master.getName()):
-            left_out += 1
-        else:
-            cell_area += area
-            cells += 1
-    utilization = 100.0 * (cell_area + macro_area) / core_area
+    areas = layout_areas(block)
+    cells, cell_area = areas["cells"], areas["cell_area"]
+    macros, macro_area = areas["macros"], areas["macro_area"]
+    left_out, unplaced = areas["left_out"], areas["unplaced"]
+    utilization = areas["utilization"]
     ratio = die_width / die_height
     ratio_error = 100.0 * abs(ratio - args.ratio) / args.ratio
 

@@ -86,3 +86,9 @@ max = 1045
 [[goal]]
 figure = "bench_search_cycles"
 max = 32832
+
+# outline, fixed at RTL freeze: 2,280 x 1,140 um, a 2:1 rectangle at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2599000
+max = 2599400
