@@ -75,7 +75,7 @@ define openroad_stage
 $(call stage,$(1),$(2) $(5) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
 endef
 
-.PHONY: synth floorplan floorplan_stage scan grid global_place scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \
+.PHONY: synth unit-cells floorplan floorplan_stage scan grid global_place scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \
 	clock_tree cts repair global_route detail_route route final_stage final gds
 
 # synthesis
@@ -87,6 +87,12 @@ synth:
 	  mkdir -p $(dir $(SYNTH_NETLIST)) && cp $(ORFS_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST))
 	$(call stage,synth_report,flow/synth_report.tcl $(SYNTH_DB),$(REPORT_DIR)/synth_cells.txt,$(OPENROAD) flow/synth_report.tcl)
 	@head -n 12 $(REPORT_DIR)/synth_cells.txt
+
+# cells and flops by unit, from a hierarchical synthesis of its own, for the specification
+UNIT_CELLS_WORK := $(CURDIR)/build/unit_cells
+unit-cells:
+	$(ORFS) WORK_HOME=$(UNIT_CELLS_WORK) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 synth
+	$(PYTHON_EXE) scripts/unit_cells.py $(UNIT_CELLS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt
 
 # floorplan, scan replacement and power grid
 floorplan: grid
@@ -220,10 +226,11 @@ ci-signoff:
 ci-early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
 
-ci: ci-signoff ci-flow ci-early
+ci: ci-signoff column ci-flow ci-early
 
 # the project's own checks on the final layout and netlist
 include scripts/checks.mk
+include scripts/column.mk
 
 # full sign-off: the sign-off command on the final layout, then the own checks; every part
 # runs, and the target fails if any failed

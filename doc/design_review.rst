@@ -127,7 +127,9 @@ placement run. A row marked open has a part that no run covers yet.
      - serious
      - The hop count of each header is decremented whether or not the node is
        in ring reset. Only acting on packets stops in reset.
-     - reset_ring
+     - reset_ring, and the column run (``make column``), which holds the
+       first, second and last of four instances each alone in ring reset
+       with reads of every node in flight
    * - R2
      - A frame ended by a missed listen flag left the search running with no
        frame, so a bank write was executed at once under the running search,
@@ -151,9 +153,11 @@ placement run. A row marked open has a part that no run covers yet.
        non-zero (60 in six bits), and the SoC cannot tell whether a node acted.
      - minor
      - The hop count is 6-bit two's complement and the SoC sends 0 to 31. A
-       returned count is negative if a node acted on a unicast packet, zero or
-       positive if none did.
-     - ring
+       returned count is negative if the packet passed the node it was
+       addressed to, zero or positive if it was addressed beyond the column. A
+       node in ring reset does not act, which the count does not show (found
+       by the column run and written into the interface).
+     - ring, column
    * - R5
      - A broadcast APPLY whose data word reaches the first instance 450 ns
        before its listen chip must be taken there and by the second instance,
@@ -164,8 +168,9 @@ placement run. A row marked open has a part that no run covers yet.
        sends a broadcast APPLY at least 520 ns (400 ns plus three ring hops)
        before the listen chip reaches the first instance, or accepts that the
        instances switch in different frames.
-     - ring, for one instance. Open: the column of four, which the testbench
-       does not hold.
+     - ring, for one instance, and the column run (``make column``) for four:
+       broadcast APPLYs at 520 ns, one ring cycle later and at every 40 ns of
+       lead below, each instance taking every APPLY in one frame
    * - R6
      - The plan did not say whether a chip with ``smp_valid`` low is skipped,
        held or zeroed, nor whether ``rb_valid`` marks bins that contain one, so

@@ -232,9 +232,12 @@ words are still forwarded.
 A node acts on a write or read whose hop count is exactly 0 on arrival, and on
 every broadcast write whatever its hop count. A node in reset acts on nothing.
 The SoC sends hop counts from 0 to 31. The count returned from the end of the
-column is negative if a node acted on a unicast packet and zero or positive if
-none did. In a column of four, a read of instance i sent with count i returns
-with count i - 4.
+column is negative if the packet passed the node it was addressed to, and zero
+or positive if it was addressed beyond the column. The addressed node acted
+unless it was in ring reset, in which case a read returns its data field
+unchanged, and the SoC cannot tell the two cases apart by the count. In a
+column of four, a read of instance i sent with count i returns with count
+i - 4.
 
 After ``ring_rst_n`` is released, a word sampled at the ring input pins at the
 fourth rising edge of ``ring_clk`` or later is acted on. A word sampled at the
@@ -439,7 +442,7 @@ listen period at every cyclic lag. For code k and lag l the sum is
     S = sum over n = 0 to 255 of x[n] c_k[(n - l) mod 256]
 
 with c = +1 for a stored 0 and -1 for a stored 1, kept in 21 bits for I and Q.
-Its magnitude is max(|S_I|, |S_Q|) + (min(|S_I|, |S_Q|) >> 1). A candidate is
+Its magnitude is ``max(|S_I|, |S_Q|) + (min(|S_I|, |S_Q|) >> 1)``. A candidate is
 a hit if its magnitude is above ``THRESHOLD``. Candidates are ranked in
 ascending (code, lag) order, and a candidate displaces a kept hit only if it is
 strictly stronger, so the earlier of two equal candidates stays ahead. The

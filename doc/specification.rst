@@ -202,8 +202,9 @@ A node in reset acts on nothing and forwards all other words unchanged.
 
 The hop count is a 6-bit two's complement number. The SoC sends counts from 0
 to 31, and a node acts on a unicast packet whose count is exactly 0 on arrival.
-A returned count is negative when a node acted on a unicast packet and zero or
-positive when none did, which tells the SoC whether any node acted. The packet
+A returned count is negative when the packet passed the node it was addressed
+to and zero or positive when it was addressed beyond the column. The addressed
+node acted unless it was in ring reset, which the count does not show. The packet
 format, the registers and their addresses are given in the *Cranesbill-MIS
 interface*, sections "Ring" and "Registers".
 
@@ -231,67 +232,89 @@ The same figure serves a bank write.
 Units
 -----
 
-One module per file. Cell counts are estimates for 64 lanes and are replaced by
-the first synthesis.
+One module per file. Cells and flops are those of a hierarchical synthesis at 48
+lanes (``make unit-cells``, on the RTL of the freeze), with buffers, ties and
+macros aside. The flat synthesis of the flow merges equal registers and logic
+across units and gives 44,959 cells and 7,153 flops.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 20 43 12 8
+   :widths: 16 19 39 12 7 7
 
    * - unit
      - module
      - function
      - macro
      - cells
+     - flops
    * - input
      - ``mis_input``
      - sample and marker registers, marker pass-through, chip and period
        counters, frame sequencing, framing check
      -
-     - 600
+     - 294
+     - 54
    * - listen buffer
      - ``mis_listen``
      - stores the listen period, reads it for the search
      - 1P 256x32
-     - 200
+     - 170
+     - 67
    * - code bank
      - ``mis_code_bank``
      - stage loads, slot writes and search reads, one access a cycle
      - 1P 256x16
-     - 300
+     - 179
+     - 43
    * - interferer search
      - ``mis_search``
      - 32-lag complex correlator, magnitude, threshold, hit list, schedule
      -
-     - 9,500
+     - 16,699
+     - 1,865
    * - cancellation stage (3)
      - ``mis_cancel_stage``
      - period buffer, code register, complex correlator, replay and subtract
      - 2P 256x32
-     - 3 x 1,200
+     - 5,487
+     - 1,515
    * - range correlator
      - ``mis_range``, ``mis_range_lane``
      - ``LANES`` sliding lanes, own code delay line, output selection
      -
-     - 21,000
+     - 23,291
+     - 2,760
    * - control ring
      - ``mis_ring``
      - ring node and register file in the ring domain
      -
-     - 1,200
+     - 1,377
+     - 433
    * - domain crossing
      - ``mis_config_cdc``
      - APPLY, bank write and status handshakes, staged configuration
      -
-     - 400
+     - 657
+     - 447
    * - wrappers
      - ``mis_sram_*``, ``mis_clock_gate``, ``mis_sync``, ``mis_reset_sync``
      - SRAM macros, ``sg13g2_slgcp_1``, two-flop synchronizers, reset
        synchronizers
      -
-     -
+     - 20
+     - 8
 
-The estimate totals about 36,000 cells.
+The units total 48,174 cells and 7,192 flops. The wrappers row holds the two
+reset synchronizers. Synchronizers and clock gates inside other units count
+with those units.
+
+The statement of work estimates about 32,000 cells, and the plan put a lane at
+about 330 cells. A range lane costs 485 cells and 57 flops, because it holds two
+20-bit accumulators, each with an add-or-subtract of a 12-bit sample, and their
+result registers. The 32 search lanes cost 522 cells and 58 flops each with the
+magnitude, threshold and hit list, for the same reason at 21 bits. The two lane
+arrays are 83% of the cells. At the lowest accepted ``LANES`` of 48 the design
+is therefore about 40% above the estimate. It is neither padded nor cut.
 
 Pipeline and latency
 --------------------
@@ -728,7 +751,9 @@ Area
 The five macros cover 3 x 96,266.6 + 49,488.5 + 28,127.1 = 366,415 um². The
 trial core of 2,094,324 um² holds 1,130,935 um² at 54%, which leaves
 764,519 um² for standard cells, or 23.9 um² per cell at 32,000 cells. The cell
-area is estimated from the flops, which dominate it.
+area is estimated from the flops, which dominate it. This plan is the trial
+die's. The synthesis at 48 lanes gave 44,959 cells of 705,433 um², and the die
+was then set from the routed layout (see RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -850,8 +875,8 @@ capture flops would come out of the remaining 1 ns and is not allowed.
 Lane count
 ----------
 
-``LANES`` is planned at 64 and may be set from 48 to 80. A lane costs about 330
-cells. The first synthesis at 64 lanes gave 54,311 cells (logic cells, flops and
+``LANES`` is planned at 64 and may be set from 48 to 80. A range lane costs 485
+cells (see Units). The first synthesis at 64 lanes gave 54,311 cells (logic cells, flops and
 clock gates, with buffers and ties aside), well above the planned 32,000, so
 ``LANES`` is set to 48, the accepted value nearest that figure. A change of
 ``LANES`` changes the number of bins per period, but not the latency. The die

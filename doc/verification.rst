@@ -313,11 +313,194 @@ write state machines (no unused state code is ever entered), their wait for a
 request to fall after ``rst_n`` (the ring drops it before any legal ``rst_n``
 ends), and the test mode arms of the reset synchronizer.
 
+Column of four
+--------------
+
+A second testbench, ``cranesbill_mis_column_tb`` in
+``tb/cranesbill_mis_column_tb.sv``, holds four instances of ``cranesbill_mis``
+chained as the SoC places them (*Cranesbill-MIS specification*, section
+"Integration in a column"). The bench drives the frame markers and the ring
+into the north pins of instance 0, and the south pins of instance i drive the
+north pins of instance i + 1. The ring output of instance 3 returns to the
+bench. Each instance has its own ``rst_n``, ``ring_rst_n`` and receive channel,
+and the samples of channel i reach the west pins of instance i i cycles after
+the bench reads them from the case, as the SoC delays them. The two clocks are
+shared and keep the time base of the single-instance bench.
+
+The column runs outside the sign-off command, whose bench holds the design once
+and repeats every run for each mutant. It is built by Verilator with the kit's
+SRAM models and run from the root of the repository:
+
+.. code-block:: sh
+
+   make column
+
+The build (two threads) and the log go to ``build/column``. Verilator cannot
+use the kit's Verilog model of ``sg13g2_slgcp_1``, whose inputs pass through
+nets that only its specify block drives, so the bench file also holds a
+behavioural model of that cell: a latch that is open while ``CLK`` is low,
+followed by an AND with ``CLK``.
+
+The case in ``tests/cases/column/`` is written by
+``python3 model/make_column_case.py``. The model takes the instances from the
+top of the column down, each on its own pins: the markers and its channel i
+cycles late, and the ring words that the model gives at the output of
+instance i - 1. Where the interface leaves an APPLY free, it models both
+outcomes.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - outputs
+     - expected value
+   * - ``rb_*`` of each instance
+     - The bin that the case lists for the instance and cycle, or zero on all
+       five. Checked from two cycles after the first release of that
+       instance's ``rst_n``.
+   * - ``fm_out_*`` of instance i
+     - The markers that the bench drove i + 1 cycles before, from cycle i + 1.
+   * - ``ring_out_*`` of each instance
+     - The model's word under its mask, in every ring cycle after cycle i.
+       Earlier words come from the pass-through registers above, which have
+       no reset.
+   * - latency
+     - 1,035 cycles at every instance, from the period start at its own north
+       pins.
+
+A broadcast APPLY whose data word reaches an instance less than 400 ns before a
+listen chip, and not after it, may be taken by that frame start or by the next.
+For such an instance the case lists the bins of both outcomes, and the bench
+accepts either, but only one of them for all bins of that APPLY. A frame that
+mixed the two sets would match neither. The bench prints the outcome that each
+instance took. Ring reads whose value depends on the outcome are masked.
+
+The case is five files in the manner of the single-instance cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - file
+     - lines
+     - fields
+   * - ``meta.hex``
+     - 8
+     - N (``clk`` cycles), M (ring cycles), bin lines of instances 0 to 3,
+       expected latency, APPLY events
+   * - ``stim.hex``
+     - N
+     - [105:102] ``rst_n`` of instances 3 to 0, [101] ``fm_in_period_start``,
+       [100] ``fm_in_listen``, and from bit 25c for channel c: [24]
+       ``smp_valid``, [23:12] ``smp_q``, [11:0] ``smp_i``, before the SoC's
+       delay
+   * - ``ring.hex``
+     - M
+     - [23:20] ``ring_rst_n`` of instances 3 to 0, [18] ``ring_in_valid``,
+       [17] ``ring_in_first``, [15:0] ``ring_in_data`` of instance 0
+   * - ``rb.hex``
+     - all bin lines
+     - [87:84] instance, [83:76] APPLY event (0 where the bin is fixed),
+       [71:48] cycle, [42] outcome (0 taken at the first frame start, 1 one
+       frame later), [41] ``rb_listen``, [40] ``rb_first``, [39:20] ``rb_q``,
+       [19:0] ``rb_i``, by instance, then cycle
+   * - ``ringout.hex``
+     - M
+     - 40 bits from bit 40i for instance i: [39] check, [38] printed in the
+       log, [37] ``ring_out_valid``, [36] ``ring_out_first``, [31:16] data
+       mask, [15:0] ``ring_out_data``
+
+Content
+~~~~~~~
+
+The broadcast APPLYs alternate between two sets that differ in every field:
+``THRESHOLD`` 90,000 or 25,000 (one hit or three), ``ACTIVE_STAGES`` 3 or 2,
+``CODES_SEARCHED`` 1 or 2 and ``FRAME_LENGTH`` 12 or 13, and each brings new
+``OWN_CODE`` words 0 and 1. Every channel carries three code 0 interferers at
+its own phases, so each field changes the bins, except ``CODES_SEARCHED``,
+which shows only in the search-truncated bit. The lead is the time from the
+data word at the ring pins of instance 0 to the listen chip at its west pins.
+It is 32.9 ns shorter at each instance below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - part
+     - content
+     - findings
+   * - ring
+     - own code word 15 written in each instance with hop counts 0 to 3, a
+       write with hop count 4, reads with hop counts 0 to 5 and 31, which
+       return with counts -4 to -1 and 0, 1 and 27
+     - R4
+   * - bank
+     - the whole code bank in every instance by broadcast bank writes while no
+       frame runs, then the first set
+     -
+   * - column rule
+     - a broadcast APPLY with a lead of 520.3 ns (421.7 ns at instance 3),
+       taken by all four in the same frame
+     - R5
+   * - one ring cycle later
+     - lead 480.7 ns: instances 0 to 2 switch, instance 3 (382.2 ns) may
+       switch one frame later
+     - R5
+   * - lead sweep
+     - leads from 457.9 ns down to 65.9 ns in steps of about 40 ns, the last
+       two with the data word after the listen chip at instance 3, which then
+       switches one frame later
+     - R5
+   * - ``ring_rst_n`` of instance 1
+     - 28 ring cycles with reads of every node and a broadcast APPLY in
+       flight, the first read acted on at the fourth edge after release.
+       Instances 0, 2 and 3 switch, instance 1 keeps its configuration
+     - R1
+   * - ``ring_rst_n`` of instances 3 and 0
+     - each alone, with reads of every node and beyond in flight
+     - R1
+   * - ``rst_n`` of instance 2
+     - across a listen chip, which still starts the frame of instance 3.
+       Instance 2 aligns again and runs the reset set until a unicast APPLY
+       gives it the shadow set
+     - D11
+
+A read sent to an instance in ring reset returns with a negative count and its
+data word unchanged, since every node decrements the count in reset and a node
+in reset acts on nothing. The case holds 145,449 ``clk`` cycles, 25,970 ring
+cycles and 7.8 MB of files. The bank load takes the first 47,000 cycles.
+
+Result
+~~~~~~
+
+The run passes on the RTL, with a latency of 1,035 cycles at every instance.
+The build takes about 25 s and the run about 10 s. In the 40 free outcomes, an
+instance took the APPLY at the first frame start when the data word reached it
+88.7 ns or more before its own listen chip, and waited for the next frame at
+55.9 ns or less. In between the outcome depended on the phase of the two
+clocks: 62.6 ns was taken and 65.9 ns was not. With no earlier acknowledge
+still to fall, the RTL thus needs less than 90 ns of the 400 ns.
+
+The bench failed, as it should, on each of the following: one flipped bit of a
+bin, the bins of one APPLY taken half by one outcome and half by the other, a
+wrong returned hop count, a missing case file, and a case from a model that
+leaves every free APPLY for the next frame. It failed on three patched copies of
+the RTL as well: a node that stops decrementing headers in ring reset, a
+listen marker register cleared by ``rst_n``, and a range correlator that loads a
+staged ``OWN_CODE`` before a frame start has taken it.
+
 Not covered
 -----------
 
-* The bench holds one instance. The column of four, including R5's three
-  extra ring hops, is not simulated.
+* The column run covers one APPLY at each lead and no bank write near the
+  rule, which the specification gives bank writes as well. It asserts
+  ``rst_n`` of one instance and ``ring_rst_n`` of three, each alone and once,
+  not swept across a transfer. The instances share both clocks at the same
+  phase, every sample is valid, searches cover one or two codes, and the run
+  is on the RTL only, outside the mutant and coverage checks.
 * Where the interface gives a crossing only a bound, the cases keep their
   events clear of the bound or mask the free ring bits, so the outcomes inside
   a bound are not compared.

@@ -1,0 +1,425 @@
+Cranesbill-MIS integration notes
+================================
+
+Cranesbill-MIS is a hard macro in IHP SG13G2 that suppresses the phase codes of
+other radars in one receive channel. The SoC places four identical instances in
+a column, one for each receive channel. Each instance takes its channel's
+samples at the west edge and delivers range bins at the east edge. The frame
+markers and the control ring enter at the north edge and leave at the south edge
+for the next instance. The compute clock ``clk`` runs at 140 MHz and the ring
+clock ``ring_clk`` at 25 MHz. What is seen at the ports is given in the
+*Cranesbill-MIS interface*, and how the block is built in the
+*Cranesbill-MIS specification*.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 26 16
+
+   * - view
+     - file
+     - corner
+     - mode
+   * - layout (GDS)
+     - ``build/final/cranesbill_mis.gds``
+     - all
+     - all
+   * - abstract (LEF)
+     - ``views/cranesbill_mis.lef``
+     - all
+     - all
+   * - timing model (Liberty)
+     - ``views/cranesbill_mis_slow.lib``
+     - slow, 1.08 V, 125 C
+     - ``func``
+   * - timing model (Liberty)
+     - ``views/cranesbill_mis_typ.lib``
+     - typical, 1.20 V, 25 C
+     - ``func``
+   * - timing model (Liberty)
+     - ``views/cranesbill_mis_fast.lib``
+     - fast, 1.32 V, -40 C
+     - ``func``
+   * - final netlist
+     - ``build/views/cranesbill_mis.v``
+     - all
+     - all
+   * - parasitics (SPEF)
+     - ``build/views/cranesbill_mis_slow.spef``,
+       ``build/views/cranesbill_mis_typ.spef``,
+       ``build/views/cranesbill_mis_fast.spef``
+     - one file for each corner
+     - all
+   * - constraints (SDC)
+     - ``build/views/cranesbill_mis_func.sdc``
+     - all
+     - ``func``
+   * - constraints (SDC)
+     - ``build/views/cranesbill_mis_shift.sdc``
+     - all
+     - ``shift``
+   * - pin order
+     - ``views/cranesbill_mis_pins.csv``
+     - all
+     - all
+
+``make views`` builds the views from the final routed database
+(``build/final/cranesbill_mis.odb``), and ``make gds`` writes the GDS. The
+netlist is written without fill cells. Each SPEF is extracted at its corner's
+RC, which is the maximum at the slow corner, the nominal at the typical corner
+and the minimum at the fast corner, as the sign-off timing extracts them. Each
+Liberty model is written in a separate OpenROAD session, with only its corner
+and that corner's SPEF loaded. A session with several corners loaded gives the
+fast model the slow corner's clock-to-output delays, which would hide hold
+misses at the SoC. The files under ``views/`` are kept in the repository. The
+GDS, the netlist, the SPEF and the SDC stay in the build folder and are rebuilt
+from a checkout.
+
+Placement in the column
+-----------------------
+
+The die is 2,280 x 1,140 um. It was fixed at RTL freeze (*Cranesbill-MIS
+specification*, section "RTL freeze"), and the layout of run r08 has this
+outline. The four instances are placed in R0, one under the other, with their
+west and east edges aligned and no gap between them. Instance 0 lies at the
+north end, and the column is 2,280 x 4,560 um. The pins are placed for this
+orientation. A mirrored instance would have its samples on the east edge or its
+marker and ring inputs on the south edge.
+
+In the layout of run r08 the marker and ring pins are on Metal2, 0.2 um wide and
+1.0 um deep from the die edge, 4.8 um apart between x = 1,827.36 um and
+x = 1,918.56 um. Each south pin lies at the x of its north partner
+(``fm_out_listen`` under ``fm_in_listen``, ``ring_out_data[3]`` under
+``ring_in_data[3]``), and all 20 pairs were at an offset of 0 um. Where two
+instances abut, the ``fm_out_*`` and ``ring_out_*`` pins of instance i therefore
+meet the ``fm_in_*`` and ``ring_in_*`` pins of instance i + 1 on the common edge
+and are joined without routing. If the SoC leaves a channel between two
+instances, each pair is joined by a straight Metal2 wire, and the wire's delay
+adds to the path between the two instances' registers.
+
+The SoC drives ``fm_in_*`` and ``ring_in_*`` of instance 0. The ``fm_out_*``
+pins of instance 3 are not used, and its ``ring_out_*`` pins return to the SoC.
+Each instance registers the markers once, so instance i sees them i ``clk``
+cycles after instance 0. The SoC delays the samples of channel i by i cycles, so
+that each chip is at the west pins of an instance in the same cycle as its
+markers are at that instance's north pins. The bins of instance i then leave i
+cycles after those of instance 0. With chip 0 of a period at the north pins of
+instance 0 in cycle t, the column runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - instance
+     - markers at the north pins
+     - sample of chip 0 at the west pins
+     - bin r at the east pins
+   * - 0
+     - t
+     - t
+     - t + 1,035 + r
+   * - 1
+     - t + 1
+     - t + 1
+     - t + 1,036 + r
+   * - 2
+     - t + 2
+     - t + 2
+     - t + 1,037 + r
+   * - 3
+     - t + 3
+     - t + 3
+     - t + 1,038 + r
+
+The latency of 1,035 cycles is the same in every configuration (*Cranesbill-MIS
+interface*, section "Range bins"), and the workload run of r08 measured it at
+1,035 cycles.
+
+Supplies
+--------
+
+The block has one supply, ``VDD``, with its ground ``VSS``. The SRAM array
+supply is joined to ``VDD`` inside the block. Both nets are brought out as
+vertical TopMetal1 stripes, which are the block's supply pins. The figures below
+are from the layout of run r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 12 20 26
+
+   * - net
+     - layer
+     - stripes
+     - width (um)
+     - pitch (um)
+     - x of the first (um)
+     - y (um)
+   * - ``VDD``
+     - TopMetal1
+     - 30
+     - 2.2
+     - 75.6
+     - 29.88
+     - 11.12 to 1,127.07
+   * - ``VSS``
+     - TopMetal1
+     - 30
+     - 2.2
+     - 75.6
+     - 23.68
+     - 10.71 to 1,126.66
+
+The stripes stop short of the north and south edges, so the stripes of two
+abutted instances do not touch, and each instance is fed separately. The block
+uses Metal1 to Metal5 for its cells, signals and SRAM straps, and TopMetal1 for
+its stripes alone. TopMetal2 is left free over the whole block, and the SoC's
+grid reaches the stripes from TopMetal2 wherever the two cross.
+
+The static drop in the block is limited to 3% of the supply on each rail, which
+is 36 mV at the typical 1.2 V. It is measured at the workload's power with ideal
+supplies on all TopMetal1 stripes. The SoC's drop up to the stripes adds to the
+block's, so the two levels share the chip's budget. In run r08 the block drew
+112.9 mW at the typical corner (about 94 mA) and dropped 1.48 mV on ``VDD`` and
+1.40 mV on ``VSS``, 0.12% on each rail. Of a budget of 3% for the whole path,
+the SoC's grid can therefore take up to 2.88% (34.5 mV) at the stripes of each
+instance. The power comes from the workload's activity in a simulation without
+cell delays, so glitch power is not counted.
+
+Clocks
+------
+
+``clk`` enters at the middle of the east edge and ``ring_clk`` higher on the
+same edge, both on Metal3 (at y = 569.94 um and y = 763.14 um in run r08).
+``clk`` runs at 140 MHz (7.142 ns) in the ``func`` mode and at 25 MHz in the
+``shift`` mode, and ``ring_clk`` at 25 MHz in both. The two clocks are
+asynchronous, and the block needs no phase relation between them. Inside,
+``clk`` feeds a pre-placed trunk to the centre of the core and a balanced H-tree
+to four regions, whose leaves are built by CTS. ``ring_clk`` has a separate
+small tree (*Cranesbill-MIS specification*, section "Clock tree").
+
+.. list-table:: ``clk`` insertion delay, run r08
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - corner
+     - latest sink (ns)
+     - earliest sink (ns)
+     - skew (ns)
+   * - slow
+     - 1.865
+     - 1.351
+     - 0.514
+   * - typical
+     - 1.232
+     - 0.893
+     - 0.339
+   * - fast
+     - 0.869
+     - 0.640
+     - 0.229
+
+These figures come from the project's own clock check on the routed layout,
+without derates. They count from the ``clk`` pin, driven by an ``sg13g2_buf_2``
+as the SDC sets it, to each of the 6,726 sinks, the eight SRAM clock pins
+included. The SRAM clock pins are the earliest sinks, because each macro is
+clocked slightly ahead of its capture flops. The flow's clock report on the same
+layout keeps the SDC's 5% late derate. It gives a latest ``clk`` arrival of
+2.074, 1.422 and 1.072 ns and a latest ``ring_clk`` arrival of 1.885, 1.290 and
+0.957 ns (435 sinks) at the slow, typical and fast corners.
+
+Every instance is the same layout, with the same netlist, placement and routed
+tree, and with its clock pins in the same place. The insertion delay is
+therefore the same in every instance, apart from the slew that the SoC delivers
+at the pin, the supply drop and on-chip variation. To keep the column balanced,
+the SoC brings ``clk`` to the four ``clk`` pins with matched arrival and slew,
+and likewise ``ring_clk``. The SoC's skew between two instances' pins adds
+directly to the marker and ring paths between them.
+
+Port timing
+-----------
+
+The port budgets are given in the *Cranesbill-MIS specification*, section "Port
+timing". Inside the block they count from the mean clock arrival at the
+registers. The hand-off SDC refers them to the clock pins, so its port delays
+include the insertion delay. The block was closed with each input driven by an
+``sg13g2_buf_2`` and each output loaded with 10 fF (20 fF on ``rb_*``), with
+0.2 ns of setup and 50 ps of hold uncertainty and 5% derates early and late. The
+paths between two instances, from the marker or ring register of one to the
+register of the next, are top-level paths and are timed at the SoC with the
+Liberty models.
+
+Resets
+------
+
+``rst_n`` resets the compute domain and ``ring_rst_n`` the ring domain. Both are
+active low, assert at once and are released through synchronizers inside, so the
+SoC need not time them to either clock. Each must be held low for at least
+200 ns, alone or together with the other, and both clocks must run while either
+is low (*Cranesbill-MIS specification*, section "Minimum length").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 28
+
+   * - reset
+     - shortest low
+     - effect of this reset alone
+     - first edge that takes inputs after release
+   * - ``rst_n``
+     - 200 ns
+     - The compute domain returns to its reset state, with no frame, an empty
+       hit list and the reset configuration, and ``rb_valid`` stays low. The
+       ring domain keeps its shadow set and sticky bits, refuses APPLY and bank
+       writes while the reset lasts, and drops any that were pending.
+     - fourth rising edge of ``clk``, for the markers
+   * - ``ring_rst_n``
+     - 200 ns
+     - The ring domain returns to its reset state (shadow set, pending and
+       sticky bits). The compute domain keeps its configuration, frames and
+       hits.
+     - fourth rising edge of ``ring_clk``, for the ring words
+
+The markers and the ring words pass through an instance in either reset, and a
+node in ring reset still decrements the hop counts. One instance can therefore
+be reset alone while the others run. Neither reset clears the SRAM contents. The
+full effect of each reset is given in the *Cranesbill-MIS interface*, section
+"Resets".
+
+Ring and configuration
+----------------------
+
+The SoC drives ``ring_in_*`` of instance 0 on ``ring_clk`` and receives
+``ring_out_*`` of instance 3 four ring cycles (160 ns) later. A unicast packet
+for instance i is sent with hop count i and returns with count i - 4. A packet
+sent with count 4 or more returns with a count of zero or more, and no instance
+has acted on it. A broadcast write is acted on by all instances. The packet
+format and the registers are given in the *Cranesbill-MIS interface*, sections
+"Ring" and "Registers".
+
+A configuration is written to the shadow registers and handed to the compute
+domain by an APPLY, which takes effect at a frame start. A bank write crosses to
+the compute domain by a similar handshake and is executed in a fixed slot of the
+frame. While frames run, both follow the rules below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - scope
+     - rule
+     - time
+   * - each instance
+     - An APPLY or bank write is taken by the first frame whose listen chip is
+       at the instance's west pins this long after the data word was at its
+       ring input pins.
+     - at least 400 ns
+   * - column of four
+     - A broadcast APPLY or bank write is taken by all four instances in the
+       same frame if its data word is at the ring input pins of instance 0 this
+       long before the listen chip is at the west pins of instance 0.
+     - at least 520 ns
+
+The 520 ns are the 400 ns of one instance plus three ring hops of 40 ns to
+instance 3. The listen chip reaches instance i 7.142 i ns after instance 0,
+which only adds to the margin. A frame whose listen chip comes before the data
+word never takes it. Between the two bounds an instance may take it in that
+frame or in the next, so a later broadcast can leave the instances switching in
+different frames (*Cranesbill-MIS specification*, section "Integration in a
+column"). While no frame runs, a bank write is executed within 400 ns.
+
+The apply-pending bit (``STATUS`` bit 0) of an instance clears within 1,300
+``clk`` cycles of the frame start that takes the APPLY. Shadow writes before
+then are refused and set the configuration-refused bit (``STATUS`` bit 6), and a
+second bank write while one is pending is refused as well (``STATUS`` bit 2).
+The SoC should therefore read ``STATUS`` of each instance before it writes the
+next configuration or bank word.
+
+Scan
+----
+
+All 7,153 flops are scan flops in nine chains, stitched by location after
+placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. The
+lengths are those of the flow's chain report for the layout of run r08.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - chain
+     - ports
+     - clock
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 840
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 840
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 839
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 840
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 840
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 840
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 839
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``clk``
+     - 840
+   * - 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 435
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
+25 MHz (40 ns), and ``rst_n`` and ``ring_rst_n`` are held high. ``scan_en``
+opens every clock gate through its test enable, and ``test_mode`` bypasses the
+reset synchronizers, so a reset asserted during shift would clear the chains.
+Each chain lies in one clock domain, and the two clocks need no phase relation
+during shift. ``scan_in`` has an input budget of 2.9 ns and ``scan_out`` an
+output budget of 3.6 ns on the chain's clock. In the ``func`` mode ``scan_en``
+and ``test_mode`` are 0.
+
+The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
+equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
+0. In run r08 a shift simulation of the final netlist passed 30,249 bits through
+all nine chains without a mismatch.
+
+Not checked
+-----------
+
+* The kit's extra DRC rules were not run on the layout of run r08, and the
+  sign-off DRC of that run did not check density. DRC and LVS treat the five
+  SRAM macros as black boxes.
+* Run r08 built no hand-off views. The check that each Liberty arc lies within
+  5% of the routed block's own timing at its corner has not been run.
+* The testbench holds one instance. The column of four, with its ring hops and
+  the 520 ns rule, has not been simulated.
+* No flat timing of the column has been run. The paths between instances are
+  checked only against each instance's port budgets.
+* No layout of the column has been built, so the abutment of the north and
+  south pins has not been checked by DRC or LVS.
+* The drop was computed statically, with ideal supplies at the stripes and the
+  power of the typical corner. Dynamic drop and the SoC's grid were not
+  analysed.
+* No ATPG patterns are delivered, and capture is not timed as a separate
+  mode. Only the shift through all nine chains was simulated.
+* The layout of run r08 was built stage by stage in one build folder.
+  ``make signoff`` has not been run in one piece from a clean checkout.
