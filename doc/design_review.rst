@@ -187,3 +187,55 @@ write and read addresses and the 258-cycle stage, the latency in every
 configuration, the range lanes and own code delay line across an ``OWN_CODE``
 change, the SRAM read path at the slow corner, the area at 54% on the trial die,
 the pin counts per edge, and the static drop at the estimated power.
+
+Implementation findings
+-----------------------
+
+The implementation was read at commit 58cc2d4 (run r08), without a flow run.
+Each finding was fixed at its cause, and the clean runs r09 and r10 carry the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 40 20
+
+   * - id
+     - finding
+     - outcome
+     - evidence
+   * - F1
+     - Synthesis gave 49,535 buffers beside 44,959 logic cells, all removed
+       again at the floorplan. The sign-off size check counted 94,496 cells
+       against its bound of 96,000.
+     - The buffers came from ``buffer -c`` at the end of the flow's ABC area
+       script. ABC now runs with the project's own script, which maps and
+       sizes the same way without that step. Nine buffers remain, on the
+       tied-low scan outputs, and the floorplan removes them before the scan
+       stage connects the chain ends.
+     - size check: 44,970 cells (r09), 94,496 before (r08)
+   * - F2
+     - The README set the project's count of logic cells against the bound of
+       the sign-off command's count.
+     - The README gives the sign-off figure beside its bound, and the
+       project's own count in a row of its own.
+     - README, target table
+   * - F3
+     - The specification's units table and area section still gave the first
+       plan's estimates for 64 lanes.
+     - The units table gives synthesized cells and flops of every unit at 48
+       lanes, and the text gives the cost of a lane, which puts the design
+       about 40% above the statement of work's estimate.
+     - specification, Units and Lane count; ``make unit-cells``
+   * - F4
+     - Clock tree buffers took the names of the nets they drive, and the final
+       stage renamed them.
+     - Tree buffers take a ``_buffer`` suffix where they are made, and the
+       renaming is gone from the final stage.
+     - LVS and gate-level simulation of r09 and r10 pass
+   * - F5
+     - The loop over macro pins was written twice, and the utilization sum
+       three times.
+     - One procedure returns the macro clock pins or the other inputs. The
+       utilization is computed once, in the checks' common module, and the
+       flow reports run the outline script for it.
+     - ``flow/macro_inputs.tcl``, ``scripts/check_common.py``

@@ -365,19 +365,19 @@ proc flop_means {} {
   return [dict map {group values} $groups { mean $values }]
 }
 
-# buffers ahead of a tree buffer, placed beside it
-proc delay_ahead {inst count} {
+# buffers ahead of a tree buffer or a clock gate, placed beside it
+proc delay_ahead {inst count {pin A}} {
   global block tree_master
   lassign [$inst getLocation] x y
   for {set index 1} {$index <= $count} {incr index} {
-    set input [[$inst findITerm A] getNet]
+    set input [[$inst findITerm $pin] getNet]
     set delay [place_buffer "[$inst getName]_delay_$index" $tree_master [expr {$x - $index * 2 * [$tree_master getWidth]}] $y]
-    [$inst findITerm A] disconnect
+    [$inst findITerm $pin] disconnect
     [$delay findITerm A] connect $input
     set net [odb::dbNet_create $block "[$inst getName]_delay_${index}_net"]
     $net setSigType CLOCK
     [$delay findITerm X] connect $net
-    [$inst findITerm A] connect $net
+    [$inst findITerm $pin] connect $net
   }
 }
 
@@ -425,9 +425,9 @@ estimate_parasitics -placement
 # The tree builder hangs every gate at the depth of the flops and does not count the tree
 # below it, so a gate over a few hundred flops clocks them up to 0.9 ns late. Each gate that
 # is late by more than a buffer's delay is fed by a buffer of its own from the net above it
-# whose arrival makes up the difference, provided that net has room for one more load. The
-# buffer sits at the gate, so the long wire is driven by a tree buffer and the gate's clock
-# pin keeps a sharp edge.
+# whose arrival makes up the difference, provided that net has room for one more load and
+# that the gate then misses by less than before. The buffer sits at the gate, so the long
+# wire is driven by a tree buffer and the gate's clock pin keeps a sharp edge.
 set means [flop_means]
 set lifted 0
 dict for {group late_mean} $means {
@@ -452,7 +452,7 @@ dict for {group late_mean} $means {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {$best eq ""} continue
+  if {$best eq "" || [lindex $best 0] >= $late} continue
   lassign [$gate getLocation] x y
   set feed [place_buffer "[$gate getName]_feed" $tree_master $x $y]
   $clock_pin disconnect
@@ -465,6 +465,28 @@ dict for {group late_mean} $means {
   puts [format "%s fed from %s, its flops were %.3f ns late" [$gate getName] [[lindex $best 1] getName] $late]
 }
 puts "$lifted clock gates fed from higher up"
+detailed_placement
+estimate_parasitics -placement
+
+# early gates
+# A gate whose flops are early against the free flops of its region by more than half a
+# buffer's delay gets buffers ahead of its clock pin.
+set means [flop_means]
+set delayed 0
+dict for {group gate_mean} $means {
+  lassign $group kind gate
+  if {$kind ne "gate"} continue
+  lassign [clock_path [[$gate findITerm CLK] getNet]] clock tap
+  set tap_driver [[dict get $tap_nets $tap] getFirstOutput]
+  set stage [expr {[pin_arrival $tap_driver] - [pin_arrival [[$tap_driver getInst] findITerm A]]}]
+  set count [expr {int(round(([dict get $means "free $tap"] - $gate_mean) / $stage))}]
+  if {$count <= 0} continue
+  delay_ahead $gate $count CLK
+  incr delayed
+  puts [format "%s: %d buffers ahead, its flops were %.3f ns early" [$gate getName] $count \
+    [expr {[dict get $means "free $tap"] - $gate_mean}]]
+}
+puts "$delayed clock gates delayed"
 detailed_placement
 estimate_parasitics -placement
 

@@ -11,6 +11,6 @@ cranesbill_mis,max_delays_ns,47.142
 cranesbill_mis,period_ns,7.142
 cranesbill_mis,power_mw,112.935
 cranesbill_mis,setup_slack_ns,0.477914
-cranesbill_mis,synth_cells,94496
+cranesbill_mis,synth_cells,44970
 cranesbill_mis,timed_endpoints,30321
 cranesbill_mis,wire_length_um,2.691e+06
