@@ -231,6 +231,7 @@ ci: ci-signoff column ci-flow ci-early
 # the project's own checks on the final layout and netlist
 include scripts/checks.mk
 include scripts/column.mk
+include scripts/views.mk
 
 # full sign-off: the sign-off command on the final layout, then the own checks; every part
 # runs, and the target fails if any failed
@@ -238,7 +239,7 @@ include scripts/column.mk
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
 .PHONY: signoff
-signoff: gds final
+signoff: gds final views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \

@@ -909,6 +909,38 @@ All instances have the same clock tree, which keeps the column balanced. Each
 instance's resets may be asserted alone, and the markers and the ring pass
 through an instance in reset.
 
+Timing models
+-------------
+
+The Liberty models are written by OpenSTA's ``write_timing_model`` from the
+final layout, one corner to a session, with that corner's parasitics: slow
+(1.08 V, 125 C) with maximum RC, typical (1.2 V, 25 C) with nominal RC and fast
+(1.32 V, -40 C) with minimum RC, as the sign-off timing extracts them. The
+timing-model SDC is the ``func`` SDC without driving cells, derates and clock
+uncertainty, which the SoC applies itself. Every input, clocks included, is
+given the transition that ``sg13g2_buf_2`` gives into 20 fF from an ideal input
+at the same corner (79.8 ps rising and 69.6 ps falling at slow, 51.3 and
+42.8 ps at typical, 33.7 and 28.8 ps at fast), because the models give setup and
+hold as single values, which hold only at the transition they were written at.
+Clock to output and the reset clear arcs are tables over an output load of 1 to
+300 fF. The clock insertion is given as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``ring_clk``. The resets have no
+setup, recovery or removal arc, since their release is synchronized inside, but
+a clear arc to each output that they clear at once and a minimum low pulse of
+200 ns. The scan ports carry their functional arcs, and ``test_mode`` has none.
+
+``make check-model`` compares each model with the routed block at its corner.
+Both are timed by OpenSTA, the block as the final netlist with that corner's
+SPEF, the cells' and SRAMs' Liberty and the hand-off SDC without derates and
+driving cells. Every input of both has the transition above, from the same
+procedure, and every output drives 20 fF, the range bins' load and the largest
+that the port entries give. The arcs compared are setup and hold for rising and
+falling data at the rising clock edge, clock to output for both output edges,
+the reset clear arcs, and the earliest and latest insertion of each clock. An
+arc passes within 5% of the block's value. Near zero it also passes within
+0.01 ps, the last digit that the model writes, because no model value can come
+closer to the block than that.
+
 RTL freeze
 ----------
 

@@ -34,3 +34,22 @@ own-checks:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [[ -n "$$failed" ]]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# Liberty models against the routed block, at every corner
+MODEL_VIEWS ?= build/views
+MODEL_LOAD ?= 0.020
+MODEL_SCALED_ARC ?= smp_i[0]:setup_rising
+CHECK_TARGETS += check-model
+
+.PHONY: check-model check-model-scaled
+
+check-model:
+	$(PYTHON_EXE) scripts/model_accuracy.py --views $(MODEL_VIEWS) --load $(MODEL_LOAD) \
+	  --slow-liberty $(SLOW_LIB_FILES) --typ-liberty $(TYP_LIB_FILES) --fast-liberty $(FAST_LIB_FILES) \
+	  --out $(CHECK_DIR)
+
+# The check on a copy of the typical model with one arc scaled by 1.1, which must fail there.
+# It is not one of the own checks.
+check-model-scaled:
+	$(PYTHON_EXE) scripts/model_accuracy.py --views $(MODEL_VIEWS) --load $(MODEL_LOAD) --corners typ \
+	  --typ-liberty $(TYP_LIB_FILES) --scaled-arc '$(MODEL_SCALED_ARC)'

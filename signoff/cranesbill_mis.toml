@@ -191,3 +191,33 @@ max = 1140
 figure = "utilisation_pct"
 min = 53
 max = 55
+
+# hand-off views, refreshed by make views-update
+
+[[rebuilt]]
+committed = "views/cranesbill_mis.lef"
+built = "build/views/cranesbill_mis.lef"
+
+[[rebuilt]]
+committed = "views/cranesbill_mis_slow.lib"
+built = "build/views/cranesbill_mis_slow.lib"
+
+[[rebuilt]]
+committed = "views/cranesbill_mis_typ.lib"
+built = "build/views/cranesbill_mis_typ.lib"
+
+[[rebuilt]]
+committed = "views/cranesbill_mis_fast.lib"
+built = "build/views/cranesbill_mis_fast.lib"
+
+[[rebuilt]]
+committed = "views/cranesbill_mis_pins.csv"
+built = "build/views/cranesbill_mis_pins.csv"
+
+[[rebuilt]]
+committed = "views/cranesbill_mis_func.sdc"
+built = "build/views/cranesbill_mis_func.sdc"
+
+[[rebuilt]]
+committed = "views/cranesbill_mis_shift.sdc"
+built = "build/views/cranesbill_mis_shift.sdc"
