@@ -53,11 +53,11 @@ Views
      - one file for each corner
      - all
    * - constraints (SDC)
-     - ``build/views/cranesbill_mis_func.sdc``
+     - ``views/cranesbill_mis_func.sdc``
      - all
      - ``func``
    * - constraints (SDC)
-     - ``build/views/cranesbill_mis_shift.sdc``
+     - ``views/cranesbill_mis_shift.sdc``
      - all
      - ``shift``
    * - pin order
@@ -67,32 +67,49 @@ Views
 
 ``make views`` builds the views from the final routed database
 (``build/final/cranesbill_mis.odb``), and ``make gds`` writes the GDS. The
-netlist is written without fill cells. Each SPEF is extracted at its corner's
-RC, which is the maximum at the slow corner, the nominal at the typical corner
-and the minimum at the fast corner, as the sign-off timing extracts them. Each
-Liberty model is written in a separate OpenROAD session, with only its corner
-and that corner's SPEF loaded. A session with several corners loaded gives the
-fast model the slow corner's clock-to-output delays, which would hide hold
-misses at the SoC. The files under ``views/`` are kept in the repository. The
-GDS, the netlist, the SPEF and the SDC stay in the build folder and are rebuilt
-from a checkout.
+netlist is written without fill cells. The parasitics are extracted as the
+sign-off timing extracts them, and each SPEF carries its corner's RC: the
+maximum at the slow corner, the nominal at the typical corner and the minimum at
+the fast corner. Each Liberty model is written in a separate OpenROAD session,
+with only its corner and that corner's SPEF loaded, because a session with
+several corners loaded gives the fast model the slow corner's clock-to-output
+delays. Every input of the model, clocks included, has the transition of an
+``sg13g2_buf_2`` into 20 fF at that corner (*Cranesbill-MIS specification*,
+section "Timing models"), since setup and hold are single values. Clock to
+output is a table over load. No derate or clock uncertainty is in the models,
+and the SoC applies its own.
+
+The files under ``views/`` are kept in the repository and come from the layout
+of run r11, and the sign-off command checks that they equal a fresh build. The
+GDS, the netlist and the SPEF stay in the build folder and are rebuilt from a
+checkout. ``make check-model`` times every boundary arc of each model against
+the routed block at its corner. In run r11 all 1,263 arcs agreed within 5%,
+the worst by 0.04% at slow, 0.40% at typical and 0.59% at fast.
+
+The hand-off SDCs stand alone. Their port delays count from the clock pins:
+the specification's budget plus the block's mean clock insertion for an input,
+minus it for an output. One file serves every corner, so ``-max`` takes the
+smaller and ``-min`` the larger of the slow and fast results. The SoC therefore
+gives up to 0.9 ns of ``clk`` window and 0.5 ns of ``ring_clk`` window at any
+one corner.
 
 Placement in the column
 -----------------------
 
 The die is 2,280 x 1,140 um. It was fixed at RTL freeze (*Cranesbill-MIS
-specification*, section "RTL freeze"), and the layout of run r08 has this
-outline. The four instances are placed in R0, one under the other, with their
+specification*, section "RTL freeze"). The four instances are placed in R0, one under the other, with their
 west and east edges aligned and no gap between them. Instance 0 lies at the
 north end, and the column is 2,280 x 4,560 um. The pins are placed for this
 orientation. A mirrored instance would have its samples on the east edge or its
 marker and ring inputs on the south edge.
 
-In the layout of run r08 the marker and ring pins are on Metal2, 0.2 um wide and
+The marker and ring pins are on Metal2, 0.2 um wide and
 1.0 um deep from the die edge, 4.8 um apart between x = 1,827.36 um and
 x = 1,918.56 um. Each south pin lies at the x of its north partner
 (``fm_out_listen`` under ``fm_in_listen``, ``ring_out_data[3]`` under
-``ring_in_data[3]``), and all 20 pairs were at an offset of 0 um. Where two
+``ring_in_data[3]``), and in run r11 all 20 pairs were at an offset of 0 um.
+``views/cranesbill_mis_pins.csv`` gives every pin with its edge, order, layer
+and centre. Where two
 instances abut, the ``fm_out_*`` and ``ring_out_*`` pins of instance i therefore
 meet the ``fm_in_*`` and ``ring_in_*`` pins of instance i + 1 on the common edge
 and are joined without routing. If the SoC leaves a channel between two
@@ -134,16 +151,16 @@ instance 0 in cycle t, the column runs as follows.
      - t + 1,038 + r
 
 The latency of 1,035 cycles is the same in every configuration (*Cranesbill-MIS
-interface*, section "Range bins"), and the workload run of r08 measured it at
-1,035 cycles.
+interface*, section "Range bins"), and the workload run of r11 measured it at
+1,035 cycles. The column bench (``make column``) runs four instances chained in
+this way against the model.
 
 Supplies
 --------
 
 The block has one supply, ``VDD``, with its ground ``VSS``. The SRAM array
 supply is joined to ``VDD`` inside the block. Both nets are brought out as
-vertical TopMetal1 stripes, which are the block's supply pins. The figures below
-are from the layout of run r08.
+vertical TopMetal1 stripes, which are the block's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -180,9 +197,9 @@ grid reaches the stripes from TopMetal2 wherever the two cross.
 The static drop in the block is limited to 3% of the supply on each rail, which
 is 36 mV at the typical 1.2 V. It is measured at the workload's power with ideal
 supplies on all TopMetal1 stripes. The SoC's drop up to the stripes adds to the
-block's, so the two levels share the chip's budget. In run r08 the block drew
-112.9 mW at the typical corner (about 94 mA) and dropped 1.48 mV on ``VDD`` and
-1.40 mV on ``VSS``, 0.12% on each rail. Of a budget of 3% for the whole path,
+block's, so the two levels share the chip's budget. In run r11 the block drew
+112.3 mW at the typical corner (about 94 mA) and dropped 1.40 mV on ``VDD`` and
+1.46 mV on ``VSS``, 0.12% on each rail. Of a budget of 3% for the whole path,
 the SoC's grid can therefore take up to 2.88% (34.5 mV) at the stripes of each
 instance. The power comes from the workload's activity in a simulation without
 cell delays, so glitch power is not counted.
@@ -191,7 +208,7 @@ Clocks
 ------
 
 ``clk`` enters at the middle of the east edge and ``ring_clk`` higher on the
-same edge, both on Metal3 (at y = 569.94 um and y = 763.14 um in run r08).
+same edge, both on Metal3 (at y = 569.94 um and y = 763.14 um).
 ``clk`` runs at 140 MHz (7.142 ns) in the ``func`` mode and at 25 MHz in the
 ``shift`` mode, and ``ring_clk`` at 25 MHz in both. The two clocks are
 asynchronous, and the block needs no phase relation between them. Inside,
@@ -199,35 +216,31 @@ asynchronous, and the block needs no phase relation between them. Inside,
 to four regions, whose leaves are built by CTS. ``ring_clk`` has a separate
 small tree (*Cranesbill-MIS specification*, section "Clock tree").
 
-.. list-table:: ``clk`` insertion delay, run r08
+.. list-table:: Insertion delay in the Liberty models, run r11
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 22 39 39
 
    * - corner
-     - latest sink (ns)
-     - earliest sink (ns)
-     - skew (ns)
+     - ``clk``, earliest to latest register (ns)
+     - ``ring_clk``, earliest to latest register (ns)
    * - slow
-     - 1.865
-     - 1.351
-     - 0.514
+     - 1.357 to 1.928
+     - 0.804 to 1.070
    * - typical
-     - 1.232
-     - 0.893
-     - 0.339
+     - 0.878 to 1.255
+     - 0.525 to 0.703
    * - fast
-     - 0.869
-     - 0.640
-     - 0.229
+     - 0.618 to 0.875
+     - 0.363 to 0.499
 
-These figures come from the project's own clock check on the routed layout,
-without derates. They count from the ``clk`` pin, driven by an ``sg13g2_buf_2``
-as the SDC sets it, to each of the 6,726 sinks, the eight SRAM clock pins
-included. The SRAM clock pins are the earliest sinks, because each macro is
-clocked slightly ahead of its capture flops. The flow's clock report on the same
-layout keeps the SDC's 5% late derate. It gives a latest ``clk`` arrival of
-2.074, 1.422 and 1.072 ns and a latest ``ring_clk`` arrival of 1.885, 1.290 and
-0.957 ns (435 sinks) at the slow, typical and fast corners.
+The models give these as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, from a pin edge of the models' input transition, without derates. The
+project's own clock check counts from the ``clk`` pin driven by an
+``sg13g2_buf_2`` to each of the 6,726 sinks, the eight SRAM clock pins
+included, and gives an insertion of 1.919, 1.281 and 0.916 ns and a skew of
+0.555, 0.376 and 0.264 ns at the slow, typical and fast corners, against limits
+of 2.7 ns and 0.6 ns. The SRAM clock pins are among the earliest sinks, because
+each macro is clocked slightly ahead of its capture flops.
 
 Every instance is the same layout, with the same netlist, placement and routed
 tree, and with its clock pins in the same place. The insertion delay is
@@ -341,7 +354,7 @@ Scan
 
 All 7,153 flops are scan flops in nine chains, stitched by location after
 placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. The
-lengths are those of the flow's chain report for the layout of run r08.
+lengths are those of the flow's chain report for the layout of run r11.
 
 .. list-table::
    :header-rows: 1
@@ -399,27 +412,27 @@ and ``test_mode`` are 0.
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
-0. In run r08 a shift simulation of the final netlist passed 30,249 bits through
+0. In run r11 a shift simulation of the final netlist passed 30,249 bits through
 all nine chains without a mismatch.
 
 Not checked
 -----------
 
-* The kit's extra DRC rules were not run on the layout of run r08, and the
-  sign-off DRC of that run did not check density. DRC and LVS treat the five
-  SRAM macros as black boxes.
-* Run r08 built no hand-off views. The check that each Liberty arc lies within
-  5% of the routed block's own timing at its corner has not been run.
-* The testbench holds one instance. The column of four, with its ring hops and
-  the 520 ns rule, has not been simulated.
+* The kit's extra DRC rules were not run, as the sign-off command leaves them
+  out of a release over 10,000 cells, and the sign-off DRC does not check
+  density. DRC and LVS treat the five SRAM macros as black boxes.
 * No flat timing of the column has been run. The paths between instances are
-  checked only against each instance's port budgets.
+  checked only against each instance's port budgets and with the models.
 * No layout of the column has been built, so the abutment of the north and
   south pins has not been checked by DRC or LVS.
+* The LEF abstract has been read by OpenROAD only. It has not been through a
+  top-level route or antenna check, and its antenna areas take no credit for
+  diodes.
+* The column bench runs on the RTL, with both clocks at the same phase in all
+  four instances. It leaves out bank writes near the 520 ns rule, resets swept
+  across a transfer, and clock skew between instances.
 * The drop was computed statically, with ideal supplies at the stripes and the
   power of the typical corner. Dynamic drop and the SoC's grid were not
   analysed.
 * No ATPG patterns are delivered, and capture is not timed as a separate
   mode. Only the shift through all nine chains was simulated.
-* The layout of run r08 was built stage by stage in one build folder.
-  ``make signoff`` has not been run in one piece from a clean checkout.

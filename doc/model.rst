@@ -209,9 +209,12 @@ one.
 Limits
 ------
 
-The bench holds one instance. The 400 ns rule for a broadcast APPLY is tested
-at that instance alone. The column of four, with its three extra ring hops, is
-outside the bench.
+The bench holds one instance, and the 400 ns rule for an APPLY is tested at
+that instance alone. The column of four, with its three extra ring hops, has a
+case of its own, written by ``model/make_column_case.py`` with the column model
+in ``model/cranesbill_mis/column.py`` and run by ``make column``. Where the
+specification leaves an instance free to take an APPLY in one frame or the next,
+that case holds the bins of both outcomes.
 
 A refused second bank write is tested only while the first waits for its slot.
 An idle write's pending bit may clear at once within the bounds, so a second

@@ -1,8 +1,9 @@
 Cranesbill-MIS verification
 ===========================
 
-Cranesbill-MIS is verified at its ports by one self-checking testbench,
-``cranesbill_mis_tb`` in ``tb/cranesbill_mis_tb.sv``. It holds one instance of
+Cranesbill-MIS is verified at its ports by a self-checking testbench,
+``cranesbill_mis_tb`` in ``tb/cranesbill_mis_tb.sv``, and by a second bench of
+a column of four instances (section "Column of four"). The first holds one instance of
 ``cranesbill_mis`` (named ``dut``), replays the stimulus that the reference
 model writes for a case, and compares every output in every cycle with the
 values that the model expects. The bench was written from the

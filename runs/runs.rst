@@ -91,10 +91,38 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - 1,010,588 um2 cells, 54.64% utilization
+   * - r09
+     - 35bf708, clean checkout
+     - GDS, sign-off run
+     - +0.139 (sign-off)
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0
+     - 995,097 um2 cells, 54.03% utilization, one capacitance miss, skew 0.606 ns
+   * - r10
+     - 40d056c, clean checkout
+     - stopped in detailed routing
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - superseded by r11
+   * - r11
+     - 67e637c, clean checkout
+     - GDS, sign-off run
+     - +0.161 (sign-off)
+     - 0
+     - +0.026 (fast)
+     - 0
+     - 0
+     - 995,287 um2 cells, 54.04% utilization
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
 `r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_,
-`r08 <r08_signoff_pass.rst>`_. ``signoff.csv`` holds the main figures of
-run r08, written by ``signoff run --record``.
+`r08 <r08_signoff_pass.rst>`_, `r09 <r09_clean_run.rst>`_,
+`r11 <r11_clean_pass.rst>`_. ``signoff.csv`` holds the main figures of run
+r11, written by ``signoff run --record``.

@@ -10,45 +10,47 @@ SRAMs, placed four times in a column on the SoC.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed design of run r08 (commit 5f3ce84) on the
+The picture is the routed design of run r11 (commit 67e637c) on the
 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip.
 
 ## Status
 
-The sign-off command gave SIGNOFF PASS on the routed layout of commit 5f3ce84
-(run r08, `build/signoff/full4`), and the project's own checks passed on the
-same layout. The RTL is frozen at commit 759eebf, and the die at
-2,280 x 1,140 um. The layout was built stage by stage in one build folder;
-`make signoff` has not yet been run in one piece from a clean checkout. The
-kit's extra DRC rules are left out of the routine run, as a release over 10,000
-cells leaves them out, and the hand-off views (LEF abstract, Liberty models,
-SPEF) and their model-accuracy check are not built yet.
+`make signoff` from a clean checkout of commit 67e637c (run r11) built the
+layout, and the sign-off command gave SIGNOFF PASS on it once its record of
+figures was renewed for the new synthesis (commit 8bcd867, with the hand-off
+views built from the same layout). Every own check passed, the model-accuracy
+check included. The RTL is frozen at commit 759eebf, and the die at
+2,280 x 1,140 um. The kit's extra DRC rules are left out, as the sign-off
+command leaves them out of a release over 10,000 cells.
 
-| target | specification | measured | commit, run |
+| target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs bit-exact against the model | pass | pass | 5f3ce84, r08 |
-| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 5f3ce84, r08 (workload) |
-| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 5f3ce84, r08 (workload) |
-| range bins per period | equal to the lane count | 48 of 48 | 3352938, bench run workload |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 5f3ce84, r08 |
-| coverage | 90% of lines and branches | 99.7% and 97.7% | 5f3ce84, r08 |
-| cells after synthesis (logic, flops, gates) | about 32,000, at most 96,000 | 44,959 at 48 lanes | 5f3ce84, r08 |
-| setup, 140 MHz with OCV | met at every corner | +0.478 ns slow, +2.857 typical, +3.028 fast | 5f3ce84, r08 |
-| hold | met at every corner | +0.219 ns slow, +0.130 typical, +0.054 fast | 5f3ce84, r08 |
-| slew, capacitance, fanout | within limits | met | 5f3ce84, r08 |
-| clock insertion and skew, every sink | at most 2.7 ns and 0.6 ns | 1.865 and 0.514 ns slow, 1.233 and 0.337 typical, 0.871 and 0.229 fast | 5f3ce84, r08 (own check) |
-| port registers near the mean clock arrival | sign-off's bound | port skew 0.103 ns | 5f3ce84, r08 |
-| utilization | 54% | 54.64% | 5f3ce84, r08 |
-| outline | 2:1 rectangle | 2,280 x 1,140 um | 5f3ce84, r08 |
-| power on the workload | | 112.9 mW | 5f3ce84, r08 |
-| static IR drop | at most 3% per rail | 0.12% (1.48 mV) | 5f3ce84, r08 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 5f3ce84, r08 |
-| scan shift, nine chains | pass | 7,153 flops, 30,249 bits, no mismatch | 5f3ce84, r08 (own check) |
-| no control output unknown after reset | pass | pass | 5f3ce84, r08 (own check) |
-| north and south pins matched | within one track | 20 of 20 at offset 0 | 5f3ce84, r08 (own check) |
-| Liberty models within 5% of the routed block | slow, typical, fast | not built yet | |
+| bench, all twelve runs bit-exact against the model | pass | pass | r11 |
+| column of four instances against the model (`make column`) | pass | pass | r11 |
+| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | r11 (workload) |
+| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | r11 (workload) |
+| range bins per period | equal to the lane count | 48 of 48 | bench run workload |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r11 |
+| coverage | 90% of lines and branches | 99.7% and 97.7% | r11 |
+| synthesized netlist, the sign-off command's count | at most 96,000 | 44,970 | r11 |
+| logic cells, flops and clock gates after synthesis (own count) | about 32,000 planned | 44,959 at 48 lanes | r11 |
+| setup, 140 MHz with OCV | met at every corner | +0.161 ns slow, +2.758 typical, +2.998 fast | r11 |
+| hold | met at every corner | +0.180 ns slow, +0.099 typical, +0.026 fast | r11 |
+| slew, capacitance, fanout | within limits | met | r11 |
+| clock insertion and skew, every sink | at most 2.7 ns and 0.6 ns | 1.919 and 0.555 ns slow, 1.281 and 0.376 typical, 0.916 and 0.264 fast | r11 (own check) |
+| port registers near the mean clock arrival | sign-off's bound | port skew 0.150 ns | r11 |
+| utilization | 54% | 54.04% | r11 |
+| outline | 2:1 rectangle, 2,599,200 um2 | 2,280 x 1,140 um | r11 |
+| power on the workload | | 112.3 mW | r11 |
+| static IR drop | at most 3% per rail | 0.12% (1.46 mV) | r11 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | r11 |
+| scan shift, nine chains | pass | 7,153 flops, 30,249 bits, no mismatch | r11 (own check) |
+| no control output unknown after reset | pass | pass | r11 (own check) |
+| north and south pins matched | within one track | 20 of 20 at offset 0 | r11 (own check) |
+| Liberty models within 5% of the routed block | slow, typical, fast | 1,263 arcs, worst 0.04%, 0.40%, 0.59% | r11 (own check) |
+| committed views equal a fresh build | LEF, Liberty, SDC, pin order | equal | r11 |
 
 The run records are in `runs/`, and open items, when there are any, in
 `signoff/pending`.
@@ -59,22 +61,34 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the
-design through synthesis, floorplan, scan flop replacement, power grid and
-placement, checks the constraints of both modes and the floorplan targets, and
-runs the sign-off command's early checks on the placed database. It takes about
-20 minutes on 8 cores.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks,
+the column of four instances against the model (`make column`), takes the design
+through synthesis, floorplan, scan flop replacement, power grid and placement,
+checks the constraints of both modes and the floorplan targets, and runs the
+sign-off command's early checks on the placed database. It takes about 8 minutes
+on 8 cores.
 
-`make signoff` builds everything from a clean checkout to GDS (about an hour on
-8 cores), runs the sign-off command on it, then the project's own checks (scan
+`make signoff` builds everything from a clean checkout to GDS and the hand-off
+views, runs the sign-off command on them, then the project's own checks (scan
 shift simulation, four-state reset simulation, clock insertion and skew,
-utilization and outline, pin matching), and fails where any of them fails.
-Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make final`, `make gds`, `make own-checks`, `make check-floorplan`. Each stage saves its database under `build/flow/` and
-runs again only when the content of its inputs changes. `NUM_CORES` sets the
-thread count (8 by default).
+utilization and outline, pin matching, model accuracy), and fails where any of
+them fails. From a clean checkout on 8 cores the flow takes about 27 minutes
+and the whole target about 50 (run r11). `make signoff RELEASE=1` gives the
+sign-off command `--release`, which allows nothing open.
 
-`python3 model/make_cases.py` regenerates the bench cases in `tests/cases/`.
+`make views` writes the hand-off views of the final layout to `build/views`:
+netlist, SPEF at three corners, LEF abstract, Liberty at three corners,
+hand-off SDCs and pin order. The LEF, Liberty, SDCs and pin order are committed
+under `views/` (`make views-update` refreshes them), and the sign-off command
+checks that they equal a fresh build. Other targets: `make synth`, `make place`,
+`make cts`, `make route`, `make final`, `make gds`, `make own-checks`,
+`make check-model`, `make check-floorplan`, `make unit-cells`. Each stage saves
+its database under `build/flow/` and runs again only when the content of its
+inputs changes, and records its run time in `build/flow/stage_times.txt`.
+`NUM_CORES` sets the thread count (8 by default).
+
+`python3 model/make_cases.py` regenerates the bench cases in `tests/cases/`,
+and `python3 model/make_column_case.py` the column case.
 
 ## Tools
 
@@ -89,12 +103,13 @@ its standard cells and SRAM macros.
 | folder | content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `cranesbill_mis` |
-| `tb/` | self-checking bench |
+| `tb/` | self-checking bench, and the bench of a column of four |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model |
+| `views/` | LEF abstract, Liberty models, hand-off SDCs and pin order of the release layout |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow |
 | `flow/` | synthesis settings and the openroad stages |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, view generators and make fragments |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface, design review, verification plan, model |
+| `doc/` | specification, interface, integration notes, design review, verification plan, model |
 | `runs/` | run table and run records |
