@@ -80,10 +80,10 @@ output is a table over load. No derate or clock uncertainty is in the models,
 and the SoC applies its own.
 
 The files under ``views/`` are kept in the repository and come from the layout
-of run r11, and the sign-off command checks that they equal a fresh build. The
+of the release run r12, and the sign-off command checks that they equal a fresh build. The
 GDS, the netlist and the SPEF stay in the build folder and are rebuilt from a
 checkout. ``make check-model`` times every boundary arc of each model against
-the routed block at its corner. In run r11 all 1,263 arcs agreed within 5%,
+the routed block at its corner. In run r12 all 1,263 arcs agreed within 5%,
 the worst by 0.04% at slow, 0.40% at typical and 0.59% at fast.
 
 The hand-off SDCs stand alone. Their port delays count from the clock pins:
@@ -107,7 +107,7 @@ The marker and ring pins are on Metal2, 0.2 um wide and
 1.0 um deep from the die edge, 4.8 um apart between x = 1,827.36 um and
 x = 1,918.56 um. Each south pin lies at the x of its north partner
 (``fm_out_listen`` under ``fm_in_listen``, ``ring_out_data[3]`` under
-``ring_in_data[3]``), and in run r11 all 20 pairs were at an offset of 0 um.
+``ring_in_data[3]``), and in run r12 all 20 pairs were at an offset of 0 um.
 ``views/cranesbill_mis_pins.csv`` gives every pin with its edge, order, layer
 and centre. Where two
 instances abut, the ``fm_out_*`` and ``ring_out_*`` pins of instance i therefore
@@ -151,7 +151,7 @@ instance 0 in cycle t, the column runs as follows.
      - t + 1,038 + r
 
 The latency of 1,035 cycles is the same in every configuration (*Cranesbill-MIS
-interface*, section "Range bins"), and the workload run of r11 measured it at
+interface*, section "Range bins"), and the workload run of r12 measured it at
 1,035 cycles. The column bench (``make column``) runs four instances chained in
 this way against the model.
 
@@ -197,7 +197,7 @@ grid reaches the stripes from TopMetal2 wherever the two cross.
 The static drop in the block is limited to 3% of the supply on each rail, which
 is 36 mV at the typical 1.2 V. It is measured at the workload's power with ideal
 supplies on all TopMetal1 stripes. The SoC's drop up to the stripes adds to the
-block's, so the two levels share the chip's budget. In run r11 the block drew
+block's, so the two levels share the chip's budget. In run r12 the block drew
 112.3 mW at the typical corner (about 94 mA) and dropped 1.40 mV on ``VDD`` and
 1.46 mV on ``VSS``, 0.12% on each rail. Of a budget of 3% for the whole path,
 the SoC's grid can therefore take up to 2.88% (34.5 mV) at the stripes of each
@@ -216,7 +216,7 @@ asynchronous, and the block needs no phase relation between them. Inside,
 to four regions, whose leaves are built by CTS. ``ring_clk`` has a separate
 small tree (*Cranesbill-MIS specification*, section "Clock tree").
 
-.. list-table:: Insertion delay in the Liberty models, run r11
+.. list-table:: Insertion delay in the Liberty models, run r12
    :header-rows: 1
    :widths: 22 39 39
 
@@ -354,7 +354,7 @@ Scan
 
 All 7,153 flops are scan flops in nine chains, stitched by location after
 placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. The
-lengths are those of the flow's chain report for the layout of run r11.
+lengths are those of the flow's chain report for the layout of run r12.
 
 .. list-table::
    :header-rows: 1
@@ -412,7 +412,7 @@ and ``test_mode`` are 0.
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
-0. In run r11 a shift simulation of the final netlist passed 30,249 bits through
+0. In run r12 a shift simulation of the final netlist passed 30,249 bits through
 all nine chains without a mismatch.
 
 Not checked

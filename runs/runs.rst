@@ -118,11 +118,20 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - 995,287 um2 cells, 54.04% utilization
+   * - r12
+     - 95c74f0, clean checkout, release
+     - GDS, views, sign-off run with ``--release``
+     - +0.161 (sign-off)
+     - 0
+     - +0.026 (fast)
+     - 0
+     - 0
+     - equal to r11
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
 `r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_,
 `r08 <r08_signoff_pass.rst>`_, `r09 <r09_clean_run.rst>`_,
-`r11 <r11_clean_pass.rst>`_. ``signoff.csv`` holds the main figures of run
+`r11 <r11_clean_pass.rst>`_, `r12 <r12_release.rst>`_. ``signoff.csv`` holds the main figures of run
 r11, written by ``signoff run --record``.
