@@ -192,8 +192,8 @@ Implementation findings
 -----------------------
 
 The implementation was read at commit 58cc2d4 (run r08), without a flow run.
-Each finding was fixed at its cause, and the clean runs r09 and r10 carry the
-fixes.
+Each finding was fixed at its cause, and the clean runs r09, r11 and r12 carry
+the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ fixes.
        sizes the same way without that step. Nine buffers remain, on the
        tied-low scan outputs, and the floorplan removes them before the scan
        stage connects the chain ends.
-     - size check: 44,970 cells (r09), 94,496 before (r08)
+     - size check: 44,970 cells (r09 to r12), 94,496 before (r08)
    * - F2
      - The README set the project's count of logic cells against the bound of
        the sign-off command's count.
@@ -231,7 +231,7 @@ fixes.
        stage renamed them.
      - Tree buffers take a ``_buffer`` suffix where they are made, and the
        renaming is gone from the final stage.
-     - LVS and gate-level simulation of r09 and r10 pass
+     - LVS and gate-level simulation of r09, r11 and r12 pass
    * - F5
      - The loop over macro pins was written twice, and the utilization sum
        three times.
