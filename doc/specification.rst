@@ -956,4 +956,6 @@ r08) the standard cells without fill (1,010,588 um2) and the macros
 (366,415 um2) fill 54.64% of the core. A die of about 2,294 x 1,147 um
 (2,631,218 um2) would give 54.0% exactly. The difference is within one point of
 the target, so the outline is fixed at 2,280 x 1,140 um and is not changed
-afterwards.
+afterwards. On the release layout (run r12), after synthesis without ABC's
+fanout buffers, the standard cells cover 995,287 um2 and the utilization is
+54.04%.
