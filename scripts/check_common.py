@@ -36,6 +36,18 @@ def need_file(path, what):
     return path
 
 
+def liberty_for(args, corner):
+    files = getattr(args, f"{corner}_liberty")
+    if not files:
+        variable = f"{corner.upper()}_LIB_FILES"
+        files = os.environ.get(variable, "").split()
+        if not files:
+            raise CheckError(f"no Liberty for the {corner} corner: pass --{corner}-liberty or set {variable}")
+    for path in files:
+        need_file(path, f"{corner} Liberty")
+    return files
+
+
 def need_tool(name):
     path = shutil.which(name)
     if not path:

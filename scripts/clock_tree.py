@@ -5,22 +5,10 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, need_file, need_tool, run
+from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, liberty_for, main, need_file, need_tool, run
 
 CORNERS = ["slow", "typ", "fast"]
 FANOUT_LIMIT = 8
-
-
-def liberty_for(args, corner):
-    files = getattr(args, f"{corner}_liberty")
-    if not files:
-        variable = f"{corner.upper()}_LIB_FILES"
-        files = os.environ.get(variable, "").split()
-        if not files:
-            raise CheckError(f"no Liberty for the {corner} corner: pass --{corner}-liberty or set {variable}")
-    for path in files:
-        need_file(path, f"{corner} Liberty")
-    return files
 
 
 def spef_for(spefs, corner):

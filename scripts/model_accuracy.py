@@ -10,7 +10,7 @@ import textwrap
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, need_file, need_tool, run
+from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, liberty_for, main, need_file, need_tool, run
 
 CORNERS = ["slow", "typ", "fast"]
 LIMIT_PCT = 5.0
@@ -22,18 +22,6 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "model_accurac
 EXPECTED_WARNINGS = [re.compile(r"Warning 1010: No common period was found between clocks \S+ and \S+\.$")]
 
 KINDS = ["setup", "hold", "clock_to_output", "input_to_output", "clear", "insertion_min", "insertion_max"]
-
-
-def liberty_for(args, corner):
-    files = getattr(args, f"{corner}_liberty")
-    if not files:
-        variable = f"{corner.upper()}_LIB_FILES"
-        files = os.environ.get(variable, "").split()
-        if not files:
-            raise CheckError(f"no Liberty for the {corner} corner: pass --{corner}-liberty or set {variable}")
-    for path in files:
-        need_file(path, f"{corner} Liberty")
-    return files
 
 
 def views_for(views, corner):
