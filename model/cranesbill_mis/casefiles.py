@@ -26,16 +26,19 @@ def bin_lines(bins):
         yield "%018x" % value
 
 
+def ringout_word(out):
+    return (out.check << 39 | out.figure << 38 | out.valid << 37 | out.first << 36
+            | out.mask << 16 | (out.data & out.mask))
+
+
 def ringout_lines(ring_out):
     for out in ring_out:
-        value = (out.check << 39 | out.figure << 38 | out.valid << 37 | out.first << 36
-                 | out.mask << 16 | (out.data & out.mask))
-        yield "%010x" % value
+        yield "%010x" % ringout_word(out)
 
 
-def write_file(path, lines):
+def write_file(path, lines, command=COMMAND):
     with open(path, "w") as handle:
-        handle.write(COMMAND + "\n")
+        handle.write(command + "\n")
         for line in lines:
             handle.write(line + "\n")
 

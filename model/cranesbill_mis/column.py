@@ -4,6 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
+from .casefiles import ringout_word, write_file
 from .cases import bins_end, interferers, own_chips, random_bank, random_own
 from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL, FRAME_LENGTH, OWN_CODE,
                    STATUS, THRESHOLD_HI, THRESHOLD_LO, Ambiguity, Chip, RingOut)
@@ -275,18 +276,8 @@ def ringout_lines(results):
     for ring_cycle in range(len(results[0].ring_out)):
         value = 0
         for instance, result in enumerate(results):
-            out = result.ring_out[ring_cycle]
-            field = (out.check << 39 | out.figure << 38 | out.valid << 37 | out.first << 36
-                     | out.mask << 16 | (out.data & out.mask))
-            value |= field << (40 * instance)
+            value |= ringout_word(result.ring_out[ring_cycle]) << (40 * instance)
         yield "%040x" % value
-
-
-def write_file(path, lines):
-    with open(path, "w") as handle:
-        handle.write(COMMAND + "\n")
-        for line in lines:
-            handle.write(line + "\n")
 
 
 def write_column(folder, column, results):
@@ -294,11 +285,11 @@ def write_column(folder, column, results):
     soc = column.soc.build()
     meta = [len(soc.rst_n), len(soc.ring_valid)] + [len(result.bins) for result in results]
     meta += [LATENCY, len(column.events)]
-    write_file(os.path.join(folder, "meta.hex"), ("%x" % value for value in meta))
-    write_file(os.path.join(folder, "stim.hex"), stim_lines(column))
-    write_file(os.path.join(folder, "ring.hex"), ring_lines(column))
-    write_file(os.path.join(folder, "rb.hex"), bin_lines(results))
-    write_file(os.path.join(folder, "ringout.hex"), ringout_lines(results))
+    write_file(os.path.join(folder, "meta.hex"), ("%x" % value for value in meta), COMMAND)
+    write_file(os.path.join(folder, "stim.hex"), stim_lines(column), COMMAND)
+    write_file(os.path.join(folder, "ring.hex"), ring_lines(column), COMMAND)
+    write_file(os.path.join(folder, "rb.hex"), bin_lines(results), COMMAND)
+    write_file(os.path.join(folder, "ringout.hex"), ringout_lines(results), COMMAND)
 
 
 # the case
