@@ -1,5 +1,5 @@
 {
-  "top": "cranesbill_mis",
+  "top": "cranesbill_mis_column",
   "files": [
     "rtl/mis_sync.sv",
     "rtl/mis_reset_sync.sv",
@@ -17,7 +17,8 @@
     "rtl/mis_search.sv",
     "rtl/mis_ring.sv",
     "rtl/mis_config_cdc.sv",
-    "rtl/cranesbill_mis.sv"
+    "rtl/cranesbill_mis.sv",
+    "rtl/cranesbill_mis_column.sv"
   ],
   "inc": [],
   "clocks": [
@@ -33,55 +34,77 @@
     }
   ],
   "reset": {
-    "port": "rst_n",
+    "port": "ch0_rst_n",
     "active": "low",
     "sync": false
   },
   "more_resets": [
     {
-      "port": "ring_rst_n",
+      "port": "ch1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch0_ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_ring_rst_n",
       "active": "low",
       "sync": false
     }
   ],
   "bench": {
-    "top": "cranesbill_mis_tb",
+    "top": "cranesbill_mis_column_tb",
     "files": [
-      "tb/cranesbill_mis_tb.sv"
+      "tb/cranesbill_mis_column_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
-      "tests/cases"
+      "tests/cases/column"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=smoke",
-      "+case=workload",
-      "+case=active_stages",
-      "+case=codes_frame",
-      "+case=framing",
-      "+case=arithmetic",
-      "+case=ring",
-      "+case=bank_writes",
-      "+case=reset_compute",
-      "+case=reset_ring",
-      "+case=reset_both",
-      "+case=sample_valid"
+      "+case=tests/cases/column"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/make_cases.py",
+  "model": "model/make_column_case.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "cranesbill_mis"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/column/config.mk",
     "sdc": [
-      "constraints/cranesbill_mis_func.sdc"
+      "constraints/cranesbill_mis_column_func.sdc"
     ]
   },
   "goal": {

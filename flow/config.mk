@@ -5,7 +5,7 @@ export PLATFORM = ihp-sg13g2
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 # sources: the design's own list unless the caller names other files
-RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+RTL_FILES ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/designs/cranesbill_mis.json"))["files"]))')
 export VERILOG_FILES = $(foreach file,$(RTL_FILES),$(abspath $(if $(filter /%,$(file)),$(file),$(PROJECT_ROOT)/$(file))))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cranesbill_mis_flow.sdc
 export SYNTH_HDL_FRONTEND = slang

@@ -1,5 +1,5 @@
 include = "signoff/cranesbill_mis.limits.toml"
-design = "design.json"
+design = "designs/cranesbill_mis.json"
 patience = 4
 
 [files]
