@@ -345,6 +345,13 @@ proc pin_arrival {iterm} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# buffer stage delay at the tap of a region
+proc tap_stage {region} {
+  global tap_nets
+  set driver [[dict get $tap_nets $region] getFirstOutput]
+  return [expr {[pin_arrival $driver] - [pin_arrival [[$driver getInst] findITerm A]]}]
+}
+
 # mean flop arrival of clk under each tap, without and with gates, and under each gate
 proc flop_means {} {
   sta::worst_slack_cmd max
@@ -405,8 +412,7 @@ proc gate_below {net} {
 set means [flop_means]
 foreach region $regions {
   if {![dict exists $means "small $region"]} continue
-  set tap_driver [[dict get $tap_nets $region] getFirstOutput]
-  set stage [expr {[pin_arrival $tap_driver] - [pin_arrival [[$tap_driver getInst] findITerm A]]}]
+  set stage [tap_stage $region]
   set count [expr {int(round(([dict get $means "small $region"] - [dict get $means "free $region"]) / $stage))}]
   if {$count <= 0} continue
   foreach iterm [[dict get $tap_nets $region] getITerms] {
@@ -437,8 +443,7 @@ dict for {group late_mean} $means {
   lassign [clock_path [$clock_pin getNet]] clock tap
   set late [expr {$late_mean - [dict get $means "free $tap"]}]
   if {$late < 0.1} continue
-  set tap_driver [[dict get $tap_nets $tap] getFirstOutput]
-  set stage [expr {[pin_arrival $tap_driver] - [pin_arrival [[$tap_driver getInst] findITerm A]]}]
+  set stage [tap_stage $tap]
   set wanted [expr {[pin_arrival $clock_pin] - $late - $stage}]
   set best ""
   set net [[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A]
@@ -477,8 +482,7 @@ dict for {group gate_mean} $means {
   lassign $group kind gate
   if {$kind ne "gate"} continue
   lassign [clock_path [[$gate findITerm CLK] getNet]] clock tap
-  set tap_driver [[dict get $tap_nets $tap] getFirstOutput]
-  set stage [expr {[pin_arrival $tap_driver] - [pin_arrival [[$tap_driver getInst] findITerm A]]}]
+  set stage [tap_stage $tap]
   set count [expr {int(round(([dict get $means "free $tap"] - $gate_mean) / $stage))}]
   if {$count <= 0} continue
   delay_ahead $gate $count CLK
@@ -495,9 +499,8 @@ estimate_parasitics -placement
 set means [flop_means]
 set latest [tcl::mathfunc::max {*}[lmap region $regions {dict get $means "tap $region"}]]
 foreach region $regions {
-  set tap_inst [[dict get $tap_nets $region] getFirstOutput]
-  set tap [$tap_inst getInst]
-  set stage [expr {[pin_arrival $tap_inst] - [pin_arrival [$tap findITerm A]]}]
+  set tap [[[dict get $tap_nets $region] getFirstOutput] getInst]
+  set stage [tap_stage $region]
   set count [expr {int(round(($latest - [dict get $means "tap $region"]) / $stage))}]
   puts [format "%-10s flops at %.3f ns, %d buffers of %.3f ns added" $region [dict get $means "tap $region"] $count $stage]
   delay_ahead $tap $count
