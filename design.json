@@ -89,7 +89,10 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=tests/cases/column"
+      "+case=ring",
+      "+case=reset_compute",
+      "+case=reset_ring",
+      "+case=workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,8 +2,8 @@ Cranesbill-MIS verification
 ===========================
 
 Cranesbill-MIS is verified at its ports by a self-checking testbench,
-``cranesbill_mis_tb`` in ``tb/cranesbill_mis_tb.sv``, and by a second bench of
-a column of four instances (section "Column of four"). The first holds one instance of
+``cranesbill_mis_tb`` in ``tb/cranesbill_mis_tb.sv``, and the column of four
+instances by a second bench (section "Column of four"). The first holds one instance of
 ``cranesbill_mis`` (named ``dut``), replays the stimulus that the reference
 model writes for a case, and compares every output in every cycle with the
 values that the model expects. The bench was written from the
@@ -26,6 +26,11 @@ Each run takes one case, named by ``+case=NAME``, and reads its files from
 when it is not given). The sign-off command adds ``+period_ns=7.142`` to every
 run. The case files are written by ``python3 model/make_cases.py`` and are
 described in the *Cranesbill-MIS reference model*.
+
+The clocks, the run loop, the watchdog and the opening and line checks of the
+case files are shared with the column's bench through ``tb/bench_common.svh``,
+which both benches include in their module body. Each bench keeps its own
+ports, case fields, drive and check tasks, summary line and figures.
 
 Time base
 ---------
@@ -263,7 +268,7 @@ The sign-off command draws 30 mutants over the whole RTL and 20 more in the
 control logic, and a mutant is caught when some run fails or hangs. In the
 default draw the runs catch 27 of the 30 and 18 of the 20, where one more of
 the 20 is proved to change no output. All runs together
-reach 99.7% of the lines (663 of 665) and 97.7% of the branches (257 of 263),
+reach 99.7% of the lines (667 of 669) and 97.7% of the branches (259 of 265),
 with no exclusion.
 
 Two mutants that survived the earlier cases are caught by additions to the
@@ -274,40 +279,95 @@ channel dominates the magnitude, its sum is an odd multiple of 128 and
 ``THRESHOLD`` equals the magnitude, so a bit 7 lost from the selected Q sum in
 any search lane turns a candidate into a hit.
 
-The other five survivors change no port, for the reasons below, so no run can
-catch them. The reasons are argued from the design and are not proved.
+The other five survivors change no port under any input sequence, so no run can
+catch them and no case was added for them. Each reason below was worked through
+the RTL, the *Cranesbill-MIS interface* and the kit's SRAM model. It covers
+resets of either domain at their minimum length and at every cycle of a
+transfer, chips with ``smp_valid`` low, framing errors, bank writes in each
+phase, and ring reads of ``STATUS`` and the hit registers. None of the reasons
+needs a rule of the interface beyond ``scan_en`` and ``test_mode`` held at 0,
+so each holds for illegal sequences as well. The reasons are argued and not
+proved.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
    * - mutant
-     - why the ports do not show it
-   * - code bank read data, bit 14 inverted
-     - Code 14 then reads as its complement in the search and in every stage
-       load alike. The magnitude of a search sum is the same for either sign,
-       so hits and their order are unchanged, and a stage that cancels with
-       the complement forms -A and subtracts the same product. The rounding is
-       symmetric and no sum reaches -2^20, so the complement is exact.
-   * - listen buffer read enable held high outside reset
-     - The buffer macro then also reads while it is written, and its output
-       follows the written word. Writes happen only in a listen period, whose
-       chip 0 ends any search, and the search lanes are clocked only while a
-       search runs and restart at each pass start, so no such word reaches a
-       lane.
+     - why no input sequence shows it
+   * - code bank read data, bit 14 inverted (``u_code_bank.u_bank.read_data``)
+     - Bit 14 of the capture register holds code 14 alone, and it is read only
+       by the search and the three stage loads, each of which selects one bit
+       by code number. Code 14 is therefore read as its exact complement
+       everywhere, whatever the bank holds and whenever it was written, and no
+       other code changes. A stage fills all 256 positions from one code in
+       one listen period, and a stage whose load was cut short by ``rst_n``
+       stays inactive until its next full load. The complement negates every
+       search sum and every stage sum exactly, because \|S\| is at most
+       256 x 2,048 = 2^19 and no 21-bit sum reaches -2^20. The magnitude of S
+       and of -S is the same, so hits, their order, ties and the threshold
+       decision are unchanged, and the hit registers hold only code and lag. A
+       stage rounds half away from zero, so A(-S) = -A(S), and x - (-A)(-c)
+       equals x - A c bit for bit before saturation. The search pipeline also
+       takes bit 14 at its fill and drain, where its code number is left over
+       from another step (after a search of 14 codes, for example), but those
+       chips reach each lane before its restart or after its window and are
+       never ranked.
+   * - listen buffer read enable held high outside reset (``u_listen.pin_read``)
+     - ``A_REN`` acts only while ``A_MEN`` is high, which is in a listen write
+       or a search read, and in a read the mutant equals the design. In a
+       write the kit's model then writes through, so ``A_DOUT`` shows the
+       written word instead of holding the last word read. ``A_DOUT`` goes only
+       to the search, whose sample copies and lanes are clocked only while the
+       search is busy. The listen buffer is written only in the listen period
+       of a frame, and the frame start ends any search in its own cycle, one
+       cycle before its write reaches the macro pins. A search starts only in
+       period 3 of a frame, 522 cycles after the last write of its listen
+       period reached the pins, and ``rst_n`` clears both the search and the
+       pin flops. No write therefore falls in a busy cycle, whatever the
+       markers, ``FRAME_LENGTH`` or resets. The written word enters the sample
+       copies only in the first four cycles of the next search, before its
+       first read returns, and every lane restarts its sum at its pass start,
+       which arrives with that first read. The design drops the last word read
+       at the same place.
    * - stage 3, ``entry_listen`` loaded in every chip but chip 0
-     - The listen flag at the input of stage 3 changes only at the stage's
-       chip 0 and is 0 from reset until the first alignment, so the value
-       handed on at chip 0 is the same.
-   * - compute-side synchronizer of the bank request without reset (control)
-     - The ring domain drops its request within about 160 ns of the fall of
-       ``rst_n``, once it sees the compute reset. With ``rst_n`` held for the
-       specified 200 ns the synchronizer holds 0 at release in either form.
+     - At the start of period P + 1 the replay flag then takes stage 3's input
+       flag of chip 255 of period P instead of chip 0. The two are equal
+       because that flag is constant over each period of stage 3. It is stage
+       2's ``out_listen``, a register of stage 2's replay flag, which changes
+       only at stage 2's chip 0 and reaches stage 3 two cycles later, at stage
+       3's chip 0, since each stage's chip is that of the stage before less
+       one, registered. Once aligned, the chip counter runs without a break.
+       Misplaced period starts and listen flags do not realign it. It breaks
+       only where ``rst_n`` is asserted, and every stage's flags are cleared
+       at that same edge, and at the alignment after release, while the
+       replay flags of stages 1 and 2 are still 0. This holds for every reset
+       length.
+   * - compute-side synchronizer of the bank request, second flop without reset
+       (``u_config.u_bank_sync.q``, control)
+     - The first flop keeps its reset. The second can differ from the design
+       only in the second cycle of a compute reset (``rst_n`` after its
+       synchronizer), where it may still hold the request sampled before the
+       reset. From the third cycle of the reset on, both flops are 0. In that
+       second cycle the bank write state machine is in its reset state, which
+       waits for a low request and neither captures, confirms nor executes a
+       write. If the reset lasts a single cycle, the machine leaves the wait
+       one cycle later than in the design, but in both it sees the request low
+       in its first idle cycle and from then on has the same state and sees
+       the same request. No port changes for any reset length, so the
+       argument does not rest on the 200 ns minimum.
    * - code bank data pin register loaded in every cycle without a write,
-       instead of with one (control)
-     - The bank write data are captured at least four cycles before the write
-       and held, so the register holds the same word in the write cycle. The
-       macro ignores its data pins in every other cycle.
+       instead of with one (``u_code_bank.pin_data``, control)
+     - In the cycle after a write is issued, the pins then carry the
+       ``write_data`` of the cycle before the write instead of that of the
+       write cycle. Both are the same word. ``write_data`` is the compute
+       domain's held copy, which changes only at the capture edge, where the
+       bank write state machine leaves its idle state. A write is issued from
+       the staged or armed state, at least five cycles after the capture (four
+       of them confirmation), and no capture can come before the machine is
+       idle again. The macro reads ``A_DIN`` only while ``A_WEN`` is high.
+       ``rst_n`` clears the pin register in both forms and no write follows it
+       before a new capture, and ``ring_rst_n`` does not change the held copy.
 
 The lines and branches not reached are the default arms of the APPLY and bank
 write state machines (no unused state code is ever entered), their wait for a
@@ -317,37 +377,31 @@ ends), and the test mode arms of the reset synchronizer.
 Column of four
 --------------
 
-A second testbench, ``cranesbill_mis_column_tb`` in
-``tb/cranesbill_mis_column_tb.sv``, holds four instances of ``cranesbill_mis``
-chained as the SoC places them (*Cranesbill-MIS specification*, section
-"Integration in a column"). The bench drives the frame markers and the ring
-into the north pins of instance 0, and the south pins of instance i drive the
-north pins of instance i + 1. The ring output of instance 3 returns to the
-bench. Each instance has its own ``rst_n``, ``ring_rst_n`` and receive channel,
-and the samples of channel i reach the west pins of instance i i cycles after
-the bench reads them from the case, as the SoC delays them. The two clocks are
-shared and keep the time base of the single-instance bench.
+The second testbench, ``cranesbill_mis_column_tb`` in
+``tb/cranesbill_mis_column_tb.sv``, holds the column ``cranesbill_mis_column``
+(named ``dut``), whose four instances of ``cranesbill_mis`` are chained as the
+SoC places them (*Cranesbill-MIS specification*, section "Integration in a
+column"). Like the block's bench it uses port names only. It covers what the
+column adds to the block: the chaining of the markers and the ring through four
+instances, a reset of one channel while the others run, ring addressing to each
+instance and beyond the column, and the latency of every channel. The functions
+of the block itself are left to the block's bench.
 
-The column runs outside the sign-off command, whose bench holds the design once
-and repeats every run for each mutant. It is built by Verilator with the kit's
-SRAM models and run from the root of the repository:
+The bench is built and run by the sign-off command of the column's level, and
+``make column`` runs the checks that CI runs on it:
 
 .. code-block:: sh
 
-   make column
+   signoff run signoff/cranesbill_mis_column.toml --only lock,design,bench,coverage,mutants
 
-The build (two threads) and the log go to ``build/column``. Verilator cannot
-use the kit's Verilog model of ``sg13g2_slgcp_1``, whose inputs pass through
-nets that only its specify block drives, so the bench file also holds a
-behavioural model of that cell: a latch that is open while ``CLK`` is low,
-followed by an AND with ``CLK``.
-
-The case in ``tests/cases/column/`` is written by
-``python3 model/make_column_case.py``. The model takes the instances from the
-top of the column down, each on its own pins: the markers and its channel i
-cycles late, and the ring words that the model gives at the output of
-instance i - 1. Where the interface leaves an APPLY free, it models both
-outcomes.
+Each run takes one case, named by ``+case=NAME``, from
+``tests/cases/column/NAME/``. The cases are written by
+``python3 model/make_column_case.py`` (``make column-case``). The model runs the
+instances from the top of the column down, each on its own pins: the markers
+and its channel ``c`` cycles late, and the ring words that the model gives at
+the output of the instance above. The bench keeps the time base of the block's
+bench. The samples of channel ``c`` reach its west pins ``c`` cycles after the
+case gives them, as the SoC delays them to meet the markers.
 
 Checks
 ~~~~~~
@@ -358,28 +412,30 @@ Checks
 
    * - outputs
      - expected value
-   * - ``rb_*`` of each instance
-     - The bin that the case lists for the instance and cycle, or zero on all
+   * - ``chN_rb_*``
+     - The bin that the case lists for the channel and cycle, or zero on all
        five. Checked from two cycles after the first release of that
-       instance's ``rst_n``.
-   * - ``fm_out_*`` of instance i
-     - The markers that the bench drove i + 1 cycles before, from cycle i + 1.
-   * - ``ring_out_*`` of each instance
-     - The model's word under its mask, in every ring cycle after cycle i.
-       Earlier words come from the pass-through registers above, which have
-       no reset.
+       channel's ``chN_rst_n``.
+   * - ``fm_out_period_start``, ``fm_out_listen``
+     - ``fm_in_period_start`` and ``fm_in_listen`` of four cycles before, in
+       every cycle from cycle 4, through every reset.
+   * - ``ring_out_*``
+     - The model's word at the output of instance 3 under its mask, in every
+       ring cycle whose check bit is set. The first four ring cycles come from
+       the pass-through registers, which have no reset, and are not checked.
    * - latency
-     - 1,035 cycles at every instance, from the period start at its own north
-       pins.
+     - For every ``chN_rb_first``, the distance from ``fm_in_period_start`` at
+       the column's north pins, less ``N`` cycles, found as in the block's
+       bench. It must be 1,035 on every channel and the same on all four.
 
-A broadcast APPLY whose data word reaches an instance less than 400 ns before a
-listen chip, and not after it, may be taken by that frame start or by the next.
-For such an instance the case lists the bins of both outcomes, and the bench
-accepts either, but only one of them for all bins of that APPLY. A frame that
-mixed the two sets would match neither. The bench prints the outcome that each
-instance took. Ring reads whose value depends on the outcome are masked.
+The workload run prints ``FIGURE latency_cycles N`` once all four channels
+have given the same latency and no output has differed. A returned ring word
+that the case marks is printed with its hop count, which shows the addressing
+in the log. ``scan_out`` of each channel is not compared, for the reason given
+for the block. The bench stops at the sixteenth mismatch.
 
-The case is five files in the manner of the single-instance cases.
+Case files
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -390,118 +446,149 @@ The case is five files in the manner of the single-instance cases.
      - fields
    * - ``meta.hex``
      - 8
-     - N (``clk`` cycles), M (ring cycles), bin lines of instances 0 to 3,
-       expected latency, APPLY events
+     - N (``clk`` cycles), M (ring cycles), bin lines of channels 0 to 3,
+       expected latency, flags (bit 0: the run prints the latency figure)
    * - ``stim.hex``
      - N
-     - [105:102] ``rst_n`` of instances 3 to 0, [101] ``fm_in_period_start``,
-       [100] ``fm_in_listen``, and from bit 25c for channel c: [24]
-       ``smp_valid``, [23:12] ``smp_q``, [11:0] ``smp_i``, before the SoC's
-       delay
+     - [105:102] ``chN_rst_n`` of channels 3 to 0, [101]
+       ``fm_in_period_start``, [100] ``fm_in_listen``, and from bit 25c for
+       channel c: [24] ``smp_valid``, [23:12] ``smp_q``, [11:0] ``smp_i``,
+       before the SoC's delay
    * - ``ring.hex``
      - M
-     - [23:20] ``ring_rst_n`` of instances 3 to 0, [18] ``ring_in_valid``,
-       [17] ``ring_in_first``, [15:0] ``ring_in_data`` of instance 0
+     - [23:20] ``chN_ring_rst_n`` of channels 3 to 0, [19] zero, [18]
+       ``ring_in_valid``, [17] ``ring_in_first``, [16] zero, [15:0]
+       ``ring_in_data``
    * - ``rb.hex``
      - all bin lines
-     - [87:84] instance, [83:76] APPLY event (0 where the bin is fixed),
-       [71:48] cycle, [42] outcome (0 taken at the first frame start, 1 one
-       frame later), [41] ``rb_listen``, [40] ``rb_first``, [39:20] ``rb_q``,
-       [19:0] ``rb_i``, by instance, then cycle
+     - [87:84] channel, [83:72] zero, [71:48] cycle, [47:42] zero, [41]
+       ``rb_listen``, [40] ``rb_first``, [39:20] ``rb_q``, [19:0] ``rb_i``, by
+       channel, then cycle
    * - ``ringout.hex``
      - M
-     - 40 bits from bit 40i for instance i: [39] check, [38] printed in the
-       log, [37] ``ring_out_valid``, [36] ``ring_out_first``, [31:16] data
-       mask, [15:0] ``ring_out_data``
+     - as for the block, for ``ring_out_*`` of the column, with bit 38 marking
+       a word to print in the log
 
-Content
-~~~~~~~
+A case holds at most 131,072 ``clk`` cycles, 32,768 ring cycles and 65,536 bin
+lines.
 
-The broadcast APPLYs alternate between two sets that differ in every field:
-``THRESHOLD`` 90,000 or 25,000 (one hit or three), ``ACTIVE_STAGES`` 3 or 2,
-``CODES_SEARCHED`` 1 or 2 and ``FRAME_LENGTH`` 12 or 13, and each brings new
-``OWN_CODE`` words 0 and 1. Every channel carries three code 0 interferers at
-its own phases, so each field changes the bins, except ``CODES_SEARCHED``,
-which shows only in the search-truncated bit. The lead is the time from the
-data word at the ring pins of instance 0 to the listen chip at its west pins.
-It is 32.9 ns shorter at each instance below.
+Runs
+~~~~
+
+Every run configures all four instances with one broadcast set, whose own
+code differs between the instances in word 15 (written by unicast), and a
+broadcast APPLY whose data word is at the ring pins of instance 0 between 520
+and 560 ns before the listen chip at its west pins. That is the column rule of
+the *Cranesbill-MIS interface*, so all four switch in the same frame. Every
+channel carries noise and an echo of the own code at its own delay and
+amplitude. ``THRESHOLD`` keeps its reset value outside the workload, so no
+stage cancels there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 60 18
+   :widths: 16 64 20
 
-   * - part
+   * - run
      - content
      - findings
    * - ring
-     - own code word 15 written in each instance with hop counts 0 to 3, a
-       write with hop count 4, reads with hop counts 0 to 5 and 31, which
-       return with counts -4 to -1 and 0, 1 and 27
-     - R4
-   * - bank
-     - the whole code bank in every instance by broadcast bank writes while no
-       frame runs, then the first set
-     -
-   * - column rule
-     - a broadcast APPLY with a lead of 520.3 ns (421.7 ns at instance 3),
-       taken by all four in the same frame
-     - R5
-   * - one ring cycle later
-     - lead 480.7 ns: instances 0 to 2 switch, instance 3 (382.2 ns) may
-       switch one frame later
-     - R5
-   * - lead sweep
-     - leads from 457.9 ns down to 65.9 ns in steps of about 40 ns, the last
-       two with the data word after the listen chip at instance 3, which then
-       switches one frame later
-     - R5
-   * - ``ring_rst_n`` of instance 1
-     - 28 ring cycles with reads of every node and a broadcast APPLY in
-       flight, the first read acted on at the fourth edge after release.
-       Instances 0, 2 and 3 switch, instance 1 keeps its configuration
-     - R1
-   * - ``ring_rst_n`` of instances 3 and 0
-     - each alone, with reads of every node and beyond in flight
-     - R1
-   * - ``rst_n`` of instance 2
-     - across a listen chip, which still starts the frame of instance 3.
-       Instance 2 aligns again and runs the reset set until a unicast APPLY
-       gives it the shadow set
+     - Markers at odd cycles while every channel is in reset. Own code word
+       14 written in each instance with hop counts 0 to 3, word 13 with 4, 5
+       and 31, words 12 and 11 by broadcast with counts 2 and 31. Reads of
+       word 15 with hop counts 0 to 5 and 31, which return with counts -4 to
+       -1, 0, 1 and 27, and of words 11 to 14 in every instance. A header
+       without its data word, then idle words with random data. The bins of
+       every channel show its own words 14 and 15 and no trace of the writes
+       beyond the column. 3,401 cycles.
+     - D1, R4, R5
+   * - reset_compute
+     - ``chN_rst_n`` of each channel alone for 29 cycles in mid-traffic,
+       released three cycles before the period start that the instance acts
+       on first, while the others run, with ``STATUS`` read in the reset.
+       ``ch1_rst_n`` is held for 80 cycles across a listen chip, which still
+       starts the frame of instances 2 and 3. Each instance runs the reset
+       set until a unicast APPLY gives it the shadow set again from its next
+       frame. 5,561 cycles.
      - D11
-
-A read sent to an instance in ring reset returns with a negative count and its
-data word unchanged, since every node decrements the count in reset and a node
-in reset acts on nothing. The case holds 145,449 ``clk`` cycles, 25,970 ring
-cycles and 7.8 MB of files. The bank load takes the first 47,000 cycles.
+   * - reset_ring
+     - ``chN_ring_rst_n`` of instances 0, 2 and 3, each alone for 10 ring
+       cycles, with reads of every node and beyond in flight. The instance in
+       reset passes every word on and decrements every header, acts on none,
+       and answers the first reads after release with reset values.
+       ``ch1_ring_rst_n`` is low while a new set and its broadcast APPLY pass,
+       so instances 0, 2 and 3 switch their own code words 0 and 1 and
+       instance 1 keeps its compute configuration. 5,049 cycles.
+     - R1, D11
+   * - workload
+     - The whole code bank written in every instance by 256 broadcast bank
+       writes while no frame runs, then two frames of 12 periods and the start
+       of a third, one code searched, ``THRESHOLD`` 25,000, all three stages
+       active. Each channel carries three code 0 interferers at lags and
+       phases of its own and 24 chips with ``smp_valid`` low. The hits of each
+       instance are read back after its search. Prints the latency figure.
+       55,848 cycles, of which the bank load takes about 47,000.
+     -
 
 Result
 ~~~~~~
 
-The run passes on the RTL, with a latency of 1,035 cycles at every instance.
-The build takes about 25 s and the run about 10 s. In the 40 free outcomes, an
-instance took the APPLY at the first frame start when the data word reached it
-88.7 ns or more before its own listen chip, and waited for the next frame at
-55.9 ns or less. In between the outcome depended on the phase of the two
-clocks: 62.6 ns was taken and 65.9 ns was not. With no earlier acknowledge
-still to fall, the RTL thus needs less than 90 ns of the 400 ns.
+The four runs pass on the RTL under the sign-off command, with a latency of
+1,035 cycles on every channel. They simulate 69,859 cycles of the column in
+about 3.4 s together (``rtl_simulation_s``), and the checks ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` take about 42 s on four
+threads. The case files take 2.5 MB, most of them the workload's.
 
-The bench failed, as it should, on each of the following: one flipped bit of a
-bin, the bins of one APPLY taken half by one outcome and half by the other, a
-wrong returned hop count, a missing case file, and a case from a model that
-leaves every free APPLY for the next frame. It failed on three patched copies of
-the RTL as well: a node that stops decrementing headers in ring reset, a
-listen marker register cleared by ``rst_n``, and a range correlator that loads a
-staged ``OWN_CODE`` before a frame start has taken it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - check
+     - result
+     - bar
+   * - coverage, lines
+     - 96.7% (647 of 669)
+     - 90%
+   * - coverage, branches
+     - 92.8% (246 of 265)
+     - 90%
+   * - mutants
+     - 27 of 30 caught
+     - 26 of 30
+
+The block is kept free of mutants at this level (``[[mutants.keep]]`` in
+``signoff/column/function.toml``), since the block's bench judges its mutants on
+the same RTL. The mutants are therefore drawn from the column's own file, at the
+pins of the four instances. The three survivors hold a ``chN_scan_in`` bit or
+``scan_en`` at 0, which the bench holds at 0 as well. The control draw finds no
+control logic in the column and is not judged. The block's modules stay in the
+coverage check. With them left out, only the column's file is left, which has
+no procedure, and the command finds nothing to measure. The column's runs reach
+both bars on the block's RTL. The lines and branches not reached are the
+default arms and request waits of the APPLY and bank write state machines, the
+bank write slot in a running frame (the column writes the bank only while no
+frame runs), the test mode arms of the reset synchronizer, and the clamping of
+``CODES_SEARCHED`` and ``FRAME_LENGTH`` writes.
+
+The bench failed, as it should, on a copy of the ring case with one flipped bit
+in ``rb.hex``, with an expected latency of 1,036, with a wrong returned hop
+count in ``ringout.hex``, and with ``ringout.hex`` missing, and without
+``+case``. It failed on two patched copies of the column RTL as well: one with
+the compute resets of channels 1 and 2 crossed (reset_compute fails, ring
+passes), and one whose instance 3 takes its ring words from instance 1
+(every run fails on the returned ring words).
 
 Not covered
 -----------
 
-* The column run covers one APPLY at each lead and no bank write near the
-  rule, which the specification gives bank writes as well. It asserts
-  ``rst_n`` of one instance and ``ring_rst_n`` of three, each alone and once,
-  not swept across a transfer. The instances share both clocks at the same
-  phase, every sample is valid, searches cover one or two codes, and the run
-  is on the RTL only, outside the mutant and coverage checks.
+* The column's runs test the column rule of a broadcast APPLY only from above,
+  at 520 to 560 ns. An APPLY between 400 and 520 ns, which an instance may take
+  in either of two frames, and bank writes near the rule are not run at the
+  column. Each channel's ``chN_rst_n`` is asserted once and ``chN_ring_rst_n``
+  of each instance once, not swept across a transfer, and no two channels are
+  reset together. The instances share both clocks at the same phase. The
+  four runs pass on the column's synthesized netlist, with the instances as
+  RTL, from three random starts and from all ones (gatesim), but have not yet
+  been run on its final netlist.
 * Where the interface gives a crossing only a bound, the cases keep their
   events clear of the bound or mask the free ring bits, so the outcomes inside
   a bound are not compared.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the case of the column bench, four instances in a chain, into tests/cases/column/."""
+"""Writes the cases of the column bench into tests/cases/column/, or the cases named on the command line."""
 import argparse
 import os
 import sys
@@ -9,39 +9,38 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cranesbill_mis.column import INSTANCES, column_case, run_column, since_at, write_column  # noqa: E402
+from cranesbill_mis.column import CASES, case_problems, run_column, write_column  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "column"))
     arguments = parser.parse_args()
 
-    began = time.time()
-    column = column_case()
-    results = run_column(column)
-    write_column(arguments.out, column, results)
+    names = arguments.names or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error("no case named %s" % ", ".join(unknown))
 
-    # where each broadcast APPLY lands: taken at its frame, free, at the next frame, or not accepted
-    print("%-11s %s" % ("APPLY", "  ".join("instance %d" % instance for instance in range(INSTANCES))))
-    for event, (name, _, _, _) in enumerate(column.events, start=1):
-        cells = []
-        for instance, result in enumerate(results):
-            since = since_at(column, event, instance) / 1000
-            if event not in result.accepted:
-                outcome = "none"
-            elif event in result.free:
-                outcome = "free"
-            else:
-                outcome = "next" if since <= 0 else "taken"
-
-            cells.append("%7.1f ns %-5s" % (since, outcome))
-        print("%-11s %s" % (name, " ".join(cells)))
-    cycles = len(column.soc.build().rst_n)
-    bins = sum(len(result.bins) for result in results)
-    print("column: %d cycles, %d bin lines, %.1f s" % (cycles, bins, time.time() - began))
+    total_cycles = 0
+    for name in names:
+        began = time.time()
+        column = CASES[name]()
+        results = run_column(column)
+        problems = case_problems(column, results)
+        if problems:
+            raise SystemExit("%s: %s" % (name, "; ".join(problems[:5])))
+        write_column(os.path.join(arguments.out, name), column, results)
+        cycles = len(column.soc.build().rst_n)
+        total_cycles += cycles
+        frames = " ".join("%d" % len(result.chip.frames) for result in results)
+        print("%-14s %6d cycles %5d ring cycles %6d bins, frames by channel %s, %.1f s"
+              % (name, cycles, len(results[0].ring_out), sum(len(result.bins) for result in results), frames,
+                 time.time() - began))
+    print("total %d cycles" % total_cycles)
 
 
 if __name__ == "__main__":

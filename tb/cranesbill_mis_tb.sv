@@ -6,18 +6,13 @@ module cranesbill_mis_tb;
   localparam int MOST_RING_CYCLES = 65536;
   localparam int MOST_BINS = 65536;
   localparam int MOST_MISMATCHES = 8;
-  localparam int WATCHDOG_CYCLES = 100;
   localparam int LATENCY_LOW = 1000;
   localparam int LATENCY_HIGH = 1100;
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam real RING_OFFSET_NS = 3.0;
-  localparam real DRIVE_NS = 1.0;
-  localparam real SAMPLE_NS = 1.0;
+
+`include "bench_common.svh"
 
   // design
-  logic clk;
   logic rst_n;
-  logic ring_clk;
   logic ring_rst_n;
   logic smp_valid;
   logic [11:0] smp_i;
@@ -78,22 +73,13 @@ module cranesbill_mis_tb;
   logic [79:0] expected_bins [0:MOST_BINS];
   logic [47:0] ring_expected [0:MOST_RING_CYCLES];
 
-  string case_name;
-  string folder;
-  real period_ns;
-  int cycles;
-  int ring_cycles;
   int bin_count;
   int latency_expected;
   bit print_figures;
   bit workload;
   int release_cycle;
-  int case_errors;
 
   // run state
-  bit stopped;
-  bit ring_done;
-  int mismatches;
   int next_bin;
   int bins_seen;
   int latency_seen;
@@ -105,28 +91,9 @@ module cranesbill_mis_tb;
   int period_bins_low;
   int period_bins_high;
 
-  task automatic wait_until(input real time_ns);
-    if (time_ns > $realtime)
-      #(time_ns - $realtime);
-  endtask
-
-  task automatic stop(input string verdict);
-    if (stopped)
-      return;
-    stopped = 1'b1;
+  task automatic summarize();
     $display("case %s: %0d cycles, %0d ring cycles, %0d of %0d bins seen, %0d mismatches",
              case_name, cycles, ring_cycles, bins_seen, bin_count, mismatches);
-    $display("%s", verdict);
-    $finish;
-  endtask
-
-  task automatic mismatch(input string text);
-    if (stopped)
-      return;
-    mismatches++;
-    $display("mismatch: %s", text);
-    if (mismatches >= MOST_MISMATCHES)
-      stop("BENCH FAIL");
   endtask
 
   task automatic compare(input int cycle, input string port, input logic [19:0] expected, input logic [19:0] seen);
@@ -134,57 +101,16 @@ module cranesbill_mis_tb;
       mismatch($sformatf("cycle %0d %s expected 0x%0h seen 0x%0h", cycle, port, expected, seen));
   endtask
 
-  task automatic case_error(input string text);
-    case_errors++;
-    $display("case error: %s", text);
-  endtask
-
-  function automatic bit readable(input string path);
-    int handle;
-    handle = $fopen(path, "r");
-    if (handle == 0)
-      return 1'b0;
-    $fclose(handle);
-    return 1'b1;
-  endfunction
-
   // loading
   task automatic load_case();
-    string names [5];
-    names = '{"meta.hex", "stim.hex", "ring.hex", "rb.hex", "ringout.hex"};
-    case_errors = 0;
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 7.142;
-    if (period_ns < 2.0 * (DRIVE_NS + SAMPLE_NS))
-      case_error($sformatf("period_ns %f leaves no room to drive and sample", period_ns));
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "(none)";
-      case_error("no +case=NAME given");
-      return;
-    end
-    folder = {"tests/cases/", case_name};
-    foreach (names[index])
-      if (!readable({folder, "/", names[index]}))
-        case_error({"cannot read ", folder, "/", names[index]});
+    open_case("tests/cases/");
     if (case_errors != 0)
       return;
-
-    // unused entries keep all ones, which no line of a file can give
-    foreach (meta[index])
-      meta[index] = '1;
-    foreach (stimulus[index])
-      stimulus[index] = '1;
-    foreach (ring_stimulus[index])
-      ring_stimulus[index] = '1;
-    foreach (expected_bins[index])
-      expected_bins[index] = '1;
-    foreach (ring_expected[index])
-      ring_expected[index] = '1;
-    $readmemh({folder, "/meta.hex"}, meta);
-    $readmemh({folder, "/stim.hex"}, stimulus);
-    $readmemh({folder, "/ring.hex"}, ring_stimulus);
-    $readmemh({folder, "/rb.hex"}, expected_bins);
-    $readmemh({folder, "/ringout.hex"}, ring_expected);
+    `read_case_file(meta, "meta.hex")
+    `read_case_file(stimulus, "stim.hex")
+    `read_case_file(ring_stimulus, "ring.hex")
+    `read_case_file(expected_bins, "rb.hex")
+    `read_case_file(ring_expected, "ringout.hex")
 
     if (meta[4] == '1 || meta[5] != '1) begin
       case_error("meta.hex does not hold five lines");
@@ -208,14 +134,10 @@ module cranesbill_mis_tb;
       return;
 
     // line counts and spare bits
-    if (stimulus[cycles - 1] == '1 || stimulus[cycles] != '1)
-      case_error($sformatf("stim.hex does not hold N = %0d lines", cycles));
-    if (ring_stimulus[ring_cycles - 1] == '1 || ring_stimulus[ring_cycles] != '1)
-      case_error($sformatf("ring.hex does not hold M = %0d lines", ring_cycles));
-    if (ring_expected[ring_cycles - 1] == '1 || ring_expected[ring_cycles] != '1)
-      case_error($sformatf("ringout.hex does not hold M = %0d lines", ring_cycles));
-    if ((bin_count > 0 && expected_bins[bin_count - 1] == '1) || expected_bins[bin_count] != '1)
-      case_error($sformatf("rb.hex does not hold B = %0d lines", bin_count));
+    `check_case_lines(stimulus, cycles, "stim.hex")
+    `check_case_lines(ring_stimulus, ring_cycles, "ring.hex")
+    `check_case_lines(ring_expected, ring_cycles, "ringout.hex")
+    `check_case_lines(expected_bins, bin_count, "rb.hex")
     if (case_errors != 0)
       return;
     for (int cycle = 0; cycle < cycles; cycle++)
@@ -350,51 +272,6 @@ module cranesbill_mis_tb;
     end
   endtask
 
-  // clocks
-  task automatic run_clock();
-    for (longint edge_number = 1; ; edge_number++) begin
-      wait_until(edge_number * period_ns);
-      clk = 1'b1;
-      wait_until((edge_number + 0.5) * period_ns);
-      clk = 1'b0;
-    end
-  endtask
-
-  task automatic run_ring_clock();
-    for (longint edge_number = 1; ; edge_number++) begin
-      wait_until(edge_number * RING_PERIOD_NS + RING_OFFSET_NS);
-      ring_clk = 1'b1;
-      wait_until((edge_number + 0.5) * RING_PERIOD_NS + RING_OFFSET_NS);
-      ring_clk = 1'b0;
-    end
-  endtask
-
-  // inputs are driven just after an edge and outputs sampled just before the next
-  task automatic run_compute();
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      wait_until(cycle * period_ns + DRIVE_NS);
-      drive_compute(cycle);
-      wait_until((cycle + 1) * period_ns - SAMPLE_NS);
-      check_compute(cycle);
-    end
-  endtask
-
-  task automatic run_ring();
-    for (int ring_cycle = 0; ring_cycle < ring_cycles; ring_cycle++) begin
-      wait_until(ring_cycle == 0 ? DRIVE_NS : ring_cycle * RING_PERIOD_NS + RING_OFFSET_NS + DRIVE_NS);
-      drive_ring(ring_cycle);
-      wait_until((ring_cycle + 1) * RING_PERIOD_NS + RING_OFFSET_NS - SAMPLE_NS);
-      check_ring(ring_cycle);
-    end
-    ring_done = 1'b1;
-  endtask
-
-  task automatic run_watchdog();
-    wait_until((cycles + WATCHDOG_CYCLES) * period_ns);
-    $display("watchdog: time-out, the run went past N + %0d = %0d cycles", WATCHDOG_CYCLES, cycles + WATCHDOG_CYCLES);
-    stop("BENCH FAIL");
-  endtask
-
   // figures and verdict
   task automatic finish_run();
     if (print_figures) begin
@@ -451,25 +328,10 @@ module cranesbill_mis_tb;
     bin_count = 0;
 
     load_case();
-    if (case_errors != 0) begin
+    if (case_errors != 0)
       stop("BENCH FAIL");
-    end
-    else begin
-      // cycle 0 has no edge before it, so its inputs can stand from time 0
-      drive_compute(0);
-      drive_ring(0);
-
-      // no fork with a join here: a split build of Verilator 5.046 loses the join's state
-      fork
-        run_clock();
-        run_ring_clock();
-        run_watchdog();
-        run_ring();
-      join_none
-      run_compute();
-      wait (ring_done);
-      finish_run();
-    end
+    else
+      run_case();
   end
 
 endmodule
