@@ -92,7 +92,8 @@
       "+case=ring",
       "+case=reset_compute",
       "+case=reset_ring",
-      "+case=workload"
+      "+case=workload",
+      "+case=apply_timing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,9 +127,10 @@ placement run. A row marked open has a part that no run covers yet.
      - serious
      - The hop count of each header is decremented whether or not the node is
        in ring reset. Only acting on packets stops in reset.
-     - reset_ring, and the column run (``make column``), which holds the
-       first, second and last of four instances each alone in ring reset
-       with reads of every node in flight
+     - reset_ring, and reset_ring of the column bench, which holds
+       instances 0, 2 and 3 of four each alone in ring reset with reads of
+       every node and beyond in flight, and instance 1 while a broadcast
+       APPLY passes
    * - R2
      - A frame ended by a missed listen flag left the search running with no
        frame, so a bank write was executed at once under the running search,
@@ -156,8 +157,8 @@ placement run. A row marked open has a part that no run covers yet.
        returned count is negative if the packet passed the node it was
        addressed to, zero or positive if it was addressed beyond the column. A
        node in ring reset does not act, which the count does not show (found
-       by the column run and written into the interface).
-     - ring, column
+       by the column bench and written into the interface).
+     - ring, and ring and reset_ring of the column bench
    * - R5
      - A broadcast APPLY whose data word reaches the first instance 450 ns
        before its listen chip must be taken there and by the second instance,
@@ -168,9 +169,9 @@ placement run. A row marked open has a part that no run covers yet.
        sends a broadcast APPLY at least 520 ns (400 ns plus three ring hops)
        before the listen chip reaches the first instance, or accepts that the
        instances switch in different frames.
-     - ring, for one instance, and the column run (``make column``) for four:
-       broadcast APPLYs at 520 ns, one ring cycle later and at every 40 ns of
-       lead below, each instance taking every APPLY in one frame
+     - ring, for one instance, and apply_timing of the column bench for
+       four: broadcast APPLYs at 520 ns, one ring cycle later and at every
+       40 ns of lead below, each instance taking every APPLY in one frame
    * - R6
      - The plan did not say whether a chip with ``smp_valid`` low is skipped,
        held or zeroed, nor whether ``rb_valid`` marks bins that contain one, so

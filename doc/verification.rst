@@ -384,8 +384,9 @@ SoC places them (*Cranesbill-MIS specification*, section "Integration in a
 column"). Like the block's bench it uses port names only. It covers what the
 column adds to the block: the chaining of the markers and the ring through four
 instances, a reset of one channel while the others run, ring addressing to each
-instance and beyond the column, and the latency of every channel. The functions
-of the block itself are left to the block's bench.
+instance and beyond the column, the timing of a broadcast APPLY against the
+column rule, and the latency of every channel. The functions of the block itself
+are left to the block's bench.
 
 The bench is built and run by the sign-off command of the column's level, and
 ``make column`` runs the checks that CI runs on it:
@@ -415,7 +416,10 @@ Checks
    * - ``chN_rb_*``
      - The bin that the case lists for the channel and cycle, or zero on all
        five. Checked from two cycles after the first release of that
-       channel's ``chN_rst_n``.
+       channel's ``chN_rst_n``. Where a broadcast APPLY reaches the instance
+       less than 400 ns before a listen chip, the case lists both outcomes of
+       each bin that depends on it, and the bin must equal one of them. Every
+       bin of that APPLY on the channel must take the same outcome.
    * - ``fm_out_period_start``, ``fm_out_listen``
      - ``fm_in_period_start`` and ``fm_in_listen`` of four cycles before, in
        every cycle from cycle 4, through every reset.
@@ -429,9 +433,10 @@ Checks
        bench. It must be 1,035 on every channel and the same on all four.
 
 The workload run prints ``FIGURE latency_cycles N`` once all four channels
-have given the same latency and no output has differed. A returned ring word
-that the case marks is printed with its hop count, which shows the addressing
-in the log. ``scan_out`` of each channel is not compared, for the reason given
+have given the same latency and no output has differed. For every APPLY with
+two outcomes, the run prints whether each channel took it at the first frame
+start that it could or one frame later. A returned ring word that the case
+marks is printed with its hop count, which shows the addressing in the log. ``scan_out`` of each channel is not compared, for the reason given
 for the block. The bench stops at the sixteenth mismatch.
 
 Case files
@@ -447,7 +452,8 @@ Case files
    * - ``meta.hex``
      - 8
      - N (``clk`` cycles), M (ring cycles), bin lines of channels 0 to 3,
-       expected latency, flags (bit 0: the run prints the latency figure)
+       expected latency, flags (bit 0: the run prints the latency figure,
+       bits 15:8: the number of APPLY events with two outcomes)
    * - ``stim.hex``
      - N
      - [105:102] ``chN_rst_n`` of channels 3 to 0, [101]
@@ -461,9 +467,11 @@ Case files
        ``ring_in_data``
    * - ``rb.hex``
      - all bin lines
-     - [87:84] channel, [83:72] zero, [71:48] cycle, [47:42] zero, [41]
-       ``rb_listen``, [40] ``rb_first``, [39:20] ``rb_q``, [19:0] ``rb_i``, by
-       channel, then cycle
+     - [87:84] channel, [83:76] APPLY event (0 for a bin with one outcome),
+       [75:72] zero, [71:48] cycle, [47:43] zero, [42] outcome (0 taken at
+       the first frame start, 1 one frame later), [41] ``rb_listen``, [40]
+       ``rb_first``, [39:20] ``rb_q``, [19:0] ``rb_i``, by channel, then
+       cycle, with the line of outcome 1 right after that of outcome 0
    * - ``ringout.hex``
      - M
      - as for the block, for ``ring_out_*`` of the column, with bit 38 marking
@@ -500,7 +508,7 @@ stage cancels there.
        without its data word, then idle words with random data. The bins of
        every channel show its own words 14 and 15 and no trace of the writes
        beyond the column. 3,401 cycles.
-     - D1, R4, R5
+     - D1, R4
    * - reset_compute
      - ``chN_rst_n`` of each channel alone for 29 cycles in mid-traffic,
        released three cycles before the period start that the instance acts
@@ -518,7 +526,7 @@ stage cancels there.
        ``ch1_ring_rst_n`` is low while a new set and its broadcast APPLY pass,
        so instances 0, 2 and 3 switch their own code words 0 and 1 and
        instance 1 keeps its compute configuration. 5,049 cycles.
-     - R1, D11
+     - R1, R4, D11
    * - workload
      - The whole code bank written in every instance by 256 broadcast bank
        writes while no frame runs, then two frames of 12 periods and the start
@@ -528,15 +536,54 @@ stage cancels there.
        instance are read back after its search. Prints the latency figure.
        55,848 cycles, of which the bank load takes about 47,000.
      -
+   * - apply_timing
+     - Thirteen broadcast APPLYs in frames of four periods, each with new own
+       code words 0 and 1. The data word of the first reaches the ring pins
+       of instance 0 522 ns before its listen chip, the second one ring cycle
+       later (489 ns), and the others follow at every 40 ns of lead below
+       520 ns, down to 72 ns. Instance i sees each 32.9 i ns less, so
+       instance 3 gets the first at 424 ns and the second at 391 ns, and the
+       last two after the listen chip. Each APPLY is aimed three frames after
+       the one before, so that the one before has cleared even if it was
+       taken a frame late. 45,754 cycles.
+     - R5
 
 Result
 ~~~~~~
 
-The four runs pass on the RTL under the sign-off command, with a latency of
-1,035 cycles on every channel. They simulate 69,859 cycles of the column in
-about 3.4 s together (``rtl_simulation_s``), and the checks ``lock``,
-``design``, ``bench``, ``coverage`` and ``mutants`` take about 42 s on four
-threads. The case files take 2.5 MB, most of them the workload's.
+The five runs pass on the RTL under the sign-off command, with a latency of
+1,035 cycles on every channel. They simulate 115,613 cycles of the column in
+about 4.1 s together (``rtl_simulation_s``), of which apply_timing takes 1.5 s.
+The checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` take
+35 to 41 s on four threads, depending on the load of the machine. The case
+files take 4.7 MB, most of them those of apply_timing and the workload.
+
+In apply_timing every channel takes each APPLY with two outcomes in one frame,
+the same for all its bins. The RTL takes an APPLY at the first frame start when
+its data word reaches the instance at least 132.4 ns before the listen chip, and
+one frame later at 118.6 ns or less, so the boundary lies well inside the
+400 ns of the rule on every instance. These leads hold for the bench's clock
+phases in a two-state simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - channel
+     - least lead taken at the first frame start
+     - most lead taken one frame later
+   * - 0
+     - 151.5 ns
+     - 91.7 ns
+   * - 1
+     - 138.4 ns
+     - 118.6 ns
+   * - 2
+     - 165.3 ns
+     - 105.5 ns
+   * - 3
+     - 132.4 ns
+     - 72.7 ns
 
 .. list-table::
    :header-rows: 1
@@ -575,23 +622,34 @@ count in ``ringout.hex``, and with ``ringout.hex`` missing, and without
 ``+case``. It failed on two patched copies of the column RTL as well: one with
 the compute resets of channels 1 and 2 crossed (reset_compute fails, ring
 passes), and one whose instance 3 takes its ring words from instance 1
-(every run fails on the returned ring words).
+(every run fails on the returned ring words). apply_timing failed on cases
+written by two wrong models: one that takes every APPLY at the first frame
+start after its data word (channel 2 fails at the APPLY that reaches it
+105.5 ns before the listen chip), and one that always takes a free APPLY one
+frame late (channel 3 fails at 390.9 ns). It also failed with the two outcomes
+of one APPLY exchanged in the later bins of channel 0, and, as a case error,
+with one line of a pair removed.
 
 Not covered
 -----------
 
-* The column's runs test the column rule of a broadcast APPLY only from above,
-  at 520 to 560 ns. An APPLY between 400 and 520 ns, which an instance may take
-  in either of two frames, and bank writes near the rule are not run at the
-  column. Each channel's ``chN_rst_n`` is asserted once and ``chN_ring_rst_n``
-  of each instance once, not swept across a transfer, and no two channels are
-  reset together. The instances share both clocks at the same phase. The
-  four runs pass on the column's synthesized netlist, with the instances as
-  RTL, from three random starts and from all ones (gatesim), but have not yet
-  been run on its final netlist.
+* apply_timing steps the lead of an APPLY by 40 ns at the SoC, which is 20 to
+  60 ns at an instance, so the boundary between the two outcomes is found only
+  to that step. Only a broadcast APPLY is swept. Bank writes near the column
+  rule are not run at the column, because a bank word shows at the outputs only
+  through a search hit, which needs the whole bank in every instance, and the
+  column model gives a bank write no free outcome. Each channel's
+  ``chN_rst_n`` is asserted once and ``chN_ring_rst_n`` of each instance once,
+  not swept across a transfer, and no two channels are reset together. The
+  instances share both clocks at the same phase. The runs ring,
+  reset_compute, reset_ring and workload pass on the column's synthesized
+  netlist, with the instances as RTL, from three random starts and from all
+  ones (gatesim), but have not yet been run on its final netlist.
+  apply_timing has not been run on either netlist.
 * Where the interface gives a crossing only a bound, the cases keep their
   events clear of the bound or mask the free ring bits, so the outcomes inside
-  a bound are not compared.
+  a bound are not compared. The broadcast APPLYs of the column's apply_timing
+  are the exception.
 * Range bins are not checked before two cycles after the first release of
   ``rst_n``, where the design may still hold its start state.
 * The simulation has two states and no delays. Unknown values, metastability

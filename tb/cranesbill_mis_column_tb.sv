@@ -6,6 +6,7 @@ module cranesbill_mis_column_tb;
   localparam int MOST_CYCLES = 131072;
   localparam int MOST_RING_CYCLES = 32768;
   localparam int MOST_BINS = 65536;
+  localparam int MOST_EVENTS = 255;
   localparam int MOST_MISMATCHES = 16;
   localparam int LATENCY_LOW = 1000;
   localparam int LATENCY_HIGH = 1100;
@@ -111,21 +112,25 @@ module cranesbill_mis_column_tb;
   logic [47:0] ring_expected [0:MOST_RING_CYCLES];
 
   int bin_lines [CHANNELS];
+  int bin_count [CHANNELS];
   int first_line [CHANNELS];
   int total_lines;
   int latency_expected;
   bit print_figures;
+  int events;
   int release_cycle [CHANNELS];
 
   // run state
   int next_line [CHANNELS];
   int bins_seen [CHANNELS];
   int latency_seen [CHANNELS];
+  bit outcome_open [CHANNELS][MOST_EVENTS + 1][2];
+  bit outcome_seen [CHANNELS][MOST_EVENTS + 1];
 
   task automatic summarize();
     for (int channel = 0; channel < CHANNELS; channel++)
       $display("channel %0d: %0d of %0d bins seen, latency %0d", channel, bins_seen[channel],
-               bin_lines[channel], latency_seen[channel]);
+               bin_count[channel], latency_seen[channel]);
     $display("case %s: %0d cycles, %0d ring cycles, %0d mismatches", case_name, cycles, ring_cycles, mismatches);
   endtask
 
@@ -154,6 +159,9 @@ module cranesbill_mis_column_tb;
     end
     latency_expected = int'(meta[6]);
     print_figures = meta[7][0];
+    events = int'(meta[7][15:8]);
+    if (meta[7][31:16] != 0 || meta[7][7:1] != 0)
+      case_error($sformatf("meta.hex line 8 sets a spare bit: 0x%0h", meta[7]));
     if (cycles < 1 || cycles > MOST_CYCLES)
       case_error($sformatf("N = %0d is outside 1 to %0d", cycles, MOST_CYCLES));
     if (ring_cycles < 1 || ring_cycles > MOST_RING_CYCLES)
@@ -182,9 +190,11 @@ module cranesbill_mis_column_tb;
         case_error($sformatf("ringout.hex line %0d sets a spare bit", ring_cycle));
     end
 
-    // bin lines by channel, then rising cycle, after the channel's first release
+    // bin lines by channel, then rising cycle, after the channel's first release; a bin that a
+    // free APPLY leaves open has a line for each outcome, the early one first
     for (int channel = 0; channel < CHANNELS; channel++) begin
       release_cycle[channel] = -1;
+      bin_count[channel] = 0;
       for (int cycle = 0; cycle < cycles && release_cycle[channel] < 0; cycle++)
         if (stimulus[cycle][102 + channel])
           release_cycle[channel] = cycle;
@@ -193,14 +203,24 @@ module cranesbill_mis_column_tb;
       for (int index = first_line[channel]; index < first_line[channel] + bin_lines[channel]; index++) begin
         logic [87:0] line;
         line = expected_bins[index];
+        if (!line[42])
+          bin_count[channel]++;
         if (int'(line[87:84]) != channel)
           case_error($sformatf("rb.hex line %0d is for channel %0d among those of channel %0d", index, line[87:84], channel));
-        if (line[83:72] != 0 || line[47:42] != 0)
+        if (line[75:72] != 0 || line[47:43] != 0)
           case_error($sformatf("rb.hex line %0d sets a spare bit", index));
+        if (int'(line[83:76]) > events || (line[83:76] == 0 && line[42]))
+          case_error($sformatf("rb.hex line %0d names an outcome of no APPLY event", index));
         if (release_cycle[channel] < 0 || int'(line[71:48]) < release_cycle[channel] + 2 || int'(line[71:48]) >= cycles)
           case_error($sformatf("rb.hex line %0d is for cycle %0d, outside the checked cycles", index, line[71:48]));
-        if (index > first_line[channel] && line[71:48] <= expected_bins[index - 1][71:48])
-          case_error($sformatf("rb.hex line %0d is not later than the line before", index));
+        if (line[83:76] != 0 && !line[42] && (index + 1 >= first_line[channel] + bin_lines[channel]
+            || !expected_bins[index + 1][42] || expected_bins[index + 1][83:48] != line[83:48]))
+          case_error($sformatf("rb.hex line %0d has no line for the other outcome after it", index));
+        if (index == first_line[channel])
+          continue;
+        if (line[42] ? (line[83:48] != expected_bins[index - 1][83:48] || expected_bins[index - 1][42])
+                     : line[71:48] <= expected_bins[index - 1][71:48])
+          case_error($sformatf("rb.hex line %0d does not follow the line before", index));
       end
     end
   endtask
@@ -256,22 +276,65 @@ module cranesbill_mis_column_tb;
       mismatch($sformatf("channel %0d cycle %0d %s expected 0x%0h seen 0x%0h", channel, cycle, port, expected, seen));
   endtask
 
+  function automatic bit bin_matches(input int channel, input logic [87:0] line, input bit listed);
+    return rb_valid[channel] === listed && rb_first[channel] === (listed & line[40])
+        && rb_listen[channel] === (listed & line[41]) && rb_i[channel] === (listed ? line[19:0] : 20'd0)
+        && rb_q[channel] === (listed ? line[39:20] : 20'd0);
+  endfunction
+
+  function automatic string bin_text(input logic valid, input logic first, input logic listen,
+                                     input logic [19:0] value_i, input logic [19:0] value_q);
+    return $sformatf("valid %0d first %0d listen %0d i 0x%05h q 0x%05h", valid, first, listen, value_i, value_q);
+  endfunction
+
   task automatic check_bins(input int channel, input int cycle);
-    logic [87:0] expected;
-    logic expected_valid;
-    expected = '0;
-    expected_valid = 1'b0;
-    if (next_line[channel] < first_line[channel] + bin_lines[channel]
-        && int'(expected_bins[next_line[channel]][71:48]) == cycle) begin
-      expected = expected_bins[next_line[channel]];
-      expected_valid = 1'b1;
-      next_line[channel]++;
+    logic [87:0] line;
+    logic [87:0] other;
+    int event_index;
+    bit listed;
+    bit early_matches;
+    bit late_matches;
+    line = '0;
+    listed = 1'b0;
+    if (next_line[channel] < first_line[channel] + bin_lines[channel]) begin
+      line = expected_bins[next_line[channel]];
+      listed = int'(line[71:48]) == cycle;
     end
-    compare(channel, cycle, "rb_valid", 20'(expected_valid), 20'(rb_valid[channel]));
-    compare(channel, cycle, "rb_first", 20'(expected[40]), 20'(rb_first[channel]));
-    compare(channel, cycle, "rb_listen", 20'(expected[41]), 20'(rb_listen[channel]));
-    compare(channel, cycle, "rb_i", expected[19:0], rb_i[channel]);
-    compare(channel, cycle, "rb_q", expected[39:20], rb_q[channel]);
+
+    // a bin of a free APPLY must fit one outcome, the same for every bin of that APPLY
+    if (listed && line[83:76] != 0) begin
+      other = expected_bins[next_line[channel] + 1];
+      event_index = int'(line[83:76]);
+      next_line[channel] += 2;
+      early_matches = bin_matches(channel, line, 1'b1);
+      late_matches = bin_matches(channel, other, 1'b1);
+      outcome_seen[channel][event_index] = 1'b1;
+      if (!early_matches)
+        outcome_open[channel][event_index][0] = 1'b0;
+      if (!late_matches)
+        outcome_open[channel][event_index][1] = 1'b0;
+      if (!early_matches && !late_matches)
+        mismatch($sformatf("channel %0d cycle %0d bin fits neither outcome of APPLY %0d: expected %s or %s, seen %s",
+                           channel, cycle, event_index,
+                           bin_text(1'b1, line[40], line[41], line[19:0], line[39:20]),
+                           bin_text(1'b1, other[40], other[41], other[19:0], other[39:20]),
+                           bin_text(rb_valid[channel], rb_first[channel], rb_listen[channel], rb_i[channel],
+                                    rb_q[channel])));
+      else if (!outcome_open[channel][event_index][0] && !outcome_open[channel][event_index][1])
+        mismatch($sformatf("channel %0d cycle %0d bin fits the other outcome of APPLY %0d than earlier bins",
+                           channel, cycle, event_index));
+    end
+    else begin
+      if (listed)
+        next_line[channel]++;
+      else
+        line = '0;
+      compare(channel, cycle, "rb_valid", 20'(listed), 20'(rb_valid[channel]));
+      compare(channel, cycle, "rb_first", 20'(line[40]), 20'(rb_first[channel]));
+      compare(channel, cycle, "rb_listen", 20'(line[41]), 20'(rb_listen[channel]));
+      compare(channel, cycle, "rb_i", line[19:0], rb_i[channel]);
+      compare(channel, cycle, "rb_q", line[39:20], rb_q[channel]);
+    end
     if (rb_valid[channel])
       bins_seen[channel]++;
     if (rb_first[channel])
@@ -329,6 +392,16 @@ module cranesbill_mis_column_tb;
       else if (latency_seen[channel] != latency_seen[0])
         mismatch($sformatf("channel %0d: latency %0d differs from %0d on channel 0", channel,
                            latency_seen[channel], latency_seen[0]));
+      for (int event_index = 1; event_index <= events; event_index++) begin
+        if (!outcome_seen[channel][event_index])
+          continue;
+        if (outcome_open[channel][event_index][0])
+          $display("channel %0d took APPLY %0d at the first frame start it could", channel, event_index);
+        else if (outcome_open[channel][event_index][1])
+          $display("channel %0d took APPLY %0d one frame later", channel, event_index);
+        else
+          mismatch($sformatf("channel %0d: the bins of APPLY %0d fit neither outcome alone", channel, event_index));
+      end
     end
     if (print_figures && mismatches == 0)
       $display("FIGURE latency_cycles %0d", latency_seen[0]);
@@ -353,17 +426,23 @@ module cranesbill_mis_column_tb;
     cycles = 0;
     ring_cycles = 0;
     total_lines = 0;
+    events = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       smp_valid[channel] = 1'b0;
       smp_i[channel] = '0;
       smp_q[channel] = '0;
       scan_in[channel] = '0;
       bin_lines[channel] = 0;
+      bin_count[channel] = 0;
       first_line[channel] = 0;
       next_line[channel] = 0;
       bins_seen[channel] = 0;
       latency_seen[channel] = -1;
       release_cycle[channel] = -1;
+      for (int event_index = 0; event_index <= MOST_EVENTS; event_index++) begin
+        outcome_open[channel][event_index] = '{1'b1, 1'b1};
+        outcome_seen[channel][event_index] = 1'b0;
+      end
     end
 
     load_case();

@@ -7,10 +7,11 @@ import numpy as np
 from .casefiles import ringout_word, write_file
 from .cases import bins_end, interferers, own_chips, random_bank, random_own
 from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL, FRAME_LENGTH, HIT, OWN_CODE,
-                   STATUS, THRESHOLD_HI, THRESHOLD_LO, Ambiguity, Chip)
+                   STATUS, THRESHOLD_HI, THRESHOLD_LO, Ambiguity, Chip, RingOut)
 from .datapath import all_bins
 from .scenario import BANK_WRITE_SPACING, Scenario
-from .timing import APPLY_CLEAR_CYCLES, CLK_PS, CROSSING_PS, LATENCY, PERIOD, RING_PS, clk_sample, search_cycles
+from .timing import (APPLY_CLEAR_CYCLES, CLK_PS, CROSSING_PS, LATENCY, PERIOD, RING_PS, clk_sample, ring_sample,
+                     search_cycles)
 
 INSTANCES = 4
 
@@ -34,14 +35,16 @@ class ColumnChip(Chip):
     """One instance of the column, with the APPLY rule of the interface applied exactly.
 
     A frame start takes a pending APPLY whose data word was sampled at least 400 ns
-    before its listen chip. The single-instance cases keep every APPLY a margin away
-    from that bound, whereas the column's broadcast APPLY reaches the last instance
-    closer to it. An APPLY less than 400 ns before a listen chip may go either way,
-    which no column case allows.
+    before its listen chip, and never one sampled after it. In between the outcome
+    is free: an early chip takes it there, a late one waits for the next frame start.
+    The single-instance cases keep every APPLY a margin away from these bounds,
+    whereas the column's broadcast APPLY reaches the last instance closer to them.
     """
 
-    def __init__(self, stimulus):
+    def __init__(self, stimulus, early=True):
         super().__init__(stimulus)
+        self.early = early
+        self.free = {}
         self.replaced = False
 
     def apply_request(self, request):
@@ -51,8 +54,11 @@ class ColumnChip(Chip):
         for request in self.applies:
             if request.state != "pending":
                 continue
-            if listen_time - request.accepted < CROSSING_PS:
-                raise Ambiguity("listen chip at cycle %d is %d ps after an APPLY" % (cycle, listen_time - request.accepted))
+            since = listen_time - request.accepted
+            if since < CROSSING_PS:
+                self.free[request.accepted] = since
+                if not self.early:
+                    continue
             request.state = "taken"
             request.taken_at = listen_time
             request.previous = self.config
@@ -92,6 +98,7 @@ class Column:
         self.rst_n = np.ones((INSTANCES, Scenario.CAPACITY), dtype=np.int64)
         self.ring_rst_n = np.ones((INSTANCES, self.soc.ring_cycles), dtype=np.int64)
         self.reports = set()
+        self.events = []
         self.workload = False
         for instance in range(INSTANCES):
             self.reset(instance, 0, 40)
@@ -106,6 +113,11 @@ class Column:
     def set_length(self, cycles):
         for channel in self.channels:
             channel.set_length(cycles)
+
+    def event(self, name, data_cycle, listen_cycle, window_end):
+        """A broadcast APPLY whose data word leaves the SoC in data_cycle, aimed at listen_cycle.
+        Its two outcomes must give the same bins for periods from window_end on."""
+        self.events.append((name, data_cycle, listen_cycle, window_end))
 
     def report(self, ring_cycle):
         """Prints the packet sent in ring_cycle in the log when it returns."""
@@ -143,22 +155,90 @@ class InstanceResult:
     bins: list
     ring_out: list
     chip: ColumnChip
+    free: dict
+    accepted: set
+
+
+def since_at(column, event, instance):
+    """Time from the APPLY's data word to the listen chip at one instance's pins, in ps."""
+    _, data_cycle, listen_cycle, _ = column.events[event - 1]
+    return clk_sample(listen_cycle + instance) - ring_sample(data_cycle + instance)
+
+
+def event_of(column, instance, cycle):
+    """The last APPLY event whose listen chip reached the instance at or before the period of a bin."""
+    found = 0
+    for index, (_, _, listen_cycle, _) in enumerate(column.events):
+        if listen_cycle + instance <= cycle - LATENCY:
+            found = index + 1
+    return found
+
+
+def merge_ring(instance, early, late):
+    merged = []
+    for ring_cycle, (first_out, second_out) in enumerate(zip(early.ring_out, late.ring_out)):
+        if (first_out.valid, first_out.first) != (second_out.valid, second_out.first):
+            raise Ambiguity("instance %d ring cycle %d: the outcomes of a free APPLY differ in more than data"
+                            % (instance, ring_cycle))
+        mask = first_out.mask & second_out.mask & ~(first_out.data ^ second_out.data) & 0xFFFF
+
+        # the first outputs come from the pass-through registers above, which have no reset
+        check = first_out.check if ring_cycle > instance else 0
+        merged.append(RingOut(check=check, valid=first_out.valid, first=first_out.first, mask=mask,
+                              data=first_out.data & mask))
+    return merged
+
+
+def merge_bins(column, instance, free_events, early_bins, late_bins):
+    """Bin lines as (cycle, event, outcome, ...); a bin that a free APPLY leaves open gets one line per outcome."""
+    if [line[0] for line in early_bins] != [line[0] for line in late_bins]:
+        raise Ambiguity("instance %d: the outcomes of a free APPLY give bins in different cycles" % instance)
+    lines = []
+    for early_line, late_line in zip(early_bins, late_bins):
+        cycle = early_line[0]
+        if early_line == late_line:
+            lines.append((cycle, 0, 0) + early_line[1:])
+            continue
+        event = event_of(column, instance, cycle)
+        if event not in free_events or cycle - LATENCY >= column.events[event - 1][3] + instance:
+            raise Ambiguity("instance %d cycle %d: bins differ outside the frames of a free APPLY" % (instance, cycle))
+        lines.append((cycle, event, 0) + early_line[1:])
+        lines.append((cycle, event, 1) + late_line[1:])
+    return lines
 
 
 def run_column(column):
-    """Models the instances from the top of the column down, each on its own pins."""
+    """Models the instances from the top of the column down, each on its own pins. An instance
+    that an APPLY reaches inside the free window is run twice, taking it early and late."""
+    accepted = {}
+    for event, (_, data_cycle, _, _) in enumerate(column.events, start=1):
+        for instance in range(INSTANCES):
+            accepted[(instance, ring_sample(data_cycle + instance))] = event
+
     results = []
     upstream = None
     for instance in range(INSTANCES):
         stimulus = column.stimulus(instance, upstream)
-        chip = ColumnChip(stimulus)
-        chip.run()
-        ring_out = chip.ring_out
+        early = ColumnChip(stimulus, early=True)
+        early.run()
+        early_bins = all_bins(stimulus, early)
+        late, late_bins = early, early_bins
+        if early.free:
+            late = ColumnChip(stimulus, early=False)
+            late.run()
+            late_bins = all_bins(stimulus, late)
 
-        # the first outputs come from the pass-through registers above, which have no reset
-        for ring_cycle in range(min(instance + 1, len(ring_out))):
-            ring_out[ring_cycle].check = 0
-        results.append(InstanceResult(bins=all_bins(stimulus, chip), ring_out=ring_out, chip=chip))
+        free_events = {}
+        for time, since in early.free.items():
+            if (instance, time) not in accepted:
+                raise Ambiguity("instance %d: an APPLY at %d ps is free but belongs to no event" % (instance, time))
+            free_events[accepted[(instance, time)]] = since
+
+        ring_out = merge_ring(instance, early, late)
+        bins = merge_bins(column, instance, free_events, early_bins, late_bins)
+        times = {request.accepted for request in early.applies}
+        taken = {event for (node, time), event in accepted.items() if node == instance and time in times}
+        results.append(InstanceResult(bins=bins, ring_out=ring_out, chip=early, free=free_events, accepted=taken))
         upstream = (np.array([out.valid for out in ring_out], dtype=np.int64),
                     np.array([out.first for out in ring_out], dtype=np.int64),
                     np.array([out.data for out in ring_out], dtype=np.int64),
@@ -178,7 +258,7 @@ def case_problems(column, results):
     problems = []
     starts = np.flatnonzero(column.soc.build().period_start)
     for instance, result in enumerate(results):
-        first_bins = [line[0] for line in result.bins if line[2]]
+        first_bins = sorted({line[0] for line in result.bins if line[4]})
         if not first_bins:
             problems.append("channel %d has no first bin" % instance)
         for cycle in first_bins:
@@ -218,8 +298,8 @@ def ring_lines(column):
 
 def bin_lines(results):
     for instance, result in enumerate(results):
-        for cycle, listen, first, value_q, value_i in result.bins:
-            value = (instance << 84 | cycle << 48 | listen << 41 | first << 40
+        for cycle, event, outcome, listen, first, value_q, value_i in result.bins:
+            value = (instance << 84 | event << 76 | cycle << 48 | outcome << 42 | listen << 41 | first << 40
                      | (value_q & 0xFFFFF) << 20 | (value_i & 0xFFFFF))
             yield "%022x" % value
 
@@ -228,7 +308,7 @@ def write_column(folder, column, results):
     os.makedirs(folder, exist_ok=True)
     soc = column.soc.build()
     meta = [len(soc.rst_n), len(soc.ring_valid)] + [len(result.bins) for result in results]
-    meta += [LATENCY, 1 if column.workload else 0]
+    meta += [LATENCY, len(column.events) << 8 | (1 if column.workload else 0)]
     write_file(os.path.join(folder, "meta.hex"), ("%x" % value for value in meta), COMMAND)
     write_file(os.path.join(folder, "stim.hex"), stim_lines(column), COMMAND)
     write_file(os.path.join(folder, "ring.hex"), ring_lines(column), COMMAND)
@@ -247,6 +327,11 @@ def latest_ring_cycle(time_ps):
 def apply_cycle(listen_cycle, lead_ps=COLUMN_APPLY_PS):
     """Last SoC ring cycle whose data word reaches instance 0 at least lead_ps before the listen chip."""
     return latest_ring_cycle(clk_sample(listen_cycle) - lead_ps)
+
+
+def cleared(soc, listen_cycle):
+    """First SoC ring cycle after the APPLY taken at listen_cycle has surely cleared in every instance."""
+    return soc.ring_after(listen_cycle + INSTANCES, (APPLY_CLEAR_CYCLES + 64) * CLK_PS + RING_PS)
 
 
 def broadcast_config(soc, config, own_words, hop=0):
@@ -474,6 +559,56 @@ def workload():
         for address in (HIT, HIT + 1, HIT + 2, STATUS):
             column.report(soc.cursor)
             soc.read(address, hop=hop)
+
+    column.set_length(bins_end(first_chip, periods) + 10)
+    return column
+
+
+@case
+def apply_timing():
+    # Broadcast APPLYs at the column rule, one ring cycle after it, then at every 40 ns of
+    # lead below it down to 40 ns at instance 0, each with new own code words 0 and 1.
+    # Frames are four periods long, and each APPLY is aimed three frames after the one
+    # before, because that one may be taken a frame late and must clear first. The
+    # second is aimed five frames after the first, where the listen chip's phase against
+    # the ring clock is 7 ns later, so that both can lie close to the rule.
+    sweep = [("inside", COLUMN_APPLY_PS, 0), ("outside", COLUMN_APPLY_PS, 1)]
+    sweep += [("lead %d ns" % (lead // 1000), lead, 0) for lead in range(COLUMN_APPLY_PS - 80_000, 0, -RING_PS)]
+    frame_length = 4
+    targets = [2 + 3 * frame_length, 2 + 8 * frame_length]
+    while len(targets) < len(sweep):
+        targets.append(targets[-1] + 3 * frame_length)
+    periods = targets[-1] + 2 * frame_length + 1
+    listens = list(range(2, periods, frame_length))
+
+    # The frame grid is placed so that the first two APPLYs come within 15 ns of the rule,
+    # which puts the outside one under 400 ns at instance 3.
+    def lead_at(first_chip, period):
+        listen_cycle = first_chip + PERIOD * period
+        return clk_sample(listen_cycle) - ring_sample(apply_cycle(listen_cycle))
+
+    for first_chip in range(100, 300):
+        if all(lead_at(first_chip, targets[index]) < COLUMN_APPLY_PS + 15_000 for index in (0, 1)):
+            break
+    else:
+        raise ValueError("apply_timing: no first chip puts both APPLYs within 15 ns of the column rule")
+
+    column, starts = start_column("apply_timing", 35, periods, listens, first_chip=first_chip)
+    soc = column.soc
+    channel_traffic(column, first_chip, periods, starts)
+
+    taken = starts[listens[0]]
+    for (name, lead, shift), period in zip(sweep, targets):
+        listen_cycle = starts[period]
+        data_cycle = apply_cycle(listen_cycle, lead) + shift
+        if data_cycle - 5 < cleared(soc, taken):
+            raise ValueError("apply_timing: no room for the APPLY %s" % name)
+        soc.at(data_cycle - 5)
+        for word in (0, 1):
+            soc.broadcast(OWN_CODE + word, int(soc.rng.integers(0, 1 << 16)))
+        soc.broadcast(CONTROL, 1)
+        column.event(name, data_cycle, listen_cycle, starts[period + 2 * frame_length])
+        taken = starts[period + frame_length]
 
     column.set_length(bins_end(first_chip, periods) + 10)
     return column
