@@ -941,6 +941,131 @@ arc passes within 5% of the block's value. Near zero it also passes within
 0.01 ps, the last digit that the model writes, because no model value can come
 closer to the block than that.
 
+Pin limits of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input pin of the Liberty models has a ``max_transition`` and every output
+pin a ``max_capacitance``. The values come from the final layout and are
+written by ``flow/views/limits.tcl`` as part of ``make views``. One OpenROAD
+session is run for each corner and mode, with that corner's cells, SRAMs and
+SPEF and the mode's SDC, clocks propagated and derates on. The SDC's driving
+cell is left out so that the transition at the pin can be set directly, and
+every pin not under study is at the model transition, the larger of its rising
+and falling values. Each model receives the values found at its own corner,
+taking the lower of the two modes. The transitions are rounded down to 0.1 ps
+and the loads to 0.1 fF.
+``flow/views/read_back.tcl`` fails when a pin of any model has no limit.
+
+Data inputs start from the kit's ``max_transition`` of the first cells behind
+the pin. These are the port buffers (``sg13g2_buf_1``, with an ``sg13g2_buf_8``
+as well on ``scan_en``) and the hold delay cells placed in front of the port
+buffers (``sg13g2_dlygate4sd3_1`` on ``smp_*`` and on ``scan_in[2]``,
+``scan_in[3]``, ``scan_in[4]`` and ``scan_in[8]``). The limit is 2.5074 ns at
+every corner, which is also the last transition index of these cells' delay
+tables. Every input is then timed at that transition, and a pin whose port
+budget fails for setup or hold would be searched down to the largest
+transition that meets it. No pin failed, so every data input gets 2.5074 ns.
+The mode SDCs set no ``set_max_transition`` of their own.
+
+The clock pins are timed last, with every output at its load limit. They are
+held to the port budgets, to the specification's insertion limit of 2.7 ns and
+to the model accuracy bar. Because the SoC balances its tree against the
+single-valued ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, the
+earliest and latest insertion, timed without derates as the models are, must
+stay within 5% of their values at the model transition. The earliest insertion
+sets the limit at every corner.
+
+Outputs start from the port buffer's ``max_capacitance`` (0.3 pF for
+``sg13g2_buf_1`` at every corner). The extracted wire from the buffer to the
+pin, 0.7 to 6.9 fF, is subtracted, and the result is capped at the last load
+index of the model's tables, which is also 0.3 pF. Every output is then loaded
+with its value, and its port budget is timed for setup and hold. A pin that
+failed would drop to the next lower table load until it met, but none did.
+At 300 fF the model gives output transitions up to 1.88 ns at slow, below the
+kit's 2.5074 ns input limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - pins
+     - slow
+     - typical
+     - fast
+     - set by
+   * - data inputs, ``max_transition`` (ns)
+     - 2.5074
+     - 2.5074
+     - 2.5074
+     - first cells
+   * - ``clk``, ``max_transition`` (ns)
+     - 0.2351
+     - 0.1568
+     - 0.1206
+     - model insertion
+   * - ``ring_clk``, ``max_transition`` (ns)
+     - 0.1805
+     - 0.1322
+     - 0.1055
+     - model insertion
+   * - outputs, ``max_capacitance`` (pF)
+     - 0.2931 to 0.2991
+     - 0.2938 to 0.2992
+     - 0.2946 to 0.2993
+     - port buffer less wire
+
+The lowest output values are on the ``rb_q`` bits, whose port nets are the
+longest. ``build/views/cranesbill_mis_limits.txt`` gives the range for each bus,
+and ``limits_CORNER_MODE.txt`` in the same folder gives each pin's value with
+its slack.
+
+At the limits, every port budget of both modes still holds. The table gives
+the worst slack over every pin, with each data input at 2.5074 ns and each
+output at its ``max_capacitance``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - check
+     - func, slow
+     - shift, slow
+     - func, fast
+     - shift, fast
+   * - input setup (ns)
+     - 1.700 (``fm_in_period_start``)
+     - 0.619 (``rst_n``)
+     - 2.907
+     - 4.603
+   * - input hold (ns)
+     - 0.557
+     - 0.557
+     - 0.180 (``scan_in[1]``)
+     - 0.180
+   * - output setup (ns)
+     - 0.757 (``fm_out_listen``)
+     - 18.333
+     - 2.456
+     - 20.500
+   * - output hold (ns)
+     - 1.412
+     - 1.412
+     - 0.551
+     - 0.551
+
+With ``clk`` at its slow limit, the insertion is 1.425 to 1.996 ns, against
+1.357 to 1.928 ns at the model transition.
+
+Note that the setup and hold arcs of the data inputs are single values, written
+at the model transition (79.8 ps at slow). A slower edge at the pin delays the
+block's own path behind it. At 2.5 ns on every data input, the setup slack of
+the ``smp_*`` pins at slow in ``func`` falls from 2.569 to 1.860 ns and that
+of ``fm_in_*`` from 2.099 to 1.705 ns, while the models' arcs stay as written.
+The budgets hold across the whole range, but a model arc is within the 5% bar
+only near the model transition. The SoC should therefore drive the pins with
+edges close to that transition, and the column's flat timing, which uses the
+real edges, is the check of that.
+
 RTL freeze
 ----------
 

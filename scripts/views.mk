@@ -37,12 +37,24 @@ views_model_sdc: $(VIEWS_LAYOUT)
 	  $(PYTHON_EXE) scripts/handoff_sdc.py --mode-sdc constraints/$(DESIGN_NAME)_func.sdc --model --output $(VIEWS_MODEL_SDC),$(VIEWS_SETTINGS))
 
 # one corner a session, every input at the transition that the model check times them at
+# The pin limits are then worked out in a session for each corner and mode, the corners side
+# by side, and written into the models.
+VIEWS_LIMITS := $(VIEWS_DIR)/$(DESIGN_NAME)_limits.txt
 views_liberty: views_parasitics views_model_sdc
-	$(call stage,views_liberty,flow/views/liberty.tcl flow/views/read_back.tcl flow/views/corner.tcl flow/views/input_transition.tcl $(VIEWS_MODEL_SDC) $(VIEWS_DB) $(VIEWS_SPEF),\
-	  $(VIEWS_LIBERTY) $(VIEWS_ARRIVALS),\
+	$(call stage,views_liberty,flow/views/liberty.tcl flow/views/limits.tcl flow/views/limits_apply.tcl flow/views/read_back.tcl \
+	  flow/views/corner.tcl flow/views/input_transition.tcl $(VIEWS_MODEL_SDC) $(MODE_SDCS) $(VIEWS_DB) $(VIEWS_SPEF),\
+	  $(VIEWS_LIBERTY) $(VIEWS_ARRIVALS) $(VIEWS_LIMITS),\
 	  for corner in $(VIEWS_CORNERS); do \
 	    CORNER=$$corner MODEL_SDC=$(VIEWS_MODEL_SDC) $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/liberty.tcl || exit 1; \
-	  done && $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/read_back.tcl,$(VIEWS_SETTINGS))
+	  done && \
+	  pids="" && for corner in $(VIEWS_CORNERS); do \
+	    ( for mode in $(VIEWS_MODES); do \
+	        CORNER=$$corner MODE=$$mode MODE_SDC=constraints/$(DESIGN_NAME)_$$mode.sdc $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/limits.tcl \
+	          > $(VIEWS_DIR)/limits_$${corner}_$$mode.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/limits_$${corner}_$$mode.log; exit 1; }; \
+	      done ) & pids="$$pids $$!"; \
+	  done && for pid in $$pids; do wait $$pid || exit 1; done && \
+	  $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/limits_apply.tcl && \
+	  $(VIEWS_ENV) $(VIEWS_OPENROAD) flow/views/read_back.tcl,$(VIEWS_SETTINGS))
 
 views_sdc: views_liberty
 	$(call stage,views_sdc,scripts/handoff_sdc.py $(MODE_SDCS) $(VIEWS_ARRIVALS),$(VIEWS_SDC),\
@@ -69,6 +81,7 @@ views_gds: $(VIEWS_LAYOUT)
 
 views: views_sdc views_abstract views_pins views_gds
 	@head -n 1 $(VIEWS_DIR)/$(DESIGN_NAME)_*_arcs.txt
+	@cat $(VIEWS_LIMITS)
 	@cat $(VIEWS_ARRIVALS)
 
 views-update: views
