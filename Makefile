@@ -226,15 +226,17 @@ ci-signoff:
 ci-early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
 
-ci: ci-signoff column ci-flow ci-early
+ci: ci-signoff column ci-flow ci-early column-early
 
 # the project's own checks on the final layout and netlist
 include scripts/checks.mk
 include scripts/column.mk
+include flow/column/column.mk
 include scripts/views.mk
 
-# full sign-off: the sign-off command on the final layout, then the own checks; every part
-# runs, and the target fails if any failed
+# full sign-off: the sign-off command on the final layout, then the own checks, then the
+# column built to GDS and its own sign-off run; every part runs, and the target fails if any
+# failed
 # RELEASE=1 runs the sign-off command with --release, which allows nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
@@ -243,4 +245,7 @@ signoff: gds final views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory column-gds || failed="$$failed column-flow"; \
+	signoff run signoff/cranesbill_mis_column.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cranesbill_mis_column -j $(NUM_CORES) \
+	  || failed="$$failed column-sign-off"; \
 	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi
