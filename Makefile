@@ -232,11 +232,12 @@ ci: ci-signoff column ci-flow ci-early column-early
 include scripts/checks.mk
 include scripts/column.mk
 include flow/column/column.mk
+include scripts/column_checks.mk
 include scripts/views.mk
 
 # full sign-off: the sign-off command on the final layout, then the own checks, then the
-# column built to GDS and its own sign-off run; every part runs, and the target fails if any
-# failed
+# column built to GDS, its sign-off run and its flat timing; every part runs, and the target
+# fails if any failed
 # RELEASE=1 runs the sign-off command with --release, which allows nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
@@ -248,4 +249,5 @@ signoff: gds final views
 	$(MAKE) --no-print-directory column-gds || failed="$$failed column-flow"; \
 	signoff run signoff/cranesbill_mis_column.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cranesbill_mis_column -j $(NUM_CORES) \
 	  || failed="$$failed column-sign-off"; \
+	$(MAKE) --no-print-directory check-column-timing || failed="$$failed column-timing"; \
 	if [[ -n "$$failed" ]]; then echo "failed:$$failed"; exit 1; fi

@@ -335,7 +335,6 @@ def body():
         parser.add_argument(f"--{corner}-liberty", nargs="+", default=[])
     parser.add_argument("--scale", nargs="*", default=[], metavar="INSTANCE=FACTOR",
                         help="scale every capacitance of one instance's parasitics, a bad input that must fail")
-    parser.add_argument("--tolerance", type=float, default=0.05, help="flat against Liberty, fraction of the budgeted delay")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--out", default=DEFAULT_OUT)
     parser.add_argument("--timeout", type=int, default=3600)

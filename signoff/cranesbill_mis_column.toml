@@ -2,6 +2,11 @@ include = ["signoff/cranesbill_mis_column.limits.toml", "signoff/column/function
 design = "design.json"
 patience = 4
 
+# The column's locked limits give no planned size. Four instances of the block at the
+# specification's estimate of 32,000 cells each; the size check counts only the column's own
+# cells, none of which exist after synthesis.
+cells = 128000
+
 [files]
 synth = "build/column/synth/cranesbill_mis_column.v"
 odb = "build/column/final/cranesbill_mis_column.odb"

@@ -32,6 +32,7 @@ def overlaps(rect, area):
 # every signal wire: its layer and whether it enters an instance beyond the pin depth
 failures = []
 shapes = 0
+extent = {}
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -54,6 +55,9 @@ for net in block.getNets():
         elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
             point = decoder.getPoint()
             x, y = point[0], point[1]
+            half = layer.getWidth() // 2
+            box = extent.setdefault(net.getName(), [x - half, y - half, x + half, y + half])
+            box[:] = [min(box[0], x - half), min(box[1], y - half), max(box[2], x + half), max(box[3], y + half)]
             if previous is not None:
                 rect = (min(x, previous[0]), min(y, previous[1]), max(x, previous[0]) + 1, max(y, previous[1]) + 1)
                 shapes += 1
@@ -77,9 +81,9 @@ for net in block.getNets():
     links += 1
     first, second = (iterm.getBBox() for iterm in iterms)
     if net.getWire() is not None:
-        box = net.getWire().getBBox()
+        box = extent.get(net.getName())
         pins = (min(first.xMin(), second.xMin()), min(first.yMin(), second.yMin()), max(first.xMax(), second.xMax()), max(first.yMax(), second.yMax()))
-        if box is None or box.xMin() < pins[0] or box.yMin() < pins[1] or box.xMax() > pins[2] or box.yMax() > pins[3]:
+        if box is None or box[0] < pins[0] or box[1] < pins[1] or box[2] > pins[2] or box[3] > pins[3]:
             failures.append(f"{net.getName()}: abutted net has a wire beyond its two pins")
     if not (first.xMin() == second.xMin() and first.xMax() == second.xMax() and (first.yMax() == second.yMin() or second.yMax() == first.yMin())):
         failures.append(f"{net.getName()}: abutted pins do not touch")

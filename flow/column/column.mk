@@ -78,8 +78,8 @@ column-place: column-grid
 	@grep -h "^place " $(COLUMN_REPORT_DIR)/timing_summary.txt | tail -n 1
 
 column-route: column-place
-	$(call column_openroad_stage,global_route,flow/column/global_route.tcl,$(COLUMN_PLACE_DB),$(COLUMN_GLOBAL_ROUTE_DB))
-	$(call column_openroad_stage,detail_route,flow/column/detail_route.tcl,$(COLUMN_GLOBAL_ROUTE_DB),$(COLUMN_ROUTE_DB))
+	$(call column_openroad_stage,global_route,flow/column/global_route.tcl,$(COLUMN_PLACE_DB),$(COLUMN_GLOBAL_ROUTE_DB),flow/column/seam.tcl)
+	$(call column_openroad_stage,detail_route,flow/column/detail_route.tcl,$(COLUMN_GLOBAL_ROUTE_DB),$(COLUMN_ROUTE_DB),flow/column/seam.tcl)
 	$(call column_stage,check_route,flow/column/check_route.py $(COLUMN_ROUTE_DB),$(COLUMN_REPORT_DIR)/check_route.txt,\
 	  $(OPENROAD_EXE) -python -no_init -no_splash -exit flow/column/check_route.py $(COLUMN_ROUTE_DB) $(COLUMN_MAX_ROUTING_LAYER) \
 	    | tee $(COLUMN_REPORT_DIR)/check_route.txt)

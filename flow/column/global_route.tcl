@@ -15,23 +15,9 @@ set_global_routing_layer_adjustment Metal5 0.3
 
 # abutted pins
 # The markers and the ring pass from one instance to the next through pins that touch at the
-# seam. The router joins them on the pins themselves, which gives the extraction a net to
-# annotate; check_route.py holds every such wire to the two pins' shapes.
-set links 0
-foreach net [$block getNets] {
-  set iterms [$net getITerms]
-  if {[llength [$net getBTerms]] > 0 || [llength $iterms] != 2} continue
-  if {![[[[lindex $iterms 0] getInst] getMaster] isBlock] || ![[[[lindex $iterms 1] getInst] getMaster] isBlock]} continue
-  set boxes [lmap iterm $iterms {$iterm getBBox}]
-  lassign $boxes first second
-  if {[$first xMin] != [$second xMin] || [$first xMax] != [$second xMax] || \
-      ([$first yMax] != [$second yMin] && [$second yMax] != [$first yMin])} {
-    error "[$net getName] joins [lmap iterm $iterms {$iterm getName}], whose pins do not touch"
-  }
-  incr links
-}
-puts "abutted nets: $links"
-if {$links != 3 * 20} { error "expected 60 abutted nets, found $links" }
+# seam, and need no route.
+source [file join [file dirname [info script]] seam.tcl]
+puts "abutted nets: [llength [seam_nets $block]]"
 
 # global route
 pin_access
