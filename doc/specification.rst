@@ -1066,6 +1066,319 @@ only near the model transition. The SoC should therefore drive the pins with
 edges close to that transition, and the column's flat timing, which uses the
 real edges, is the check of that.
 
+Column of four
+--------------
+
+The SoC places four instances of ``cranesbill_mis`` in a column, one for each
+receive channel. The column, ``cranesbill_mis_column``, is built and signed off
+as a second level, so that the abutment, the chained ports, the balance of the
+clocks and the block's hand-off views are shown in use. It holds ``u_ch0``
+(north) to ``u_ch3`` (south) of the block with no parameter override, each the
+block of its own signed-off run, by its LEF abstract, its Liberty models and its
+GDS. The column adds no register and no logic. Its own cells are the port
+buffers, the clock feed and the repeaters of the shared test inputs. The RTL is
+``rtl/cranesbill_mis_column.sv``, and the flow's stages are in ``flow/column``.
+
+Ports
+~~~~~
+
+Channel N counts from 0 at the north end. Every port of a channel lies at the
+position of the instance pin that it feeds, on that pin's layer and with its
+size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 44 16
+
+   * - interface
+     - edge
+     - ports
+     - instance
+   * - samples of channel N
+     - west
+     - ``chN_smp_valid``, ``chN_smp_i[11:0]``, ``chN_smp_q[11:0]``
+     - ``u_chN``
+   * - range bins of channel N
+     - east
+     - ``chN_rb_valid``, ``chN_rb_first``, ``chN_rb_listen``,
+       ``chN_rb_i[19:0]``, ``chN_rb_q[19:0]``
+     - ``u_chN``
+   * - frame markers
+     - north in, south out
+     - ``fm_in_period_start``, ``fm_in_listen``, ``fm_out_period_start``,
+       ``fm_out_listen``
+     - ``u_ch0`` in, ``u_ch3`` out
+   * - ring
+     - north in, south out
+     - ``ring_in_valid``, ``ring_in_first``, ``ring_in_data[15:0]``,
+       ``ring_out_valid``, ``ring_out_first``, ``ring_out_data[15:0]``
+     - ``u_ch0`` in, ``u_ch3`` out
+   * - resets of channel N
+     - east
+     - ``chN_rst_n``, ``chN_ring_rst_n``
+     - ``u_chN``
+   * - test
+     - east
+     - ``scan_en``, ``test_mode`` (shared), ``chN_scan_in[8:0]``,
+       ``chN_scan_out[8:0]``
+     - all, ``u_chN``
+   * - clocks
+     - east
+     - ``clk``, ``ring_clk``
+     - all
+
+Inside the column, ``fm_out_*`` and ``ring_out_*`` of instance N meet
+``fm_in_*`` and ``ring_in_*`` of instance N + 1 where the two instances abut.
+The 20 pairs of pins touch at the seam, at an offset of 0 um, so the 60 nets
+between the instances need no route. Each of them gets a Metal2 strap of the
+pin width that lies on the two pin shapes alone, because the extraction leaves a
+net without a wire unannotated. The resets stay per channel, so that one
+channel can be reset while the others run.
+
+Floorplan and margin
+~~~~~~~~~~~~~~~~~~~~
+
+The four instances are placed in R0, abutted north to south with no gap and
+with their west and east edges aligned, which makes a stack of
+2,280 x 4,560 um. A margin with standard-cell rows surrounds the stack. It is
+as narrow as its cells and straps allow, and each width below is found by the
+floorplan script from the kit's site and row, the block's LEF and the cells
+named in ``flow/column/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - part
+     - derivation
+     - um
+   * - die edge to the first site
+     - port depth of 1.00 um, rounded up to sites (0.48 um)
+     - 1.44
+   * - die edge to the first row
+     - port depth, rounded up to a row (3.78 um)
+     - 3.78
+   * - west band
+     - TopMetal1 strap pair (2.2 + 2.0 + 2.2 um) and a port buffer
+       (``sg13g2_buf_4``, 3.84 um), rounded up to 22 sites
+     - 10.56
+   * - east band
+     - strap pair and the feed's branch buffer (``sg13g2_buf_16``, 12.00 um),
+       rounded up to 39 sites
+     - 18.72
+   * - clearance to the stack, east and west
+     - Metal1 spacing of 0.18 um, rounded up to a site
+     - 0.48
+   * - clearance to the stack, north and south
+     - half a Metal1 rail (0.22 um) and its spacing (0.18 um), rounded up to a
+       track (0.42 um)
+     - 0.42
+   * - north and south bands
+     - one TopMetal2 stripe pair (2.0 + 2.0 + 2.0 um), rounded up to two rows
+     - 7.56
+   * - north gap
+     - from the top of the stack to the next row of the grid
+     - 2.04
+
+The margins are 12.48 um (west), 20.64 um (east), 11.76 um (south) and
+13.38 um (north), and the die is 2,313.12 x 4,585.14 um. The rows stop short
+of the stack by the clearances, because a rail that reached the block's edge
+would touch its Metal1 obstruction.
+
+The port buffers sit in the bands next to their ports, one for each port that
+switches, so that no port of the column drives or loads an instance pin
+directly. The north and south bands hold the marker and ring buffers under the
+pass-through pins of ``u_ch0`` and ``u_ch3``. ``scan_en`` and ``test_mode`` run
+the height of the column to all four instances, with a repeater every
+millimetre.
+
+Clock feed
+~~~~~~~~~~
+
+``clk`` and ``ring_clk`` enter at one pin each on the east edge, near the middle
+of the column, and reach the four instances' clock pins through a buffered H in
+the east band. A root buffer beside the port drives two branch buffers, each
+midway between the pins of two neighbouring instances, and each branch drives
+two leaf buffers, one at each instance pin. Every branch of a level has the same
+length, the same cell and the same load, so the four arrivals match at every
+corner without tuning. The feed's wires are routed with double width and
+spacing.
+
+The block's models were written with every input driven from ``sg13g2_buf_2``
+into 20 fF. Each clock's leaf cell is the one whose transition at the instance
+pins lies nearest that (79.8 ps rising and 69.6 ps falling at the slow corner):
+``sg13g2_buf_2`` for ``clk``, whose pin carries about 18 fF, and
+``sg13g2_buf_16`` for ``ring_clk``, whose pin carries about 145 fF. The four pin
+arrivals must lie within 40 ps of each other at every corner, which is the room
+left by the block's own skew of 0.555 ns at the slow corner under the limit of
+0.6 ns over every sink of the column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - clock
+     - corner
+     - pin arrival (ns)
+     - spread (ps)
+     - transition, rise and fall (ps)
+   * - ``clk``
+     - slow
+     - 0.931 to 0.934
+     - 3.4
+     - 76 to 77, 67
+   * - ``clk``
+     - typical
+     - 0.716 to 0.719
+     - 3.0
+     - 52 to 53, 44
+   * - ``clk``
+     - fast
+     - 0.585 to 0.588
+     - 2.7
+     - 36 to 37, 32
+   * - ``ring_clk``
+     - slow
+     - 0.979 to 0.983
+     - 3.4
+     - 80, 71
+   * - ``ring_clk``
+     - typical
+     - 0.753 to 0.756
+     - 3.1
+     - 51, 44 to 45
+   * - ``ring_clk``
+     - fast
+     - 0.618 to 0.621
+     - 2.8
+     - 34, 31
+
+The figures are the flow's report on the final layout of run r16, with
+extracted parasitics and derates (``build/column/flow/reports/final_feed.txt``).
+The flat timing below measures the same pins from the column's clock ports
+without derates.
+
+Power grid
+~~~~~~~~~~
+
+Horizontal TopMetal2 stripe pairs run over the four instances and the margin,
+2.0 um wide and 2.0 um apart, at a pitch of 76.17 um from the middle of the
+south band to the middle of the north band, which puts one pair in each. Over
+the instances each stripe joins the block's TopMetal1 supply stripes where they
+cross, with 420 vias for each net and instance. In the margin, the rows' Metal1
+rails are fed from one TopMetal1 strap pair at the outer side of the west and
+east bands, which the TopMetal2 stripes cross. The column's supply pins are its
+TopMetal2 stripes. No signal is routed above Metal5 or over an instance.
+
+The static drop of the column's grid and the block's own drop add, and their sum
+must be at most 3% of the supply on each rail. The block keeps its own budget
+and the column takes the rest, so the column's grid must drop less than
+3% - 0.122% = 2.878% at the workload's power, which is four times the block's.
+
+Port budgets
+~~~~~~~~~~~~
+
+The column contains no register, so the sign-off timing, which counts port
+budgets from the mean clock arrival of the level's own registers, would count
+the column's budgets from the ideal edge at its clock ports and charge the
+blocks' internal insertion to the SoC. The column's constraints therefore take
+the block's hand-off budgets, which count from the block's clock pin, and give
+each of them the clock pin of the instance behind the port as its reference
+(``-reference_pin u_chN/clk`` or ``u_chN/ring_clk``). The timer then counts each
+budget from the clock's arrival at that pin, so the feed delay F drops out at
+every corner and no measured figure is typed into the constraints. The port
+buffer lies inside the timed path and is paid from the block's own slack at its
+pin.
+
+The block's hand-off constraints hold at every corner from one set of numbers.
+With the block's mean register arrival I from an ideal edge at its clock pin
+(``clk`` 1.666 ns at slow and 0.756 ns at fast, ``ring_clk`` 0.905 ns and
+0.427 ns), an input budget B becomes B + I and an output budget B - I. The
+maximum takes the smaller of the slow and fast results and the minimum the
+larger, which is the window that holds at both corners. The same numbers serve
+the ``shift`` mode, and the column's sign-off configuration states them as its
+port limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - interface
+     - clock
+     - specification (ns)
+     - from the instance pin, max (ns)
+     - from the instance pin, min (ns)
+   * - samples in, scan in (chains 0 to 7)
+     - clk
+     - 2.9
+     - 3.656
+     - 1.666
+   * - range bins out, scan out (chains 0 to 7)
+     - clk
+     - 3.6
+     - 1.934
+     - -0.756
+   * - markers in (north)
+     - clk
+     - 3.2
+     - 3.956
+     - 1.666
+   * - markers out (south)
+     - clk
+     - 3.2
+     - 1.534
+     - -0.756
+   * - ring in (north)
+     - ring_clk
+     - 18
+     - 18.427
+     - 0.905
+   * - ring out (south)
+     - ring_clk
+     - 18
+     - 17.095
+     - -0.427
+   * - scan in, chain 8
+     - ring_clk
+     - 2.9
+     - 3.327
+     - 0.905
+   * - scan out, chain 8
+     - ring_clk
+     - 3.6
+     - 2.695
+     - -0.427
+
+Referred to an ideal edge at the column's clock port, an input budget grows by F
+and an output budget shrinks by F. Without derates F is 0.645 to 0.661 ns for
+``clk`` and 0.658 to 0.676 ns for ``ring_clk`` at the slow corner, and 0.289 to
+0.295 ns and 0.295 to 0.308 ns at the fast corner, so the SoC sees, for
+example, a sample budget of 4.301 ns at slow and 3.945 ns at fast from the
+column's ``clk`` port. Against the mean register arrival of all four instances
+the specification's 2.9 ns would stand at 5.262 ns at slow, so the hand-off form
+is 0.96 ns tighter for the SoC at the slow corner and equal at the fast one, as
+one set of numbers for both corners requires.
+
+The hand-off budgets do not prove the specification's own by themselves. The
+project's flat timing of the column (``make check-column-timing``) links the
+column's final netlist with the block's final netlist in each instance, reads
+the column's parasitics and the block's for each instance, and holds every port
+to 2.9, 3.6, 3.2 and 18 ns against the mean register arrival over all four
+instances, at slow, typical and fast and in both modes. It also times the marker
+and ring links between the instances, measures the insertion from the column's
+clock ports and the skew over every sink of the column (at most 2.7 ns and
+0.6 ns), gives each instance's clock pin arrival and transition (within 40 ps of
+each other), and compares the worst slack of each path group with the same
+constraints timed on the block's Liberty models.
+
+A net that crosses an instance's edge is read whole. OpenSTA does not join the
+parts of such a net that come from separate parasitics files, so the check
+writes one file that holds each crossing net with its column part and each
+instance's part, and reads it after the others. The models are written without
+derates, so the comparison is made with the derates off on both sides. A group
+passes when the two slacks agree within 5% of the block's latest clock tree path
+at that corner plus 25 ps.
+
 RTL freeze
 ----------
 
