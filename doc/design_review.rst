@@ -240,3 +240,73 @@ the fixes.
        utilization is computed once, in the checks' common module, and the
        flow reports run the outline script for it.
      - ``flow/macro_inputs.tcl``, ``scripts/check_common.py``
+
+Column level
+------------
+
+The plan of the column of four and its limits were read for faults before the
+column was built, by working the release 1.0 views and figures through it. The
+five findings below were fixed in the plan and the column's limits, and the
+column's sign-off configuration, its constraints and its own checks carry the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The column has no registers, so its port budgets would count from the
+       ideal edge at the column's clock port. The block's arc from ``clk`` to
+       ``fm_out_listen`` (3.240 ns at slow, 3.40 ns with the 5% derate), a
+       port buffer and the feed delay F exceed the 3.742 ns left by a 3.2 ns
+       budget once F passes about 0.2 ns, and inputs fail hold at fast by 0.6
+       to 0.9 ns the other way.
+     - serious
+     - The column's limits give no port budgets. Its constraints take the
+       block's hand-off budgets and count each from the clock pin of the
+       instance behind the port, which takes F out. The flat timing holds
+       every port to 2.9, 3.6, 3.2 and 18 ns against the mean register arrival
+       of all four instances.
+     - column sign-off (sdc, slack), ``make check-column-timing`` port groups
+       at slow, typical and fast, run r16
+   * - C2
+     - The block's skew is 0.555 ns at slow, so a spread of 50 ps between the
+       instances' clock pins gives 0.605 ns over the column.
+     - serious
+     - The four pin arrivals lie within 40 ps at every corner, from a
+       symmetric feed whose leaf cell gives the models' input transition.
+     - flow feed report and ``make check-column-timing`` clock table, run r16
+   * - C3
+     - Both levels held their own drop to 3%, so a column grid at 2.95% passes
+       with the block's 0.12% on top, 3.07% in all.
+     - serious
+     - The two drops add, and their sum stays within 3% on each rail.
+     - column sign-off (ir) and the run record's drop table, run r16
+   * - C4
+     - With the block's modules in the column's coverage and mutant checks,
+       the column bench would need about 3.3 million instance-cycles to reach
+       the block's bars, far over the 40 s that all runs may take.
+     - serious
+     - The column bench covers what the column adds, and the block's modules
+       are judged at the block's level. They are kept free of mutants at the
+       column. The sign-off command does not let them be left out of coverage,
+       because the column file alone has no procedure, and the column's runs
+       reach both bars on them.
+     - column sign-off (bench, coverage, mutants, gatesim), run r16
+   * - C5
+     - The port buffers and the clock feed sit outside every instance, where
+       the planned TopMetal2 stripes had no rails or straps below them.
+     - serious
+     - The TopMetal2 stripes cover the margin, and its rows get Metal1 rails
+       fed from TopMetal1 straps that the stripes cross.
+     - column early sign-off in CI, column sign-off (grid, ir), run r16
+
+The same reading found sound the marker and ring paths between abutted
+instances, the 20 pin pairs at an offset of 0 um, a stack of
+2,280 x 4,560 um, the latency of 1,035 cycles on every channel, the markers and
+ring passing an instance in reset, and the shift mode within each channel.

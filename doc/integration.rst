@@ -79,12 +79,22 @@ section "Timing models"), since setup and hold are single values. Clock to
 output is a table over load. No derate or clock uncertainty is in the models,
 and the SoC applies its own.
 
+Each model gives a ``max_transition`` on every input pin and a
+``max_capacitance`` on every output pin (*Cranesbill-MIS specification*,
+section "Pin limits of the timing models"). A data input accepts up to
+2.5074 ns, the limit of its first cells, and every port budget holds there, but
+its setup and hold arcs are exact only near the model transition, so the SoC
+should drive it with a similar edge. ``clk`` accepts 0.2351 ns at slow and
+``ring_clk`` 0.1805 ns, at which the insertion stays within 5% of the models'
+clock tree path arcs. An output drives up to 0.293 to 0.299 pF.
+
 The files under ``views/`` are kept in the repository and come from the layout
-of the release run r12, and the sign-off command checks that they equal a fresh build. The
-GDS, the netlist and the SPEF stay in the build folder and are rebuilt from a
-checkout. ``make check-model`` times every boundary arc of each model against
-the routed block at its corner. In run r12 all 1,263 arcs agreed within 5%,
-the worst by 0.04% at slow, 0.40% at typical and 0.59% at fast.
+of the release run r16, which equals that of r12, and the sign-off command
+checks that they equal a fresh build. The GDS, the netlist and the SPEF stay in
+the build folder and are rebuilt from a checkout. ``make check-model`` times
+every boundary arc of each model against the routed block at its corner. In run
+r16 all 1,263 arcs agreed within 5%, the worst by 0.04% at slow, 0.40% at
+typical and 0.59% at fast.
 
 The hand-off SDCs stand alone. Their port delays count from the clock pins:
 the specification's budget plus the block's mean clock insertion for an input,
@@ -117,7 +127,8 @@ instances, each pair is joined by a straight Metal2 wire, and the wire's delay
 adds to the path between the two instances' registers.
 
 The SoC drives ``fm_in_*`` and ``ring_in_*`` of instance 0. The ``fm_out_*``
-pins of instance 3 are not used, and its ``ring_out_*`` pins return to the SoC.
+pins of instance 3 become the column's ``fm_out_*`` ports, which the SoC may
+leave unconnected, and its ``ring_out_*`` pins return to the SoC.
 Each instance registers the markers once, so instance i sees them i ``clk``
 cycles after instance 0. The SoC delays the samples of channel i by i cycles, so
 that each chip is at the west pins of an instance in the same cycle as its
@@ -151,9 +162,39 @@ instance 0 in cycle t, the column runs as follows.
      - t + 1,038 + r
 
 The latency of 1,035 cycles is the same in every configuration (*Cranesbill-MIS
-interface*, section "Range bins"), and the workload run of r12 measured it at
-1,035 cycles. The column bench (``make column``) runs four instances chained in
-this way against the model.
+interface*, section "Range bins"), and the workload run of r16 measured it at
+1,035 cycles on every channel of the column.
+
+Column level
+------------
+
+The column is built and signed off as a level of its own,
+``cranesbill_mis_column`` (*Cranesbill-MIS specification*, section "Column of
+four"), and its layout is the reference for the SoC's placement. It holds the
+four instances as described above, in a die of 2,313.12 x 4,585.14 um with a
+margin of 12.48 um (west), 20.64 um (east), 11.76 um (south) and 13.38 um
+(north). The margin holds one buffer for each port, the clock feed and the
+straps of the supply. The column's ports are at the instance pins' positions on
+the west, east, north and south edges, and its clocks, resets and test inputs
+on the east edge. The 60 marker and ring nets between the instances join where
+the pins touch, each with a Metal2 strap that lies on the two pin shapes alone.
+``make column-gds`` builds it, and ``make signoff`` builds it after the block and
+runs its sign-off and its flat timing.
+
+The clock feed brings ``clk`` and ``ring_clk`` from one pin each to the four
+instances through a symmetric buffered H. In run r16 the four pin arrivals lay
+within 3.4 ps of each other at every corner, with a transition at the pins of
+76 to 80 ps rising at the slow corner, against the models' 79.8 ps. An SoC that
+builds its own feed should keep the pins within 40 ps of each other, since the
+block's own skew leaves only that much of the 0.6 ns limit.
+
+Run r16 gave, at the column level, SIGNOFF PASS with ``--release`` and a flat
+timing of the four instances' final netlists and parasitics that meets every
+port budget of the specification against the mean register arrival of the
+column. The worst path between two instances is the marker link from ``u_ch1``
+to ``u_ch2``, with 3.909 ns of setup slack at slow and 0.563 ns of hold slack at
+fast. Over every sink of the column, ``clk`` has an insertion of 2.527 ns and a
+skew of 0.576 ns at slow, against 2.7 ns and 0.6 ns.
 
 Supplies
 --------
@@ -201,7 +242,9 @@ block's, so the two levels share the chip's budget. In run r12 the block drew
 112.3 mW at the typical corner (about 94 mA) and dropped 1.40 mV on ``VDD`` and
 1.46 mV on ``VSS``, 0.12% on each rail. Of a budget of 3% for the whole path,
 the SoC's grid can therefore take up to 2.88% (34.5 mV) at the stripes of each
-instance. The power comes from the workload's activity in a simulation without
+instance. The column's own grid of TopMetal2 stripes, fed over all its stripes,
+dropped 2.06 mV (0.17%) at each instance in run r16, which leaves 2.71% for the
+SoC's grid up to the column's TopMetal2 pins. The power comes from the workload's activity in a simulation without
 cell delays, so glitch power is not counted.
 
 Clocks
@@ -260,8 +303,15 @@ include the insertion delay. The block was closed with each input driven by an
 ``sg13g2_buf_2`` and each output loaded with 10 fF (20 fF on ``rb_*``), with
 0.2 ns of setup and 50 ps of hold uncertainty and 5% derates early and late. The
 paths between two instances, from the marker or ring register of one to the
-register of the next, are top-level paths and are timed at the SoC with the
-Liberty models.
+register of the next, are top-level paths. The column level times them with the
+Liberty models in its sign-off and flat, through both instances' final
+netlists and parasitics, in its own check. Without derates the two agree within
+24 ps on every path group in run r16. A model's setup arc carries no derate on
+the block's internal data and clock paths, so with the 5% derates on, the
+models read optimistic on long internal paths: on the ring links at slow the
+flat setup slack with derates is up to 0.38 ns below the models' slack without
+them. An SoC that times the column on the models should keep that margin on
+the ring paths, which have more than 33 ns of slack.
 
 Resets
 ------
@@ -418,19 +468,28 @@ all nine chains without a mismatch.
 Not checked
 -----------
 
-* The kit's extra DRC rules were not run, as the sign-off command leaves them
-  out of a release over 10,000 cells, and the sign-off DRC does not check
-  density. DRC and LVS treat the five SRAM macros as black boxes.
-* No flat timing of the column has been run. The paths between instances are
-  checked only against each instance's port budgets and with the models.
-* No layout of the column has been built, so the abutment of the north and
-  south pins has not been checked by DRC or LVS.
-* The LEF abstract has been read by OpenROAD only. It has not been through a
-  top-level route or antenna check, and its antenna areas take no credit for
-  diodes.
-* The column bench runs on the RTL, with both clocks at the same phase in all
-  four instances. It leaves out bank writes near the 520 ns rule, resets swept
-  across a transfer, and clock skew between instances.
+* The sign-off DRC does not check density, and DRC and LVS treat the five SRAM
+  macros as black boxes. The kit's extra DRC rules, which the sign-off command
+  leaves out of a release over 10,000 cells, were run once on their own on the
+  block's release GDS and found nothing. Density was not run there either.
+* At the column level, DRC and LVS treat each instance as a black box, checked
+  inside by the block's own run. They check the column's own shapes, the
+  straps on the abutted pins and the spacing to the instances' pins and
+  obstructions, not the inside of the blocks across a seam.
+* The LEF abstract was used in the column's route and antenna check, which
+  found no violation with the LEF's antenna areas. The areas take no credit for
+  diodes, and the kit's antenna deck was not run on the column's GDS.
+* The column bench runs on the RTL and, in the sign-off gate-level check, on
+  the column's netlists with the block as RTL. Both clocks have the same phase
+  in all four instances. It leaves out bank writes near the 520 ns rule, resets
+  swept across a transfer or of two channels together, and the scan ports.
+* The flat timing of the column reads no parasitics for 938 drivers in each
+  instance, all of them outputs that drive no load: 812 dummy loads of the
+  clock tree, 125 unused SRAM outputs and one clock tree buffer
+  (``clkbuf_leaf_15_clock_centre_2``) whose output net has no sink. It times the
+  column's ports against the mean register arrival, not the hand-off
+  constraints' reference pins, which OpenSTA does not take on a hierarchical
+  pin.
 * The drop was computed statically, with ideal supplies at the stripes and the
   power of the typical corner. Dynamic drop and the SoC's grid were not
   analysed.

@@ -1185,6 +1185,18 @@ The margins are 12.48 um (west), 20.64 um (east), 11.76 um (south) and
 of the stack by the clearances, because a rail that reached the block's edge
 would touch its Metal1 obstruction.
 
+.. figure:: images/column.png
+   :width: 30%
+
+   The routed column of run r16, ``u_ch0`` at the north. The port pins are
+   green, the marker and ring pins of ``u_ch0`` and ``u_ch3`` red.
+
+.. figure:: images/column_seam.png
+   :width: 100%
+
+   The seam between ``u_ch0`` and ``u_ch1`` over the 20 marker and ring pins,
+   each pair joined by its strap.
+
 The port buffers sit in the bands next to their ports, one for each port that
 switches, so that no port of the column drives or loads an instance pin
 directly. The north and south bands hold the marker and ring buffers under the
@@ -1350,14 +1362,16 @@ port limits.
      - -0.427
 
 Referred to an ideal edge at the column's clock port, an input budget grows by F
-and an output budget shrinks by F. Without derates F is 0.645 to 0.661 ns for
-``clk`` and 0.658 to 0.676 ns for ``ring_clk`` at the slow corner, and 0.289 to
-0.295 ns and 0.295 to 0.308 ns at the fast corner, so the SoC sees, for
-example, a sample budget of 4.301 ns at slow and 3.945 ns at fast from the
+and an output budget shrinks by F. In run r16, without derates and measured to
+the first cells on each instance's clock net, F is 0.598 to 0.603 ns for
+``clk`` and 0.665 to 0.674 ns for ``ring_clk`` at the slow corner, and 0.264 to
+0.267 ns and 0.316 to 0.323 ns at the fast corner. The SoC therefore sees, for
+example, a sample budget of 4.254 ns at slow and 3.920 ns at fast from the
 column's ``clk`` port. Against the mean register arrival of all four instances
-the specification's 2.9 ns would stand at 5.262 ns at slow, so the hand-off form
-is 0.96 ns tighter for the SoC at the slow corner and equal at the fast one, as
-one set of numbers for both corners requires.
+(2.309 ns at slow and 1.034 ns at fast) the specification's 2.9 ns would stand
+at 5.209 ns and 3.934 ns, so the hand-off form is 0.96 ns tighter for the SoC
+at the slow corner and within 14 ps at the fast one, as one set of numbers for
+both corners requires.
 
 The hand-off budgets do not prove the specification's own by themselves. The
 project's flat timing of the column (``make check-column-timing``) links the

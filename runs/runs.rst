@@ -127,11 +127,49 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - equal to r11
+   * - r13
+     - column, work tree before f302174
+     - column GDS, column sign-off run
+     - +1.821 (sign-off, column)
+     - 0
+     - +0.155 (fast)
+     - 0
+     - 0, one short
+     - column die 2,312.16 x 4,585.14 um, 453 cells
+   * - r14
+     - column, work tree before f302174
+     - column GDS, column sign-off run
+     - +1.820 (sign-off, column)
+     - 0
+     - +0.155 (fast)
+     - 0
+     - 0
+     - column die 2,313.12 x 4,585.14 um, 453 cells
+   * - r15
+     - column, adcfc85
+     - column GDS, column sign-off run with ``--record``
+     - +1.820 (sign-off, column)
+     - 0
+     - +0.155 (fast)
+     - 0
+     - 0
+     - equal to r14's die, 453 cells
+   * - r16
+     - a13c5c6, clean checkout, release 1.1
+     - block and column GDS, views, sign-off runs with ``--release``
+     - +0.161 block, +1.820 column (sign-off)
+     - 0
+     - +0.026 block, +0.155 column (fast)
+     - 0
+     - 0
+     - block equal to r12, column equal to r15
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
 `r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_,
 `r08 <r08_signoff_pass.rst>`_, `r09 <r09_clean_run.rst>`_,
-`r11 <r11_clean_pass.rst>`_, `r12 <r12_release.rst>`_. ``signoff.csv`` holds the main figures of run
-r11, written by ``signoff run --record``.
+`r11 <r11_clean_pass.rst>`_, `r12 <r12_release.rst>`_,
+`r13 to r15 <r15_column_signoff.rst>`_, `r16 <r16_release.rst>`_. ``signoff.csv``
+holds the main figures of run r11 for the block and of run r15 for the column,
+written by ``signoff run --record``.

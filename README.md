@@ -10,53 +10,81 @@ SRAMs, placed four times in a column on the SoC.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed design of release run r12 (commit 95c74f0) on the
-2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
-code bank, listen buffer and stage 3's period buffer along the south edge, logic
-in the middle band and the eastern strip.
+The picture is the routed block of release run r16 (commit a13c5c6), equal to
+that of release 1.0, on the 2,280 x 1,140 um die: period buffers of stages 1
+and 2 along the north edge, code bank, listen buffer and stage 3's period buffer
+along the south edge, logic in the middle band and the eastern strip. The
+column of four, `cranesbill_mis_column`, is pictured in the specification,
+section "Column of four".
 
 ## Status
 
-This is release 1.0. `make signoff RELEASE=1` from a clean checkout of commit
-95c74f0 (run r12) rebuilt the layout and the hand-off views, and the sign-off
-command gave SIGNOFF PASS with `--release` (31 checks passed; frozen, levels
-and faults not applicable). Every own check passed: scan shift, four-state
-reset, clock insertion and skew, utilization and outline, pin matching and model
-accuracy. The layout equals run r11's byte for byte, and the committed views
-equal the rebuilt ones. The RTL is frozen at commit 759eebf, and the die at
-2,280 x 1,140 um.
+This is release 1.1. It adds the column of four instances as a second sign-off
+level. `make signoff RELEASE=1` from a clean checkout of commit a13c5c6 (run
+r16) rebuilt the block, its hand-off views and the column, and the sign-off
+command gave SIGNOFF PASS with `--release` at both levels: the block with 31
+checks passed (frozen, levels and faults not applicable) and the column with 31
+(frozen, rebuilt and faults not applicable). Every own check passed: scan shift,
+four-state reset, clock insertion and skew, utilization and outline, pin
+matching and model accuracy of the block, and the flat timing of the column.
+The block's layout equals release 1.0's byte for byte. Its Liberty models now
+give pin limits, and the committed views equal the rebuilt ones.
 
-Open: nothing of the sign-off command or the own checks. Not run: the kit's
-extra DRC rules, which the sign-off command leaves out of a release over 10,000
-cells, and density, which its DRC does not check. The integration notes
-(`doc/integration.rst`) list what was not checked at the SoC level.
+Open: nothing of the sign-off command or the own checks. Not run: density,
+which the sign-off DRC does not check. The kit's extra DRC rules, which the
+sign-off command leaves out of a release over 10,000 cells, were run once to the
+end on the block's release GDS and found nothing (runs/r16_release.rst).
+The integration notes (`doc/integration.rst`) list what was not checked at the
+SoC level.
+
+Block, `cranesbill_mis`:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, all twelve runs bit-exact against the model | pass | pass | r12 |
-| column of four instances against the model (`make column`) | pass | pass | CI, 95c74f0 |
-| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | r12 (workload) |
-| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | r12 (workload) |
+| bench, all twelve runs bit-exact against the model | pass | pass | r16 |
+| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | r16 (workload) |
+| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | r16 (workload) |
 | range bins per period | equal to the lane count | 48 of 48 | bench run workload |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r12 |
-| coverage | 90% of lines and branches | 99.7% and 97.7% | r12 |
-| synthesized netlist, the sign-off command's count | at most 96,000 | 44,970 | r12 |
-| logic cells, flops and clock gates after synthesis (own count) | about 32,000 planned | 44,959 at 48 lanes | r12 |
-| setup, 140 MHz with OCV | met at every corner | +0.161 ns slow, +2.758 typical, +2.998 fast | r12 |
-| hold | met at every corner | +0.180 ns slow, +0.099 typical, +0.026 fast | r12 |
-| slew, capacitance, fanout | within limits | met | r12 |
-| clock insertion and skew, every sink | at most 2.7 ns and 0.6 ns | 1.919 and 0.555 ns slow, 1.281 and 0.376 typical, 0.916 and 0.264 fast | r12 (own check) |
-| port registers near the mean clock arrival | sign-off's bound | port skew 0.150 ns | r12 |
-| utilization | 54% | 54.04% | r12 |
-| outline | 2:1 rectangle, 2,599,200 um2 | 2,280 x 1,140 um | r12 |
-| power on the workload | | 112.3 mW | r12 |
-| static IR drop | at most 3% per rail | 0.12% (1.46 mV) | r12 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | r12 |
-| scan shift, nine chains | pass | 7,153 flops, 30,249 bits, no mismatch | r12 (own check) |
-| no control output unknown after reset | pass | pass | r12 (own check) |
-| north and south pins matched | within one track | 20 of 20 at offset 0 | r12 (own check) |
-| Liberty models within 5% of the routed block | slow, typical, fast | 1,263 arcs, worst 0.04%, 0.40%, 0.59% | r12 (own check) |
-| committed views equal a fresh build | LEF, Liberty, SDC, pin order | equal | r12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | r16 |
+| coverage | 90% of lines and branches | 99.7% and 97.7% | r16 |
+| synthesized netlist, the sign-off command's count | at most 96,000 | 44,970 | r16 |
+| logic cells, flops and clock gates after synthesis (own count) | about 32,000 planned | 44,959 at 48 lanes | r16 |
+| setup, 140 MHz with OCV | met at every corner | +0.161 ns slow, +2.758 typical, +2.998 fast | r16 |
+| hold | met at every corner | +0.180 ns slow, +0.099 typical, +0.026 fast | r16 |
+| slew, capacitance, fanout | within limits | met | r16 |
+| clock insertion and skew, every sink | at most 2.7 ns and 0.6 ns | 1.919 and 0.555 ns slow, 1.281 and 0.376 typical, 0.916 and 0.264 fast | r16 (own check) |
+| port registers near the mean clock arrival | sign-off's bound | port skew 0.150 ns | r16 |
+| utilization | 54% | 54.04% | r16 |
+| outline | 2:1 rectangle, 2,599,200 um2 | 2,280 x 1,140 um | r16 |
+| power on the workload | | 112.3 mW | r16 |
+| static IR drop | at most 3% per rail | 0.12% (1.46 mV) | r16 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | r16 |
+| kit's extra DRC rules, release GDS | clean | 0, in 2 h 48 min | own run of the kit's rules on r16's layout |
+| scan shift, nine chains | pass | 7,153 flops, 30,249 bits, no mismatch | r16 (own check) |
+| no control output unknown after reset | pass | pass | r16 (own check) |
+| north and south pins matched | within one track | 20 of 20 at offset 0 | r16 (own check) |
+| Liberty models within 5% of the routed block | slow, typical, fast | 1,263 arcs, worst 0.04%, 0.40%, 0.59% | r16 (own check) |
+| pin limits in the Liberty models | every input and output | max_transition 2.5074 ns on data inputs, max_capacitance 0.293 to 0.299 pF | r16 (views) |
+| committed views equal a fresh build | LEF, Liberty, SDC, pin order | equal | r16 |
+
+Column, `cranesbill_mis_column`:
+
+| target | specification | measured | run |
+|---|---|---|---|
+| column bench, five runs bit-exact against the model | pass | pass | r16 |
+| latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles on each | r16 (workload) |
+| coverage, block RTL through the column | 90% of lines and branches | 96.7% and 92.8% | r16 |
+| mutants caught, column RTL | 26 of 30 | 27 of 30 | r16 |
+| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.820 ns setup slow, +0.155 ns hold fast | r16 |
+| flat timing, every port against the mean register arrival | 2.9, 3.6, 3.2 and 18 ns | met, worst slack +0.128 ns (range bin hold, fast) | r16 (own check) |
+| flat timing between instances | met at every corner | markers +3.909 ns setup slow, +0.563 ns hold fast | r16 (own check) |
+| clock insertion and skew over every sink of the column | at most 2.7 ns and 0.6 ns | 2.527 and 0.576 ns slow, 1.644 and 0.380 typical, 1.141 and 0.260 fast | r16 (own check) |
+| instance clock pins, arrival spread | within 40 ps at every corner | 3.4 ps or less (flow), 8 ps or less (flat) | r16 |
+| flat timing against the Liberty models | within the models' 5% | 24 ps at most, without derates | r16 (own check) |
+| die | four abutted instances and a margin | 2,313.12 x 4,585.14 um | r16 |
+| static IR drop, column and block added | at most 3% per rail | 0.17% + 0.12% = 0.29% | r16 |
+| power on the workload | | 449.4 mW | r16 |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | r16 |
 
 The run records are in `runs/`, and open items, when there are any, in
 `signoff/pending`.
@@ -67,20 +95,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks,
-the column of four instances against the model (`make column`), takes the design
-through synthesis, floorplan, scan flop replacement, power grid and placement,
-checks the constraints of both modes and the floorplan targets, and runs the
-sign-off command's early checks on the placed database. It takes about 5 minutes
-on 8 cores.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+of the block and of the column (`make column`), takes the block through
+synthesis, floorplan, scan flop replacement, power grid and placement, checks
+the constraints of both modes and the floorplan targets, runs the sign-off
+command's early checks on the placed block, then builds the column through
+placement and runs its early checks. On a clean checkout with `NUM_CORES=4`,
+beside a release run on 8 more cores, it took 8 min 41 s.
 
-`make signoff` builds everything from a clean checkout to GDS and the hand-off
+`make signoff` builds the block from a clean checkout to GDS and the hand-off
 views, runs the sign-off command on them, then the project's own checks (scan
 shift simulation, four-state reset simulation, clock insertion and skew,
-utilization and outline, pin matching, model accuracy), and fails where any of
-them fails. From a clean checkout on 8 cores the flow takes about 30 minutes
-and the whole target 52 (run r12). `make signoff RELEASE=1` gives the
-sign-off command `--release`, which allows nothing open.
+utilization and outline, pin matching, model accuracy). It then builds the
+column from its own netlist to GDS with the block's views and GDS, runs the
+sign-off command on it and the column's flat timing (`make
+check-column-timing`), and fails where any part fails. From a clean checkout on
+8 cores the whole target took 60 minutes (run r16). `make signoff
+RELEASE=1` gives the sign-off command `--release`, which allows nothing open.
 
 `make views` writes the hand-off views of the final layout to `build/views`:
 netlist, SPEF at three corners, LEF abstract, Liberty at three corners,
@@ -88,13 +119,16 @@ hand-off SDCs and pin order. The LEF, Liberty, SDCs and pin order are committed
 under `views/` (`make views-update` refreshes them), and the sign-off command
 checks that they equal a fresh build. Other targets: `make synth`, `make place`,
 `make cts`, `make route`, `make final`, `make gds`, `make own-checks`,
-`make check-model`, `make check-floorplan`, `make unit-cells`. Each stage saves
-its database under `build/flow/` and runs again only when the content of its
-inputs changes, and records its run time in `build/flow/stage_times.txt`.
-`NUM_CORES` sets the thread count (8 by default).
+`make check-model`, `make check-floorplan`, `make unit-cells`, and for the
+column `make column-place`, `make column-route`, `make column-gds`,
+`make column-pictures` and `make check-column-timing`. Each stage saves its
+database under `build/flow/` (the column's under `build/column/flow/`) and runs
+again only when the content of its inputs changes, and records its run time in
+`stage_times.txt` there. `NUM_CORES` sets the thread count (8 by default).
 
 `python3 model/make_cases.py` regenerates the bench cases in `tests/cases/`,
-and `python3 model/make_column_case.py` the column case.
+and `python3 model/make_column_case.py` the column's cases in
+`tests/cases/column/`.
 
 ## Tools
 
@@ -108,14 +142,15 @@ its standard cells and SRAM macros.
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, top `cranesbill_mis` |
-| `tb/` | self-checking bench, and the bench of a column of four |
+| `rtl/` | SystemVerilog, one module per file, block `cranesbill_mis` and column `cranesbill_mis_column` |
+| `tb/` | self-checking benches of the block and of the column, and their shared include |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model |
 | `views/` | LEF abstract, Liberty models, hand-off SDCs and pin order of the release layout, written by `make views` |
-| `constraints/` | SDC of the `func` and `shift` modes and of the flow |
-| `flow/` | synthesis settings and the openroad stages |
+| `constraints/` | SDC of the `func` and `shift` modes and of the flow, for the block and the column |
+| `flow/` | synthesis settings and the openroad stages of the block, and of the column in `flow/column/` |
 | `scripts/` | the project's own checks, view generators and make fragments |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both levels, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review, verification plan, model |
+| `designs/` | the block's design file; `design.json` at the top is the column's |
 | `runs/` | run table and run records |
