@@ -100,8 +100,8 @@ of the block and of the column (`make column`), takes the block through
 synthesis, floorplan, scan flop replacement, power grid and placement, checks
 the constraints of both modes and the floorplan targets, runs the sign-off
 command's early checks on the placed block, then builds the column through
-placement and runs its early checks. On a clean checkout with `NUM_CORES=4`,
-beside a release run on 8 more cores, it took 8 min 41 s.
+placement and runs its early checks. On a clean checkout on 8 cores it took
+7 min 29 s.
 
 `make signoff` builds the block from a clean checkout to GDS and the hand-off
 views, runs the sign-off command on them, then the project's own checks (scan
