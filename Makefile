@@ -53,22 +53,26 @@ export SYNTH_DB
 # the last successful run's, recorded as a hash in its stamp. Dates are never compared.
 SETTINGS := $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST \
 	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN NUM_CORES,$(name)=$($(name)))
-# $(call stage,name,inputs,outputs,command,settings)
-define stage
-	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@hash=$$({ sha256sum $(2); echo "$(5)"; } | sha256sum | cut -c1-64); \
-	present=1; for output in $(3); do [[ -f $$output ]] || present=0; done; \
-	if [[ $$present == 1 && -f $(FLOW_DIR)/$(1).stamp && "$$(< $(FLOW_DIR)/$(1).stamp)" == "$$hash" ]]; then \
-	  echo "$(1): inputs unchanged"; \
+# $(call stage_in,folder,label,name,inputs,outputs,command,settings): the stamp, log and run
+# time go to the folder, and the messages start with the label
+define stage_in
+	@mkdir -p $(1)/logs $(1)/reports
+	@hash=$$({ sha256sum $(4); echo "$(7)"; } | sha256sum | cut -c1-64); \
+	present=1; for output in $(5); do [[ -f $$output ]] || present=0; done; \
+	if [[ $$present == 1 && -f $(1)/$(3).stamp && "$$(< $(1)/$(3).stamp)" == "$$hash" ]]; then \
+	  echo "$(2)$(3): inputs unchanged"; \
 	else \
-	  rm -f $(FLOW_DIR)/$(1).stamp; \
-	  echo "$(1): running, log in $(LOG_DIR)/$(1).log"; \
+	  rm -f $(1)/$(3).stamp; \
+	  echo "$(2)$(3): running, log in $(1)/logs/$(3).log"; \
 	  start=$$(date +%s); \
-	  ( $(4) ) > $(LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(LOG_DIR)/$(1).log; echo "$(1): FAILED"; exit 1; }; \
-	  echo "$$hash" > $(FLOW_DIR)/$(1).stamp; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_DIR)/stage_times.txt; \
+	  ( $(6) ) > $(1)/logs/$(3).log 2>&1 || { tail -n 40 $(1)/logs/$(3).log; echo "$(2)$(3): FAILED"; exit 1; }; \
+	  echo "$$hash" > $(1)/$(3).stamp; \
+	  echo "$(3) $$(( $$(date +%s) - start )) s" >> $(1)/stage_times.txt; \
 	fi
 endef
+
+# $(call stage,name,inputs,outputs,command,settings)
+stage = $(call stage_in,$(FLOW_DIR),,$(1),$(2),$(3),$(4),$(5))
 
 # $(call openroad_stage,name,script,input database,output database,other inputs)
 define openroad_stage
@@ -104,7 +108,7 @@ scan: floorplan_stage
 	$(call openroad_stage,scan,flow/scan.tcl,$(FLOORPLAN_DB),$(SCAN_DB))
 
 grid: scan
-	$(call openroad_stage,grid,flow/grid.tcl,$(SCAN_DB),$(GRID_DB))
+	$(call openroad_stage,grid,flow/grid.tcl,$(SCAN_DB),$(GRID_DB),flow/supplies.tcl)
 
 # placement
 global_place: grid

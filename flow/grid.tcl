@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] supplies.tcl]
 load_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
 
 # supplies
@@ -34,20 +35,7 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
-# every supply pin on its net
-set open {}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
-  }
-}
-if {[llength $open] > 0} {
-  error "[llength $open] supply pins are not connected: [lrange $open 0 9]"
-}
-foreach net {VDD VSS} {
-  if {[check_power_grid -net $net] == 0} { error "$net grid does not reach every instance" }
-}
+check_supplies [ord::get_db_block]
 
 check_constraints
 write_db $::env(STAGE_DB)

@@ -41,7 +41,7 @@ views_model_sdc: $(VIEWS_LAYOUT)
 # by side, and written into the models.
 VIEWS_LIMITS := $(VIEWS_DIR)/$(DESIGN_NAME)_limits.txt
 views_liberty: views_parasitics views_model_sdc
-	$(call stage,views_liberty,flow/views/liberty.tcl flow/views/limits.tcl flow/views/limits_apply.tcl flow/views/read_back.tcl \
+	$(call stage,views_liberty,flow/views/liberty.tcl flow/views/limits.tcl flow/views/limits_apply.tcl flow/views/liberty_text.tcl flow/views/read_back.tcl \
 	  flow/views/corner.tcl flow/views/input_transition.tcl $(VIEWS_MODEL_SDC) $(MODE_SDCS) $(VIEWS_DB) $(VIEWS_SPEF),\
 	  $(VIEWS_LIBERTY) $(VIEWS_ARRIVALS) $(VIEWS_LIMITS),\
 	  for corner in $(VIEWS_CORNERS); do \

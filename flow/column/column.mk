@@ -35,21 +35,7 @@ COLUMN_SETTINGS := $(foreach name,COLUMN_PORT_BUFFER COLUMN_FEED_BUFFER COLUMN_F
 # As for the block, a stage runs again only when the content of its inputs or settings differ
 # from its last successful run's.
 # $(call column_stage,name,inputs,outputs,command)
-define column_stage
-	@mkdir -p $(COLUMN_LOG_DIR) $(COLUMN_REPORT_DIR)
-	@hash=$$({ sha256sum $(2); echo "$(COLUMN_SETTINGS)"; } | sha256sum | cut -c1-64); \
-	present=1; for output in $(3); do [[ -f $$output ]] || present=0; done; \
-	if [[ $$present == 1 && -f $(COLUMN_FLOW_DIR)/$(1).stamp && "$$(< $(COLUMN_FLOW_DIR)/$(1).stamp)" == "$$hash" ]]; then \
-	  echo "column $(1): inputs unchanged"; \
-	else \
-	  rm -f $(COLUMN_FLOW_DIR)/$(1).stamp; \
-	  echo "column $(1): running, log in $(COLUMN_LOG_DIR)/$(1).log"; \
-	  start=$$(date +%s); \
-	  ( $(4) ) > $(COLUMN_LOG_DIR)/$(1).log 2>&1 || { tail -n 40 $(COLUMN_LOG_DIR)/$(1).log; echo "column $(1): FAILED"; exit 1; }; \
-	  echo "$$hash" > $(COLUMN_FLOW_DIR)/$(1).stamp; \
-	  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(COLUMN_FLOW_DIR)/stage_times.txt; \
-	fi
-endef
+column_stage = $(call stage_in,$(COLUMN_FLOW_DIR),column ,$(1),$(2),$(3),$(4),$(COLUMN_SETTINGS))
 
 # $(call column_openroad_stage,name,script,input database,output database,other inputs)
 define column_openroad_stage
@@ -69,7 +55,7 @@ column-floorplan: column-synth
 	@grep -h "^margin\|^die" $(COLUMN_LOG_DIR)/floorplan.log
 
 column-grid: column-floorplan
-	$(call column_openroad_stage,grid,flow/column/grid.tcl,$(COLUMN_FLOORPLAN_DB),$(COLUMN_GRID_DB))
+	$(call column_openroad_stage,grid,flow/column/grid.tcl,$(COLUMN_FLOORPLAN_DB),$(COLUMN_GRID_DB),flow/supplies.tcl)
 
 column-place: column-grid
 	$(call column_stage,feed_target,flow/column/feed_target.tcl flow/views/input_transition.tcl flow/load.tcl $(COLUMN_GRID_DB),$(COLUMN_REPORT_DIR)/feed_target.txt,\

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. load.tcl]
+source [file join [file dirname [info script]] .. supplies.tcl]
 load_stage $::env(PREVIOUS_DB) $::env(COLUMN_FLOW_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -14,16 +15,14 @@ set_voltage_domain -name Core -power VDD -ground VSS
 set core [$block getCoreArea]
 set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
-set stack_lx ""
+set stack_ly ""
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {$stack_lx eq ""} {
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] stack_lx stack_ly stack_ux stack_uy
+  if {$stack_ly eq ""} {
+    lassign [list [$box yMin] [$box yMax]] stack_ly stack_uy
   }
-  set stack_lx [expr {min($stack_lx, [$box xMin])}]
   set stack_ly [expr {min($stack_ly, [$box yMin])}]
-  set stack_ux [expr {max($stack_ux, [$box xMax])}]
   set stack_uy [expr {max($stack_uy, [$box yMax])}]
 }
 set south_top $core_ly
@@ -86,20 +85,7 @@ add_pdn_connect -grid blocks -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# every supply pin on its net
-set open {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
-  }
-}
-if {[llength $open] > 0} {
-  error "[llength $open] supply pins are not connected: [lrange $open 0 9]"
-}
-foreach net {VDD VSS} {
-  if {[check_power_grid -net $net] == 0} { error "$net grid does not reach every instance" }
-}
+check_supplies $block
 
 # each block joined to both supplies
 foreach inst [$block getInsts] {

@@ -12,6 +12,7 @@ foreach clock [all_clocks] { set_propagated_clock $clock }
 # transition that the model is written at. No output load is set, since the output arcs are
 # tables over load and write_timing_model ignores the SDC's port loads.
 source [file join [file dirname [info script]] input_transition.tcl]
+source [file join [file dirname [info script]] liberty_text.tcl]
 lassign [input_transition] rise fall
 set_input_transition -rise $rise [all_inputs]
 set_input_transition -fall $fall [all_inputs]
@@ -41,26 +42,6 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
   puts $output [format "%s %s %.4f" $corner $clock [mean_clock_arrival $clock]]
 }
 close $output
-
-proc read_text {path} {
-  set input [open $path]
-  set text [read $input]
-  close $input
-  return $text
-}
-
-# index of the brace that closes the group opened at or after start
-proc group_end {text start} {
-  set open [string first "\{" $text $start]
-  set depth 0
-  for {set index $open} {$index < [string length $text]} {incr index} {
-    switch -- [string index $text $index] {
-      "\{" { incr depth }
-      "\}" { if {[incr depth -1] == 0} { return $index } }
-    }
-  }
-  error "unbalanced group at $start"
-}
 
 proc pin_group {text name} {
   set start [string first "pin(\"$name\") \{" $text]

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corner.tcl]
 source [file join [file dirname [info script]] input_transition.tcl]
+source [file join [file dirname [info script]] liberty_text.tcl]
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -15,26 +16,6 @@ set model_transition [expr {max($model_rise, $model_fall)}]
 # clock tree path arcs, which are single values.
 set insertion_limit 2.7
 set accuracy 0.05
-
-proc read_text {path} {
-  set input [open $path]
-  set text [read $input]
-  close $input
-  return $text
-}
-
-# index of the brace that closes the group opened at or after start
-proc group_end {text start} {
-  set open [string first "\{" $text $start]
-  set depth 0
-  for {set index $open} {$index < [string length $text]} {incr index} {
-    switch -- [string index $text $index] {
-      "\{" { incr depth }
-      "\}" { if {[incr depth -1] == 0} { return $index } }
-    }
-  }
-  error "unbalanced group at $start"
-}
 
 # a pin's max_transition or max_capacitance in the kit's Liberty of this corner, else the library default
 set variable [dict get {slow SLOW_LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES} $corner]

@@ -1,13 +1,8 @@
+source [file join [file dirname [info script]] liberty_text.tcl]
+
 set directory $::env(VIEWS_DIR)
 set corners {slow typ fast}
 set modes {func shift}
-
-proc read_text {path} {
-  set input [open $path]
-  set text [read $input]
-  close $input
-  return $text
-}
 
 # the lowest value of each port over the modes, with the row that gave it
 proc corner_limits {corner} {
