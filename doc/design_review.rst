@@ -273,20 +273,20 @@ fixes.
        every port to 2.9, 3.6, 3.2 and 18 ns against the mean register arrival
        of all four instances.
      - column sign-off (sdc, slack), ``make check-column-timing`` port groups
-       at slow, typical and fast, run r16
+       at slow, typical and fast, run r17
    * - C2
      - The block's skew is 0.555 ns at slow, so a spread of 50 ps between the
        instances' clock pins gives 0.605 ns over the column.
      - serious
      - The four pin arrivals lie within 40 ps at every corner, from a
        symmetric feed whose leaf cell gives the models' input transition.
-     - flow feed report and ``make check-column-timing`` clock table, run r16
+     - flow feed report and ``make check-column-timing`` clock table, run r17
    * - C3
      - Both levels held their own drop to 3%, so a column grid at 2.95% passes
        with the block's 0.12% on top, 3.07% in all.
      - serious
      - The two drops add, and their sum stays within 3% on each rail.
-     - column sign-off (ir) and the run record's drop table, run r16
+     - column sign-off (ir) and the run record's drop table, run r17
    * - C4
      - With the block's modules in the column's coverage and mutant checks,
        the column bench would need about 3.3 million instance-cycles to reach
@@ -297,14 +297,14 @@ fixes.
        column. The sign-off command does not let them be left out of coverage,
        because the column file alone has no procedure, and the column's runs
        reach both bars on them.
-     - column sign-off (bench, coverage, mutants, gatesim), run r16
+     - column sign-off (bench, coverage, mutants, gatesim), run r17
    * - C5
      - The port buffers and the clock feed sit outside every instance, where
        the planned TopMetal2 stripes had no rails or straps below them.
      - serious
      - The TopMetal2 stripes cover the margin, and its rows get Metal1 rails
        fed from TopMetal1 straps that the stripes cross.
-     - column early sign-off in CI, column sign-off (grid, ir), run r16
+     - column early sign-off in CI, column sign-off (grid, ir), run r17
 
 The same reading found sound the marker and ring paths between abutted
 instances, the 20 pin pairs at an offset of 0 um, a stack of

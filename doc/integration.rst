@@ -89,11 +89,11 @@ should drive it with a similar edge. ``clk`` accepts 0.2351 ns at slow and
 clock tree path arcs. An output drives up to 0.293 to 0.299 pF.
 
 The files under ``views/`` are kept in the repository and come from the layout
-of the release run r16, which equals that of r12, and the sign-off command
+of the release run r17, which equals that of r12, and the sign-off command
 checks that they equal a fresh build. The GDS, the netlist and the SPEF stay in
 the build folder and are rebuilt from a checkout. ``make check-model`` times
 every boundary arc of each model against the routed block at its corner. In run
-r16 all 1,263 arcs agreed within 5%, the worst by 0.04% at slow, 0.40% at
+r17 all 1,263 arcs agreed within 5%, the worst by 0.04% at slow, 0.40% at
 typical and 0.59% at fast.
 
 The hand-off SDCs stand alone. Their port delays count from the clock pins:
@@ -162,7 +162,7 @@ instance 0 in cycle t, the column runs as follows.
      - t + 1,038 + r
 
 The latency of 1,035 cycles is the same in every configuration (*Cranesbill-MIS
-interface*, section "Range bins"), and the workload run of r16 measured it at
+interface*, section "Range bins"), and the workload run of r17 measured it at
 1,035 cycles on every channel of the column.
 
 Column level
@@ -182,13 +182,13 @@ the pins touch, each with a Metal2 strap that lies on the two pin shapes alone.
 runs its sign-off and its flat timing.
 
 The clock feed brings ``clk`` and ``ring_clk`` from one pin each to the four
-instances through a symmetric buffered H. In run r16 the four pin arrivals lay
+instances through a symmetric buffered H. In run r17 the four pin arrivals lay
 within 3.4 ps of each other at every corner, with a transition at the pins of
 76 to 80 ps rising at the slow corner, against the models' 79.8 ps. An SoC that
 builds its own feed should keep the pins within 40 ps of each other, since the
 block's own skew leaves only that much of the 0.6 ns limit.
 
-Run r16 gave, at the column level, SIGNOFF PASS with ``--release`` and a flat
+Run r17 gave, at the column level, SIGNOFF PASS with ``--release`` and a flat
 timing of the four instances' final netlists and parasitics that meets every
 port budget of the specification against the mean register arrival of the
 column. The worst path between two instances is the marker link from ``u_ch1``
@@ -243,7 +243,7 @@ block's, so the two levels share the chip's budget. In run r12 the block drew
 1.46 mV on ``VSS``, 0.12% on each rail. Of a budget of 3% for the whole path,
 the SoC's grid can therefore take up to 2.88% (34.5 mV) at the stripes of each
 instance. The column's own grid of TopMetal2 stripes, fed over all its stripes,
-dropped 2.06 mV (0.17%) at each instance in run r16, which leaves 2.71% for the
+dropped 2.06 mV (0.17%) at each instance in run r17, which leaves 2.71% for the
 SoC's grid up to the column's TopMetal2 pins. The power comes from the workload's activity in a simulation without
 cell delays, so glitch power is not counted.
 
@@ -306,7 +306,7 @@ paths between two instances, from the marker or ring register of one to the
 register of the next, are top-level paths. The column level times them with the
 Liberty models in its sign-off and flat, through both instances' final
 netlists and parasitics, in its own check. Without derates the two agree within
-24 ps on every path group in run r16. A model's setup arc carries no derate on
+24 ps on every path group in run r17. A model's setup arc carries no derate on
 the block's internal data and clock paths, so with the 5% derates on, the
 models read optimistic on long internal paths: on the ring links at slow the
 flat setup slack with derates is up to 0.38 ns below the models' slack without

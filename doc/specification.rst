@@ -1188,7 +1188,7 @@ would touch its Metal1 obstruction.
 .. figure:: images/column.png
    :width: 30%
 
-   The routed column of run r16, ``u_ch0`` at the north. The port pins are
+   The routed column of run r17, ``u_ch0`` at the north. The port pins are
    green, the marker and ring pins of ``u_ch0`` and ``u_ch3`` red.
 
 .. figure:: images/column_seam.png
@@ -1265,7 +1265,7 @@ left by the block's own skew of 0.555 ns at the slow corner under the limit of
      - 2.8
      - 34, 31
 
-The figures are the flow's report on the final layout of run r16, with
+The figures are the flow's report on the final layout of run r17, with
 extracted parasitics and derates (``build/column/flow/reports/final_feed.txt``).
 The flat timing below measures the same pins from the column's clock ports
 without derates.
@@ -1362,7 +1362,7 @@ port limits.
      - -0.427
 
 Referred to an ideal edge at the column's clock port, an input budget grows by F
-and an output budget shrinks by F. In run r16, without derates and measured to
+and an output budget shrinks by F. In run r17, without derates and measured to
 the first cells on each instance's clock net, F is 0.598 to 0.603 ns for
 ``clk`` and 0.665 to 0.674 ns for ``ring_clk`` at the slow corner, and 0.264 to
 0.267 ns and 0.316 to 0.323 ns at the fast corner. The SoC therefore sees, for

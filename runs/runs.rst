@@ -163,6 +163,15 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - block equal to r12, column equal to r15
+   * - r17
+     - 76499f0, clean checkout, release 1.1 after the flow clean-up
+     - block and column GDS, views, sign-off runs with ``--release``
+     - +0.161 block, +1.820 column (sign-off)
+     - 0
+     - +0.026 block, +0.155 column (fast)
+     - 0
+     - 0
+     - equal to r16
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -170,6 +179,7 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r06 <r06_first_signoff.rst>`_, `r07 <r07_second_signoff.rst>`_,
 `r08 <r08_signoff_pass.rst>`_, `r09 <r09_clean_run.rst>`_,
 `r11 <r11_clean_pass.rst>`_, `r12 <r12_release.rst>`_,
-`r13 to r15 <r15_column_signoff.rst>`_, `r16 <r16_release.rst>`_. ``signoff.csv``
+`r13 to r15 <r15_column_signoff.rst>`_, `r16 <r16_release.rst>`_,
+`r17 <r17_release.rst>`_. ``signoff.csv``
 holds the main figures of run r11 for the block and of run r15 for the column,
 written by ``signoff run --record``.
