@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 """Writes every bench case into tests/cases/, or the cases named on the command line."""
-import argparse
 import os
 import sys
 import time
@@ -12,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import numpy as np  # noqa: E402
 
 from cranesbill_mis import simulate  # noqa: E402
-from cranesbill_mis.casefiles import write_case  # noqa: E402
+from cranesbill_mis.casefiles import chosen_cases, write_case  # noqa: E402
 from cranesbill_mis.cases import CASES  # noqa: E402
 from cranesbill_mis.timing import LATENCY  # noqa: E402
 
@@ -37,15 +36,7 @@ def case_problems(stimulus, chip, bins):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
-    arguments = parser.parse_args()
-
-    names = arguments.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
-    if unknown:
-        parser.error("no case named %s" % ", ".join(unknown))
+    names, out = chosen_cases(__doc__, CASES, os.path.join(ROOT, "tests", "cases"))
 
     total_cycles = 0
     for name in names:
@@ -55,7 +46,7 @@ def main():
         problems = case_problems(stimulus, chip, bins)
         if problems:
             raise SystemExit("%s: %s" % (name, "; ".join(problems[:5])))
-        write_case(os.path.join(arguments.out, name), stimulus, bins, ring_out)
+        write_case(os.path.join(out, name), stimulus, bins, ring_out)
         masked = sum(1 for out in ring_out if out.check and out.mask != 0xFFFF)
         total_cycles += len(stimulus.rst_n)
         print("%-14s %7d cycles %6d ring cycles %6d bins %4d frames %3d masked ring words %5.1f s"

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 """Writes the cases of the column bench into tests/cases/column/, or the cases named on the command line."""
-import argparse
 import os
 import sys
 import time
@@ -9,6 +8,7 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
     os.environ.setdefault(variable, "1")
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from cranesbill_mis.casefiles import chosen_cases  # noqa: E402
 from cranesbill_mis.column import CASES, INSTANCES, case_problems, run_column, since_at, write_column  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -32,15 +32,7 @@ def print_applies(column, results):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "column"))
-    arguments = parser.parse_args()
-
-    names = arguments.names or list(CASES)
-    unknown = [name for name in names if name not in CASES]
-    if unknown:
-        parser.error("no case named %s" % ", ".join(unknown))
+    names, out = chosen_cases(__doc__, CASES, os.path.join(ROOT, "tests", "cases", "column"))
 
     total_cycles = 0
     for name in names:
@@ -50,7 +42,7 @@ def main():
         problems = case_problems(column, results)
         if problems:
             raise SystemExit("%s: %s" % (name, "; ".join(problems[:5])))
-        write_column(os.path.join(arguments.out, name), column, results)
+        write_column(os.path.join(out, name), column, results)
         cycles = len(column.soc.build().rst_n)
         total_cycles += cycles
         frames = " ".join("%d" % len(result.chip.frames) for result in results)
