@@ -191,15 +191,18 @@ final: final_stage
 
 # GDS, with the cells' and the memories' layouts merged in
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
-KLAYOUT_TECH := $(FINAL_DIR)/$(DESIGN_NAME).lyt
+# $(call stream_gds,folder): streams folder/DESIGN.def to folder/DESIGN.gds and checks it
+define stream_gds
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $(1)/$(DESIGN_NAME).lyt \
+    --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1) --map-files $(PLATFORM_DIR)/sg13g2.map && \
+  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/$(DESIGN_NAME).def \
+    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(1)/$(DESIGN_NAME).gds -rd tech_file=$(1)/$(DESIGN_NAME).lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py && \
+  klayout -zz -rd gds=$(1)/$(DESIGN_NAME).gds -rd def_file=$(1)/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) -r flow/check_gds.py
+endef
+
 gds: final_stage
-	$(call stage,gds,flow/check_gds.py $(FINAL_DB) $(KLAYOUT_TECH_FILE),$(FINAL_GDS),\
-	  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) --output $(KLAYOUT_TECH) \
-	    --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FINAL_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map && \
-	  GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DIR)/$(DESIGN_NAME).def \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FINAL_GDS) -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py && \
-	  klayout -zz -rd gds=$(FINAL_GDS) -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) -r flow/check_gds.py)
+	$(call stage,gds,flow/check_gds.py $(FINAL_DB) $(KLAYOUT_TECH_FILE),$(FINAL_GDS),$(call stream_gds,$(FINAL_DIR)))
 	@tail -n 3 $(LOG_DIR)/gds.log
 
 # sign-off modes on the placed design
@@ -230,7 +233,7 @@ ci-signoff:
 ci-early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(SIGNOFF_OUT)/early -j $(NUM_CORES)
 
-ci: ci-signoff column ci-flow ci-early column-early
+ci: ci-signoff eco-ci column ci-flow ci-early eco-early column-early
 
 # the project's own checks on the final layout and netlist
 include scripts/checks.mk
@@ -238,10 +241,10 @@ include scripts/column.mk
 include flow/column/column.mk
 include scripts/column_checks.mk
 include scripts/views.mk
+include flow/eco/eco.mk
 
-# full sign-off: the sign-off command on the final layout, then the own checks, then the
-# column built to GDS, its sign-off run and its flat timing; every part runs, and the target
-# fails if any failed
+# full sign-off: the start block, the ECO'd block and the column built on it, each with the
+# sign-off command and the own checks; every part runs, and the target fails if any failed
 # RELEASE=1 runs the sign-off command with --release, which allows nothing open
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 
@@ -250,6 +253,9 @@ signoff: gds final views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-flow"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco -j $(NUM_CORES) || failed="$$failed eco-sign-off"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-own-checks"; \
 	$(MAKE) --no-print-directory column-gds || failed="$$failed column-flow"; \
 	signoff run signoff/cranesbill_mis_column.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cranesbill_mis_column -j $(NUM_CORES) \
 	  || failed="$$failed column-sign-off"; \

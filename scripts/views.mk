@@ -18,13 +18,13 @@ VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN_NAME).lef
 VIEWS_PINS := $(VIEWS_DIR)/$(DESIGN_NAME)_pins.csv
 VIEWS_GDS := $(VIEWS_DIR)/$(DESIGN_NAME).gds
 
-# committed copies, refreshed by views-update and compared by the sign-off's rebuilt check
+# committed copies of the ECO'd block, refreshed by eco-views-update and compared by the ECO level's rebuilt check
 VIEWS_COMMITTED := $(notdir $(VIEWS_LEF) $(VIEWS_LIBERTY) $(VIEWS_PINS) $(VIEWS_SDC))
 
 # the final layout is built first, unless another database is named
 VIEWS_LAYOUT := $(if $(filter $(abspath $(VIEWS_DB)),$(FINAL_DB)),final_stage gds)
 
-.PHONY: views views-update views_parasitics views_model_sdc views_liberty views_sdc views_abstract views_pins views_gds
+.PHONY: views views_parasitics views_model_sdc views_liberty views_sdc views_abstract views_pins views_gds
 
 views_parasitics: $(VIEWS_LAYOUT)
 	@mkdir -p $(VIEWS_DIR)
@@ -83,6 +83,3 @@ views: views_sdc views_abstract views_pins views_gds
 	@head -n 1 $(VIEWS_DIR)/$(DESIGN_NAME)_*_arcs.txt
 	@cat $(VIEWS_LIMITS)
 	@cat $(VIEWS_ARRIVALS)
-
-views-update: views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
