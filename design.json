@@ -1,23 +1,23 @@
 {
   "top": "cranesbill_mis_column",
   "files": [
-    "rtl/mis_sync.sv",
-    "rtl/mis_reset_sync.sv",
-    "rtl/mis_clock_gate.sv",
-    "rtl/mis_sram_2p256x32.sv",
-    "rtl/mis_sram_1p256x32.sv",
-    "rtl/mis_sram_1p256x16.sv",
-    "rtl/mis_input.sv",
-    "rtl/mis_listen.sv",
-    "rtl/mis_code_bank.sv",
-    "rtl/mis_cancel_stage.sv",
-    "rtl/mis_range_lane.sv",
-    "rtl/mis_range.sv",
-    "rtl/mis_search_lane.sv",
-    "rtl/mis_search.sv",
-    "rtl/mis_ring.sv",
-    "rtl/mis_config_cdc.sv",
-    "rtl/cranesbill_mis.sv",
+    "build/eco/rtl/mis_sync.sv",
+    "build/eco/rtl/mis_reset_sync.sv",
+    "build/eco/rtl/mis_clock_gate.sv",
+    "build/eco/rtl/mis_sram_2p256x32.sv",
+    "build/eco/rtl/mis_sram_1p256x32.sv",
+    "build/eco/rtl/mis_sram_1p256x16.sv",
+    "build/eco/rtl/mis_input.sv",
+    "build/eco/rtl/mis_listen.sv",
+    "build/eco/rtl/mis_code_bank.sv",
+    "build/eco/rtl/mis_cancel_stage.sv",
+    "build/eco/rtl/mis_range_lane.sv",
+    "build/eco/rtl/mis_range.sv",
+    "build/eco/rtl/mis_search_lane.sv",
+    "build/eco/rtl/mis_search.sv",
+    "build/eco/rtl/mis_ring.sv",
+    "build/eco/rtl/mis_config_cdc.sv",
+    "build/eco/rtl/cranesbill_mis.sv",
     "rtl/cranesbill_mis_column.sv"
   ],
   "inc": [],
@@ -78,13 +78,13 @@
   "bench": {
     "top": "cranesbill_mis_column_tb",
     "files": [
-      "tb/cranesbill_mis_column_tb.sv"
+      "build/eco/tb/cranesbill_mis_column_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/tb"
     ],
     "data": [
-      "tests/cases/column"
+      "tests/cases/eco/column"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -97,7 +97,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/make_column_case.py",
+  "model": "build/eco/model/make_column_case.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",

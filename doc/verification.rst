@@ -630,6 +630,155 @@ frame late (channel 3 fails at 390.9 ns). It also failed with the two outcomes
 of one APPLY exchanged in the later bins of channel 0, and, as a case error,
 with one line of a pair removed.
 
+ID register (release 1.2)
+-------------------------
+
+Release 1.2 adds the read-only ``ID`` register at ring address 0x07, which
+reads 0x1230 at 48 lanes. The RTL, the model and both benches of release 1.1
+are not edited. Their changes are patches in ``eco/`` (``rtl.patch``,
+``model.patch`` and ``tb.patch``), which ``make eco-sources`` applies to a copy
+in ``build/eco/``. The patched benches differ from release 1.1's only in the
+folder that they read their cases from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - level
+     - cases
+     - written by
+   * - ``cranesbill_mis`` (release 1.2)
+     - ``tests/cases/eco/NAME/``
+     - ``make eco-cases``
+   * - ``cranesbill_mis_column``
+     - ``tests/cases/eco/column/NAME/``
+     - ``make eco-column-cases``
+
+Both targets run the patched model in ``build/eco/model``, and the first line
+of every file they write names the target. The release 1.1 cases in
+``tests/cases/`` and ``tests/cases/column/`` stay as they are, and the release
+1.1 bench still reads them at the block's own level, where 0x07 reads 0. The
+column's design file names the patched RTL of the block and the patched column
+bench, so the column is verified on release 1.2.
+
+The twelve runs of the block keep their names and stimulus. Eight cases equal
+release 1.1's apart from the generator line. The ring, reset_compute,
+reset_ring and reset_both cases add the ring words below and leave every bin as
+before. Each ID read
+carries the data word 0xFFFF, as the SoC sends it, so that a node in ring reset
+returns 0xFFFF and is told apart from a node that replaced the word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 38 28
+
+   * - run
+     - resets
+     - ring words added
+     - expected
+   * - ring
+     - none
+     - ``ID`` before the first frame and 200 ns after the listen chip that
+       starts it, and once with data word 0
+     - 0x1230
+   * - ring
+     - none
+     - reads of 0x03, 0x05, 0x06, 0x0F, 0x17, 0x27, 0x47 and 0x87, which
+       differ from 0x07 in one bit
+     - each register's own value, 0 at the unlisted addresses
+   * - ring
+     - none
+     - ``ID`` read with hop counts 1 and 63
+     - data word unchanged, count one lower
+   * - ring
+     - none
+     - a write and a broadcast write of 0x1234 to 0x07 while an APPLY is
+       pending, then ``STATUS``
+     - configuration-refused bit clear
+   * - ring
+     - none
+     - after the last frame, a write of 0xFFFF, a broadcast write of 0xFFFF
+       and one of 0x0001 with hop count 17 to 0x07, then every register and
+       ``ID``
+     - every register as before the writes, ``ID`` 0x1230
+   * - reset_compute
+     - ``rst_n``
+     - ``ID`` across the end of the 29-cycle reset and inside the long reset
+     - 0x1230
+   * - reset_ring
+     - ``ring_rst_n``
+     - ``ID`` in the last two cycles of the long ring reset, which is 22 ring
+       cycles instead of 20, and again among the first packets acted on after
+       its release
+     - 0xFFFF in reset, 0x1230 after release
+   * - reset_both
+     - both
+     - ``ID`` while both resets are asserted, in each of the three resets, and
+       among the first packets after each release of ``ring_rst_n``, the first
+       reset included
+     - 0xFFFF in reset, 0x1230 after release
+
+The column's ring case writes 0xFFFF to 0x07 in every instance (hop counts 0 to
+3) and by a broadcast write, then reads ``ID`` with hop counts 0 to 5 and 31.
+Instances 0 to 3 return 0x1230 with counts -4 to -1. The reads addressed beyond
+the column return 0xFFFF with counts 0, 1 and 27, which the bench prints with
+the other returned words. In the column's reset_ring case, the ring reset of
+instances 0, 2 and 3 lasts 12 ring cycles instead of 10. An ``ID`` read
+addressed to the instance in reset returns 0xFFFF, and one sent after its
+release returns 0x1230. The other three cases of the column equal release
+1.1's apart from the generator line.
+
+.. code-block:: sh
+
+   make eco-sources eco-cases eco-column-cases
+   signoff run signoff/cranesbill_mis_eco.toml --only lock,design,bench,coverage,mutants
+   signoff run signoff/cranesbill_mis_column.toml --only lock,design,bench,coverage,mutants
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``cranesbill_mis`` (release 1.2)
+     - ``cranesbill_mis_column``
+   * - runs passed
+     - 12 of 12
+     - 5 of 5
+   * - simulation time of all runs (``rtl_simulation_s``)
+     - 9.1 s
+     - 6.9 to 8.4 s
+   * - coverage, lines
+     - 99.7% (668 of 670)
+     - 96.7% (648 of 670)
+   * - coverage, branches
+     - 97.7% (260 of 266)
+     - 92.9% (247 of 266)
+   * - mutants caught, all modules
+     - 27 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 18 of 20
+     - not judged
+
+The block's survivors are the five of release 1.1 (section "Mutants and
+coverage"). The column's three hold a scan input at 0, as in release 1.1. The
+default draw puts no mutant into the new read decode, so the decode was also
+checked by hand in a scratch copy of the patched RTL, one change at a time.
+Each of these failed the ring, reset_compute, reset_ring and reset_both runs:
+0x07 changed to 0x06, 0x0F, 0x17 or 0x87, the major release, minor release or
+lane field off by one bit, bit 15 of the value inverted, and the ``ID`` line
+removed. The release 1.1
+RTL fails the same four runs. A read replacement that ignores ``ring_rst_n``
+fails reset_ring and reset_both. A shadow-write decode that also takes 0x07
+fails the ring run on the configuration-refused bit, and a ``FRAME_LENGTH``
+write at 0x07 fails eleven of the twelve runs.
+
+The ``ID`` value is checked at 48 lanes only, since the bench cannot override
+``LANES``. No ``ID`` read is made within three ring cycles of a ring reset's
+release, where the interface leaves open whether a packet is acted on, and none
+of instance 1 of the column during its ring reset. The ``ID`` reads have not
+been run on the synthesized or final netlists of the ECO.
+
 Not covered
 -----------
 
