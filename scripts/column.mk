@@ -5,7 +5,7 @@ COLUMN_OUT ?= build/column_bench/signoff
 
 .PHONY: column column-case
 
-column:
+column: eco-sources
 	signoff run $(COLUMN_SIGNOFF_CONFIG) --only $(COLUMN_CHECKS) --out $(COLUMN_OUT) -j $(NUM_CORES)
 
 column-case:

@@ -2,7 +2,7 @@
 COLUMN_TIMING_DIR ?= build/checks
 COLUMN_TIMING_NETLIST ?= build/column/final/cranesbill_mis_column.v
 COLUMN_TIMING_DB ?= build/column/final/cranesbill_mis_column.odb
-COLUMN_TIMING_BLOCK ?= build/views
+COLUMN_TIMING_BLOCK ?= build/eco/views
 COLUMN_TIMING_JOBS ?= 2
 COLUMN_TIMING_FLAGS ?=
 COLUMN_TIMING := $(PYTHON_EXE) scripts/column_timing.py --netlist $(COLUMN_TIMING_NETLIST) --odb $(COLUMN_TIMING_DB) \

@@ -1,7 +1,7 @@
 COLUMN_NAME = cranesbill_mis_column
 COLUMN_BLOCK = cranesbill_mis
 COLUMN_BLOCK_LEF = $(PROJECT_ROOT)/views/cranesbill_mis.lef
-COLUMN_BLOCK_GDS = $(PROJECT_ROOT)/build/final/cranesbill_mis.gds
+COLUMN_BLOCK_GDS = $(PROJECT_ROOT)/build/eco/final/cranesbill_mis.gds
 COLUMN_BLOCK_SLOW_LIB = $(PROJECT_ROOT)/views/cranesbill_mis_slow.lib
 COLUMN_BLOCK_TYP_LIB = $(PROJECT_ROOT)/views/cranesbill_mis_typ.lib
 COLUMN_BLOCK_FAST_LIB = $(PROJECT_ROOT)/views/cranesbill_mis_fast.lib
