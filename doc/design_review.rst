@@ -310,3 +310,102 @@ The same reading found sound the marker and ring paths between abutted
 instances, the 20 pin pairs at an offset of 0 um, a stack of
 2,280 x 4,560 um, the latency of 1,035 cycles on every channel, the markers and
 ring passing an instance in reset, and the shift mode within each channel.
+
+Functional ECO (release 1.2)
+----------------------------
+
+The plan of the functional ECO was read for faults before the ECO was built,
+against the project as built in release 1.1. Seven faults were found, three of
+them serious. The plan, the ECO level's configuration and the column's carry
+the fixes. The bench runs named are those of ``tests/cases/eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The frozen table listed the fill cells, which the frozen check does not
+       compare, so the entry matched no change and failed. It left out the
+       start gates that the netlist change removes, which then showed as
+       removed under placement and failed that item.
+     - serious
+     - ``except`` names the removed clock buffer and every start gate that the
+       netlist change removes, as the netlist stage lists them, with a reason.
+       Fill is not listed.
+     - the ECO level's frozen check (``cells_added``, ``cells_removed``,
+       ``cells_moved``, ``nets_rerouted``), run r18 (RUN-TBD)
+   * - E2
+     - A stock detailed route on the routed database also moves neighbouring
+       wires and the clock trunks, and clears a DRT-1231 stop by destroying
+       wires of untouched nets. ``nets_rerouted`` then exceeds any bound set
+       from the changed nets, and a moved trunk shifts every ``clk`` sink,
+       where release 1.1 leaves 24 ps of the column's skew limit and
+       +0.026 ns of hold at fast.
+     - serious
+     - The changed nets are routed in a scratch session with every other net
+       held as special wiring, and spliced back. The ECO level measures
+       clock insertion, skew and hold at every corner again.
+     - the ECO level's sign-off run, its frozen check and its own clock
+       check, run r18 (RUN-TBD)
+   * - E3
+     - With only the column's ``[[macro]]`` changed, the column's stream still
+       merges the release 1.1 GDS from the start's final folder and fails the
+       macro GDS comparison, and its flat timing passes on the release 1.1
+       netlist and parasitics.
+     - serious
+     - The ECO writes to folders of its own under ``build/eco``. The column's
+       ``[[macro]]``, stream and flat timing all take the ECO'd block's files,
+       and ``[[macro]]`` names the ECO level's report.
+     - the column's sign-off run (macros, drc on the merged GDS) and its flat
+       timing on the ECO'd block, run r18 (RUN-TBD)
+   * - E4
+     - The block's ring case reads 0x07 and expects 0x0000, so the patched RTL
+       fails the bench, and gatesim, coverage and mutants with it. The start
+       level still needs that expectation.
+     - minor
+     - The patched model writes the ECO's cases into folders of their own,
+       which the ECO level's and the column's benches read. The release 1.1
+       cases stay.
+     - ring, reset_compute, reset_ring and reset_both, which read ``ID``
+       without a reset, in each reset state and after each release
+   * - E5
+     - A node in ring reset returns a read's data word unchanged, so an ``ID``
+       read sent with the data word 0 returns 0x0000, the answer of
+       release 1.1.
+     - minor
+     - The SoC sends 0xFFFF as the data word of an ``ID`` read, and the
+       interface gives the three answers.
+     - reset_ring and reset_both, and reset_ring of the column bench, each
+       reading ``ID`` during a ring reset
+   * - E6
+     - On a clean checkout the patched copy does not exist yet, so the design
+       checks of the ECO level and of the column fail on missing files. The
+       ECO level had no early run in CI.
+     - minor
+     - ``make eco-sources`` is a prerequisite of every check that reads the
+       copy. CI runs the ECO level's lock, design, bench, coverage and mutant
+       checks and its early run on the resynthesized netlist.
+     - ``make ci`` on a clean checkout (RUN-TBD)
+   * - E7
+     - The release 1.2 views overwrite the files that the start level's
+       rebuilt check compares with its release 1.1 build, so an arc that moves
+       by more than 1% or 0.5 ps fails the start level. The plan also named
+       GDS, netlist and SPEF among the committed views.
+     - minor
+     - The committed LEF, Liberty, SDC and pin order are the ECO'd block's and
+       are compared by the ECO level alone. The start level has no rebuilt
+       entries. GDS, netlist and SPEF are built and never committed.
+     - the ECO level's rebuilt check and the start level's sign-off run
+       without rebuilt entries, run r18 (RUN-TBD)
+
+The same reading found sound that 0x07 lies outside the decode of the shadow
+set, so writes and broadcast writes to it have no effect, that no flop is added
+and the scan chains, clock gates and crossings are unchanged, that the changed
+logic lies on ``ring_clk`` paths with ample slack, that the lock check accepts
+an ECO configuration that includes the block's locked limits, and that the
+column's levels check finds the ECO'd block's report by its GDS and top name.

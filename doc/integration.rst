@@ -23,7 +23,7 @@ Views
      - corner
      - mode
    * - layout (GDS)
-     - ``build/final/cranesbill_mis.gds``
+     - ``build/eco/final/cranesbill_mis.gds``
      - all
      - all
    * - abstract (LEF)
@@ -43,13 +43,13 @@ Views
      - fast, 1.32 V, -40 C
      - ``func``
    * - final netlist
-     - ``build/views/cranesbill_mis.v``
+     - ``build/eco/views/cranesbill_mis.v``
      - all
      - all
    * - parasitics (SPEF)
-     - ``build/views/cranesbill_mis_slow.spef``,
-       ``build/views/cranesbill_mis_typ.spef``,
-       ``build/views/cranesbill_mis_fast.spef``
+     - ``build/eco/views/cranesbill_mis_slow.spef``,
+       ``build/eco/views/cranesbill_mis_typ.spef``,
+       ``build/eco/views/cranesbill_mis_fast.spef``
      - one file for each corner
      - all
    * - constraints (SDC)
@@ -65,8 +65,10 @@ Views
      - all
      - all
 
-``make views`` builds the views from the final routed database
-(``build/final/cranesbill_mis.odb``), and ``make gds`` writes the GDS. The
+The views are those of release 1.2. ``make eco-views`` builds them, with the
+GDS, from the ECO'd database (``build/eco/final/cranesbill_mis.odb``).
+``make views`` builds the same set for the release 1.1 layout in
+``build/views``, where the model check of release 1.1 reads it. The
 netlist is written without fill cells. The parasitics are extracted as the
 sign-off timing extracts them, and each SPEF carries its corner's RC: the
 maximum at the slow corner, the nominal at the typical corner and the minimum at
@@ -88,13 +90,14 @@ should drive it with a similar edge. ``clk`` accepts 0.2351 ns at slow and
 ``ring_clk`` 0.1805 ns, at which the insertion stays within 5% of the models'
 clock tree path arcs. An output drives up to 0.293 to 0.299 pF.
 
-The files under ``views/`` are kept in the repository and come from the layout
-of the release run r17, which equals that of r12, and the sign-off command
-checks that they equal a fresh build. The GDS, the netlist and the SPEF stay in
-the build folder and are rebuilt from a checkout. ``make check-model`` times
-every boundary arc of each model against the routed block at its corner. In run
-r17 all 1,263 arcs agreed within 5%, the worst by 0.04% at slow, 0.40% at
-typical and 0.59% at fast.
+The files under ``views/`` are kept in the repository and come from the ECO'd
+layout of the release run r18 (``make eco-views-update`` copies them). The
+sign-off run of the ECO'd block checks that they equal a fresh build. The GDS,
+the netlist and the SPEF stay in the build folder and are rebuilt from a
+checkout. The model check of the ECO'd block times every boundary arc of each
+model against the routed block at its corner. In run r18 all FIGURE-TBD arcs
+agreed within 5%, the worst by FIGURE-TBD at slow, FIGURE-TBD at typical and
+FIGURE-TBD at fast.
 
 The hand-off SDCs stand alone. Their port delays count from the clock pins:
 the specification's budget plus the block's mean clock insertion for an input,
@@ -178,8 +181,8 @@ straps of the supply. The column's ports are at the instance pins' positions on
 the west, east, north and south edges, and its clocks, resets and test inputs
 on the east edge. The 60 marker and ring nets between the instances join where
 the pins touch, each with a Metal2 strap that lies on the two pin shapes alone.
-``make column-gds`` builds it, and ``make signoff`` builds it after the block and
-runs its sign-off and its flat timing.
+``make column-gds`` builds it, and ``make signoff`` builds it after the ECO'd
+block and runs its sign-off and its flat timing.
 
 The clock feed brings ``clk`` and ``ring_clk`` from one pin each to the four
 instances through a symmetric buffered H. In run r17 the four pin arrivals lay
@@ -195,6 +198,10 @@ column. The worst path between two instances is the marker link from ``u_ch1``
 to ``u_ch2``, with 3.909 ns of setup slack at slow and 0.563 ns of hold slack at
 fast. Over every sink of the column, ``clk`` has an insertion of 2.527 ns and a
 skew of 0.576 ns at slow, against 2.7 ns and 0.6 ns.
+
+In release 1.2 the column is built on the ECO'd block. Run r18 gave FIGURE-TBD
+at the column level, and over every sink of the column an insertion of
+FIGURE-TBD ns and a skew of FIGURE-TBD ns at slow.
 
 Supplies
 --------
@@ -399,6 +406,56 @@ second bank write while one is pending is refused as well (``STATUS`` bit 2).
 The SoC should therefore read ``STATUS`` of each instance before it writes the
 next configuration or bank word.
 
+Releases
+--------
+
+Release 1.2 is an ECO on the routed layout of release 1.1. It adds the
+read-only ``ID`` register at ring address 0x07 and removes one clock tree
+buffer whose output net had no sink (*Cranesbill-MIS specification*, section
+"Functional ECO (release 1.2)"). The ports, the pin shapes and positions, the
+pin order and the outline are those of release 1.1. The sign-off run of the
+ECO'd block checks them against the release 1.1 layout, with the place of every
+cell that the ECO keeps. The power grid is not touched. A floorplan made for
+release 1.1 therefore takes release 1.2 as it is. The 36 new cells lie next to
+the ring node's read logic.
+
+The views must be taken as one set from one release. Those of release 1.2 are
+regenerated from the ECO'd layout, whose new cells and removed buffer can change
+the Liberty arcs through the ring node and the clock tree path arcs. Figures in these notes that
+name runs r12 to r17 were measured on release 1.1. The ECO changes none of the
+pins, supplies, scan chains or the latency, and its effect on timing is given in
+the same section of the specification. Release 1.1 stays available as commit
+76499f0, which builds its layout and views with ``make signoff RELEASE=1``.
+
+The SoC reads ``ID`` to learn the release and the number of range bins per
+period of each instance. The read of instance i is a packet of two words at the
+ring input of instance 0, and it returns from instance 3 four ring cycles later
+with its count lowered by four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 22 22
+
+   * - word
+     - content
+     - sent
+     - returned
+   * - header
+     - operation 2 (read), hop count i, address 0x07
+     - 0x8007 + 256 i
+     - 0xBC07 + 256 i
+   * - data
+     - replaced by ``ID`` at the addressed instance
+     - 0xFFFF
+     - answer
+
+The answer is 0x1230 from release 1.2 at 48 lanes, whose low byte gives the
+bins per period. It is 0x0000 from release 1.1, where 0x07 is an unlisted
+address, and 0xFFFF from an instance in ring reset, which the SoC reads again
+after the reset. A data word of 0 would make an instance in ring reset read
+like release 1.1. The rules are given in the *Cranesbill-MIS interface*,
+section "Registers".
+
 Scan
 ----
 
@@ -483,13 +540,13 @@ Not checked
   the column's netlists with the block as RTL. Both clocks have the same phase
   in all four instances. It leaves out bank writes near the 520 ns rule, resets
   swept across a transfer or of two channels together, and the scan ports.
-* The flat timing of the column reads no parasitics for 938 drivers in each
-  instance, all of them outputs that drive no load: 812 dummy loads of the
-  clock tree, 125 unused SRAM outputs and one clock tree buffer
-  (``clkbuf_leaf_15_clock_centre_2``) whose output net has no sink. It times the
-  column's ports against the mean register arrival, not the hand-off
-  constraints' reference pins, which OpenSTA does not take on a hierarchical
-  pin.
+* The flat timing of the column reads no parasitics for FIGURE-TBD drivers in
+  each instance in run r18, all of them outputs that drive no load (dummy loads
+  of the clock tree and unused SRAM outputs, 812 and 125 in release 1.1).
+  Release 1.1 had one more, the clock tree buffer without a sink that release
+  1.2 removes. The flat timing times the column's ports against the mean
+  register arrival, not the hand-off constraints' reference pins, which
+  OpenSTA does not take on a hierarchical pin.
 * The drop was computed statically, with ideal supplies at the stripes and the
   power of the typical corner. Dynamic drop and the SoC's grid were not
   analysed.

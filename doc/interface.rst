@@ -8,6 +8,9 @@ every 256 cycles. This document gives what is seen at the ports and in the
 ring registers, with every figure that a testbench needs. The function itself
 is described in the specification.
 
+This document describes release 1.2. Release 1.1 differs from it only in
+having no ``ID`` register (see `Registers`_).
+
 ``LANES`` is 48. All arithmetic is two's complement.
 
 Ports
@@ -235,9 +238,9 @@ The SoC sends hop counts from 0 to 31. The count returned from the end of the
 column is negative if the packet passed the node it was addressed to, and zero
 or positive if it was addressed beyond the column. The addressed node acted
 unless it was in ring reset, in which case a read returns its data field
-unchanged, and the SoC cannot tell the two cases apart by the count. In a
-column of four, a read of instance i sent with count i returns with count
-i - 4.
+unchanged, and the SoC cannot tell the two cases apart by the count. An ``ID``
+read tells them apart (see `Registers`_). In a column of four, a read of
+instance i sent with count i returns with count i - 4.
 
 After ``ring_rst_n`` is released, a word sampled at the ring input pins at the
 fourth rising edge of ``ring_clk`` or later is acted on. A word sampled at the
@@ -296,6 +299,12 @@ listed, or to a read-only register, have no effect.
      - RW
      - 256
      - bits 9:0, periods per frame; values below 4 are taken as 4
+   * - 0x07
+     - ``ID``
+     - R
+     - 0x1230
+     - bits 15:12 major release (1), bits 11:8 minor release (2), bits 7:0
+       ``LANES`` (48), a constant
    * - 0x08
      - ``BANK_ADDR``
      - RW
@@ -375,6 +384,33 @@ value.
 Live bits from the compute domain, the sticky bits 3 and 4, the hit registers
 and ``SEARCH_CYCLES`` reach the ring registers within 16 ring cycles of the
 event.
+
+``ID`` gives the release and the number of range bins per period, which equals
+``LANES``. It reads 0x1230 in release 1.2, and no reset changes it. A
+write or broadcast write to 0x07 changes no register and sets no status bit,
+whether or not an APPLY is pending. In release 1.1, 0x07 is an address not
+listed and reads 0. A node in ring reset returns the data word of a read
+unchanged, so a read sent with the data word 0 would return 0x0000 from such a
+node, the answer of release 1.1. The SoC therefore sends 0xFFFF as the data
+word of every ``ID`` read, and the word returned by the addressed node means
+the following.
+
+.. list-table:: Answers to an ID read sent with the data word 0xFFFF
+   :header-rows: 1
+   :widths: 20 80
+
+   * - data word
+     - meaning
+   * - 0x1230
+     - The node acted on the read and is of release 1.2 with 48 lanes.
+   * - 0x0000
+     - The node acted on the read and is of release 1.1.
+   * - 0xFFFF
+     - The node was in ring reset and did not act. The SoC reads ``ID`` again
+       after ``ring_rst_n`` is released.
+
+A read addressed beyond the column also returns 0xFFFF, and its count, zero or
+positive, shows it.
 
 Configuration hand-over
 -----------------------

@@ -1411,3 +1411,310 @@ the target, so the outline is fixed at 2,280 x 1,140 um and is not changed
 afterwards. On the release layout (run r12), after synthesis without ABC's
 fanout buffers, the standard cells cover 995,287 um2 and the utilization is
 54.04%.
+
+Functional ECO (release 1.2)
+----------------------------
+
+Release 1.2 adds a read-only identification register to the control ring and
+removes one clock tree buffer that drives nothing. Release 1.1 (commit 76499f0)
+is the frozen design. Its RTL, benches and block flow scripts are not edited, so
+``make`` rebuilds its routed database as before, and the change is made by an
+ECO on that database. Release 1.1 itself is rebuilt and signed off from a
+checkout of 76499f0 with ``make signoff RELEASE=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - part
+     - change
+     - reason
+   * - function
+     - read-only register ``ID`` at ring address 0x07, which reads 0x1230
+     - The SoC's software needs the number of range bins per period, which
+       equals ``LANES`` (accepted from 48 to 80), and must tell a release 1.2
+       block from release 1.1.
+   * - layout
+     - ``clkbuf_leaf_15_clock_centre_2`` (``sg13g2_buf_16``) removed
+     - Its output net has no sink. It was found by the column's flat timing.
+
+ID register
+~~~~~~~~~~~
+
+``ID`` holds the lane count in bits 7:0, the minor release number in bits 11:8
+and the major release number in bits 15:12. At 48 lanes it reads 0x1230. It is
+a constant in ``mis_ring``, which now takes ``LANES`` as a parameter from
+``cranesbill_mis``, and it is read through the node's read replacement in front
+of the node register, in the ``ring_clk`` domain. Address 0x07 lies outside the
+decode of the shadow set, so a write or broadcast write to it has no effect. No
+flop is added, and the scan chains, clock gates and crossings of release 1.1
+are kept. The read rules, with the data word 0xFFFF that the SoC sends, are
+given in the *Cranesbill-MIS interface*, section "Registers".
+
+The RTL change is ``eco/rtl.patch``. It gives ``mis_ring`` the parameter
+``LANES``, the address ``ADDR_ID`` (8'h07), the constants ``RELEASE_MAJOR`` (1)
+and ``RELEASE_MINOR`` (2) and the read case ``{RELEASE_MAJOR, RELEASE_MINOR,
+8'(LANES)}``, and it passes ``LANES`` to ``u_ring`` in ``cranesbill_mis``. The
+model and bench changes are ``eco/model.patch`` and ``eco/tb.patch``.
+``make eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco``
+and applies the three patches there. The patched model writes the block's cases
+into ``tests/cases/eco/`` and the column's into ``tests/cases/eco/column/``. The
+release 1.1 cases stay in ``tests/cases/`` and still pass on the start, where
+0x07 reads 0. The cases that read ``ID`` are listed in the *Cranesbill-MIS
+verification*, section "ID register (release 1.2)".
+
+Netlist change
+~~~~~~~~~~~~~~
+
+No installed tool computes a functional patch, so the change is found by
+comparing two syntheses. The patched RTL is synthesized with the block's own
+synthesis settings (``make eco-synth``). That netlist,
+``build/eco/synth/cranesbill_mis.v``, is the ECO level's ``files.synth`` and the
+reference of its equivalence check. Registers, clock gates, macros and ports
+keep their names in both netlists, while gates and nets do not.
+``flow/eco/cones.py`` takes every input pin of a register, clock gate or macro
+as an endpoint. The outputs of those cells and the input ports are the named
+leaves at which every cone ends.
+
+Each endpoint's input cone is first hashed by structure, with drive strength and
+buffers left out. A small change of the RTL moves ABC's restructuring far beyond
+it, and 3,973 endpoints have a cone of another structure in the new netlist.
+Each of these is compared by function. Both cones are simulated over 1,024
+random vectors of the named leaves, and where the results agree, the equality
+is proved with a SAT solver (CaDiCaL, through the python-sat package from
+PyPI). 3,969 endpoints are proved equal. Four differ, the D pins of
+``u_ring/ring_out_data[4]``, ``[5]``, ``[9]`` and ``[12]``, which are the four
+1 bits of 0x1230. The proof cannot be left out, because ``ID`` is decoded from a
+read header with hop count 0 and address 0x07. About one random vector in 2^18
+meets that condition, and 1,024 vectors would almost always find the changed
+cones equal.
+
+The new cone of each changed endpoint is walked back from the endpoint. The walk
+stops at each net for which a start net is proved to compute the same function,
+and the gates passed on the way are the new ones. ``flow/eco/netlist.tcl``
+copies the 36 new gates into the routed start database
+(``build/final/cranesbill_mis.odb``) as ``eco_0`` to ``eco_35``, with output
+nets ``eco_net_0`` to ``eco_net_35``, and joins their inputs to the 53 start
+nets found. An input port is joined behind its port buffer, because the
+synthesized netlist has no port buffers. The four D pins are then moved to the
+new cones. The start gates that are left without a load are swept backwards
+from the old D nets, which removes 32 gates of the four bits' read
+multiplexer. The buffer without a sink is removed in the same stage, and its
+input net ``clknet_2_2_0_clock_centre_2`` loses one load.
+
+The stage writes every cell added and removed and the 108 nets whose pins
+changed into ``build/eco/reports/netlist_change.txt``. Of the 108 nets, 36 are
+new and 72 are start nets, the clock net above among them.
+
+Placement and route
+~~~~~~~~~~~~~~~~~~~
+
+The new cells are placed in free sites next to the ring node's read logic. Fill
+cells are taken out there for the placement and put back after the route. No
+start cell moves. A stock detailed route on the routed database would also move
+the wires of neighbouring nets and the clock trunks. The changed nets are
+therefore routed in a scratch session read from the DEF, in which every other
+net is held as special wiring, and their wires are spliced back into the
+database. The wiring of every other net, the ``clk`` tree's included, stays as
+in release 1.1. The antenna check, fill, extraction at the slow, typical and
+fast corners, the GDS and the hand-off views follow (``make eco-views``). Each
+stage saves its database under ``build/eco/``, apart from the start's folders.
+
+METHOD-TBD. The exact method of ``flow/eco/place.tcl``, ``route.tcl`` and
+``final.tcl`` (fill window, placement targets, the scratch session's settings,
+the splice and its comparison of the untouched wires, antenna repair, fill and
+extraction) is to be written here. In run r18 the new cells lay at most
+FIGURE-TBD um from their targets, FIGURE-TBD fill cells were taken out and put
+back, and the scratch route ended with FIGURE-TBD router violations and
+FIGURE-TBD antenna violations.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ECO level is signed off by ``signoff/cranesbill_mis_eco.toml``. It includes
+the block's locked limits and the settings that it shares with the start level
+(``signoff/block/``), so the limits are the same. Its design file,
+``designs/cranesbill_mis_eco.json``, lists the patched copy of the RTL and the
+bench. Its ``[frozen]`` table starts from ``build/final/cranesbill_mis.odb`` and
+keeps the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - kept
+     - meaning
+   * - ports
+     - the port list
+   * - pins
+     - the pin shapes
+   * - pin_order
+     - the edge and order of every pin
+   * - outline
+     - die and core
+   * - placement
+     - no start cell moved or removed
+   * - clock_tree
+     - the tree's cells, their places and its sinks
+
+The ``except`` list names the cells that the change removes, as the netlist
+stage lists them: the buffer without a sink and the 32 swept gates. The frozen
+check does not compare fill cells, and an entry for the fill taken out and put
+back would match no change and fail. Fill is therefore not listed.
+
+The ECO level's own targets are goals on the frozen check's figures. They were
+set from the netlist stage's list before the change was placed and routed, so
+that they hold the layout to the change instead of following it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_moved``
+     - at most 0
+     - The placement holds every start cell and fails if one moves.
+   * - ``cells_added``
+     - exactly 36
+     - the gates ``eco_0`` to ``eco_35`` of the netlist change
+   * - ``cells_removed``
+     - exactly 33
+     - the 32 swept gates and the buffer without a sink
+   * - ``nets_rerouted``
+     - at most 108
+     - The nets whose pins changed. Every other net keeps its wire. A changed
+       net whose new route equals its old one is not counted, so the bound is
+       an upper one.
+
+.. list-table:: Frozen check of the ECO level, run r18
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - goal
+     - run r18
+   * - ``cells_moved``
+     - 0
+     - FIGURE-TBD
+   * - ``cells_added``
+     - 36
+     - FIGURE-TBD
+   * - ``cells_removed``
+     - 33
+     - FIGURE-TBD
+   * - ``nets_rerouted``
+     - at most 108
+     - FIGURE-TBD
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The new gates lie in front of four bits of the node register on the 40 ns ring
+clock, on paths from the ring input pins and the ring registers that the read
+replacement of release 1.1 already used. The input paths keep the 21.5 ns that
+the 18 ns port budget leaves (see `Port timing`_). The ``clk`` tree loses one
+leaf buffer, which lightens the load on ``clknet_2_2_0_clock_centre_2`` and moves
+the arrival at the sinks below that net. The ECO level's own clock check
+therefore measures insertion and skew over every sink again, and its sign-off
+run gives setup and hold at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1, run r17
+     - release 1.2, run r18
+   * - setup slack, slow, typical, fast (ns)
+     - +0.161, +2.758, +2.998
+     - FIGURE-TBD
+   * - hold slack, slow, typical, fast (ns)
+     - +0.180, +0.099, +0.026
+     - FIGURE-TBD
+   * - worst setup slack of the four changed endpoints, slow (ns)
+     -
+     - FIGURE-TBD
+   * - ``clk`` insertion and skew at slow (ns)
+     - 1.919 and 0.555
+     - FIGURE-TBD
+   * - ``clk`` insertion and skew at typical (ns)
+     - 1.281 and 0.376
+     - FIGURE-TBD
+   * - ``clk`` insertion and skew at fast (ns)
+     - 0.916 and 0.264
+     - FIGURE-TBD
+   * - utilization
+     - 54.04%
+     - FIGURE-TBD
+   * - Liberty models within 5% of the routed block
+     - 1,263 arcs, worst 0.59%
+     - FIGURE-TBD
+
+Levels
+~~~~~~
+
+Release 1.2 has three sign-off levels, each with its own configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 25 25
+
+   * - level
+     - configuration
+     - layout
+     - RTL and cases
+   * - start, ``cranesbill_mis`` of release 1.1
+     - ``signoff/cranesbill_mis.toml``
+     - ``build/final/``, from the frozen scripts
+     - ``rtl/``, ``tests/cases/``
+   * - ECO'd block, ``cranesbill_mis_eco``
+     - ``signoff/cranesbill_mis_eco.toml``
+     - ``build/eco/final/``
+     - ``build/eco/rtl/``, ``tests/cases/eco/``
+   * - column on the ECO'd block
+     - ``signoff/cranesbill_mis_column.toml``
+     - ``build/column/final/``
+     - ``build/eco/rtl/`` and the column's RTL, ``tests/cases/eco/column/``
+
+The start level keeps the checks of release 1.1, the sign-off command's whole
+run and the project's own checks (scan shift, four-state reset, clock insertion
+and skew, utilization and outline, pin matching, and model accuracy against its
+own fresh views in ``build/views``). It no longer compares views with the
+committed files, because ``views/`` now holds the ECO'd block's views, and an
+arc that the ECO moves by more than the comparison allows would fail there.
+
+The ECO level gets the sign-off command's whole run on the ECO'd layout, its
+frozen check and its own targets included. The equivalence check proves the
+ECO'd netlist against the resynthesized netlist and the RTL check against the
+patched RTL. Its ``[[rebuilt]]`` entries compare the committed LEF, the Liberty
+models at slow, typical and fast, the ``func`` and ``shift`` SDC and the pin
+order in ``views/`` with a fresh build in ``build/eco/views``. The GDS, the
+netlist and the SPEF are built and never committed. The project's own checks
+run again on the ECO'd layout and its views (``make eco-checks``), with scan
+shift through all nine chains, four-state reset, clock insertion and skew over
+every sink, utilization and outline, pin matching and model accuracy.
+
+The column takes the ECO'd block. Its ``[[macro]]`` names the ECO'd GDS
+(``build/eco/final/cranesbill_mis.gds``) and the ECO level's report
+(``build/signoff/cranesbill_mis_eco/report.json``), its stream merges the ECO'd
+GDS, its flat timing reads the ECO'd netlist and parasitics from
+``build/eco/views``, and its bench simulates the patched RTL of the block. Its
+own RTL, floorplan and clock feed are unchanged. Its ``cells`` bound is 1,
+because the size check counts the cells of the column's own synthesized
+netlist, which holds the four instances and nothing else. The port buffers and
+the feed are placed later in the flow.
+
+Build and CI
+~~~~~~~~~~~~
+
+``make eco-sources`` runs before every check that reads the patched copy. CI
+(``make ci``) adds to the start level's checks the ECO level's lock, design,
+bench, coverage and mutant checks (``make eco-ci``), its early run on the
+resynthesized netlist (``make eco-early``), and the column's checks on the
+patched RTL. ``make signoff RELEASE=1`` builds and signs off the start block,
+then applies the ECO and signs off the ECO'd block with its own checks, and
+then builds and signs off the column on it with its flat timing.
+
+The verdicts of run r18 at the three levels are FIGURE-TBD.
