@@ -242,6 +242,7 @@ include flow/column/column.mk
 include scripts/column_checks.mk
 include scripts/views.mk
 include flow/eco/eco.mk
+include flow/eco/layout.mk
 
 # full sign-off: the start block, the ECO'd block and the column built on it, each with the
 # sign-off command and the own checks; every part runs, and the target fails if any failed

@@ -1520,13 +1520,30 @@ in release 1.1. The antenna check, fill, extraction at the slow, typical and
 fast corners, the GDS and the hand-off views follow (``make eco-views``). Each
 stage saves its database under ``build/eco/``, apart from the start's folders.
 
-METHOD-TBD. The exact method of ``flow/eco/place.tcl``, ``route.tcl`` and
-``final.tcl`` (fill window, placement targets, the scratch session's settings,
-the splice and its comparison of the untouched wires, antenna repair, fill and
-extraction) is to be written here. In run r18 the new cells lay at most
-FIGURE-TBD um from their targets, FIGURE-TBD fill cells were taken out and put
-back, and the scratch route ended with FIGURE-TBD router violations and
-FIGURE-TBD antenna violations.
+``flow/eco/place.tcl`` places each new cell first at the mean of the centres of
+its nets, counting only placed pins, so that a cell fed only by other new cells
+follows them. Fill cells are removed in a window of 20 um by five rows around
+each target. Every start cell is set FIRM, ``detailed_placement`` legalizes
+the new cells into the freed sites, and the start cells get their status back.
+The stage then compares every start cell's location and orientation with the
+start and stops on any difference.
+
+``flow/eco/route.tcl`` removes the wires and guides of the changed nets and
+writes the DEF. ``flow/eco/route_scratch.tcl`` reads that DEF in a session of
+its own, turns the wire of every other net into special wiring shape for shape,
+and routes the changed nets on Metal2 to Metal5 (global route, antenna jumpers,
+then ``detailed_route`` with eight access points a pin, since every neighbour
+is fixed). Diodes are not used, because a diode would be a cell that the netlist
+change does not list. Where a held wire leaves a changed net's pin no legal
+access, the router ends with a few spacing violations against that wire. The
+stage then routes those neighbours with the changed nets in a second session.
+It releases at most eight, never a clock net, and stops otherwise. The routed
+wires are written net by net and read back into the ECO's database. Every net
+outside the changed and released ones is then compared shape for shape with the
+start, and the stage stops on any difference. ``flow/eco/final.tcl`` puts fill
+back with the plain fill cells and writes the final database, DEF and netlist.
+
+FIGURE-TBD (placement, route and release figures of run r18).
 
 Frozen layout
 ~~~~~~~~~~~~~

@@ -40,9 +40,11 @@ figure = "cells_removed"
 min = 33
 max = 33
 
+# The 108 changed nets of the list, and at most eight neighbours that the route stage may
+# release where a held wire leaves a changed net's pin no legal access.
 [[goal]]
 figure = "nets_rerouted"
-max = 108
+max = 116
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

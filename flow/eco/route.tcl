@@ -1,0 +1,101 @@
+source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] wires.tcl]
+read_db $::env(PREVIOUS_DB)
+set block [ord::get_db_block]
+set changes [read_changes $::env(ECO_CHANGES)]
+
+# changed nets
+# A listed net that is gone (the removed clock buffer's output) or has fewer than two pins
+# left is only stripped of its wire.
+set names {}
+foreach name [dict get $changes nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    puts "changed net $name is no longer in the database"
+    continue
+  }
+  if {[$net isSpecial]} { error "changed net $name is special wiring" }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  $net clearGuides
+  if {[$net getITermCount] + [$net getBTermCount] < 2} {
+    puts "changed net $name has fewer than two pins and stays unrouted"
+    continue
+  }
+  lappend names $name
+}
+set listed {}
+foreach name $names { dict set listed $name 1 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $listed [$net getName]]} continue
+  if {[$net getITermCount] + [$net getBTermCount] > 1} { error "[$net getName] has no wire and is not a changed net" }
+}
+puts "nets to route: [llength $names]"
+
+# scratch route
+# The changed nets are routed in a session of their own, read from DEF, in which every
+# other net is special wiring. A detailed route on this database would also move their
+# neighbours' wires and the clock trunks. The .odb crashed in such a session, the DEF did not.
+set scratch [file rootname $::env(STAGE_DB)]_scratch
+file delete -force $scratch
+file mkdir $scratch
+write_def $scratch/2_place.def
+set ::env(ECO_SCRATCH) $scratch
+
+# Where a held wire leaves a changed net's pin no legal access, the router ends with a few
+# spacing violations against that wire. Those neighbours are then routed with the changed
+# nets in a second session, eight at most and never a clock net.
+set released {}
+for {set round 1} {1} {incr round} {
+  set output [open $scratch/nets.txt w]
+  puts $output [join [concat $names $released] \n]
+  close $output
+  file delete $scratch/route_drc.rpt
+  if {![catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
+      [file join [file dirname [info script]] route_scratch.tcl] >@ stdout 2>@ stderr} message]} break
+  if {$round > 1 || ![file exists $scratch/route_drc.rpt]} { error "scratch route failed: $message" }
+  set input [open $scratch/route_drc.rpt]
+  set neighbours {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $input]] {
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.*)$} $source -> name] || $name in $names || $name in $neighbours} continue
+      if {[[$block findNet $name] getSigType] ne "SIGNAL"} { error "the changed nets break a rule against $name" }
+      lappend neighbours $name
+    }
+  }
+  close $input
+  if {[llength $neighbours] == 0 || [llength $neighbours] > 8} {
+    error "[llength $neighbours] neighbours in the router's violations; see $scratch/route_drc.rpt"
+  }
+  puts "neighbours released: [llength $neighbours] $neighbours"
+  set released $neighbours
+}
+
+# splice
+set spliced [read_wires $block $scratch/wires.txt]
+if {[lsort $spliced] ne [lsort [concat $names $released]]} { error "the scratch route returned other nets than the changed ones" }
+puts "nets rerouted: [llength $spliced]"
+
+# antennas of the changed nets
+set antennas 0
+foreach name $names {
+  incr antennas [check_antennas -net $name]
+}
+puts "antenna violations on the changed nets: $antennas"
+if {$antennas > 0} { error "$antennas changed nets break the antenna rule" }
+
+write_db $::env(STAGE_DB)
+
+# every other net as before
+set output [open $scratch/changed.txt w]
+puts $output [join [concat [dict get $changes nets] $released] \n]
+close $output
+if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
+    [file join [file dirname [info script]] compare_wires.py] $::env(PREVIOUS_DB) $::env(STAGE_DB) $scratch/changed.txt >@ stdout 2>@ stderr}]} {
+  file delete $::env(STAGE_DB)
+  error "wires outside the changed nets differ from $::env(PREVIOUS_DB)"
+}
+
+set report [open $::env(REPORT_DIR)/eco_route.txt w]
+foreach name $names { puts $report "rerouted $name" }
+foreach name $released { puts $report "rerouted $name released" }
+close $report
