@@ -1520,30 +1520,36 @@ in release 1.1. The antenna check, fill, extraction at the slow, typical and
 fast corners, the GDS and the hand-off views follow (``make eco-views``). Each
 stage saves its database under ``build/eco/``, apart from the start's folders.
 
-``flow/eco/place.tcl`` places each new cell first at the mean of the centres of
-its nets, counting only placed pins, so that a cell fed only by other new cells
-follows them. Fill cells are removed in a window of 20 um by five rows around
-each target. Every start cell is set FIRM, ``detailed_placement`` legalizes
-the new cells into the freed sites, and the start cells get their status back.
-The stage then compares every start cell's location and orientation with the
-start and stops on any difference.
+``flow/eco/place.tcl`` aims each new cell at the mean of the centres of its
+nets, counting only placed pins, so that a cell fed only by other new cells
+follows them. It then takes the nearest free site, within about 30 um and six
+rows, at which every signal pin of the cell has a free Metal2 landing, and
+removes only the fill under the cell. The start cells are set FIRM while
+``detailed_placement`` checks the result, and get their status back. The stage
+compares every start cell's location and orientation with the start and stops
+on any difference.
 
 ``flow/eco/route.tcl`` removes the wires and guides of the changed nets and
 writes the DEF. ``flow/eco/route_scratch.tcl`` reads that DEF in a session of
 its own, turns the wire of every other net into special wiring shape for shape,
 and routes the changed nets on Metal2 to Metal5 (global route, antenna jumpers,
 then ``detailed_route`` with eight access points a pin, since every neighbour
-is fixed). Diodes are not used, because a diode would be a cell that the netlist
-change does not list. Where a held wire leaves a changed net's pin no legal
-access, the router ends with a few spacing violations against that wire. The
-stage then routes those neighbours with the changed nets in a second session.
-It releases at most eight, never a clock net, and stops otherwise. The routed
-wires are written net by net and read back into the ECO's database. Every net
-outside the changed and released ones is then compared shape for shape with the
-start, and the stage stops on any difference. ``flow/eco/final.tcl`` puts fill
-back with the plain fill cells and writes the final database, DEF and netlist.
+is fixed). The clocks are defined in that session, so that the global router
+keeps the rerouted clock net on Metal4 and Metal5. The detailed router reads a
+special rectangle as a path along its longer side and extends both ends by half
+its width. Each held rectangle is therefore shortened by that much, because the
+router otherwise sees every held wire end 0.1 um longer than it is and leaves
+spacing markers beside it that no route can clear. The path iterator of the
+database leaves out the routers' minimum-area patches (RECT in the DEF), so
+these are read from the DEF and held too, since routes beside them broke Metal2
+spacing in the first run. Diodes are not used, because
+a diode would be a cell that the netlist change does not list. The routed wires
+are written net by net and read back into the ECO's database. Every net outside
+the changed ones is then compared shape for shape with the start, and the stage
+stops on any difference. ``flow/eco/final.tcl`` puts fill back with the plain
+fill cells and writes the final database, DEF and netlist.
 
-FIGURE-TBD (placement, route and release figures of run r18).
+FIGURE-TBD (placement and route figures of the release run).
 
 Frozen layout
 ~~~~~~~~~~~~~

@@ -32,19 +32,17 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 36
-max = 36
+min = 40
+max = 40
 
 [[goal]]
 figure = "cells_removed"
 min = 33
 max = 33
 
-# The 108 changed nets of the list, and at most eight neighbours that the route stage may
-# release where a held wire leaves a changed net's pin no legal access.
 [[goal]]
 figure = "nets_rerouted"
-max = 116
+max = 112
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

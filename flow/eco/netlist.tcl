@@ -137,6 +137,33 @@ while {[llength $lost] > 0} {
   }
 }
 
+# fanout
+# A start net that feeds new gates can end above the kit's fanout limit of 8. The new gates
+# then take that net through a buffer of their own.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set index 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [loads $net] <= 8} { continue }
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match "eco_*" [[$iterm getInst] getName]]} { lappend new_loads $iterm }
+  }
+  if {[llength $new_loads] == 0} { continue }
+  set buffer [odb::dbInst_create $block $buffer_master eco_buffer_$index]
+  set output [odb::dbNet_create $block eco_buffer_net_$index]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  lappend added "eco_buffer_$index sg13g2_buf_1"
+  dict set touched eco_buffer_net_$index 1
+  puts "$name: [llength $new_loads] new loads behind eco_buffer_$index"
+  incr index
+}
+
 # inputs of removed gates that are gone themselves
 set nets {}
 foreach name [dict keys $touched] {

@@ -39,40 +39,16 @@ set scratch [file rootname $::env(STAGE_DB)]_scratch
 file delete -force $scratch
 file mkdir $scratch
 write_def $scratch/2_place.def
+set output [open $scratch/nets.txt w]
+puts $output [join $names \n]
+close $output
 set ::env(ECO_SCRATCH) $scratch
-
-# Where a held wire leaves a changed net's pin no legal access, the router ends with a few
-# spacing violations against that wire. Those neighbours are then routed with the changed
-# nets in a second session, eight at most and never a clock net.
-set released {}
-for {set round 1} {1} {incr round} {
-  set output [open $scratch/nets.txt w]
-  puts $output [join [concat $names $released] \n]
-  close $output
-  file delete $scratch/route_drc.rpt
-  if {![catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
-      [file join [file dirname [info script]] route_scratch.tcl] >@ stdout 2>@ stderr} message]} break
-  if {$round > 1 || ![file exists $scratch/route_drc.rpt]} { error "scratch route failed: $message" }
-  set input [open $scratch/route_drc.rpt]
-  set neighbours {}
-  foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $input]] {
-    foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.*)$} $source -> name] || $name in $names || $name in $neighbours} continue
-      if {[[$block findNet $name] getSigType] ne "SIGNAL"} { error "the changed nets break a rule against $name" }
-      lappend neighbours $name
-    }
-  }
-  close $input
-  if {[llength $neighbours] == 0 || [llength $neighbours] > 8} {
-    error "[llength $neighbours] neighbours in the router's violations; see $scratch/route_drc.rpt"
-  }
-  puts "neighbours released: [llength $neighbours] $neighbours"
-  set released $neighbours
-}
+exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
+  [file join [file dirname [info script]] route_scratch.tcl] >@ stdout 2>@ stderr
 
 # splice
 set spliced [read_wires $block $scratch/wires.txt]
-if {[lsort $spliced] ne [lsort [concat $names $released]]} { error "the scratch route returned other nets than the changed ones" }
+if {[lsort $spliced] ne [lsort $names]} { error "the scratch route returned other nets than the changed ones" }
 puts "nets rerouted: [llength $spliced]"
 
 # antennas of the changed nets
@@ -87,7 +63,7 @@ write_db $::env(STAGE_DB)
 
 # every other net as before
 set output [open $scratch/changed.txt w]
-puts $output [join [concat [dict get $changes nets] $released] \n]
+puts $output [join [dict get $changes nets] \n]
 close $output
 if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
     [file join [file dirname [info script]] compare_wires.py] $::env(PREVIOUS_DB) $::env(STAGE_DB) $scratch/changed.txt >@ stdout 2>@ stderr}]} {
@@ -97,5 +73,4 @@ if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
 
 set report [open $::env(REPORT_DIR)/eco_route.txt w]
 foreach name $names { puts $report "rerouted $name" }
-foreach name $released { puts $report "rerouted $name released" }
 close $report
