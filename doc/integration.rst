@@ -416,7 +416,7 @@ buffer whose output net had no sink (*Cranesbill-MIS specification*, section
 pin order and the outline are those of release 1.1. The sign-off run of the
 ECO'd block checks them against the release 1.1 layout, with the place of every
 cell that the ECO keeps. The power grid is not touched. A floorplan made for
-release 1.1 therefore takes release 1.2 as it is. The 36 new cells lie next to
+release 1.1 therefore takes release 1.2 as it is. The 40 new cells lie next to
 the ring node's read logic.
 
 The views must be taken as one set from one release. Those of release 1.2 are

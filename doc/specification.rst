@@ -1502,9 +1502,17 @@ from the old D nets, which removes 32 gates of the four bits' read
 multiplexer. The buffer without a sink is removed in the same stage, and its
 input net ``clknet_2_2_0_clock_centre_2`` loses one load.
 
-The stage writes every cell added and removed and the 108 nets whose pins
-changed into ``build/eco/reports/netlist_change.txt``. Of the 108 nets, 36 are
-new and 72 are start nets, the clock net above among them.
+Four start nets (``_32329_``, ``_32330_``, ``_32438_`` and ``_32441_``) would
+then drive more than the kit's fanout limit of 8, because they gain more new
+loads than they lose old ones. The stage puts the new gates' loads of each such
+net behind a ``sg13g2_buf_1`` of their own (``eco_buffer_0`` to
+``eco_buffer_3``), and leaves the start loads where they are. The first layout
+without these buffers failed the fanout limit at every corner.
+
+The stage writes every cell added and removed, the 112 nets whose pins changed
+and the 32 routed nets that go with the removed gates into
+``build/eco/reports/netlist_change.txt``. Of the 112 nets, 40 are new and 72
+are start nets, the clock net above among them.
 
 Placement and route
 ~~~~~~~~~~~~~~~~~~~
@@ -1600,16 +1608,18 @@ that they hold the layout to the change instead of following it.
      - at most 0
      - The placement holds every start cell and fails if one moves.
    * - ``cells_added``
-     - exactly 36
-     - the gates ``eco_0`` to ``eco_35`` of the netlist change
+     - exactly 40
+     - the gates ``eco_0`` to ``eco_35`` and the buffers ``eco_buffer_0`` to
+       ``eco_buffer_3`` of the netlist change
    * - ``cells_removed``
      - exactly 33
      - the 32 swept gates and the buffer without a sink
    * - ``nets_rerouted``
-     - at most 108
-     - The nets whose pins changed. Every other net keeps its wire. A changed
-       net whose new route equals its old one is not counted, so the bound is
-       an upper one.
+     - at most 144
+     - The 112 nets whose pins changed and the 32 routed nets of the removed
+       cells, whose wires go with them (``gone`` in the list). Every other net
+       keeps its wire. A changed net whose new route equals its old one is not
+       counted, so the bound is an upper one.
 
 .. list-table:: Frozen check of the ECO level, run r18
    :header-rows: 1
@@ -1622,13 +1632,13 @@ that they hold the layout to the change instead of following it.
      - 0
      - FIGURE-TBD
    * - ``cells_added``
-     - 36
+     - 40
      - FIGURE-TBD
    * - ``cells_removed``
      - 33
      - FIGURE-TBD
    * - ``nets_rerouted``
-     - at most 108
+     - at most 144
      - FIGURE-TBD
 
 Timing of the change

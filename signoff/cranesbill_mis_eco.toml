@@ -40,9 +40,10 @@ figure = "cells_removed"
 min = 33
 max = 33
 
+# The 112 nets whose pins change, and the 32 routed nets that go with the removed cells.
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 144
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

@@ -95,7 +95,9 @@ foreach line $lines {
 if {[llength $added] == 0} { error "the change list adds no cell" }
 
 # clock buffers whose output net has no sink
+# The routed nets that go with removed cells are listed apart, because their wires go too.
 set removed {}
+set gone {}
 foreach instance [$block getInsts] {
   if {![string match "sg13g2_buf_*" [[$instance getMaster] getName]]} { continue }
   set output [[$instance findITerm X] getNet]
@@ -104,6 +106,7 @@ foreach instance [$block getInsts] {
   lappend lost $input
   dict set touched [$input getName] 1
   lappend removed "[$instance getName] [[$instance getMaster] getName]"
+  if {[$output getWire] ne "NULL"} { lappend gone [$output getName] }
   odb::dbInst_destroy $instance
   odb::dbNet_destroy $output
 }
@@ -129,6 +132,7 @@ while {[llength $lost] > 0} {
   if {$busy} { continue }
   lappend removed "[$driver getName] [[$driver getMaster] getName]"
   dict unset touched [$net getName]
+  if {[$net getWire] ne "NULL"} { lappend gone [$net getName] }
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $net
   foreach input $inputs {
@@ -174,7 +178,8 @@ set report [open $::env(ECO_REPORT) w]
 foreach line $added { puts $report "added $line" }
 foreach line $removed { puts $report "removed $line" }
 foreach name [lsort $nets] { puts $report "net $name" }
+foreach name [lsort $gone] { puts $report "gone $name" }
 close $report
-puts "netlist change: [llength $added] cells added, [llength $removed] removed, [llength $nets] nets changed"
+puts "netlist change: [llength $added] cells added, [llength $removed] removed, [llength $nets] nets changed, [llength $gone] routed nets gone"
 
 write_db $::env(STAGE_DB)
