@@ -338,7 +338,7 @@ the fixes. The bench runs named are those of ``tests/cases/eco/``.
        netlist change removes, as the netlist stage lists them, with a reason.
        Fill is not listed.
      - the ECO level's frozen check (``cells_added``, ``cells_removed``,
-       ``cells_moved``, ``nets_rerouted``), run r18 (RUN-TBD)
+       ``cells_moved``, ``nets_rerouted``), run r19
    * - E2
      - A stock detailed route on the routed database also moves neighbouring
        wires and the clock trunks, and clears a DRT-1231 stop by destroying
@@ -351,7 +351,7 @@ the fixes. The bench runs named are those of ``tests/cases/eco/``.
        held as special wiring, and spliced back. The ECO level measures
        clock insertion, skew and hold at every corner again.
      - the ECO level's sign-off run, its frozen check and its own clock
-       check, run r18 (RUN-TBD)
+       check, run r19
    * - E3
      - With only the column's ``[[macro]]`` changed, the column's stream still
        merges the release 1.1 GDS from the start's final folder and fails the
@@ -362,7 +362,7 @@ the fixes. The bench runs named are those of ``tests/cases/eco/``.
        ``[[macro]]``, stream and flat timing all take the ECO'd block's files,
        and ``[[macro]]`` names the ECO level's report.
      - the column's sign-off run (macros, drc on the merged GDS) and its flat
-       timing on the ECO'd block, run r18 (RUN-TBD)
+       timing on the ECO'd block, run r19
    * - E4
      - The block's ring case reads 0x07 and expects 0x0000, so the patched RTL
        fails the bench, and gatesim, coverage and mutants with it. The start
@@ -401,7 +401,7 @@ the fixes. The bench runs named are those of ``tests/cases/eco/``.
        are compared by the ECO level alone. The start level has no rebuilt
        entries. GDS, netlist and SPEF are built and never committed.
      - the ECO level's rebuilt check and the start level's sign-off run
-       without rebuilt entries, run r18 (RUN-TBD)
+       without rebuilt entries, run r19
 
 The same reading found sound that 0x07 lies outside the decode of the shadow
 set, so writes and broadcast writes to it have no effect, that no flop is added

@@ -11,7 +11,11 @@ Running it
 ----------
 
 ``python3 model/make_cases.py`` writes all twelve cases in a few seconds, and
-``python3 model/make_cases.py NAME`` writes one. ``python3 model/check_model.py``
+``python3 model/make_cases.py NAME`` writes one. Release 1.2 adds the read-only
+``ID`` register (ring address 0x07, 0x1230 at 48 lanes) as a patch,
+``eco/model.patch``, which ``make eco-sources`` applies to a copy of the model
+in ``build/eco/model``. ``make eco-cases`` runs that copy and writes the ECO's
+cases into ``tests/cases/eco/``. ``python3 model/check_model.py``
 checks the arithmetic against its corner cases and against plain loops, and
 prints ``model check PASS`` or the failures.
 

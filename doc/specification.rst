@@ -1737,7 +1737,12 @@ GDS, its flat timing reads the ECO'd netlist and parasitics from
 own RTL, floorplan and clock feed are unchanged. Its ``cells`` bound is 1,
 because the size check counts the cells of the column's own synthesized
 netlist, which holds the four instances and nothing else. The port buffers and
-the feed are placed later in the flow.
+the feed are placed later in the flow. The ECO moves the block's insertion, and
+with it the hand-off budgets, by 1 ps (``clk`` 1.665 ns at slow against
+1.666 ns). The column's constraints keep the release 1.1 figures of "Port
+budgets", which lie within 1 ps of the new ones. The flat timing holds the
+column's ports to the requirements' budgets against the measured arrivals in
+either case.
 
 Build and CI
 ~~~~~~~~~~~~

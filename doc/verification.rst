@@ -396,8 +396,11 @@ The bench is built and run by the sign-off command of the column's level, and
    signoff run signoff/cranesbill_mis_column.toml --only lock,design,bench,coverage,mutants
 
 Each run takes one case, named by ``+case=NAME``, from
-``tests/cases/column/NAME/``. The cases are written by
-``python3 model/make_column_case.py`` (``make column-case``). The model runs the
+``tests/cases/column/NAME/`` in release 1.1 and from
+``tests/cases/eco/column/NAME/`` in release 1.2, whose column bench runs on the
+patched RTL (see "ID register (release 1.2)"). The release 1.1 cases are
+written by ``python3 model/make_column_case.py`` (``make column-case``), the
+release 1.2 cases by the patched model (``make eco-column-cases``). The model runs the
 instances from the top of the column down, each on its own pins: the markers
 and its channel ``c`` cycles late, and the ring words that the model gives at
 the output of the instance above. The bench keeps the time base of the block's
