@@ -91,13 +91,13 @@ should drive it with a similar edge. ``clk`` accepts 0.2351 ns at slow and
 clock tree path arcs. An output drives up to 0.293 to 0.299 pF.
 
 The files under ``views/`` are kept in the repository and come from the ECO'd
-layout of the release run r18 (``make eco-views-update`` copies them). The
+layout of the release run r19 (``make eco-views-update`` copies them). The
 sign-off run of the ECO'd block checks that they equal a fresh build. The GDS,
 the netlist and the SPEF stay in the build folder and are rebuilt from a
 checkout. The model check of the ECO'd block times every boundary arc of each
-model against the routed block at its corner. In run r18 all FIGURE-TBD arcs
-agreed within 5%, the worst by FIGURE-TBD at slow, FIGURE-TBD at typical and
-FIGURE-TBD at fast.
+model against the routed block at its corner. In run r19 all 1,263 arcs agreed
+within 5%, the worst being a hold arc of ``ring_in_data[8]`` at fast, 0.46%
+off.
 
 The hand-off SDCs stand alone. Their port delays count from the clock pins:
 the specification's budget plus the block's mean clock insertion for an input,
@@ -199,9 +199,11 @@ to ``u_ch2``, with 3.909 ns of setup slack at slow and 0.563 ns of hold slack at
 fast. Over every sink of the column, ``clk`` has an insertion of 2.527 ns and a
 skew of 0.576 ns at slow, against 2.7 ns and 0.6 ns.
 
-In release 1.2 the column is built on the ECO'd block. Run r18 gave FIGURE-TBD
-at the column level, and over every sink of the column an insertion of
-FIGURE-TBD ns and a skew of FIGURE-TBD ns at slow.
+In release 1.2 the column is built on the ECO'd block. Run r19 gave SIGNOFF
+PASS with ``--release`` at the column level, and over every sink of the column
+an insertion of 2.526 ns and a skew of 0.576 ns at slow. The marker link from
+``u_ch1`` to ``u_ch2`` has 3.913 ns of setup slack at slow and 0.563 ns of hold
+slack at fast, and the worst ring link 32.24 ns of setup slack at slow.
 
 Supplies
 --------
@@ -540,8 +542,8 @@ Not checked
   the column's netlists with the block as RTL. Both clocks have the same phase
   in all four instances. It leaves out bank writes near the 520 ns rule, resets
   swept across a transfer or of two channels together, and the scan ports.
-* The flat timing of the column reads no parasitics for FIGURE-TBD drivers in
-  each instance in run r18, all of them outputs that drive no load (dummy loads
+* The flat timing of the column reads no parasitics for 937 drivers in
+  each instance in run r19, all of them outputs that drive no load (dummy loads
   of the clock tree and unused SRAM outputs, 812 and 125 in release 1.1).
   Release 1.1 had one more, the clock tree buffer without a sink that release
   1.2 removes. The flat timing times the column's ports against the mean

@@ -172,6 +172,24 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - equal to r16
+   * - r18
+     - ECO on the work tree, 7d37bfa to f8f5a57
+     - ECO stages, ECO level's sign-off run, column GDS and flat timing
+     - +0.161 ECO'd block (sign-off)
+     - 0
+     - +0.026 ECO'd block (fast)
+     - 0
+     - 19 routing markers and 4 fanout misses on the first layout, 0 on the second
+     - 40 cells added, 33 removed, 144 nets rerouted
+   * - r19
+     - 7498e13 for the start, then f8f5a57, clean clone, release 1.2
+     - start block, ECO'd block and column, GDS, views, sign-off runs with ``--release``
+     - +0.161 start and ECO'd block, +1.821 column (sign-off)
+     - 0
+     - +0.026 start and ECO'd block, +0.155 column (fast)
+     - 0
+     - 0
+     - start equal to r17, ECO'd block 995,296 um2 cells, 54.04% utilization
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -180,6 +198,7 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r08 <r08_signoff_pass.rst>`_, `r09 <r09_clean_run.rst>`_,
 `r11 <r11_clean_pass.rst>`_, `r12 <r12_release.rst>`_,
 `r13 to r15 <r15_column_signoff.rst>`_, `r16 <r16_release.rst>`_,
-`r17 <r17_release.rst>`_. ``signoff.csv``
-holds the main figures of run r11 for the block and of run r15 for the column,
+`r17 <r17_release.rst>`_, `r18 <r18_eco_first_run.rst>`_,
+`r19 <r19_release.rst>`_. ``signoff.csv`` holds the main figures of run r11 for
+the start block, of run r18 for the ECO'd block and of run r15 for the column,
 written by ``signoff run --record``.
