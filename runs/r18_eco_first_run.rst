@@ -105,5 +105,11 @@ a net behind a buffer of their own.
      - 184 s
      -
 
-The second layout's ECO-level sign-off run and the column on it were run on the
-work tree before r19, with ``--record`` for the figures in ``runs/signoff.csv``.
+The second layout's ECO-level sign-off run passed every check but two. The
+rebuilt check failed because ``views/`` still held release 1.1's views, which
+``make eco-views-update`` then replaced. The goal on ``nets_rerouted`` failed at
+144 against 112, because the frozen check also counts the 32 routed nets that
+go with the removed gates. The netlist stage now lists those nets (``gone``),
+and the goal is 144, set from that list. The run used ``--record`` for the
+figures in ``runs/signoff.csv``. The column's flow and flat timing on this
+layout passed with the figures that r19 repeats.
