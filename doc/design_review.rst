@@ -390,7 +390,7 @@ the fixes. The bench runs named are those of ``tests/cases/eco/``.
      - ``make eco-sources`` is a prerequisite of every check that reads the
        copy. CI runs the ECO level's lock, design, bench, coverage and mutant
        checks and its early run on the resynthesized netlist.
-     - ``make ci`` on a clean clone of c9f765f with an empty HOME (10 min 37 s)
+     - ``make ci`` on clean clones of c9f765f and cd72fc8 with an empty HOME
    * - E7
      - The release 1.2 views overwrite the files that the start level's
        rebuilt check compares with its release 1.1 build, so an arc that moves

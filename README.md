@@ -127,8 +127,9 @@ the placed block and on the synthesized netlist of the patched RTL (`make
 eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
-reads the copy. On a clean clone of c9f765f on 8 cores, with an empty HOME
-and the lock beside it, it took 10 min 37 s, beside the release run r19.
+reads the copy. On a clean clone of cd72fc8 on 8 cores, with an empty HOME
+and the lock beside it, it took 9 min 15 s (10 min 37 s on c9f765f beside the
+release run r19).
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
