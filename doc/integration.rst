@@ -429,6 +429,11 @@ pins, supplies, scan chains or the latency, and its effect on timing is given in
 the same section of the specification. Release 1.1 stays available as commit
 76499f0, which builds its layout and views with ``make signoff RELEASE=1``.
 
+Release 1.3 lays the block out again from the clock tree onward, on the
+synthesized netlist, floorplan, pins, power grid and global placement of
+release 1.1, and applies the ECO of release 1.2 to the new layout. Its function
+differs from release 1.2 only in the minor release number that ``ID`` returns.
+
 The SoC reads ``ID`` to learn the release and the number of range bins per
 period of each instance. The read of instance i is a packet of two words at the
 ring input of instance 0, and it returns from instance 3 four ring cycles later
@@ -451,12 +456,27 @@ with its count lowered by four.
      - 0xFFFF
      - answer
 
-The answer is 0x1230 from release 1.2 at 48 lanes, whose low byte gives the
-bins per period. It is 0x0000 from release 1.1, where 0x07 is an unlisted
-address, and 0xFFFF from an instance in ring reset, which the SoC reads again
-after the reset. A data word of 0 would make an instance in ring reset read
-like release 1.1. The rules are given in the *Cranesbill-MIS interface*,
-section "Registers".
+The answer tells the releases apart, and its low byte gives the bins per
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - answer
+     - instance
+   * - 0x1330
+     - release 1.3, 48 lanes
+   * - 0x1230
+     - release 1.2, 48 lanes
+   * - 0x0000
+     - release 1.1, where 0x07 is an unlisted address and reads 0
+   * - 0xFFFF
+     - in ring reset, which returns the data word unchanged. The SoC reads
+       ``ID`` again after the reset.
+
+A data word of 0 would make an instance in ring reset read like release 1.1.
+The rules are given in the *Cranesbill-MIS interface*, section "Registers".
 
 Scan
 ----

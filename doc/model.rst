@@ -11,10 +11,10 @@ Running it
 ----------
 
 ``python3 model/make_cases.py`` writes all twelve cases in a few seconds, and
-``python3 model/make_cases.py NAME`` writes one. Release 1.2 adds the read-only
-``ID`` register (ring address 0x07, 0x1230 at 48 lanes) as a patch,
-``eco/model.patch``, which ``make eco-sources`` applies to a copy of the model
-in ``build/eco/model``. ``make eco-cases`` runs that copy and writes the ECO's
+``python3 model/make_cases.py NAME`` writes one. The read-only ``ID`` register
+of the ECO (ring address 0x07, 0x1330 at 48 lanes in release 1.3) is added by a
+patch, ``eco/model.patch``, which ``make eco-sources`` applies to a copy of the
+model in ``build/eco/model``. ``make eco-cases`` runs that copy and writes the ECO's
 cases into ``tests/cases/eco/``. ``python3 model/check_model.py``
 checks the arithmetic against its corner cases and against plain loops, and
 prints ``model check PASS`` or the failures.

@@ -397,11 +397,11 @@ The bench is built and run by the sign-off command of the column's level, and
 
 Each run takes one case, named by ``+case=NAME``, from
 ``tests/cases/column/NAME/`` in release 1.1 and from
-``tests/cases/eco/column/NAME/`` in release 1.2, whose column bench runs on the
-patched RTL (see "ID register (release 1.2)"). The release 1.1 cases are
-written by ``python3 model/make_column_case.py`` (``make column-case``), the
-release 1.2 cases by the patched model (``make eco-column-cases``). The model runs the
-instances from the top of the column down, each on its own pins: the markers
+``tests/cases/eco/column/NAME/`` in releases 1.2 and 1.3, whose column bench
+runs on the patched RTL (see "ID register (release 1.2)"). The release 1.1
+cases are written by ``python3 model/make_column_case.py`` (``make
+column-case``), the ECO's cases by the patched model (``make
+eco-column-cases``). The model runs the instances from the top of the column down, each on its own pins: the markers
 and its channel ``c`` cycles late, and the ring words that the model gives at
 the output of the instance above. The bench keeps the time base of the block's
 bench. The samples of channel ``c`` reach its west pins ``c`` cycles after the
@@ -636,9 +636,11 @@ with one line of a pair removed.
 ID register (release 1.2)
 -------------------------
 
-Release 1.2 adds the read-only ``ID`` register at ring address 0x07, which
-reads 0x1230 at 48 lanes. The RTL, the model and both benches of release 1.1
-are not edited. Their changes are patches in ``eco/`` (``rtl.patch``,
+Release 1.2 adds the read-only ``ID`` register at ring address 0x07. It reads
+0x1330 at 48 lanes in release 1.3 and 0x1230 in release 1.2. The ECO's cases
+are written for the current value and differ from release 1.2's only in the
+returned ``ID`` words. The RTL, the model and both benches of release 1.1 are
+not edited. Their changes are patches in ``eco/`` (``rtl.patch``,
 ``model.patch`` and ``tb.patch``), which ``make eco-sources`` applies to a copy
 in ``build/eco/``. The patched benches differ from release 1.1's only in the
 folder that they read their cases from.
@@ -650,7 +652,7 @@ folder that they read their cases from.
    * - level
      - cases
      - written by
-   * - ``cranesbill_mis`` (release 1.2)
+   * - ``cranesbill_mis``, ECO level
      - ``tests/cases/eco/NAME/``
      - ``make eco-cases``
    * - ``cranesbill_mis_column``
@@ -662,7 +664,7 @@ of every file they write names the target. The release 1.1 cases in
 ``tests/cases/`` and ``tests/cases/column/`` stay as they are, and the release
 1.1 bench still reads them at the block's own level, where 0x07 reads 0. The
 column's design file names the patched RTL of the block and the patched column
-bench, so the column is verified on release 1.2.
+bench, so the column is verified on the ECO'd block.
 
 The twelve runs of the block keep their names and stimulus. Eight cases equal
 release 1.1's apart from the generator line. The ring, reset_compute,
@@ -683,7 +685,7 @@ returns 0xFFFF and is told apart from a node that replaced the word.
      - none
      - ``ID`` before the first frame and 200 ns after the listen chip that
        starts it, and once with data word 0
-     - 0x1230
+     - 0x1330
    * - ring
      - none
      - reads of 0x03, 0x05, 0x06, 0x0F, 0x17, 0x27, 0x47 and 0x87, which
@@ -703,32 +705,32 @@ returns 0xFFFF and is told apart from a node that replaced the word.
      - after the last frame, a write of 0xFFFF, a broadcast write of 0xFFFF
        and one of 0x0001 with hop count 17 to 0x07, then every register and
        ``ID``
-     - every register as before the writes, ``ID`` 0x1230
+     - every register as before the writes, ``ID`` 0x1330
    * - reset_compute
      - ``rst_n``
      - ``ID`` across the end of the 29-cycle reset and inside the long reset
-     - 0x1230
+     - 0x1330
    * - reset_ring
      - ``ring_rst_n``
      - ``ID`` in the last two cycles of the long ring reset, which is 22 ring
        cycles instead of 20, and again among the first packets acted on after
        its release
-     - 0xFFFF in reset, 0x1230 after release
+     - 0xFFFF in reset, 0x1330 after release
    * - reset_both
      - both
      - ``ID`` while both resets are asserted, in each of the three resets, and
        among the first packets after each release of ``ring_rst_n``, the first
        reset included
-     - 0xFFFF in reset, 0x1230 after release
+     - 0xFFFF in reset, 0x1330 after release
 
 The column's ring case writes 0xFFFF to 0x07 in every instance (hop counts 0 to
 3) and by a broadcast write, then reads ``ID`` with hop counts 0 to 5 and 31.
-Instances 0 to 3 return 0x1230 with counts -4 to -1. The reads addressed beyond
+Instances 0 to 3 return 0x1330 with counts -4 to -1. The reads addressed beyond
 the column return 0xFFFF with counts 0, 1 and 27, which the bench prints with
 the other returned words. In the column's reset_ring case, the ring reset of
 instances 0, 2 and 3 lasts 12 ring cycles instead of 10. An ``ID`` read
 addressed to the instance in reset returns 0xFFFF, and one sent after its
-release returns 0x1230. The other three cases of the column equal release
+release returns 0x1330. The other three cases of the column equal release
 1.1's apart from the generator line.
 
 .. code-block:: sh
@@ -739,29 +741,47 @@ release returns 0x1230. The other three cases of the column equal release
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 18 18 18 18
 
    * - figure
-     - ``cranesbill_mis`` (release 1.2)
-     - ``cranesbill_mis_column``
+     - ``cranesbill_mis``, 0x1230 cases
+     - ``cranesbill_mis``, 0x1330 cases
+     - column, 0x1230 cases
+     - column, 0x1330 cases
    * - runs passed
      - 12 of 12
+     - 12 of 12
+     - 5 of 5
      - 5 of 5
    * - simulation time of all runs (``rtl_simulation_s``)
      - 9.1 s
+     - 9.9 s
      - 6.9 to 8.4 s
+     - 7.6 s
    * - coverage, lines
      - 99.7% (668 of 670)
+     - 99.7% (668 of 670)
+     - 96.7% (648 of 670)
      - 96.7% (648 of 670)
    * - coverage, branches
      - 97.7% (260 of 266)
+     - 97.7% (260 of 266)
+     - 92.9% (247 of 266)
      - 92.9% (247 of 266)
    * - mutants caught, all modules
      - 27 of 30
      - 27 of 30
+     - 27 of 30
+     - 27 of 30
    * - mutants caught, control logic
      - 18 of 20
+     - 18 of 20
      - not judged
+     - not judged
+
+The 0x1230 columns are those of release 1.2, and the 0x1330 columns those of the
+same checks on release 1.3's patches and cases. The start level's lock, design
+and bench checks still pass on the release 1.1 cases.
 
 The block's survivors are the five of release 1.1 (section "Mutants and
 coverage"). The column's three hold a scan input at 0, as in release 1.1. The
