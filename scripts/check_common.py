@@ -91,20 +91,23 @@ class Report:
 REPORT = Report()
 
 
+# The exit status is 1 when a bar is missed and 2 when the check could not run, so that a
+# caller can let misses through and still stop on a check that did not measure.
 def main(name, body):
     try:
         passed, summary = body()
+        status = 0 if passed else 1
     except CheckError as error:
-        passed, summary = False, str(error)
+        passed, summary, status = False, str(error), 2
     except SystemExit:
         raise
     except BaseException:
         traceback.print_exc()
-        passed, summary = False, "crashed: " + traceback.format_exc().strip().splitlines()[-1]
+        passed, summary, status = False, "crashed: " + traceback.format_exc().strip().splitlines()[-1], 2
     verdict = f"{name}: {'PASS' if passed else 'FAIL'} {summary}"
     REPORT.write(verdict)
     print(verdict)
-    sys.exit(0 if passed else 1)
+    sys.exit(status)
 
 
 def layout_areas(block):

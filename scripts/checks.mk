@@ -16,10 +16,27 @@ check-scan:
 check-reset:
 	$(PYTHON_EXE) scripts/reset_sim.py --netlist $(CHECK_NETLIST) --out $(CHECK_DIR)
 
+# The specification's 2.7 ns and 0.6 ns are the script's defaults. The release's own bars
+# are tighter and go beside them.
+CLOCK_FLAGS ?= --release-max-skew 0.30 --release-max-latency-slow 1.90
+CLOCK_LIBERTY = --slow-liberty $(SLOW_LIB_FILES) --typ-liberty $(TYP_LIB_FILES) --fast-liberty $(FAST_LIB_FILES)
+
 check-clock:
 	$(PYTHON_EXE) scripts/clock_tree.py --odb $(CHECK_DB) --sdc $(CHECK_SDC) $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) \
-	  --slow-liberty $(SLOW_LIB_FILES) --typ-liberty $(TYP_LIB_FILES) --fast-liberty $(FAST_LIB_FILES) \
-	  --out $(CHECK_DIR)
+	  $(CLOCK_LIBERTY) $(CLOCK_FLAGS) --out $(CHECK_DIR)
+
+# clock check on a flow stage's database, for the run record
+# Without routing the script estimates placement parasitics. A missed bar is left in the
+# stage's report and fails the make only with CLOCK_STAGE_STRICT=1. A check that could not
+# run (exit status 2) always fails.
+CLOCK_STAGE_DB ?= build/flow/4_1_clock_tree.odb
+CLOCK_STAGE ?= $(basename $(notdir $(CLOCK_STAGE_DB)))
+CLOCK_STAGE_STRICT ?=
+
+.PHONY: check-clock-stage
+check-clock-stage:
+	$(PYTHON_EXE) scripts/clock_tree.py --odb $(CLOCK_STAGE_DB) --sdc $(CHECK_SDC) $(CLOCK_LIBERTY) $(CLOCK_FLAGS) \
+	  --out $(CHECK_DIR)/stages/$(CLOCK_STAGE) || [[ $$? -eq 1 && -z "$(CLOCK_STAGE_STRICT)" ]]
 
 check-outline:
 	$(OPENROAD_EXE) -python -no_init -no_splash -exit scripts/outline.py --odb $(CHECK_DB) $(CHECK_OUTLINE_FLAGS) --out $(CHECK_DIR)

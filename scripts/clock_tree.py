@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 import textwrap
 
@@ -9,6 +10,7 @@ from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, liberty_for, 
 
 CORNERS = ["slow", "typ", "fast"]
 FANOUT_LIMIT = 8
+LABELS = {"latest": "insertion delay", "skew": "skew"}
 
 
 def spef_for(spefs, corner):
@@ -43,7 +45,7 @@ def measure(args, corner, work):
     run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(work, f"{corner}.log"),
         args.timeout, env=env)
 
-    measured = {"sinks": [], "other": [], "macro_pins": [], "done": False}
+    measured = {"sinks": [], "other": [], "macro_pins": [], "tree_cells": {}, "no_sink": [], "done": False}
     need_file(result_path, f"{corner} result")
     with open(result_path) as result:
         for number, line in enumerate(result, 1):
@@ -62,13 +64,33 @@ def measure(args, corner, work):
                                           float(fields[4])))
             elif key == "other" and len(fields) == 1:
                 measured["other"].append(fields[0])
+            elif key == "tree_cells" and len(fields) == 2:
+                measured["tree_cells"][fields[0]] = int(fields[1])
+            elif key == "no_sink" and len(fields) == 3:
+                measured["no_sink"].append((fields[0], fields[1].replace("\\", ""), fields[2]))
             elif key == "macro_clock_pin" and len(fields) == 1:
                 measured["macro_pins"].append(fields[0].replace("\\", ""))
             elif key == "done" and not fields:
                 measured["done"] = True
             else:
                 raise CheckError(f"{result_path}:{number}: unreadable line: {line.strip()}")
+    measured["no_sink"].sort(key=lambda cell: (cell[0] != args.clock, [int(part) if part.isdigit() else part
+                                                                    for part in re.split(r"(\d+)", cell[1])]))
+    measured["no_sink_count"] = {clock: sum(1 for cell in measured["no_sink"] if cell[0] == clock)
+                                 for clock in measured["tree_cells"]}
     return measured
+
+
+def bars(args):
+    found = [("latest", "every", args.max_latency, "specification"),
+             ("skew", "every", args.max_skew, "specification")]
+    if args.release_max_skew is not None:
+        found.append(("skew", "every", args.release_max_skew, "release"))
+    for corner in CORNERS:
+        limit = getattr(args, f"release_max_latency_{corner}")
+        if limit is not None:
+            found.append(("latest", corner, limit, "release"))
+    return found
 
 
 def judge(args, corner, measured):
@@ -78,6 +100,8 @@ def judge(args, corner, measured):
         return misses, None
     if not measured["done"]:
         raise CheckError(f"{corner}: the openroad session stopped before it finished")
+    if args.clock not in measured["tree_cells"]:
+        raise CheckError(f"{corner}: the session gave no count of tree cells")
     sinks = measured["sinks"]
     if not sinks:
         misses.append(f"no sink of {args.clock} found")
@@ -89,6 +113,10 @@ def judge(args, corner, measured):
     if measured["other"]:
         misses.append(f"{args.clock} reaches {len(measured['other'])} pins that clock nothing, "
                       f"first {measured['other'][0]}")
+    if measured["no_sink"]:
+        counts = ", ".join(f"{clock} {count}" for clock, count in measured["no_sink_count"].items())
+        misses.append(f"{len(measured['no_sink'])} tree cells drive no sink ({counts}), first "
+                      + ", ".join(name for _, name, _ in measured["no_sink"][:3]))
 
     if measured["clocks"] == "ideal":
         figures = {"latest": 0.0, "earliest": 0.0, "skew": 0.0, "late_sink": "-", "early_sink": "-",
@@ -100,10 +128,10 @@ def judge(args, corner, measured):
                    "skew": by_late[-1][3] - by_late[0][3], "late_sink": by_late[-1][0],
                    "early_sink": by_late[0][0],
                    "macros": [(name, late - origin) for name, _, macro, late, _ in sinks if macro]}
-        if figures["latest"] > args.max_latency:
-            misses.append(f"{corner}: insertion delay {figures['latest']:.3f} ns over {args.max_latency} ns")
-        if figures["skew"] > args.max_skew:
-            misses.append(f"{corner}: skew {figures['skew']:.3f} ns over {args.max_skew} ns")
+        for figure, where, limit, source in bars(args):
+            if where in ("every", corner) and figures[figure] > limit:
+                misses.append(f"{corner}: {LABELS[figure]} {figures[figure]:.3f} ns over the {source}'s "
+                              f"{limit:.2f} ns")
     figures["count"] = len(sinks)
     figures["macro_count"] = sum(1 for sink in sinks if sink[2])
     return misses, figures
@@ -121,8 +149,11 @@ def body():
         parser.add_argument(f"--{corner}-liberty", nargs="+", default=[])
     parser.add_argument("--rc-script", default=os.path.join(platform, "setRC.tcl"))
     parser.add_argument("--rcx-rules", default=os.path.join(platform, "IHP_rcx_patterns.rules"))
-    parser.add_argument("--max-latency", type=float, default=2.7)
-    parser.add_argument("--max-skew", type=float, default=0.6)
+    parser.add_argument("--max-latency", type=float, default=2.7, help="the specification's limit")
+    parser.add_argument("--max-skew", type=float, default=0.6, help="the specification's limit")
+    parser.add_argument("--release-max-skew", type=float, help="the release's own bar at every corner")
+    for corner in CORNERS:
+        parser.add_argument(f"--release-max-latency-{corner}", type=float, help="the release's own bar")
     parser.add_argument("--before-tree", action="store_true",
                         help="accept a database without a clock tree and report ideal clocks")
     parser.add_argument("--out", default=DEFAULT_OUT)
@@ -136,11 +167,14 @@ def body():
         f"that corner's Liberty, clocks propagated and the derates of the SDC taken off. Arrivals of the "
         f"rising edge count from the {args.clock} pin, after the driving cell that the SDC sets, to every "
         f"sink, which is every register, latch and macro clock pin that the clock reaches. Insertion delay "
-        f"is the latest arrival and skew the latest minus the earliest. The limits are {args.max_latency} ns "
-        f"and {args.max_skew} ns.")
+        f"is the latest arrival and skew the latest minus the earliest. Every tree cell (buffer, inverter or "
+        f"gate) of every clock in the SDC must reach a sink, directly or through other tree cells.")
     REPORT.start(os.path.join(args.out, "clock_tree.txt"), *textwrap.wrap(description, 100), "",
                  f"database {os.path.abspath(args.odb)}",
-                 f"SDC      {os.path.abspath(args.sdc)}", "")
+                 f"SDC      {os.path.abspath(args.sdc)}", "",
+                 "| bar | corners | limit (ns) | set by |", "|---|---|---|---|",
+                 *(f"| {LABELS[figure]} | {where} | {limit:.2f} | {source} |"
+                   for figure, where, limit, source in bars(args)), "")
     need_file(args.odb, "database")
     need_file(args.sdc, "SDC")
     need_tool("openroad")
@@ -167,6 +201,15 @@ def body():
         if figures and measured["clocks"] == "propagated":
             REPORT.add(f"  latest sink {figures['late_sink']}", f"  earliest sink {figures['early_sink']}")
 
+    walked = next((measured for measured, figures in results.values() if figures), None)
+    if walked:
+        REPORT.add("", "| clock | tree cells | without a sink |", "|---|---|---|",
+                   *(f"| {clock} | {count} | {walked['no_sink_count'][clock]} |"
+                     for clock, count in walked["tree_cells"].items()))
+        if walked["no_sink"]:
+            REPORT.add("", f"first tree cells without a sink, of {len(walked['no_sink'])}:",
+                       *(f"  {clock} {name} {master}" for clock, name, master in walked["no_sink"][:10]))
+
     propagated = [corner for corner, (measured, figures) in results.items()
                   if figures and measured["clocks"] == "propagated"]
     if propagated:
@@ -181,13 +224,13 @@ def body():
                        "Nothing of the tree was measured.")
     if misses:
         REPORT.add("", "misses:", *("  " + miss for miss in misses))
-        return False, f"{len(misses)} misses, first: {misses[0]}"
+        return False, f"{len(misses)} {'miss' if len(misses) == 1 else 'misses'}, first: {misses[0]}"
 
     worst = max(results.values(), key=lambda item: item[1]["latest"])[1]
     skew = max(figures["skew"] for _, figures in results.values())
     note = ", ideal clocks (no tree)" if args.before_tree and worst["latest"] == 0 else ""
     return True, (f"insertion delay at most {worst['latest']:.3f} ns, skew at most {skew:.3f} ns over "
-                  f"{worst['count']} sinks at {', '.join(args.corners)}{note}")
+                  f"{worst['count']} sinks at {', '.join(args.corners)}, every tree cell drives a sink{note}")
 
 
 if __name__ == "__main__":

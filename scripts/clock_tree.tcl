@@ -81,15 +81,6 @@ proc arrivals {vertex clock_name} {
   return [list $late $early]
 }
 
-# Sinks are found by walking the clock network from the port: through every cell that
-# has a combinational arc from the pin reached, and stopping at pins that clock a register,
-# latch or macro.
-sta::find_timing_cmd 1
-set port_pin [sta::get_port_pin_error port [get_ports $clock_name]]
-set port_vertex [lindex [$port_pin vertices] 0]
-lassign [arrivals $port_vertex $clock_name] port_late port_early
-puts $result "port $port_late $port_early"
-
 set blocks [dict create]
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -99,40 +90,93 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 
-set queue [list $port_vertex]
-set visited [dict create]
-while {[llength $queue] > 0} {
-  set vertex [lindex $queue end]
-  set queue [lrange $queue 0 end-1]
-  set edges [$vertex out_edge_iterator]
-  set roles {}
-  set next {}
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    set role [$edge role]
-    lappend roles $role
-    if {$role eq "wire" || $role eq "combinational"} {
-      lappend next [$edge to]
+# Sinks are found by walking a clock network from its port: through every cell that has a
+# combinational arc from the pin reached, and stopping at pins that clock a register, latch
+# or macro. Every pin reached keeps the tree cell that drives it, so that the cells that
+# serve a sink are found by walking back from the sinks. Sinks and their arrivals are
+# written for the measured clock only.
+proc walk {port_pin clock measured} {
+  global result blocks
+  set port_vertex [lindex [$port_pin vertices] 0]
+  set queue [list $port_vertex]
+  set visited [dict create]
+  set driver [dict create [get_full_name $port_pin] ""]
+  set cells [dict create]
+  set feeders [dict create]
+  set sink_drivers {}
+  while {[llength $queue] > 0} {
+    set vertex [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set edges [$vertex out_edge_iterator]
+    set roles {}
+    set next {}
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      set role [$edge role]
+      lappend roles $role
+      if {$role eq "wire" || $role eq "combinational"} {
+        lappend next [$edge to]
+      }
+    }
+    $edges finish
+    set pin [$vertex pin]
+    set from [dict get $driver [get_full_name $pin]]
+    if {$vertex ne $port_vertex && [get_property $pin direction] eq "input"} {
+      if {[lsearch -exact $roles "combinational"] >= 0} {
+        set cell [get_full_name [$pin instance]]
+        dict set cells $cell [get_name [[$pin instance] cell]]
+        dict lappend feeders $cell $from
+        set from $cell
+      } elseif {[lsearch -exact $roles "Reg Clk to Q"] >= 0 || [lsearch -exact $roles "Latch En to Q"] >= 0} {
+        lappend sink_drivers $from
+        if {$measured} {
+          set cell [get_name [[$pin instance] cell]]
+          lassign [arrivals $vertex $clock] late early
+          puts $result "sink [get_full_name $pin] $cell [dict exists $blocks $cell] $late $early"
+        }
+      } elseif {$measured} {
+        puts $result "other [get_full_name $pin]"
+      }
+    }
+    foreach to $next {
+      set key [get_full_name [$to pin]]
+      if {![dict exists $visited $key]} {
+        dict set visited $key 1
+        dict set driver $key $from
+        lappend queue $to
+      }
     }
   }
-  $edges finish
-  set pin [$vertex pin]
-  if {$vertex ne $port_vertex && [get_property $pin direction] eq "input"
-      && [lsearch -exact $roles "combinational"] < 0} {
-    if {[lsearch -exact $roles "Reg Clk to Q"] >= 0 || [lsearch -exact $roles "Latch En to Q"] >= 0} {
-      set cell [get_name [[$pin instance] cell]]
-      lassign [arrivals $vertex $clock_name] late early
-      puts $result "sink [get_full_name $pin] $cell [dict exists $blocks $cell] $late $early"
-    } else {
-      puts $result "other [get_full_name $pin]"
+
+  # tree cells without a sink
+  set serving [dict create]
+  set stack $sink_drivers
+  while {[llength $stack] > 0} {
+    set cell [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$cell eq "" || [dict exists $serving $cell]} continue
+    dict set serving $cell 1
+    lappend stack {*}[dict get $feeders $cell]
+  }
+  puts $result "tree_cells $clock [dict size $cells]"
+  dict for {cell master} $cells {
+    if {![dict exists $serving $cell]} {
+      puts $result "no_sink $clock $cell $master"
     }
   }
-  foreach to $next {
-    set key [get_full_name [$to pin]]
-    if {![dict exists $visited $key]} {
-      dict set visited $key 1
-      lappend queue $to
-    }
+}
+
+sta::find_timing_cmd 1
+set port_pin [sta::get_port_pin_error port [get_ports $clock_name]]
+lassign [arrivals [lindex [$port_pin vertices] 0] $clock_name] port_late port_early
+puts $result "port $port_late $port_early"
+walk $port_pin $clock_name 1
+
+# The other clocks' trees are walked for their cells without a sink.
+foreach clock [all_clocks] {
+  if {[get_name $clock] eq $clock_name} continue
+  foreach source [get_property $clock sources] {
+    walk $source [get_name $clock] 0
   }
 }
 
