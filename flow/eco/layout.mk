@@ -9,12 +9,12 @@ ECO_LAYOUT_ENV = ECO_CHANGES=$(ECO_CHANGE_REPORT) REPORT_DIR=$(ECO_REPORT_DIR)
 .PHONY: eco-place eco-route eco-final
 
 eco-place: eco-netlist
-	$(call eco_stage,place,flow/eco/place.tcl flow/eco/changes.tcl $(ECO_CHANGE_REPORT) $(ECO_NETLIST_DB),$(ECO_PLACE_DB),\
+	$(call eco_stage,place,flow/eco/place.tcl flow/eco/changes.tcl flow/held_shapes.tcl $(ECO_CHANGE_REPORT) $(ECO_NETLIST_DB),$(ECO_PLACE_DB),\
 	  PREVIOUS_DB=$(ECO_NETLIST_DB) STAGE_DB=$(ECO_PLACE_DB) $(ECO_LAYOUT_ENV) $(OPENROAD) flow/eco/place.tcl,$(SETTINGS))
 	@grep -h "^start cells moved\|^fill cells removed" $(ECO_DIR)/logs/place.log
 
 eco-route: eco-place
-	$(call eco_stage,route,flow/eco/route.tcl flow/eco/route_scratch.tcl flow/eco/wires.tcl flow/eco/compare_wires.py \
+	$(call eco_stage,route,flow/eco/route.tcl flow/eco/route_scratch.tcl flow/held_shapes.tcl flow/eco/wires.tcl flow/eco/compare_wires.py \
 	  flow/eco/changes.tcl $(ECO_CHANGE_REPORT) $(ECO_PLACE_DB),$(ECO_ROUTE_DB),\
 	  PREVIOUS_DB=$(ECO_PLACE_DB) STAGE_DB=$(ECO_ROUTE_DB) $(ECO_LAYOUT_ENV) $(OPENROAD) flow/eco/route.tcl,$(SETTINGS))
 	@grep -h "^router violations\|^antenna violations\|^nets rerouted\|^unchanged nets compared" $(ECO_DIR)/logs/route.log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] .. held_shapes.tcl]
 read_db $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -54,8 +55,9 @@ set margin [expr {40 * $dbu}]
 set area [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
 
 # obstacles, in bins of 10 um
-# The wires of every other net stay where they are, so a new cell only goes where each of
-# its pins has a free Metal2 landing. Wires of the changed nets are not obstacles.
+# The wires of every other net stay where they are, patches included, so a new cell only
+# goes where each of its pins has a free Metal2 landing. Wires of the changed nets are not
+# obstacles.
 set bin [expr {10 * $dbu}]
 proc add_shape {bins_name rect {owner ""}} {
   upvar $bins_name bins
@@ -85,27 +87,19 @@ set metal2 [$tech findLayer Metal2]
 set changed {}
 foreach name [dict get $changes nets] { dict set changed $name 1 }
 set metal2_bins {}
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[dict exists $changed [$net getName]]} continue
   if {[$net getWire] ne "NULL"} {
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        set rect [box_rect $shape]
-        if {![overlaps $rect $area]} continue
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          set layers [list [$via getBottomLayer] [$via getTopLayer]]
-        } else {
-          set layers [list [$shape getTechLayer]]
-        }
-        if {$metal2 in $layers} { add_shape metal2_bins $rect }
+    foreach shape [wire_shapes [$net getWire]] {
+      set rect [lrange $shape end-3 end]
+      if {![overlaps $rect $area]} continue
+      lassign $shape kind object
+      if {$kind eq "via"} {
+        set layers [list [$object getBottomLayer] [$object getTopLayer]]
+      } else {
+        set layers [list $object]
       }
+      if {$metal2 in $layers} { add_shape metal2_bins $rect }
     }
   }
   foreach swire [$net getSWires] {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] .. held_shapes.tcl]
 set scratch $::env(ECO_SCRATCH)
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -13,75 +14,14 @@ set routed {}
 foreach name $names { dict set routed $name 1 }
 
 # every other net held
-# Its wire becomes special wiring, shape for shape, so that the routers see it as a fixed
-# obstacle and never rip it up. The detailed router reads a special rectangle as a path
-# along its longer side and extends both ends by half its width, so each rectangle is
-# shortened by that much here. Without that, the router saw wire ends 0.1 um longer than
-# they are and left spacing markers beside them that no change of route could clear.
-proc held_box {swire layer x1 y1 x2 y2} {
-  set width [expr {min($x2 - $x1, $y2 - $y1)}]
-  if {$x2 - $x1 > $width} {
-    incr x1 [expr {$width / 2}]
-    incr x2 [expr {-$width / 2}]
-  } elseif {$y2 - $y1 > $width} {
-    incr y1 [expr {$width / 2}]
-    incr y2 [expr {-$width / 2}]
-  }
-  odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
-}
-
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set piece [odb::dbWirePathShape]
 set held 0
+set patches 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[dict exists $routed [$net getName]]} {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
-        } else {
-          held_box $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
-        }
-      }
-    }
-    odb::dbWire_destroy $wire
-  }
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
+  if {[$net getWire] ne "NULL"} { incr patches [hold_wire $net] }
   $net setSpecial
   incr held
 }
-
-# patches
-# The path iterator leaves out a wire's RECT patches (the router's minimum-area fixes), so
-# they are read from the DEF and held as well.
-set tech [[ord::get_db] getTech]
-set patches 0
-set input [open $scratch/2_place.def]
-while {[gets $input line] >= 0 && ![string match "NETS *" $line]} {}
-set name ""
-while {[gets $input line] >= 0 && ![string match "END NETS*" $line]} {
-  if {[regexp {^\s*- (\S+)} $line -> name]} continue
-  if {![regexp {(\S+)(?: TAPER)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx1 dy1 dx2 dy2]} continue
-  if {[dict exists $routed $name]} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "DEF net $name is not in the scratch database" }
-  set swire [lindex [$net getSWires] 0]
-  if {$swire eq ""} { error "held net $name has a patch and no wire" }
-  held_box $swire [$tech findLayer $layer] [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
-  incr patches
-}
-close $input
 puts "patches held: $patches"
 puts "nets held as special wiring: $held"
 puts "nets to route: [llength $names]"
