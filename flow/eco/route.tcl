@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set changes [read_changes $::env(ECO_CHANGES)]
 
 # changed nets
-# A listed net that is gone (the removed clock buffer's output) or has fewer than two pins
-# left is only stripped of its wire.
+# A listed net with fewer than two pins left is only stripped of its wire. The routed nets of
+# removed cells, the removed clock buffer's output among them, are listed as gone and left
+# the database with their cells.
 set names {}
 foreach name [dict get $changes nets] {
   set net [$block findNet $name]
