@@ -1,4 +1,4 @@
-include = ["signoff/cranesbill_mis.limits.toml", "signoff/block/timing.toml", "signoff/block/logic.toml", "signoff/block/layout.toml"]
+include = ["signoff/cranesbill_mis.limits.toml", "signoff/block/timing.toml", "signoff/block/logic.toml", "signoff/block/layout.toml", "signoff/block/goals.toml"]
 design = "designs/cranesbill_mis.json"
 patience = 4
 
