@@ -44,6 +44,7 @@ CLOCK_TREE_DB := $(FLOW_DIR)/4_1_clock_tree.odb
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
 ROUTE_DB := $(FLOW_DIR)/5_2_route.odb
+TRIM_DB := $(FLOW_DIR)/5_3_clock_trim.odb
 FINAL_DIR := $(CURDIR)/build/final
 FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME).odb
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME).gds
@@ -52,7 +53,7 @@ export SYNTH_DB
 # Each stage runs again only when the content of its inputs or the flow settings differ from
 # the last successful run's, recorded as a hash in its stamp. Dates are never compared.
 SETTINGS := $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SETUP_MARGIN HOLD_MARGIN NUM_CORES,$(name)=$($(name)))
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CLOCK_MACRO_LEAD CLOCK_TARGET_SHARE CLOCK_TRIM_LIMIT SETUP_MARGIN HOLD_MARGIN DOWNSIZE_MARGIN NUM_CORES,$(name)=$($(name)))
 # $(call stage_in,folder,label,name,inputs,outputs,command,settings): the stamp, log and run
 # time go to the folder, and the messages start with the label
 define stage_in
@@ -80,7 +81,7 @@ $(call stage,$(1),$(2) $(5) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),P
 endef
 
 .PHONY: synth unit-cells floorplan floorplan_stage scan grid global_place scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \
-	clock_tree cts repair global_route detail_route route final_stage final gds
+	clock_tree cts repair global_route detail_route clock_trim route final_stage final gds
 
 # synthesis
 SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk flow/synth.tcl flow/abc_area.script flow/synth_keep.tcl $(FLOW_SDC)
@@ -163,19 +164,28 @@ cts: repair
 
 # routing
 global_route: repair
-	$(call openroad_stage,global_route,flow/global_route.tcl,$(REPAIR_DB),$(GLOBAL_ROUTE_DB),flow/macro_inputs.tcl)
+	$(call openroad_stage,global_route,flow/global_route.tcl,$(REPAIR_DB),$(GLOBAL_ROUTE_DB))
 
 detail_route: global_route
 	$(call openroad_stage,detail_route,flow/detail_route.tcl,$(GLOBAL_ROUTE_DB),$(ROUTE_DB))
 
-route: detail_route
+# skew trim at the leaf drivers on the extracted routed block; only the trimmed nets are
+# rerouted, in a scratch session with every other net held
+clock_trim: detail_route
+	$(call stage,clock_trim,flow/clock_trim.tcl flow/clock_trim_route.tcl flow/clock_arrival.tcl flow/eco/wires.tcl \
+	  flow/eco/route_scratch.tcl flow/held_shapes.tcl flow/eco/compare_wires.py flow/load.tcl flow/config.mk $(FLOW_SDC) $(ROUTE_DB),$(TRIM_DB),\
+	  PREVIOUS_DB=$(ROUTE_DB) $(OPENROAD) flow/clock_trim.tcl && \
+	  PREVIOUS_DB=$(ROUTE_DB) STAGE_DB=$(TRIM_DB) $(OPENROAD) flow/clock_trim_route.tcl,$(SETTINGS))
+
+route: clock_trim
 	@grep -h "^global_route " $(REPORT_DIR)/timing_summary.txt | tail -n 1
 	@grep -h "router violations" $(LOG_DIR)/detail_route.log
+	@grep -h "^before trim\|^after trim\|^nets to reroute" $(LOG_DIR)/clock_trim.log
 
 # fill, the final database and its reports
-final_stage: detail_route
+final_stage: clock_trim
 	@mkdir -p $(FINAL_DIR)
-	$(call openroad_stage,final,flow/final.tcl,$(ROUTE_DB),$(FINAL_DB),flow/scan_trace.tcl $(REPORT_DIR)/scan_chains.txt)
+	$(call openroad_stage,final,flow/final.tcl,$(TRIM_DB),$(FINAL_DB),flow/scan_trace.tcl $(REPORT_DIR)/scan_chains.txt)
 
 final: final_stage
 	$(call stage,final_report,flow/final_report.tcl flow/load.tcl $(FINAL_DB),$(REPORT_DIR)/final_summary.txt,\

@@ -188,9 +188,9 @@ foreach inst [$block getInsts] {
 # leaves
 set clock_nets [concat [dict values $tap_nets] [list [[$block findBTerm ring_clk] getNet]] $gated_nets]
 clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}] " "] \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
+  -distance_between_buffers 300 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
 # stray leaves
 # The tree builder now and then puts a far sink into a leaf cluster (the ring reset
@@ -253,6 +253,8 @@ proc gate_above {net} {
 # small gated clocks
 # A gate over eight or fewer flops gets one buffer amid them, because the gate cell alone
 # gives its flops too slow an edge (0.154 ns at the typical corner).
+set fanout_limit 8
+set raised 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -277,7 +279,19 @@ foreach inst [$block getInsts] {
   }
   [$drive findITerm A] connect $net
   [$drive findITerm X] connect $driven
+
+  # The drive buffer is one stage more than the flops beside the gate see, so the gate moves
+  # one level up the tree where that net has room.
+  set clock_pin [$inst findITerm CLK]
+  set leaf [[$clock_pin getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} continue
+  set upper [[[$leaf getInst] findITerm A] getNet]
+  if {[llength [$upper getITerms]] > $fanout_limit} continue
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  incr raised
 }
+puts "small clock gates raised one level: $raised"
 
 # macro clocks
 # Each macro gets a buffer at its clock pins, fed from two levels above the leaf buffer
@@ -296,7 +310,6 @@ foreach inst [$block getInsts] {
   }
   if {$clocked && [clock_source $output] eq "clk" && [gate_above $output] eq ""} { lappend leaf_buffers $inst }
 }
-set fanout_limit 8
 set by_macro {}
 foreach iterm $macro_pins { dict lappend by_macro [$iterm getInst] $iterm }
 dict for {macro pins} $by_macro {
@@ -372,61 +385,6 @@ proc flop_means {} {
   return [dict map {group values} $groups { mean $values }]
 }
 
-# buffers ahead of a tree buffer or a clock gate, placed beside it
-proc delay_ahead {inst count {pin A}} {
-  global block tree_master
-  lassign [$inst getLocation] x y
-  for {set index 1} {$index <= $count} {incr index} {
-    set input [[$inst findITerm $pin] getNet]
-    set delay [place_buffer "[$inst getName]_delay_$index" $tree_master [expr {$x - $index * 2 * [$tree_master getWidth]}] $y]
-    [$inst findITerm $pin] disconnect
-    [$delay findITerm A] connect $input
-    set net [odb::dbNet_create $block "[$inst getName]_delay_${index}_net"]
-    $net setSigType CLOCK
-    [$delay findITerm X] connect $net
-    [$inst findITerm $pin] connect $net
-  }
-}
-
-# whether a clock gate hangs below a net
-proc gate_below {net} {
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_slgcp* [$master getName]]} { return 1 }
-      if {![string match sg13g2_buf_* [$master getName]]} continue
-      set output [[[$iterm getInst] findITerm X] getNet]
-      if {$output ne "NULL"} { lappend pending $output }
-    }
-  }
-  return 0
-}
-
-# register trees
-# Below a small gate the flops sit two stages after the leaves of the gates' tree, one more
-# than below a leaf buffer. Where a region has such gates, its register tree gets buffers at
-# its root to match.
-set means [flop_means]
-foreach region $regions {
-  if {![dict exists $means "small $region"]} continue
-  set stage [tap_stage $region]
-  set count [expr {int(round(([dict get $means "small $region"] - [dict get $means "free $region"]) / $stage))}]
-  if {$count <= 0} continue
-  foreach iterm [[dict get $tap_nets $region] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set output [[$inst findITerm X] getNet]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL" || [gate_below $output]} continue
-    delay_ahead $inst $count
-    puts "[$inst getName]: $count buffers ahead of the $region register tree"
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-
 # clock gates
 # The tree builder hangs every gate at the depth of the flops and does not count the tree
 # below it, so a gate over a few hundred flops clocks them up to 0.9 ns late. Each gate that
@@ -473,38 +431,379 @@ puts "$lifted clock gates fed from higher up"
 detailed_placement
 estimate_parasitics -placement
 
-# early gates
-# A gate whose flops are early against the free flops of its region by more than half a
-# buffer's delay gets buffers ahead of its clock pin.
-set means [flop_means]
-set delayed 0
-dict for {group gate_mean} $means {
-  lassign $group kind gate
-  if {$kind ne "gate"} continue
-  lassign [clock_path [[$gate findITerm CLK] getNet]] clock tap
-  set stage [tap_stage $tap]
-  set count [expr {int(round(([dict get $means "free $tap"] - $gate_mean) / $stage))}]
-  if {$count <= 0} continue
-  delay_ahead $gate $count CLK
-  incr delayed
-  puts [format "%s: %d buffers ahead, its flops were %.3f ns early" [$gate getName] $count \
-    [expr {[dict get $means "free $tap"] - $gate_mean}]]
-}
-puts "$delayed clock gates delayed"
-detailed_placement
-estimate_parasitics -placement
 
-# regions
-# Each tap whose flops are early by more than half a buffer's delay gets buffers ahead of it.
-set means [flop_means]
-set latest [tcl::mathfunc::max {*}[lmap region $regions {dict get $means "tap $region"}]]
-foreach region $regions {
-  set tap [[[dict get $tap_nets $region] getFirstOutput] getInst]
-  set stage [tap_stage $region]
-  set count [expr {int(round(($latest - [dict get $means "tap $region"]) / $stage))}]
-  puts [format "%-10s flops at %.3f ns, %d buffers of %.3f ns added" $region [dict get $means "tap $region"] $count $stage]
-  delay_ahead $tap $count
+# leaf balance
+# The leaves are balanced by delay ahead of tree cells, one pad chain at most ahead of each
+# cell, from the top of every region down. A cell gets the least delay that each leaf below it
+# still needs, so a region or a gated branch that is early as a whole takes one pad instead of
+# one for each leaf. Flops are aimed at the target arrival and macro clock pins at the target
+# less their lead. Pads are buffers and delay cells, from 0.1 to 0.6 ns, so the steps are finer
+# than one tree buffer; their delays are measured after each round and the chains retuned.
+set pad_cells {sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set pad_delay [dict create sg13g2_buf_4 0.12 sg13g2_dlygate4sd1_1 0.30 sg13g2_dlygate4sd2_1 0.45 sg13g2_dlygate4sd3_1 0.65]
+set macro_lead $::env(CLOCK_MACRO_LEAD)
+set balance_tolerance 0.02
+
+proc clock_input {inst} {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+  return [$inst findITerm A]
 }
+
+proc clock_output {inst} {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return [$inst findITerm GCLK] }
+  return [$inst findITerm X]
+}
+
+proc is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} { return 1 }
+  return [expr {[string match sg13g2_sdf* [$master getName]] || [string match sg13g2_dfr* [$master getName]]}]
+}
+
+# {children flop_pins macro_pins} below a tree cell
+proc below {inst} {
+  set net [[clock_output $inst] getNet]
+  set children {}
+  set flops {}
+  set macros {}
+  if {$net eq "NULL"} { return [list {} {} {}] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[is_sink $iterm]} {
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend macros $iterm } else { lappend flops $iterm }
+      continue
+    }
+    set child [$iterm getInst]
+    while {[string match *_pad_* [$child getName]]} {
+      set child [[lindex [lsearch -all -inline -not [[[$child findITerm X] getNet] getITerms] [$child findITerm X]] 0] getInst]
+    }
+    lappend children $child
+  }
+  return [list $children $flops $macros]
+}
+
+# the least delay still needed below each cell, in ns, from the target arrival
+proc needed {inst target} {
+  global need macro_lead
+  lassign [below $inst] children flops macros
+  dict set ::children [$inst getName] $children
+  set least ""
+  if {[llength $flops] > 0} {
+    set least [expr {$target - [mean [lmap iterm $flops { pin_arrival $iterm }]]}]
+    dict set ::flop_need [$inst getName] $least
+  }
+  if {[llength $macros] > 0} {
+    set value [expr {$target - $macro_lead - [mean [lmap iterm $macros { pin_arrival $iterm }]]}]
+    if {$least eq "" || $value < $least} { set least $value }
+  }
+  foreach child $children {
+    set value [needed $child $target]
+    if {$value ne "" && ($least eq "" || $value < $least)} { set least $value }
+  }
+  if {$least ne ""} {
+    dict set need [$inst getName] $least
+    set pads [pads_of $inst]
+    set present 0.0
+    if {[llength $pads] > 0} {
+      set present [expr {[pin_arrival [clock_input $inst]] - [pin_arrival [[lindex $pads end] findITerm A]]}]
+    }
+    dict set ::present [$inst getName] $present
+  }
+  return $least
+}
+
+# the pad chain ahead of a cell, nearest first
+proc pads_of {inst} {
+  set pads {}
+  set net [[clock_input $inst] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set pad [$driver getInst]
+    if {![string match *_pad_* [$pad getName]]} break
+    lappend pads $pad
+    set net [[$pad findITerm A] getNet]
+  }
+  return $pads
+}
+
+# cells for a delay, longest first, with no more than the delay in total
+proc pad_chain {delay} {
+  global pad_cells pad_delay balance_tolerance
+  set chain {}
+  set left $delay
+  while {$left > $balance_tolerance} {
+    set best ""
+    foreach cell $pad_cells {
+      set value [dict get $pad_delay $cell]
+      if {$value <= $left + $balance_tolerance && ($best eq "" || $value > [dict get $pad_delay $best])} { set best $cell }
+    }
+    if {$best eq ""} break
+    lappend chain $best
+    set left [expr {$left - [dict get $pad_delay $best]}]
+  }
+  return $chain
+}
+
+# replaces the pad chain ahead of a cell
+proc set_pads {inst chain} {
+  global block
+  set input [clock_input $inst]
+  set old [pads_of $inst]
+  if {[llength $old] > 0} {
+    set source [[[lindex $old end] findITerm A] getNet]
+    foreach pad $old {
+      set net [[$pad findITerm X] getNet]
+      set ::tree_buffers [lsearch -all -inline -not -exact $::tree_buffers $pad]
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $net
+    }
+    $input connect $source
+  }
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  set index 0
+  foreach cell $chain {
+    incr index
+    set master [[ord::get_db] findMaster $cell]
+    set pad [place_buffer "[$inst getName]_pad_$index" $master [expr {$x - $index * [$master getWidth]}] $y]
+    $pad setPlacementStatus PLACED
+    $input disconnect
+    [$pad findITerm A] connect $net
+    set net [odb::dbNet_create $block "[$inst getName]_pad_${index}_net"]
+    $net setSigType CLOCK
+    [$pad findITerm X] connect $net
+    $input connect $net
+  }
+}
+
+proc chain_delay {chain} {
+  global pad_delay
+  return [tcl::mathop::+ 0 {*}[lmap cell $chain { dict get $pad_delay $cell }]]
+}
+
+# top down: a cell's pads cover what every leaf below it needs beyond what is above it
+proc balance {inst above} {
+  global need balance_tolerance
+  set name [$inst getName]
+  if {![dict exists $need $name]} { return 0 }
+  set pads [pads_of $inst]
+  set present [dict get $::present $name]
+  set wanted [expr {max(0.0, $present + [dict get $need $name] - $above)}]
+  set changed 0
+  if {abs($wanted - $present) > $balance_tolerance} {
+    # the measured delay of the present chain scales the nominal delays of the new one
+    set current [lmap pad $pads { [$pad getMaster] getName }]
+    set scale 1.0
+    if {[llength $current] > 0 && $present > 0} { set scale [expr {$present / [chain_delay $current]}] }
+    set chain [pad_chain [expr {$wanted / $scale}]]
+    set closer [expr {abs($scale * [chain_delay $chain] - $wanted) < abs($present - $wanted) - $balance_tolerance / 2}]
+    if {$chain ne $current && $closer} {
+      set_pads $inst $chain
+      set changed 1
+      set above [expr {$above + $scale * [chain_delay $chain] - $present}]
+    }
+  }
+  foreach child [dict get $::children $name] {
+    incr changed [balance $child $above]
+  }
+
+  # flops that share a net with late branches get a driver of their own, which the next
+  # round can pad
+  if {[dict exists $::flop_need $name] && [llength [dict get $::children $name]] > 0
+      && [dict get $::flop_need $name] - [dict get $need $name] > 2 * $balance_tolerance} {
+    set flops [lindex [below $inst] 1]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $flops {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $flops]
+    set group [place_buffer "${name}_group" [[ord::get_db] findMaster sg13g2_buf_4] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    $group setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block "${name}_group"]
+    $net setSigType CLOCK
+    [$group findITerm A] connect [[clock_output $inst] getNet]
+    [$group findITerm X] connect $net
+    foreach iterm $flops {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr changed
+  }
+  return $changed
+}
+
+# measured delay of each pad cell, as the median over the placed pads
+proc measure_pads {} {
+  global block pad_delay
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {![string match *_pad_* [$inst getName]]} continue
+    dict lappend delays [[$inst getMaster] getName] \
+      [expr {[pin_arrival [$inst findITerm X]] - [pin_arrival [$inst findITerm A]]}]
+  }
+  dict for {cell values} $delays {
+    set sorted [lsort -real $values]
+    dict set pad_delay $cell [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+}
+
+# target arrival: the latest flop leaf, past the few that no pad can help
+proc leaf_target {tops} {
+  set arrivals {}
+  foreach top $tops {
+    set pending [list $top]
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending inst]
+      lassign [below $inst] children flops macros
+      if {[llength $flops] > 0} { lappend arrivals [mean [lmap iterm $flops { pin_arrival $iterm }]] }
+      lappend pending {*}$children
+    }
+  }
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  return [list [lindex $sorted [expr {int($::env(CLOCK_TARGET_SHARE) * ($count - 1))}]] [lindex $sorted end] [lindex $sorted 0] $count]
+}
+
+set tops [lmap region $regions { [[dict get $tap_nets $region] getFirstOutput] getInst }]
+foreach net [concat $trunk_nets $branch_nets] {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^clock_(trunk|north_west|south_west|centre|east)_[0-9]+_buffer$} [$inst getName]] && $inst ni $tops} { lappend tops $inst }
+  }
+}
+puts "balance tops: [llength $tops]"
+
+# late branches
+# Pads only add delay, so a branch whose leaves are all later than the target is first fed
+# from higher up: a buffer at its top cell, from the latest ungated net above that brings its
+# latest leaf to the target or earlier. Pads then take up what is left.
+proc spread_below {inst target} {
+  global macro_lead
+  lassign [below $inst] children flops macros
+  set values {}
+  if {[llength $flops] > 0} { lappend values [expr {$target - [mean [lmap iterm $flops { pin_arrival $iterm }]]}] }
+  if {[llength $macros] > 0} { lappend values [expr {$target - $macro_lead - [mean [lmap iterm $macros { pin_arrival $iterm }]]}] }
+  foreach child $children {
+    lassign [spread_below $child $target] low high
+    if {$low ne ""} { lappend values $low $high }
+  }
+  if {[llength $values] == 0} { return {"" ""} }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc feed_from_above {inst late} {
+  global block drive_master fanout_limit balance_tolerance
+  set input [clock_input $inst]
+  set wanted [expr {[pin_arrival $input] - $late}]
+  set best ""
+  set net [$input getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set above [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$above getMaster] getName]] || [[$above getMaster] isBlock]} break
+    set net [[$above findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} break
+    if {[llength [$net getITerms]] > $fanout_limit} continue
+    lassign [[$net getFirstOutput] getAvgXY] found from_x from_y
+    lassign [$input getAvgXY] found to_x to_y
+    if {abs($from_x - $to_x) + abs($from_y - $to_y) > $::lift_reach} continue
+    set estimate [expr {[pin_arrival [$net getFirstOutput]] + [dict get $::pad_delay sg13g2_buf_4] + 0.05}]
+    if {$estimate > $wanted + $balance_tolerance || $estimate < $wanted - 0.45} continue
+    if {$best eq "" || $estimate > [lindex $best 0]} { set best [list $estimate $net] }
+  }
+  if {$best eq ""} { return 0 }
+  set_pads $inst {}
+  lassign [$inst getLocation] x y
+  set feed [place_buffer "[$inst getName]_lift" $drive_master $x $y]
+  $feed setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "[$inst getName]_lift"]
+  $net setSigType CLOCK
+  $input disconnect
+  [$feed findITerm A] connect [lindex $best 1]
+  [$feed findITerm X] connect $net
+  $input connect $net
+  puts [format "%s fed from %s, %.3f ns late" [$inst getName] [[lindex $best 1] getName] $late]
+  return 1
+}
+
+proc lift_late {inst target} {
+  global balance_tolerance
+  if {[string match *_lift_buffer [$inst getName]]} { return 0 }
+  lassign [spread_below $inst $target] low high
+  if {$low eq ""} { return 0 }
+  if {$high < -$balance_tolerance && [feed_from_above $inst [expr {-$low}]]} { return 1 }
+  set count 0
+  foreach child [lindex [below $inst] 0] { incr count [lift_late $child $target] }
+  return $count
+}
+
+# A feed from further than this would add a long wire that the estimate leaves out.
+set lift_reach [ord::microns_to_dbu 150]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+lassign [leaf_target $tops] target latest earliest count
+for {set round 1} {$round <= 1} {incr round} {
+  set lifted 0
+  foreach top $tops {
+    foreach child [lindex [below $top] 0] { incr lifted [lift_late $child $target] }
+  }
+  puts [format "late branches, round %d: %d fed from higher up, target %.3f ns" $round $lifted $target]
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {$lifted == 0} break
+}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  if {$round > 1} { measure_pads }
+  lassign [leaf_target $tops] share_arrival latest earliest count
+  set need [dict create]
+  set present [dict create]
+  set children [dict create]
+  set flop_need [dict create]
+  foreach top $tops { needed $top $target }
+  set changed 0
+  foreach top $tops { incr changed [balance $top 0.0] }
+  puts [format "balance round %d: %d leaves from %.3f to %.3f ns, target %.3f ns, %d pad chains changed" \
+    $round $count $earliest $latest $target $changed]
+  puts "pad delays: $pad_delay"
+  detailed_placement
+  if {$changed == 0} break
+}
+
+# cells without a sink
+# Moving leaves and gates can leave a buffer whose net no longer reaches a sink, and the tree
+# builder can leave an empty leaf. Each such cell is removed, with its output net.
+set removed 1
+set swept 0
+while {$removed > 0} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|dly|inv)} [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    if {[$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} continue
+    set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    set loads 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+      incr loads [llength [$output getBTerms]]
+    }
+    if {$loads > 0} continue
+    set ::tree_buffers [lsearch -all -inline -not -exact $::tree_buffers $inst]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+  }
+  incr swept $removed
+}
+puts "clock cells without a sink removed: $swept"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -45,6 +45,14 @@ export MAX_ROUTING_LAYER = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 
+# clock tree: lead of the macro clock pins over the flops
+export CLOCK_MACRO_LEAD = 0.15
+# share of the leaves at or before the balance target, and the most swaps of the routed trim
+export CLOCK_TARGET_SHARE = 0.97
+export CLOCK_TRIM_LIMIT = 150
+
 # timing repair after the clock tree
 export SETUP_MARGIN = 0.3
 export HOLD_MARGIN = 0.05
+# downsizing margin: the 0.3 ns above and the 0.19 ns measured between nominal and maximum RC
+export DOWNSIZE_MARGIN = 0.5

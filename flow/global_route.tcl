@@ -1,5 +1,4 @@
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] macro_inputs.tcl]
 load_clocked_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -38,30 +37,6 @@ foreach pattern {clock_trunk_* clock_*_1 clknet_leaf_*} {
   }
   puts "route guides of the first $pattern net: $layers"
 }
-
-# electrical repair on the global route
-# Macro inputs still above 70% of their slew limit get a buffer at the pin, as after the
-# clock tree, since extraction at max RC reads them slower again.
-estimate_parasitics -global_routing
-set macro_pins [macro_pins data]
-repair_design -match_cell_footprint
-set over [macro_slews_over $macro_pins 0.7]
-puts "macro inputs above 70% of their slew limit: [llength $over]"
-puts "macro input buffers: [buffer_macro_inputs $over sg13g2_buf_4 routed_macro_input]"
-repair_design -match_cell_footprint
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
-if {[file exists $congestion]} {
-  set input [open $congestion]
-  set overflow [regexp -all -line {^\s*violation type:} [read $input]]
-  close $input
-}
-puts "congested gcells after repair: $overflow"
-estimate_parasitics -global_routing
-lassign [worst_macro_slew $macro_pins] pin ratio
-puts [format "worst macro input slew: %.0f%% of its limit at %s" [expr {100 * $ratio}] $pin]
-if {$ratio > 1} { error "macro input $pin is over its slew limit" }
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

@@ -26,10 +26,84 @@ set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin}] [macro_pins clock
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
 
+# downsizing
+# Cells off the critical paths are sized down to a setup margin that covers the gap between
+# the flow's nominal RC and sign-off's maximum RC as well as the global route's loss. The
+# macro input buffers, whose slew the macros' hold needs, and the hold buffers are kept, and
+# so is the clock tree. Hold is repaired again after it.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(macro_input|hold|clock_|clkbuf|.*_pad_|.*_feed|.*_drive|.*_clock)} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+
+# The resizer's power recovery takes paths below its setup margin, so every cell on a path
+# within the margin is kept as well.
+foreach path [find_timing_paths -path_delay max -slack_max $::env(DOWNSIZE_MARGIN) -group_path_count 100000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
+puts "kept from downsizing: [llength $kept] cells"
+set area_before [sta::format_area [rsz::design_area] 0]
+repair_timing -recover_power 100 -setup_margin $::env(DOWNSIZE_MARGIN) -match_cell_footprint -verbose
+puts "downsizing: design area from $area_before to [sta::format_area [rsz::design_area] 0] um2"
+foreach inst $kept { $inst setDoNotTouch 0 }
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
+
 # legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# electrical repair on a global route
+# Routed wires load the macro inputs more than the placement estimate, and no cell may be
+# added once the clock is routed. So a global route of this placement is taken here, macro
+# inputs still above 70% of their slew limit get a buffer at the pin, and design repair and
+# hold repair run on its parasitics.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+pin_access
+global_route -allow_congestion
+estimate_parasitics -global_routing
+repair_design -match_cell_footprint
+set over [macro_slews_over $macro_pins 0.7]
+puts "macro inputs above 70% of their slew limit on the global route: [llength $over]"
+puts "macro input buffers: [buffer_macro_inputs $over sg13g2_buf_4 routed_macro_input]"
+estimate_parasitics -global_routing
+repair_design -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# sinks and tree fixed
+# Flops, clock gates and every cell of the clock network stay where the tree was balanced
+# for them, through antenna repair and routing.
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  set clocked [regexp {^sg13g2_(sdf|dfr|slgcp)} $master]
+  if {!$clocked && [regexp {^sg13g2_(buf|dly|inv)} $master]} {
+    set input [$inst findITerm A]
+    set clocked [expr {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"}]
+  }
+  if {$clocked} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cells fixed in place: $fixed"
 
 # checks
 estimate_parasitics -placement

@@ -45,7 +45,7 @@ def measure(args, corner, work):
     run(["openroad", "-no_init", "-no_splash", "-exit", script], os.path.join(work, f"{corner}.log"),
         args.timeout, env=env)
 
-    measured = {"sinks": [], "other": [], "macro_pins": [], "tree_cells": {}, "no_sink": [], "done": False}
+    measured = {"sinks": [], "other": [], "diodes": [], "macro_pins": [], "tree_cells": {}, "no_sink": [], "done": False}
     need_file(result_path, f"{corner} result")
     with open(result_path) as result:
         for number, line in enumerate(result, 1):
@@ -64,6 +64,8 @@ def measure(args, corner, work):
                                           float(fields[4])))
             elif key == "other" and len(fields) == 1:
                 measured["other"].append(fields[0])
+            elif key == "diode" and len(fields) == 1:
+                measured["diodes"].append(fields[0])
             elif key == "tree_cells" and len(fields) == 2:
                 measured["tree_cells"][fields[0]] = int(fields[1])
             elif key == "no_sink" and len(fields) == 3:
@@ -198,6 +200,8 @@ def body():
     REPORT.add("")
     for corner, (measured, figures) in results.items():
         REPORT.add(f"{corner}: parasitics {measured.get('parasitics', 'not read')}")
+        if measured["diodes"]:
+            REPORT.add(f"  antenna diodes on the clock nets, loads and no sinks: {len(measured['diodes'])}")
         if figures and measured["clocks"] == "propagated":
             REPORT.add(f"  latest sink {figures['late_sink']}", f"  earliest sink {figures['early_sink']}")
 

@@ -134,6 +134,8 @@ proc walk {port_pin clock measured} {
           lassign [arrivals $vertex $clock] late early
           puts $result "sink [get_full_name $pin] $cell [dict exists $blocks $cell] $late $early"
         }
+      } elseif {$measured && [string match sg13g2_antenna* [get_name [[$pin instance] cell]]]} {
+        puts $result "diode [get_full_name $pin]"
       } elseif {$measured} {
         puts $result "other [get_full_name $pin]"
       }

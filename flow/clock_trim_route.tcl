@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] eco/wires.tcl]
+read_db $::env(PREVIOUS_DB)
+set block [ord::get_db_block]
+
+# swaps chosen on the extracted block
+set swapped {}
+set names {}
+set input [open $::env(REPORT_DIR)/clock_trim.txt]
+while {[gets $input line] >= 0} {
+  lassign $line kind name cell
+  if {$kind eq "swapped"} { dict set swapped $name $cell }
+  if {$kind eq "rerouted"} { lappend names $name }
+}
+close $input
+dict for {name cell} $swapped {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $cell]
+}
+puts "cells swapped: [dict size $swapped], nets to reroute: [llength $names]"
+
+# scratch route of the trimmed nets, every other net held, as in the ECO route
+if {[llength $names] > 0} {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
+  }
+  set scratch [file rootname $::env(STAGE_DB)]_scratch
+  file delete -force $scratch
+  file mkdir $scratch
+  write_def $scratch/2_place.def
+  set output [open $scratch/nets.txt w]
+  puts $output [join $names \n]
+  close $output
+  set ::env(ECO_SCRATCH) $scratch
+  exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
+    [file join [file dirname [info script]] eco/route_scratch.tcl] >@ stdout 2>@ stderr
+  set spliced [read_wires $block $scratch/wires.txt]
+  if {[lsort $spliced] ne [lsort $names]} { error "the scratch route returned other nets than the trimmed ones" }
+  set antennas 0
+  foreach name $names { incr antennas [check_antennas -net $name] }
+  puts "antenna violations on the trimmed nets: $antennas"
+  if {$antennas > 0} { error "$antennas trimmed nets break the antenna rule" }
+}
+
+write_db $::env(STAGE_DB)
+
+# every other net as routed
+if {[llength $names] > 0} {
+  set output [open $scratch/changed.txt w]
+  puts $output [join $names \n]
+  close $output
+  if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
+      [file join [file dirname [info script]] eco/compare_wires.py] $::env(PREVIOUS_DB) $::env(STAGE_DB) $scratch/changed.txt >@ stdout 2>@ stderr}]} {
+    file delete $::env(STAGE_DB)
+    error "wires outside the trimmed nets differ from $::env(PREVIOUS_DB)"
+  }
+}
