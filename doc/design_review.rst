@@ -1,11 +1,11 @@
 Cranesbill-MIS design review
 ============================
 
-The plan of Cranesbill-MIS was reviewed against the statement of work before
-design work began, by reviewers who had no part in the plan. Each finding is a
-fault shown by a concrete failing case. Findings D1 to D12 come from the first
-review and R1 to R6 from a second one. The fixes are part of the
-*Cranesbill-MIS specification* and the *Cranesbill-MIS interface*.
+Before design work began, the plan of Cranesbill-MIS was reviewed for faults
+against the statement of work, each fault shown by a concrete failing case.
+Findings D1 to D12 come from the first review and R1 to R6 from a second one.
+The fixes are part of the *Cranesbill-MIS specification* and the
+*Cranesbill-MIS interface*.
 
 Tests are the testbench runs, named by their ``+case`` argument, and every run
 named passes on the RTL. The flow checks are the CI floorplan check and the
@@ -409,3 +409,101 @@ and the scan chains, clock gates and crossings are unchanged, that the changed
 logic lies on ``ring_clk`` paths with ample slack, that the lock check accepts
 an ECO configuration that includes the block's locked limits, and that the
 column's levels check finds the ECO'd block's report by its GDS and top name.
+
+Clock tree and power recovery (release 1.3)
+-------------------------------------------
+
+The plan of release 1.3 was reviewed for faults before the re-spin was built,
+against the project as built in release 1.2. Five faults were found, four of
+them serious, and the plan was corrected. The fixes are described in the
+*Cranesbill-MIS specification*, section "Clock tree and power recovery
+(release 1.3)".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan balanced the leaves on routed clock parasitics and then held
+       the clock wiring, but the repair stage still added macro input buffers
+       and hold buffers and legalized, the global route repeated
+       design repair and legalization, and antenna repair added diodes. Only
+       tree buffers were fixed, so flops moved away from their balanced wires,
+       and the coupling of signal wires beside the unshielded leaves was left
+       out of the balance. Routing added about 0.2 ns in release 1.0 (0.356
+       to 0.555 ns), and a miss of the 0.30 ns bar would have shown only at
+       sign-off.
+     - serious
+     - Every cell change comes before the clock is routed, and then the flops,
+       clock gates and tree cells are set FIRM. After signal routing and
+       antenna repair the block is extracted and the skew is trimmed at the
+       leaf drivers, with only their nets rerouted in a scratch session in
+       which every other net is held. The skew is measured after every stage
+       that can change it.
+     - the own clock check after each such stage (``make
+       check-clock-stage``), runs r21 and r22, and the clock check at
+       sign-off at slow, typical and fast
+   * - P2
+     - Hold repaired at the fast corner alone brings back the SRAM hold
+       misses at slow. Run r07 failed hold at slow into
+       ``u_stage1/u_buffer/u_macro/A_DIN[0]`` by -0.114 ns, because an SRAM's
+       hold requirement grows with its input slew. Downsizing the macro input
+       buffers after hold repair would raise that slew again (r07:
+       ``A_DIN[4]`` at 0.715 ns against 0.595 ns) with no repair after it.
+     - serious
+     - Hold is repaired at slow, typical and fast with the extra margin at the
+       macro inputs. The downsizing keeps the macro input buffers and the hold
+       buffers, and hold is repaired again after it.
+     - the sign-off slack check at slow, typical and fast in both modes, run
+       r22
+   * - P3
+     - The flow repairs at nominal RC with a 0.3 ns margin, and run r09 read
+       +0.326 ns in the flow on a path that sign-off read at +0.139 ns with
+       maximum RC. Paths downsized to +0.30 ns in the flow would land near
+       +0.11 ns at sign-off, under the goal of +0.161 ns.
+     - serious
+     - The downsizing runs before the clock is routed, with a setup margin of
+       0.5 ns that covers the measured gap of 0.19 ns.
+     - the sign-off setup slack at slow against its goal, with the count of
+       downsized cells in run r22
+   * - P4
+     - The committed record figures (``runs/signoff.csv``) hold 112.3 mW for
+       the block and 449.4 mW for the column, and the record check allows 2%,
+       so a block at 105 mW fails every level with ``--release``. The
+       committed ECO cases expect 0x1230, so a patch that sets the minor
+       number to 3 fails the ECO level's bench, coverage, mutants and gatesim,
+       and the column's bench, at the first landing.
+     - serious
+     - The patched model writes the ECO's cases again, and they are committed
+       with the patch. The record figures are renewed with ``--record`` on the
+       first complete release 1.3 layout of each level, with a run record,
+       before the clean release run.
+     - CI on a clean checkout after the patch change, and the record check in
+       the release run
+   * - P5
+     - The plan measured the power split with a script of its own, although
+       the sign-off power check already reports clock, sequential,
+       combinational, macro and leakage power (run r07: clock 36.8 and macros
+       27.2 of 112.8 mW). The script would have copied a sign-off check.
+     - minor
+     - The clock power goal is set on the sign-off figure ``clock_power_mw``.
+       Release 1.2's split is taken from one run of the sign-off power check
+       alone on a rebuild of release 1.2 (run r20), because run r19's reports
+       were not kept.
+     - the goals check at the block and ECO levels, run r22
+
+The review also found sound that a skew of 0.30 ns in the block plus at most
+40 ps between the instances' clock pins stays under 0.35 ns over the column
+(run r19 added 21 ps), that the column's hand-off budgets follow from the mean
+register arrival, so deriving them again from the new views covers them, that
+the netlist stage finds buffers without a sink by query, so an empty physical
+part of the ECO needs no change of its script, that the new ID constant adds
+one changed endpoint behind the same decode and no flop, that the skew at
+typical and fast scales with the skew at slow (0.376 and 0.264 ns against
+0.555 ns in run r19), and that CI stops at global placement, which the re-spin
+does not change.

@@ -443,7 +443,10 @@ Metal4 and Metal5 with a double-width rule runs from there to the centre of the
 core, where a balanced H-tree feeds four regions (north-west, south-west, centre
 and east). Below the regional taps, CTS builds the leaves with clusters of at
 most eight sinks, the kit's fanout limit. The macro clock pins hang on the tree
-at the level of the flops around them, slightly early.
+at the level of the flops around them, slightly early. From release 1.3 the
+leaves have no dummy loads and are balanced by delay cells, and the macro clock
+pins lead the flops by 0.15 ns (see `Clock tree and power recovery (release
+1.3)`_).
 
 Insertion delay must be at most 2.7 ns and skew at most 0.6 ns at each corner,
 over all sinks with the macro clock pins included. The tree is the same in all
@@ -1420,7 +1423,10 @@ removes one clock tree buffer that drives nothing. Release 1.1 (commit 76499f0)
 is the frozen design. Its RTL, benches and block flow scripts are not edited, so
 ``make`` rebuilds its routed database as before, and the change is made by an
 ECO on that database. Release 1.1 itself is rebuilt and signed off from a
-checkout of 76499f0 with ``make signoff RELEASE=1``.
+checkout of 76499f0 with ``make signoff RELEASE=1``. The names and figures in
+this section are those of release 1.2 (runs r18 and r19). Release 1.3 replays
+the same ECO on its own layout, as described in `Clock tree and power recovery
+(release 1.3)`_.
 
 .. list-table::
    :header-rows: 1
@@ -1431,6 +1437,7 @@ checkout of 76499f0 with ``make signoff RELEASE=1``.
      - reason
    * - function
      - read-only register ``ID`` at ring address 0x07, which reads 0x1230
+       (0x1330 from release 1.3)
      - The SoC's software needs the number of range bins per period, which
        equals ``LANES`` (accepted from 48 to 80), and must tell a release 1.2
        block from release 1.1.
@@ -1442,7 +1449,8 @@ ID register
 ~~~~~~~~~~~
 
 ``ID`` holds the lane count in bits 7:0, the minor release number in bits 11:8
-and the major release number in bits 15:12. At 48 lanes it reads 0x1230. It is
+and the major release number in bits 15:12. At 48 lanes it reads 0x1230 in
+release 1.2 and 0x1330 in release 1.3. It is
 a constant in ``mis_ring``, which now takes ``LANES`` as a parameter from
 ``cranesbill_mis``, and it is read through the node's read replacement in front
 of the node register, in the ``ring_clk`` domain. Address 0x07 lies outside the
@@ -1453,9 +1461,10 @@ given in the *Cranesbill-MIS interface*, section "Registers".
 
 The RTL change is ``eco/rtl.patch``. It gives ``mis_ring`` the parameter
 ``LANES``, the address ``ADDR_ID`` (8'h07), the constants ``RELEASE_MAJOR`` (1)
-and ``RELEASE_MINOR`` (2) and the read case ``{RELEASE_MAJOR, RELEASE_MINOR,
-8'(LANES)}``, and it passes ``LANES`` to ``u_ring`` in ``cranesbill_mis``. The
-model and bench changes are ``eco/model.patch`` and ``eco/tb.patch``.
+and ``RELEASE_MINOR`` (2 in release 1.2, 3 in release 1.3) and the read case
+``{RELEASE_MAJOR, RELEASE_MINOR, 8'(LANES)}``, and it passes ``LANES`` to
+``u_ring`` in ``cranesbill_mis``. The model and bench changes are
+``eco/model.patch`` and ``eco/tb.patch``.
 ``make eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco``
 and applies the three patches there. The patched model writes the block's cases
 into ``tests/cases/eco/`` and the column's into ``tests/cases/eco/column/``. The
@@ -1484,7 +1493,8 @@ random vectors of the named leaves, and where the results agree, the equality
 is proved with a SAT solver (CaDiCaL, through the python-sat package from
 PyPI). 3,969 endpoints are proved equal. Four differ, the D pins of
 ``u_ring/ring_out_data[4]``, ``[5]``, ``[9]`` and ``[12]``, which are the four
-1 bits of 0x1230. The proof cannot be left out, because ``ID`` is decoded from a
+1 bits of 0x1230. In the replay of release 1.3 five differ (see `ECO and
+column`_). The proof cannot be left out, because ``ID`` is decoded from a
 read header with hop count 0 and address 0x07. About one random vector in 2^18
 meets that condition, and 1,024 vectors would almost always find the changed
 cones equal.
@@ -1763,3 +1773,299 @@ then builds and signs off the column on it with its flat timing.
 
 In run r19 the sign-off command gave SIGNOFF PASS with ``--release`` at all
 three levels: 30 checks at the start, 32 at the ECO level and 31 at the column.
+
+Clock tree and power recovery (release 1.3)
+-------------------------------------------
+
+Release 1.3 re-spins the block's physical design from the clock tree on. The
+synthesized netlist, floorplan, pins, power grid and placement are those of
+release 1.2, and the placed database (``build/flow/3_3_place.odb``) is
+byte-identical to release 1.2's. The RTL and benches are still release 1.1's.
+The ECO of release 1.2 is replayed on the new routed block with the minor number
+3 in ``ID`` (0x1330 at 48 lanes), so that software can tell the new layout from
+release 1.2, and the column is rebuilt on the new ECO'd block. Release 1.2 is
+commit cd72fc8, with its documents completed at a4ae6e5, and it is still built
+and signed off from a checkout of that commit.
+
+Release 1.2 meets the clock limits with little room. Its skew over every ``clk``
+sink is 0.555 ns at the slow corner against the limit of 0.6 ns, and 0.576 ns
+over the column, 24 ps from the limit. Its tree was balanced in whole
+``sg13g2_buf_16`` stages on placement parasitics, and the stages after the tree
+added about 0.2 ns of skew (0.356 ns after the tree in run r04). The tree
+builder also left 812 cells on the tree whose only job is to load a net, and the
+clock network is the largest part of the workload's power.
+
+Targets
+~~~~~~~
+
+The locked limits are unchanged. The release's own targets are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.2, run r19
+     - release 1.3
+   * - ``clk`` skew over every sink, macro clock pins included, at each
+       corner (own check)
+     - 0.555 ns at slow, 0.376 ns at typical, 0.264 ns at fast
+     - at most 0.30 ns
+   * - ``clk`` insertion at slow (own check)
+     - 1.918 ns
+     - at most 1.90 ns
+   * - clock tree cells whose output drives no sink (own check)
+     - 812
+     - 0
+   * - ``clock_power_mw`` (sign-off)
+     - 37.34 mW
+     - at most 28.0 mW
+   * - ``power_mw`` (sign-off)
+     - 112.27 mW
+     - at most 105.0 mW
+   * - setup slack at slow (sign-off)
+     - +0.161 ns
+     - at least +0.161 ns
+   * - hold slack at fast (sign-off)
+     - +0.0256 ns
+     - at least +0.0256 ns
+   * - ``cell_area_um2`` (sign-off)
+     - 995,287 um2 (start), 995,296 um2 (ECO'd block)
+     - at most 995,287 um2
+   * - column ``clk`` skew over every sink at slow (flat timing)
+     - 0.576 ns
+     - at most 0.35 ns
+
+The 812 cells are those of the ECO'd block, 810 dummy loads on ``clk`` and 2 on
+``ring_clk``. The start block has one more, the buffer that the ECO removes.
+Release 1.2's power is that of run r20, which measured the same layout again
+with the sign-off power check alone, because run r19's sign-off reports were not
+kept. For the ECO'd block it gives 37.34 mW of clock, 33.34 mW sequential, 14.40
+mW combinational, 27.19 mW in the macros and 0.014 mW of leakage, 112.27 mW in
+all.
+
+The skew bar is half the specification's 0.6 ns. The other half is left for the
+column and its routing, where the four instances' clock pins may differ by up to
+40 ps. The lead of the macro clock pins lies inside the 0.30 ns, because the
+check counts every sink. The insertion bar keeps the insertion below release
+1.2's 1.918 ns, so the new tree does not move the models' clock tree path arcs
+or the column's budgets later. A tree cell that drives no sink serves no
+function and loads the clock. The clock power bar is 25% below release 1.2's
+37.34 mW. It follows from removing the dummy loads (12,599 um2 of cells, 91 of
+them ``sg13g2_buf_16``) and from driving the leaves with ``sg13g2_buf_2`` to
+``sg13g2_buf_8`` in place of ``sg13g2_buf_16``. With the clock at 28.0 mW and
+the other parts as in release 1.2, the block would draw 102.9 mW, and the 105.0
+mW bar leaves about 2 mW for changes of the other parts. Setup at slow, hold at
+fast and the cell area must be no worse than in release 1.2. The area bar is the
+start block's figure, which the ECO'd block must meet as well. The column's bar
+is the block's 0.30 ns plus at most 40 ps of spread between the instances' clock
+pins (run r19 added 21 ps).
+
+The goals on sign-off figures are ``[[goal]]`` entries in
+``signoff/block/goals.toml``, which the block's and the ECO level's
+configurations both include. The own-check bars are options of the clock check
+(``CLOCK_FLAGS`` in ``scripts/checks.mk``), beside the specification's 2.7 ns
+and 0.6 ns, and a tree cell without a sink fails that check at any count. The
+column's skew is read from the flat timing's clock table, whose limit stays the
+specification's 0.6 ns.
+
+Stage order
+~~~~~~~~~~~
+
+Every step that adds, sizes or moves a cell comes before the clock is routed,
+apart from antenna diodes, fill and the trim, which swaps cells at the same
+origin and reroutes only their nets. At the end of the repair stage the flops,
+the clock gates and every cell of the clock network are set FIRM, so that
+antenna repair and routing cannot move a sink away from the wire that it was
+balanced for. The databases are in ``build/flow/``, except the final one in
+``build/final/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - stage
+     - database
+     - adds
+     - sizes or moves
+   * - clock tree
+     - ``4_1_clock_tree.odb``
+     - trunk and H-tree, leaves, drive buffers of small gates, feeds of large
+       gates and macros, feeds of late branches, pads and group drivers, less
+       every cell without a sink
+     - legalizes the placement around the new cells
+   * - repair
+     - ``4_2_repair.odb``
+     - macro input buffers, repair buffers and hold buffers
+     - design repair, setup repair and downsizing, legalization, then sinks and
+       tree set FIRM
+   * - global route
+     - ``5_1_global_route.odb``
+     - antenna diodes
+     - nothing, no repair
+   * - detailed route
+     - ``5_2_route.odb``
+     - antenna diodes, in up to three rounds
+     - nothing
+   * - clock trim
+     - ``5_3_clock_trim.odb``
+     - nothing
+     - swaps leaf drivers and the cells above them, at the same origin
+   * - final
+     - ``cranesbill_mis.odb``
+     - fill
+     - nothing
+
+The own clock check is run on the database of each stage that can change the
+skew, and not only at sign-off (``make check-clock-stage
+CLOCK_STAGE_DB=build/flow/5_2_route.odb``, for example). It estimates placement
+parasitics on a database without routing and extracts a routed one with OpenRCX.
+A missed bar is written to the stage's report under ``build/checks/stages/`` and
+fails the target only with ``CLOCK_STAGE_STRICT=1``.
+
+Tree
+~~~~
+
+The trunk and the H-tree to the four regional taps are those of release 1.2,
+built of ``sg13g2_buf_16`` with the double-width rule (see `Clock tree`_). CTS
+builds the leaves below the taps, below ``ring_clk`` and below each clock gate
+over more than eight flops, with ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8``, clusters of eight sinks within 60 um, and no dummy loads
+(``-dont_use_dummy_load``).
+
+A gate over eight flops or fewer drives them through a buffer amid them, since
+the gate cell alone gives them too slow an edge. Because the buffer adds a stage
+that the flops beside the gate do not see, the gate's clock pin moves one level
+up the tree where the net above has room for it. A large gate whose flops arrive
+0.1 ns or more after the ungated flops of its region is fed by a buffer at the
+gate from the net above whose arrival makes up the difference. Each macro keeps
+its clock buffer at its pins, fed from above the nearest leaf.
+
+The leaves are then balanced to a target arrival, the arrival below which 97% of
+the leaves lie on placement parasitics (``CLOCK_TARGET_SHARE``). The few later
+leaves are left out of the target, because a pad only adds delay. Flops are
+aimed at the target and the macro clock pins 0.15 ns earlier
+(``CLOCK_MACRO_LEAD``), which lies within the lead of 0.1 to 0.2 ns that the
+SRAM read path needs and counts in the skew. A branch whose leaves are all later
+than the target is first fed by a buffer from the latest ungated net above it,
+within 150 um, that brings its latest leaf to the target or earlier.
+
+The early leaves get pads, which are buffers and delay cells placed ahead of a
+tree cell, at most one chain ahead of each cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - pad cell
+     - delay before the first measurement (ns)
+   * - ``sg13g2_buf_4``
+     - 0.12
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.30
+   * - ``sg13g2_dlygate4sd2_1``
+     - 0.45
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.65
+
+The pads are placed from the top of each region down. A cell gets the least
+delay that every leaf below it still needs, so a branch that is early as a whole
+takes one pad at its top instead of one at each leaf. The balance runs up to
+four rounds. After each round the median measured delay of each pad cell
+replaces its delay, the measured delay of a chain scales the next chain ahead of
+the same cell, and a chain is changed only when the change brings it closer to
+the wanted delay. Flops that share a net with late branches get an
+``sg13g2_buf_4`` of their own, which the next round can pad. Finally every
+buffer, delay cell and inverter on a clock net whose output reaches no sink is
+removed, until none is left, and the placement is legalized.
+
+Trim
+~~~~
+
+After signal routing and antenna repair, the block is extracted at the slow
+corner with OpenRCX and timed without derates, as the clock check times it. A
+leaf is the cell that drives flops or macro clock pins of ``clk``, together with
+the buffers and delay cells above it up to the first net that feeds other leaves
+(clock gates are passed through). The spread is taken over every leaf, with the
+macro clock pins counted at their arrival plus the lead.
+
+The leaves furthest from the middle of the spread are taken in turn, at most 150
+of them (``CLOCK_TRIM_LIMIT``). Each of a leaf's cells may be swapped for a
+buffer or delay cell of the same or a smaller width at the same origin, so no
+neighbour and no held wire is overlapped, and the leaf driver itself stays a
+buffer. The effect of a swap is the change of the delay from the top of the
+leaf's cells to its sinks. A swap is kept only if it brings the leaf nearer the
+middle, does not widen the spread, and keeps the slew at the leaf's sinks at
+0.15 ns or less at the slow corner. The selection runs in a session of its own
+and writes only the list of swaps and their nets, because the extraction
+reorders the wires of the database.
+
+A second session applies the swaps to the routed database and reroutes the nets
+at the swapped cells' pins in a scratch session, in which every other net is
+held as special wiring, as in the ECO route. The held shapes (paths, vias and
+the router's minimum-area patches) are read by the same procedure as the ECO
+route's, in ``flow/held_shapes.tcl``. A smaller cell can put a pin under a held
+Metal2 wire. Where the router is left with violations at a swapped cell, that
+swap is undone and the nets are routed again, up to three times. The trimmed
+nets must pass the antenna check, and the wiring of every other net is compared
+with the routed database, which fails the stage on any difference.
+
+Hold and downsizing
+~~~~~~~~~~~~~~~~~~~
+
+The repair stage times the block at the slow, typical and fast corners and
+changes cells in the following order.
+
+#. Design repair, an ``sg13g2_buf_4`` at each macro input above half its slew
+   limit, and design repair again.
+#. Setup repair to a margin of 0.3 ns (``SETUP_MARGIN``).
+#. Hold repair to 0.05 ns (``HOLD_MARGIN``), with 0.15 ns more at the macro
+   inputs through a larger hold uncertainty on the macro clock pins.
+#. Downsizing to a setup margin of 0.5 ns (``DOWNSIZE_MARGIN``). The macro input
+   buffers, the hold buffers, the clock cells and every cell on a path within
+   the margin are kept, because the resizer's power recovery also takes paths
+   below its margin.
+#. Hold repair again, as in step 3, and legalization.
+#. A global route of this placement. On its parasitics, design repair runs
+   again, every macro input still above 70% of its slew limit gets a buffer,
+   and hold is repaired again.
+#. Legalization, and the flops, clock gates and clock cells set FIRM.
+
+Hold stays repaired at all three corners with the extra margin at the macro
+inputs, because an SRAM's hold requirement grows with its input slew and is
+largest at slow with maximum RC. Run r07 failed hold at slow into
+``u_stage1/u_buffer/u_macro/A_DIN[0]`` by -0.114 ns, with slews up to 0.715 ns
+at the macro inputs against their limit of 0.595 ns. The macro input buffers are
+therefore kept through the downsizing, and hold is repaired after it.
+
+The flow times at nominal RC and sign-off at maximum RC. Run r09 read one path
+at +0.326 ns in the flow and at +0.139 ns at sign-off, a gap of 0.19 ns, so
+paths downsized to the flow's 0.3 ns margin would land near +0.11 ns, under the
+goal of +0.161 ns. The downsizing margin is therefore 0.3 ns plus that gap,
+rounded up to 0.5 ns. The downsizing runs before the clock is routed, because a
+cell sized after the route would need its nets routed again.
+
+ECO and column
+~~~~~~~~~~~~~~
+
+The ECO stages run unchanged on the new start. The start level is now the
+release 1.3 block, and the three levels of release 1.2 stay. The cone comparison
+finds five changed endpoints, the D pins of ``u_ring/ring_out_data[4]``,
+``[5]``, ``[8]``, ``[9]`` and ``[12]``, because 0x1330 has a 1 in bit 8 as well
+as in the four bits of 0x1230. The ``except`` list of the ECO configuration and
+its frozen goals are written again from the netlist stage's output on the new
+start, before the change is placed and routed. The netlist stage finds clock
+buffers without a sink by query, and the new tree has none, so the ECO's
+physical part is empty and no clock buffer is removed or listed. The ECO's
+cases, written by the patched model, expect 0x1330.
+
+The column's RTL, floorplan and clock feed are unchanged. Because the new tree
+changes the block's insertion and with it the hand-off budgets, the column's
+constraints and port entries are derived again from the new hand-off views, by
+the rule of `Port budgets`_.
+
+Results
+~~~~~~~
+
+The figures of release 1.3 against these targets are given in the README and in
+the run records.
