@@ -254,6 +254,16 @@ include scripts/views.mk
 include flow/eco/eco.mk
 include flow/eco/layout.mk
 
+# the clock check on the database of every stage from the tree to the trim, for the run
+# record; the bars bind only on the final layout
+CLOCK_STAGE_DBS := clock_tree:$(CLOCK_TREE_DB) repair:$(REPAIR_DB) global_route:$(GLOBAL_ROUTE_DB) \
+	detail_route:$(ROUTE_DB) clock_trim:$(TRIM_DB)
+.PHONY: clock-stages
+clock-stages: clock_trim
+	@for entry in $(CLOCK_STAGE_DBS); do \
+	  $(MAKE) --no-print-directory check-clock-stage CLOCK_STAGE=$${entry%%:*} CLOCK_STAGE_DB=$${entry#*:} | tail -n 1 || exit 1; \
+	done
+
 # full sign-off: the start block, the ECO'd block and the column built on it, each with the
 # sign-off command and the own checks; every part runs, and the target fails if any failed
 # RELEASE=1 runs the sign-off command with --release, which allows nothing open
@@ -264,6 +274,7 @@ signoff: gds final views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME) -j $(NUM_CORES) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory clock-stages || failed="$$failed clock-stages"; \
 	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-flow"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco -j $(NUM_CORES) || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-own-checks"; \

@@ -111,6 +111,7 @@ proc leaf_slew {driver} {
 set slew_bar 0.15
 
 set swapped {}
+set original_of {}
 set tried [dict create]
 set limit $::env(CLOCK_TRIM_LIMIT)
 for {set step 0} {$step < $limit} {incr step} {
@@ -161,6 +162,7 @@ for {set step 0} {$step < $limit} {incr step} {
   set trial [dict replace $groups $key [lmap value $arrivals { expr {$value + $change} }]]
   lassign [skew_of $trial] trial_low trial_high
   if {$trial_high - $trial_low > $high - $low + 0.001} continue
+  if {![dict exists $swapped [$inst getName]]} { dict set original_of [$inst getName] [[$inst getMaster] getName] }
   replace_cell [get_cells [$inst getName]] [get_lib_cells */$cell]
   dict set swapped [$inst getName] $cell
   set groups $trial
@@ -183,6 +185,6 @@ dict for {name cell} $swapped {
 }
 puts "nets to reroute: [llength $names]"
 set report [open $::env(REPORT_DIR)/clock_trim.txt w]
-dict for {name cell} $swapped { puts $report [list swapped $name $cell] }
+dict for {name cell} $swapped { puts $report [list swapped $name $cell [dict get $original_of $name]] }
 foreach name $names { puts $report [list rerouted $name] }
 close $report

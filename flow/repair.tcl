@@ -56,6 +56,10 @@ set area_before [sta::format_area [rsz::design_area] 0]
 repair_timing -recover_power 100 -setup_margin $::env(DOWNSIZE_MARGIN) -match_cell_footprint -verbose
 puts "downsizing: design area from $area_before to [sta::format_area [rsz::design_area] 0] um2"
 foreach inst $kept { $inst setDoNotTouch 0 }
+
+# The power recovery does not hold the setup margin (0.244 to 0.163 ns in run r21), so setup
+# is repaired again before hold.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -match_cell_footprint -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
 
 # legal placement

@@ -4,7 +4,8 @@ COLUMN_TIMING_NETLIST ?= build/column/final/cranesbill_mis_column.v
 COLUMN_TIMING_DB ?= build/column/final/cranesbill_mis_column.odb
 COLUMN_TIMING_BLOCK ?= build/eco/views
 COLUMN_TIMING_JOBS ?= 2
-COLUMN_TIMING_FLAGS ?=
+# the release's own bar on clk skew at slow, beside the specification's 0.6 ns
+COLUMN_TIMING_FLAGS ?= --release-max-skew-slow 0.35
 COLUMN_TIMING := $(PYTHON_EXE) scripts/column_timing.py --netlist $(COLUMN_TIMING_NETLIST) --odb $(COLUMN_TIMING_DB) \
 	--block-netlist $(COLUMN_TIMING_BLOCK)/cranesbill_mis.v \
 	--block-spef $(foreach corner,slow typ fast,$(COLUMN_TIMING_BLOCK)/cranesbill_mis_$(corner).spef) \

@@ -335,6 +335,8 @@ def body():
         parser.add_argument(f"--{corner}-liberty", nargs="+", default=[])
     parser.add_argument("--scale", nargs="*", default=[], metavar="INSTANCE=FACTOR",
                         help="scale every capacitance of one instance's parasitics, a bad input that must fail")
+    parser.add_argument("--release-max-skew-slow", type=float, default=None,
+                        help="the release's own bar on clk skew over every sink at slow, beside the specification's")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--out", default=DEFAULT_OUT)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -383,7 +385,9 @@ def body():
         f"Clock figures are taken with the derates off, over every register and memory clock pin of the "
         f"column, against {MAX_INSERTION} ns of insertion, {MAX_SKEW} ns of skew and {1000 * MAX_PIN_SPREAD:.0f} ps "
         "between the instances' clock pins. The same constraints are then timed on the column with the block's "
-        "Liberty models, and each group's worst slack is compared.", 100), "",
+        "Liberty models, and each group's worst slack is compared."
+        + (f" The release holds clk skew at slow to {args.release_max_skew_slow} ns of its own."
+           if args.release_max_skew_slow is not None else ""), 100), "",
         f"column netlist   {os.path.abspath(args.netlist)}",
         f"block netlist    {os.path.abspath(args.block_netlist)}",
         f"column SPEF      {column_parasitics}",
@@ -482,6 +486,9 @@ def body():
                 misses.append(f"{mode} {corner} {clock}: insertion {latest:.3f} ns")
             if latest - earliest > MAX_SKEW:
                 misses.append(f"{mode} {corner} {clock}: skew {latest - earliest:.3f} ns")
+            release_bar = args.release_max_skew_slow
+            if release_bar is not None and clock == "clk" and corner == "slow" and latest - earliest > release_bar:
+                misses.append(f"{mode} {corner} {clock}: skew {latest - earliest:.3f} ns over the release's {release_bar} ns")
             if spread > MAX_PIN_SPREAD:
                 misses.append(f"{mode} {corner} {clock}: instance pins {1000 * spread:.0f} ps apart")
             REPORT.add(f"| {mode} | {corner} | {clock} | {len(sinks)} | {latest:.3f} | {earliest:.3f} | {latest - earliest:.3f} | "
