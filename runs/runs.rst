@@ -190,6 +190,24 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - start equal to r17, ECO'd block 995,296 um2 cells, 54.04% utilization
+   * - r20
+     - a4ae6e5, work tree build of release 1.2
+     - sign-off power check only, at both block levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clock 37.34 of 112.27 mW, 812 dummy loads, 671 hold buffers
+   * - r21
+     - 20bbe4f less the fixes of 20ed48f, release 1.3 flow
+     - detailed route; trim on a copy
+     - +0.163 repair, -0.241 global route (flow)
+     - -1.880 global route
+     - +0.077 global route
+     - 0
+     - 0 router; 14 shorts in the first trim route
+     - ``clk`` skew 0.263 ns routed at slow (own check), 0 dummy loads, 352 hold buffers
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -199,6 +217,7 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r11 <r11_clean_pass.rst>`_, `r12 <r12_release.rst>`_,
 `r13 to r15 <r15_column_signoff.rst>`_, `r16 <r16_release.rst>`_,
 `r17 <r17_release.rst>`_, `r18 <r18_eco_first_run.rst>`_,
-`r19 <r19_release.rst>`_. ``signoff.csv`` holds the main figures of run r11 for
+`r19 <r19_release.rst>`_, `r20 <r20_release_1_2_baseline.rst>`_,
+`r21 <r21_first_tree.rst>`_. ``signoff.csv`` holds the main figures of run r11 for
 the start block, of run r18 for the ECO'd block and of run r15 for the column,
 written by ``signoff run --record``.
