@@ -7,43 +7,44 @@ synth = "build/eco/synth/cranesbill_mis.v"
 odb = "build/eco/final/cranesbill_mis.odb"
 gds = "build/eco/final/cranesbill_mis.gds"
 
-# The ECO starts from the routed and filled start block. It removes the clock buffer whose
-# output net has no sink, and the start gates of the read multiplexer of ring_out_data[4],
-# [5], [9] and [12] that the netlist change leaves without a load. Both lists are the netlist
-# stage's (build/eco/reports/netlist_change.txt). Fill cells are not compared.
+# The ECO starts from the routed and filled start block. It removes the start gates of the
+# read multiplexer of ring_out_data[4], [5], [8], [9] and [12] that the netlist change leaves
+# without a load. The list is the netlist stage's (build/eco/reports/netlist_change.txt). The
+# release 1.3 tree has no clock buffer without a sink, so no clock cell is removed. Fill cells
+# are not compared.
 [frozen]
 start = "build/final/cranesbill_mis.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # the dead clock buffer
-  "clkbuf_leaf_15_clock_centre_2",
-  # start gates of the four changed read bits, swept as dead
-  "_68894_", "_69105_", "_69079_", "_68977_", "_68893_", "_68891_", "_69096_", "_69104_",
-  "_69081_", "_69078_", "_68976_", "_68950_", "_68949_", "_68892_", "_68890_", "_69099_",
-  "_69101_", "_69102_", "_69103_", "_69077_", "_68960_", "_69100_", "_69074_", "_69075_",
-  "_69072_", "_69076_", "_68959_", "_69071_", "_68956_", "_68957_", "_68955_", "_68958_"
+  # start gates of the five changed read bits, swept as dead
+  "_68894_", "_69105_", "_69079_", "_69001_", "_68977_", "_68893_", "_68891_", "_69096_",
+  "_69104_", "_69055_", "_69078_", "_69000_", "_68976_", "_68950_", "_68949_", "_68892_",
+  "_68890_", "_69099_", "_69101_", "_69102_", "_69103_", "_69077_", "_68999_", "_68998_",
+  "_68960_", "_68888_", "_68889_", "_69100_", "_69072_", "_69076_", "_68993_", "_68994_",
+  "_68997_", "_68959_", "_69071_", "_68956_", "_68957_", "_68955_", "_68958_"
 ]
-reason = "the ID register's read decode replaces the start gates in front of four ring output register bits, and the clock buffer without a sink is removed"
+reason = "the ID register's read decode replaces the start gates in front of five ring output register bits"
 
 # bounds from the netlist stage's list, written before the change was applied
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# the netlist stage's 54 cells and the route stage's antenna diode (build/eco/reports/eco_route.txt)
 [[goal]]
 figure = "cells_added"
-min = 40
-max = 40
+min = 55
+max = 55
 
 [[goal]]
 figure = "cells_removed"
-min = 33
-max = 33
+min = 39
+max = 39
 
-# The 112 nets whose pins change, and the 32 routed nets that go with the removed cells.
+# The 128 nets whose pins change, and the 39 routed nets that go with the removed cells.
 [[goal]]
 figure = "nets_rerouted"
-max = 144
+max = 167
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

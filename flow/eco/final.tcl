@@ -35,9 +35,15 @@ set input [open $::env(REPORT_DIR)/eco_place.txt]
 regexp -line {^start cells moved (\d+)$} [read $input] -> moved
 close $input
 set input [open $::env(REPORT_DIR)/eco_route.txt]
-set rerouted [regexp -all -inline -line {^rerouted \S+.*$} [read $input]]
+set text [read $input]
 close $input
-set added [expr {[llength [dict get $changes added]] / 2}]
+set rerouted [regexp -all -inline -line {^rerouted \S+.*$} $text]
+set diodes [regexp -all -inline -line {^added \S+ \S+$} $text]
+foreach line $diodes {
+  if {[$block findInst [lindex $line 1]] eq "NULL"} { error "diode [lindex $line 1] is not in the database" }
+  lappend summary $line
+}
+set added [expr {[llength [dict get $changes added]] / 2 + [llength $diodes]}]
 set removed [expr {[llength [dict get $changes removed]] / 2}]
 set report [open $::env(REPORT_DIR)/eco_summary.txt w]
 puts $report "cells added $added"

@@ -37,15 +37,77 @@ puts "nets to route: [llength $names]"
 # other net is special wiring. A detailed route on this database would also move their
 # neighbours' wires and the clock trunks. The .odb crashed in such a session, the DEF did not.
 set scratch [file rootname $::env(STAGE_DB)]_scratch
-file delete -force $scratch
-file mkdir $scratch
-write_def $scratch/2_place.def
-set output [open $scratch/nets.txt w]
-puts $output [join $names \n]
-close $output
-set ::env(ECO_SCRATCH) $scratch
-exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
-  [file join [file dirname [info script]] route_scratch.tcl] >@ stdout 2>@ stderr
+
+# A changed net that the jumper rounds leave over the antenna rule gets a diode at each
+# violating pin, on a run of fill sites in the pin's row, and the nets are routed again. The
+# fill there is put back around it by the final stage. Each diode is an added cell.
+proc add_diode {pin net index} {
+  global block
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} { error "antenna pin $pin is not in the database" }
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  lassign [$inst getLocation] cell_x cell_y
+  set fills {}
+  foreach other [$block getInsts] {
+    if {![string match sg13g2_fill_* [[$other getMaster] getName]]} continue
+    lassign [$other getLocation] x y
+    if {$y == $cell_y && abs($x - $cell_x) < 40000} { lappend fills [list $x [[$other getMaster] getWidth] $other] }
+  }
+  set fills [lsort -integer -index 0 $fills]
+  set best ""
+  for {set first 0} {$first < [llength $fills]} {incr first} {
+    set run {}
+    set end [lindex $fills $first 0]
+    for {set next $first} {$next < [llength $fills]} {incr next} {
+      lassign [lindex $fills $next] x width fill
+      if {$x != $end} break
+      lappend run $fill
+      set end [expr {$x + $width}]
+      if {$end - [lindex $fills $first 0] >= [$master getWidth]} break
+    }
+    set start [lindex $fills $first 0]
+    if {$end - $start < [$master getWidth]} continue
+    set distance [expr {abs($start - $cell_x)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $start $run] }
+  }
+  if {$best eq ""} { error "no fill run for a diode beside [$inst getName]" }
+  lassign $best distance start run
+  set orient [[lindex $run 0] getOrient]
+  foreach fill $run { odb::dbInst_destroy $fill }
+  set diode [odb::dbInst_create $block $master eco_diode_$index]
+  $diode setOrient $orient
+  $diode setLocation $start $cell_y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$block findNet $net]
+  puts "eco_diode_$index on $net at $pin"
+  return "eco_diode_$index sg13g2_antennanp"
+}
+
+set diodes {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete -force $scratch
+  file mkdir $scratch
+  write_def $scratch/2_place.def
+  set output [open $scratch/nets.txt w]
+  puts $output [join $names \n]
+  close $output
+  set ::env(ECO_SCRATCH) $scratch
+  if {![catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
+      [file join [file dirname [info script]] route_scratch.tcl] >@ stdout 2>@ stderr}]} break
+  if {$attempt == 3 || ![file exists $scratch/antennas.txt] || [file size $scratch/route_drc.rpt] > 0} {
+    error "the scratch route of the changed nets failed"
+  }
+  set input [open $scratch/antennas.txt]
+  set violating {}
+  foreach line [split [read $input] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} { dict set violating $pin $net }
+  }
+  close $input
+  if {[dict size $violating] == 0} { error "the scratch route failed without an antenna violation" }
+  dict for {pin net} $violating { lappend diodes [add_diode $pin $net [llength $diodes]] }
+}
 
 # splice
 set spliced [read_wires $block $scratch/wires.txt]
@@ -73,5 +135,6 @@ if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
 }
 
 set report [open $::env(REPORT_DIR)/eco_route.txt w]
+foreach diode $diodes { puts $report "added $diode" }
 foreach name $names { puts $report "rerouted $name" }
 close $report
