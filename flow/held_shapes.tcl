@@ -57,7 +57,7 @@ proc wire_shapes {wire} {
 }
 
 # The detailed router reads a special rectangle as a path along its longer side and extends
-# both ends by half its width, so each held rectangle is shortened by that much here. Without
+# both ends by half its width, so each held wire rectangle is shortened by that much here. Without
 # that, the router saw wire ends 0.1 um longer than they are and left spacing markers beside
 # them that no change of route could clear.
 proc held_box {swire layer x1 y1 x2 y2} {
@@ -73,7 +73,9 @@ proc held_box {swire layer x1 y1 x2 y2} {
 }
 
 # The net's wire becomes special wiring, shape for shape, so that the routers see it as a
-# fixed obstacle and never rip it up. Returns the number of patches held.
+# fixed obstacle and never rip it up. Patches are held at their full size: shortened like a
+# wire, a 0.23 um patch left a Metal2 space of 0.165 um that the router did not flag and
+# sign-off did (run r22). Returns the number of patches held.
 proc hold_wire {net} {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -82,9 +84,11 @@ proc hold_wire {net} {
     set box [lassign $shape kind object]
     if {$kind eq "via"} {
       odb::dbSBox_create $swire $object {*}[lrange $box 0 1] NONE
+    } elseif {$kind eq "patch"} {
+      odb::dbSBox_create $swire $object {*}$box NONE
+      incr patches
     } else {
       held_box $swire $object {*}$box
-      if {$kind eq "patch"} { incr patches }
     }
   }
   odb::dbWire_destroy $wire
