@@ -433,6 +433,15 @@ Release 1.3 lays the block out again from the clock tree onward, on the
 synthesized netlist, floorplan, pins, power grid and global placement of
 release 1.1, and applies the ECO of release 1.2 to the new layout. Its function
 differs from release 1.2 only in the minor release number that ``ID`` returns.
+Its pins, views and port budgets keep their form, but the new tree moves the
+block's mean clock insertion from an ideal edge at its pin to 1.711 ns at slow
+and 0.737 ns at fast for ``clk`` (0.884 and 0.402 ns for ``ring_clk``), against
+1.665 and 0.755 ns (0.904 and 0.427 ns) in release 1.2, so the hand-off SDCs and
+the Liberty models of release 1.3 must be used together. In run r22 the own
+clock check gave an insertion of 1.845, 1.204 and 0.833 ns and a skew of 0.260,
+0.165 and 0.110 ns at the slow, typical and fast corners, and the column's flat
+timing a ``clk`` insertion of 2.472 ns and a skew of 0.286 ns at slow over every
+sink of the column, with the four instance clock pins within 4 ps.
 
 The SoC reads ``ID`` to learn the release and the number of range bins per
 period of each instance. The read of instance i is a packet of two words at the

@@ -1307,8 +1307,9 @@ pin.
 
 The block's hand-off constraints hold at every corner from one set of numbers.
 With the block's mean register arrival I from an ideal edge at its clock pin
-(``clk`` 1.666 ns at slow and 0.756 ns at fast, ``ring_clk`` 0.905 ns and
-0.427 ns), an input budget B becomes B + I and an output budget B - I. The
+(release 1.3: ``clk`` 1.711 ns at slow and 0.737 ns at fast, ``ring_clk``
+0.884 ns and 0.402 ns, from the ECO'd block's hand-off SDC), an input budget B
+becomes B + I and an output budget B - I. The
 maximum takes the smaller of the slow and fast results and the minimum the
 larger, which is the window that holds at both corners. The same numbers serve
 the ``shift`` mode, and the column's sign-off configuration states them as its
@@ -1326,43 +1327,43 @@ port limits.
    * - samples in, scan in (chains 0 to 7)
      - clk
      - 2.9
-     - 3.656
-     - 1.666
+     - 3.637
+     - 1.711
    * - range bins out, scan out (chains 0 to 7)
      - clk
      - 3.6
-     - 1.934
-     - -0.756
+     - 1.889
+     - -0.737
    * - markers in (north)
      - clk
      - 3.2
-     - 3.956
-     - 1.666
+     - 3.937
+     - 1.711
    * - markers out (south)
      - clk
      - 3.2
-     - 1.534
-     - -0.756
+     - 1.489
+     - -0.737
    * - ring in (north)
      - ring_clk
      - 18
-     - 18.427
-     - 0.905
+     - 18.402
+     - 0.884
    * - ring out (south)
      - ring_clk
      - 18
-     - 17.095
-     - -0.427
+     - 17.116
+     - -0.402
    * - scan in, chain 8
      - ring_clk
      - 2.9
-     - 3.327
-     - 0.905
+     - 3.302
+     - 0.883
    * - scan out, chain 8
      - ring_clk
      - 3.6
-     - 2.695
-     - -0.427
+     - 2.717
+     - -0.402
 
 Referred to an ideal edge at the column's clock port, an input budget grows by F
 and an output budget shrinks by F. In run r17, without derates and measured to
@@ -1753,10 +1754,11 @@ GDS, its flat timing reads the ECO'd netlist and parasitics from
 own RTL, floorplan and clock feed are unchanged. Its ``cells`` bound is 1,
 because the size check counts the cells of the column's own synthesized
 netlist, which holds the four instances and nothing else. The port buffers and
-the feed are placed later in the flow. The ECO moves the block's insertion, and
-with it the hand-off budgets, by 1 ps (``clk`` 1.665 ns at slow against
-1.666 ns). The column's constraints keep the release 1.1 figures of "Port
-budgets", which lie within 1 ps of the new ones. The flat timing holds the
+the feed are placed later in the flow. In release 1.2 the ECO moved the block's insertion, and
+with it the hand-off budgets, by 1 ps, and the column kept the release 1.1
+figures. Release 1.3's tree moves them by up to 44 ps, so the column's
+constraints and port entries are derived again from the ECO'd block's hand-off
+SDC, as in "Port budgets". The flat timing holds the
 column's ports to the requirements' budgets against the measured arrivals in
 either case.
 

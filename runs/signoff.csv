@@ -30,16 +30,16 @@ cranesbill_mis_column,timed_endpoints,904
 cranesbill_mis_column,wire_length_um,23925.3
 cranesbill_mis_eco,bench_latency_cycles,1035
 cranesbill_mis_eco,bench_search_cycles,32806
-cranesbill_mis_eco,cell_area_um2,995296
+cranesbill_mis_eco,cell_area_um2,946455
 cranesbill_mis_eco,core_area_um2,2.51995e+06
 cranesbill_mis_eco,die_area_um2,2.5992e+06
-cranesbill_mis_eco,excepted_endpoints,3968
+cranesbill_mis_eco,excepted_endpoints,3978
 cranesbill_mis_eco,exceptions,20
-cranesbill_mis_eco,hold_slack_ns,0.025627
+cranesbill_mis_eco,hold_slack_ns,0.040232
 cranesbill_mis_eco,max_delays_ns,47.142
 cranesbill_mis_eco,period_ns,7.142
-cranesbill_mis_eco,power_mw,112.266
-cranesbill_mis_eco,setup_slack_ns,0.161136
-cranesbill_mis_eco,synth_cells,44994
-cranesbill_mis_eco,timed_endpoints,30324
-cranesbill_mis_eco,wire_length_um,2.67791e+06
+cranesbill_mis_eco,power_mw,95.4634
+cranesbill_mis_eco,setup_slack_ns,0.19953
+cranesbill_mis_eco,synth_cells,45425
+cranesbill_mis_eco,timed_endpoints,30329
+cranesbill_mis_eco,wire_length_um,2.64933e+06

@@ -30,11 +30,12 @@ reason = "the ID register's read decode replaces the start gates in front of fiv
 figure = "cells_moved"
 max = 0
 
-# the netlist stage's 54 cells and the route stage's antenna diode (build/eco/reports/eco_route.txt)
+# the netlist stage's 54 cells; the route stage's antenna diode is a physical cell, which the
+# frozen check does not count
 [[goal]]
 figure = "cells_added"
-min = 55
-max = 55
+min = 54
+max = 54
 
 [[goal]]
 figure = "cells_removed"
