@@ -15,19 +15,19 @@ cranesbill_mis,synth_cells,44970
 cranesbill_mis,timed_endpoints,30329
 cranesbill_mis,wire_length_um,2.6438e+06
 cranesbill_mis_column,bench_latency_cycles,1035
-cranesbill_mis_column,cell_area_um2,6892.91
+cranesbill_mis_column,cell_area_um2,6843.92
 cranesbill_mis_column,core_area_um2,1.05753e+07
 cranesbill_mis_column,die_area_um2,1.0606e+07
 cranesbill_mis_column,excepted_endpoints,32
 cranesbill_mis_column,exceptions,12
-cranesbill_mis_column,hold_slack_ns,0.154996
+cranesbill_mis_column,hold_slack_ns,0.143666
 cranesbill_mis_column,max_delays_ns,47.142
 cranesbill_mis_column,period_ns,7.142
-cranesbill_mis_column,power_mw,449.43
-cranesbill_mis_column,setup_slack_ns,1.82025
+cranesbill_mis_column,power_mw,382.127
+cranesbill_mis_column,setup_slack_ns,1.44571
 cranesbill_mis_column,synth_cells,0
 cranesbill_mis_column,timed_endpoints,904
-cranesbill_mis_column,wire_length_um,23925.3
+cranesbill_mis_column,wire_length_um,23894.2
 cranesbill_mis_eco,bench_latency_cycles,1035
 cranesbill_mis_eco,bench_search_cycles,32806
 cranesbill_mis_eco,cell_area_um2,946455

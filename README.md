@@ -10,7 +10,7 @@ SRAMs, placed four times in a column on the SoC.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed ECO'd block of release run r19 (commit f8f5a57) on the
+The picture is the routed ECO'd block of release 1.3's run r22 on the
 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip. The column of four,
@@ -19,98 +19,88 @@ four".
 
 ## Status
 
-This is release 1.2. It adds a read-only `ID` register at ring address 0x07,
-which reads 0x1230 (lane count 48, release 1.2), and removes one clock tree
-buffer that drove nothing. Release 1.1's RTL and benches are frozen, so the
-change is made as an ECO on the routed release 1.1 layout: RTL, model and bench
-changes are patches under `eco/`, and `flow/eco/` changes the routed database.
-Release 1.1 is commit 76499f0 and builds with `git checkout 76499f0 && make
-signoff RELEASE=1`.
+This is release 1.3, a re-spin of the block's physical design from the clock
+tree on, on the same synthesized netlist, floorplan, pins, power grid and
+placement as release 1.2 (the placed database is byte-identical). The leaves of
+the `clk` tree have no dummy loads, are built from `sg13g2_buf_2` to `_8` and
+are balanced by pads of buffers and delay cells; every cell is added, sized or
+moved before the clock is routed; the routed skew is trimmed at the leaf
+drivers. The release 1.2 ECO is replayed on the new layout with the `ID`
+register's minor number 3, so `ID` reads 0x1330. The RTL and benches are
+release 1.1's, as locked. Release 1.2 is commit cd72fc8 (its documents at
+a4ae6e5) and builds with `git checkout cd72fc8 && make signoff RELEASE=1`;
+release 1.1 is commit 76499f0.
 
-In run r19 a clean clone built the start block, which is release 1.1's layout
-byte for byte (DEF, netlist and database equal to r17's), and `make signoff
-RELEASE=1` on commit f8f5a57 then signed it off, applied the ECO, signed off the
-ECO'd block, and built and signed off the column on it, in one piece. The
-sign-off command gave SIGNOFF PASS with `--release` at all three levels: the
-start block with 30 checks passed (frozen, rebuilt, levels and faults not
-applicable), the ECO'd block with 32 (levels and faults not applicable;
-frozen, goals, rebuilt, equiv and rtl passed) and the column with 31 (frozen,
-rebuilt and faults not applicable). Every own check
-passed at the start and at the ECO level (scan shift, four-state reset, clock
-insertion and skew, utilization and outline, pin matching, model accuracy),
-and the column's flat timing passed.
-
-Open: nothing of the sign-off command or the own checks. Not run: density,
-which the sign-off DRC does not check, and the kit's extra DRC rules, which the
-sign-off command leaves out of a release over 10,000 cells. They were run once
-on release 1.1's GDS and found nothing (runs/r16_release.rst), and not on the
-ECO'd GDS. The integration notes (`doc/integration.rst`) list what was not
-checked at the SoC level.
+Release 1.3 is not signed off. Its first complete layout, run r22 on the work
+tree, met every release goal and own-check bar below, and the sign-off command
+passed every check of the start block and of the ECO'd block but one of the
+specification's goals: utilization is 52.10% against the locked band of 53 to
+55%. The re-spin takes 49,000 um2 of clock cells out of an outline that was
+fixed at RTL freeze at 54.04%, and no cell is added to fill it, so the item is
+open in `signoff/pending` (with the own outline check for the same cause), and
+a sign-off run with `--release` fails on it. The column passed 29 checks in
+r22 and is open only on its level check, which reads the ECO level's OPEN
+report. Not run yet: the clean `make signoff RELEASE=1` from a fresh
+checkout, and the kit's extra DRC rules on the ECO'd GDS. Density is not
+checked by the sign-off DRC.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
-`signoff/cranesbill_mis_eco.toml`):
+`signoff/cranesbill_mis_eco.toml`); release 1.2 from run r19, release 1.3 from
+run r22:
 
-| target | specification | release 1.1 (start, r19) | release 1.2 (ECO'd, r19) |
-|---|---|---|---|
-| bench, twelve runs bit-exact against the model | pass | pass (release 1.1 cases) | pass (ECO cases) |
-| `ID` at ring address 0x07 | 0x1230, writes without effect | 0x0000 (unlisted address) | 0x1230 in every reset state; the 0xFFFF data word comes back from a node in ring reset |
-| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 1,035 cycles |
-| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 32,806 cycles |
-| range bins per period | equal to the lane count | 48 of 48 | 48 of 48 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 |
-| coverage | 90% of lines and branches | 99.7% and 97.7% | 99.7% and 97.7% |
-| synthesized netlist, the sign-off command's count | at most 96,000 | 44,970 | 44,994 (resynthesized patched RTL) |
-| setup, 140 MHz with OCV, slow / typical / fast | met | +0.161, +2.758, +2.998 ns | +0.161, +2.761, +2.998 ns |
-| hold, slow / typical / fast | met | +0.180, +0.099, +0.026 ns | +0.180, +0.099, +0.026 ns |
-| slew, capacitance, fanout | within limits | met | met |
-| clock insertion and skew over every sink, slow / typical / fast | at most 2.7 ns and 0.6 ns | 1.919/0.555, 1.281/0.376, 0.916/0.264 ns | 1.918/0.555, 1.280/0.376, 0.916/0.264 ns |
-| port registers near the mean clock arrival | sign-off's bound | port skew 0.150 ns | port skew 0.149 ns |
-| utilization | 54% | 54.04% | 54.04% |
-| outline | 2:1 rectangle, 2,599,200 um2 | 2,280 x 1,140 um | unchanged (frozen) |
-| power on the workload | | 112.3 mW | 112.3 mW |
-| static IR drop | at most 3% per rail | 0.12% (1.46 mV) | 0.12% |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| scan shift, nine chains (own check) | pass | 7,153 flops, 30,249 bits, no mismatch | 7,153 flops, 30,249 bits, no mismatch |
-| no control output unknown after reset (own check) | pass | pass | pass |
-| north and south pins matched (own check) | within one track | 20 of 20 at offset 0 | 20 of 20 at offset 0 |
-| Liberty models within 5% of the routed block (own check) | slow, typical, fast | 1,263 arcs, worst 0.59% (its own views in `build/views`) | 1,263 arcs, worst 0.46% |
-| committed views equal a fresh build | LEF, Liberty, SDC, pin order | not compared at this level | equal, 7 of 7 |
-| sign-off verdict with `--release` | SIGNOFF PASS | 30 passed | 32 passed, frozen and goals included |
+| target | specification or release goal | release 1.2 (ECO'd, r19) | release 1.3 start (r22) | release 1.3 ECO'd (r22) |
+|---|---|---|---|---|
+| bench, twelve runs bit-exact against the model | pass | pass (ECO cases) | pass (release 1.1 cases) | pass (ECO cases, 0x1330) |
+| `ID` at ring address 0x07 | 0x1330 in release 1.3 | 0x1230 | 0x0000 (unlisted) | 0x1330 (bench) |
+| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 1,035 cycles | 1,035 cycles |
+| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 32,806 cycles | 32,806 cycles |
+| setup, 140 MHz with OCV, slow / typical / fast | met, slow at least +0.161 ns (goal) | +0.161, +2.761, +2.998 ns | +0.200, +2.550, +3.019 ns | +0.200, +2.549, +3.019 ns |
+| hold, slow / typical / fast | met, fast at least +0.026 ns (goal) | +0.180, +0.099, +0.026 ns | +0.212, +0.101, +0.040 ns | +0.212, +0.101, +0.040 ns |
+| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.918/0.555, 1.280/0.376, 0.916/0.264 ns | 1.845/0.259, 1.204/0.165, 0.833/0.110 ns | 1.845/0.260, 1.204/0.165, 0.833/0.110 ns |
+| clock tree cells driving no sink (own check) | 0 (release) | 812 | 0 | 0 |
+| clock power on the workload (sign-off) | at most 28.0 mW (release) | 37.34 mW | 20.62 mW | 1.845/0.260, 1.204/0.165, 0.833/0.110 nsPOWER |
+| power on the workload (sign-off) | at most 105.0 mW (release) | 112.27 mW | 95.46 mW | 95.46 mW |
+| cell area (sign-off) | at most 995,287 um2 (release) | 995,296 um2 | 946,355 um2 | 946,455 um2 |
+| utilization | 53 to 55% (specification) | 54.04% | 52.10%, open | 52.10%, open |
+| hold buffers, pads, tree buffers | | 671, none, 1,605 (1,501 `buf_16`) | 352, 115, 1,650 (1,578 `buf_8`) | as the start |
+| static IR drop | at most 3% per rail | 0.12% | 0.08% (0.96 mV) | 0.08% (0.96 mV) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass |
+| Liberty models within 5% of the routed block (own check) | slow, typical, fast | 1,263 arcs, worst 0.46% | 1,263 arcs, worst 0.09% | 1,263 arcs, worst 0.09% |
+| committed views equal a fresh build | LEF, Liberty, SDC, pin order | 7 of 7 | not compared | 7 of 7 |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 32 passed | FAIL on the utilization goal, 28 passed | OPEN on the utilization goal, 30 passed, frozen and the release goals included |
 
-ECO figures, from the ECO level's frozen check and the ECO stages (r19):
+ECO figures, from the ECO level's frozen check and the ECO stages (r22):
 
 | figure | goal, from the netlist stage's list | measured |
 |---|---|---|
-| endpoints with another function | found by the cone comparison | 4 of 3,973 restructured (3,969 proved equal): `u_ring/ring_out_data[4]`, `[5]`, `[9]`, `[12]` |
-| cells added | exactly 40 | 40: 36 gates and 4 fanout buffers |
-| cells removed | exactly 33 | 33: 32 swept gates and the clock buffer without a sink |
+| endpoints with another function | found by the cone comparison | 5 of 3,977 restructured (3,972 proved equal): `u_ring/ring_out_data[4]`, `[5]`, `[8]`, `[9]`, `[12]` |
+| cells added | exactly 54 | 54: 51 gates and 3 fanout buffers, and one antenna diode, which the frozen check does not count |
+| cells removed | exactly 39 | 39 swept gates; no clock cell, since the tree has none without a sink |
 | cells moved | 0 | 0 |
-| nets rerouted | at most 144 (112 changed, 32 removed with their cells) | 144 |
-| wiring of every other net | as in release 1.1 | 59,560 nets equal, the `clk` trunks among them |
+| nets rerouted | at most 167 (128 changed, 39 removed with their cells) | 167 |
+| wiring of every other net | as in the start | 59,407 nets equal |
 | router and antenna violations of the changed nets | 0 | 0 and 0 |
 
-Column, `cranesbill_mis_column`, on the ECO'd block:
+Column, `cranesbill_mis_column`, on the ECO'd block (r22):
 
-| target | specification | measured | run |
+| target | specification or release goal | release 1.2 (r19) | release 1.3 (r22) |
 |---|---|---|---|
-| column bench, five runs bit-exact against the model, on the patched RTL | pass | pass; `ID` 0x1230 read from every instance | r19 |
-| latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles on each | r19 (workload) |
-| coverage, block RTL through the column | 90% of lines and branches | 96.7% and 92.9% | r19 |
-| mutants caught, column RTL | 26 of 30 | 27 of 30 | r19 |
-| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.821 ns setup slow, +0.155 ns hold fast | r19 |
-| flat timing, every port against the mean register arrival | 2.9, 3.6, 3.2 and 18 ns | met, worst slack +0.128 ns (range bin hold, fast) | r19 (own check) |
-| flat timing between instances | met at every corner | markers +3.913 ns setup slow, +0.563 ns hold fast; ring +32.24 ns setup slow, +0.714 ns hold fast | r19 (own check) |
-| clock insertion and skew over every sink of the column | at most 2.7 ns and 0.6 ns | 2.526 and 0.576 ns slow, 1.643 and 0.380 typical, 1.141 and 0.260 fast | r19 (own check) |
-| instance clock pins, arrival spread | within 40 ps at every corner | 3.4 ps or less (flow), 8 ps or less (flat) | r19 |
-| flat timing against the Liberty models | within the models' 5% | 24 ps at most, without derates | r19 (own check) |
-| die | four abutted instances and a margin | 2,313.12 x 4,585.14 um | r19 |
-| static IR drop, column and block added | at most 3% per rail | 0.17% + 0.12% = 0.29% | r19 |
-| power on the workload | | 449.3 mW | r19 |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | r19 |
-| sign-off verdict with `--release` | SIGNOFF PASS | 31 passed, levels on the ECO level's report | r19 |
+| column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1230 | pass, `ID` 0x1330 from every instance |
+| latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
+| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.821 ns setup slow, +0.155 ns hold fast | +1.446 ns setup slow, +0.144 ns hold fast |
+| flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.128 ns | met, worst +0.116 ns |
+| flat timing between instances (own check) | met at every corner | markers +3.913 / +0.563 ns, ring +32.24 / +0.714 ns | markers +3.579 / +0.627 ns, ring +31.95 / +0.717 ns (setup slow / hold fast) |
+| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.526/0.576 slow, 1.643/0.380 typical, 1.141/0.260 fast ns | 2.472/0.286 slow, 1.567/0.168 typical, 1.061/0.113 fast ns |
+| instance clock pins, arrival spread (flat) | within 40 ps at every corner | 8 ps or less | 4 ps or less |
+| die | four abutted instances and a margin | 2,313.12 x 4,585.14 um | unchanged |
+| static IR drop, column and block added | at most 3% per rail | 0.17% + 0.12% | 0.15% + 0.08% |
+| power on the workload | | 449.3 mW | 382.1 mW |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 31 passed | OPEN, 29 passed; levels open on the ECO level's OPEN report |
 
-The run records are in `runs/`, and open items, when there are any, in
-`signoff/pending`.
+The run records are in `runs/` (r20 the release 1.2 baseline, r21 the first
+tree, r22 the first complete layout), and open items in `signoff/pending`.
 
 ## Building and testing
 
@@ -127,22 +117,26 @@ the placed block and on the synthesized netlist of the patched RTL (`make
 eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
-reads the copy. On a clean clone of cd72fc8 on 8 cores, with an empty HOME
-and the lock beside it, it took 9 min 15 s (10 min 37 s on c9f765f beside the
-release run r19).
+reads the copy. On a clean clone of b745da4 with an empty HOME and the lock
+beside it, it took 16 min beside a layout run on the same machine, and it
+passed on 30b6fba as well (9 min 24 s on 30b6fba beside a column sign-off run).
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
-(scan shift simulation, four-state reset simulation, clock insertion and skew,
-utilization and outline, pin matching, model accuracy). It then applies the ECO
+(scan shift simulation, four-state reset simulation, clock insertion and skew
+with the release's bars of 0.30 ns of skew and 1.90 ns of insertion at slow and
+no tree cell without a sink, utilization and outline, pin matching, model
+accuracy), and the clock check on the database of every stage from the tree to
+the trim (`make clock-stages`, figures only). It then applies the ECO
 (`make eco-views`: patched RTL synthesized, cones compared, netlist change on
 the routed start, placement, route of the changed nets, fill, GDS, extraction
 and views), runs the sign-off command and the own checks on the ECO'd block
 (`make eco-checks`), builds the column from its own netlist to GDS on the
 ECO'd block's views and GDS, runs the sign-off command on it and the column's
-flat timing (`make check-column-timing`), and fails where any part fails. From
-a checkout whose start block was already built, on 8 cores, the target took
-52 min 30 s (run r19). The start's build from a clean clone took 56 min.
+flat timing (`make check-column-timing`, with the release's 0.35 ns bar on
+the column's `clk` skew at slow), and fails where any part fails. Release 1.2's
+run r19 took 56 min for the start's build and 52 min 30 s for the rest on 8
+cores; release 1.3 has not been run in one piece yet.
 `make signoff RELEASE=1` gives the sign-off command `--release`, which allows
 nothing open.
 
@@ -152,8 +146,8 @@ SPEF at three corners, LEF abstract, Liberty at three corners, hand-off SDCs
 and pin order. The ECO'd block's LEF, Liberty, SDCs and pin order are committed
 under `views/` (`make eco-views-update` refreshes them), and the ECO level's
 sign-off run checks that they equal a fresh build. Other targets: `make synth`,
-`make place`, `make cts`, `make route`, `make final`, `make gds`, `make
-own-checks`, `make check-model`, `make check-floorplan`, `make unit-cells`, for
+`make place`, `make cts`, `make route` (through the clock trim), `make final`,
+`make gds`, `make own-checks`, `make check-clock-stage CLOCK_STAGE_DB=...`, `make check-model`, `make check-floorplan`, `make unit-cells`, for
 the ECO `make eco-synth`, `make eco-netlist`, `make eco-place`, `make
 eco-route`, `make eco-final`, `make eco-gds`, and for the column `make
 column-place`, `make column-route`, `make column-gds`, `make column-pictures`
