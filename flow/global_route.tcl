@@ -3,14 +3,7 @@ load_clocked_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# layers
-# Clock nets that reach no flop (the trunk, the branches and the upper tree) stay on
-# Metal4 and Metal5. The router keeps the signal range for the leaf nets.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_route_layers
 
 # global route
 # The route is written even when it overflows, so that its congestion can be read, and the

@@ -54,3 +54,14 @@ proc load_clocked_stage {database sdc {corners {slow fast}}} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+
+# layers and global-route capacity
+# Clock nets that reach no flop (the trunk, the branches and the upper tree) stay on
+# Metal4 and Metal5. The router keeps the signal range for the leaf nets.
+proc set_route_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}

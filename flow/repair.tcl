@@ -72,11 +72,7 @@ check_placement -verbose
 # added once the clock is routed. So a global route of this placement is taken here, macro
 # inputs still above 70% of their slew limit get a buffer at the pin, and design repair and
 # hold repair run on its parasitics.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_route_layers
 pin_access
 global_route -allow_congestion
 estimate_parasitics -global_routing
