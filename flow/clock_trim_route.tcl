@@ -34,15 +34,7 @@ set scratch [file rootname $::env(STAGE_DB)]_scratch
 set attempt 0
 while {[llength $names] > 0} {
   incr attempt
-  file delete -force $scratch
-  file mkdir $scratch
-  write_def $scratch/2_place.def
-  set output [open $scratch/nets.txt w]
-  puts $output [join $names \n]
-  close $output
-  set ::env(ECO_SCRATCH) $scratch
-  if {![catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
-      [file join [file dirname [info script]] eco/route_scratch.tcl] >@ stdout 2>@ stderr}]} break
+  if {[scratch_route $names $scratch]} break
   if {$attempt == 3 || ![file exists $scratch/route_drc.rpt]} { error "the scratch route of the trimmed nets failed" }
   set input [open $scratch/route_drc.rpt]
   set failing {}
@@ -81,11 +73,7 @@ write_db $::env(STAGE_DB)
 
 # every other net as routed
 if {[llength $names] > 0} {
-  set output [open $scratch/changed.txt w]
-  puts $output [join $names \n]
-  close $output
-  if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
-      [file join [file dirname [info script]] eco/compare_wires.py] $::env(PREVIOUS_DB) $::env(STAGE_DB) $scratch/changed.txt >@ stdout 2>@ stderr}]} {
+  if {![held_wires_unchanged $::env(PREVIOUS_DB) $::env(STAGE_DB) $names $scratch]} {
     file delete $::env(STAGE_DB)
     error "wires outside the trimmed nets differ from $::env(PREVIOUS_DB)"
   }

@@ -85,15 +85,7 @@ proc add_diode {pin net index} {
 
 set diodes {}
 for {set attempt 1} {1} {incr attempt} {
-  file delete -force $scratch
-  file mkdir $scratch
-  write_def $scratch/2_place.def
-  set output [open $scratch/nets.txt w]
-  puts $output [join $names \n]
-  close $output
-  set ::env(ECO_SCRATCH) $scratch
-  if {![catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
-      [file join [file dirname [info script]] route_scratch.tcl] >@ stdout 2>@ stderr}]} break
+  if {[scratch_route $names $scratch]} break
   if {$attempt == 3 || ![file exists $scratch/antennas.txt] || [file size $scratch/route_drc.rpt] > 0} {
     error "the scratch route of the changed nets failed"
   }
@@ -125,11 +117,7 @@ if {$antennas > 0} { error "$antennas changed nets break the antenna rule" }
 write_db $::env(STAGE_DB)
 
 # every other net as before
-set output [open $scratch/changed.txt w]
-puts $output [join [dict get $changes nets] \n]
-close $output
-if {[catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
-    [file join [file dirname [info script]] compare_wires.py] $::env(PREVIOUS_DB) $::env(STAGE_DB) $scratch/changed.txt >@ stdout 2>@ stderr}]} {
+if {![held_wires_unchanged $::env(PREVIOUS_DB) $::env(STAGE_DB) [dict get $changes nets] $scratch]} {
   file delete $::env(STAGE_DB)
   error "wires outside the changed nets differ from $::env(PREVIOUS_DB)"
 }

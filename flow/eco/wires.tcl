@@ -115,3 +115,30 @@ proc read_wires {block path} {
   close $input
   return $names
 }
+
+# scratch route
+# The nets are routed in a session of their own, read from DEF, in which every other net is
+# held as special wiring. Returns whether that route ended clean.
+set scratch_route_script [file join [file dirname [info script]] route_scratch.tcl]
+set compare_wires_script [file join [file dirname [info script]] compare_wires.py]
+
+proc scratch_route {names scratch} {
+  file delete -force $scratch
+  file mkdir $scratch
+  write_def $scratch/2_place.def
+  set output [open $scratch/nets.txt w]
+  puts $output [join $names \n]
+  close $output
+  set ::env(ECO_SCRATCH) $scratch
+  return [expr {![catch {exec [info nameofexecutable] -no_init -no_splash -threads [ord::thread_count] -exit \
+    $::scratch_route_script >@ stdout 2>@ stderr}]}]
+}
+
+# whether every net but the listed ones keeps the wiring of the earlier database
+proc held_wires_unchanged {before after names scratch} {
+  set output [open $scratch/changed.txt w]
+  puts $output [join $names \n]
+  close $output
+  return [expr {![catch {exec [info nameofexecutable] -python -no_init -no_splash -exit \
+    $::compare_wires_script $before $after $scratch/changed.txt >@ stdout 2>@ stderr}]}]
+}
