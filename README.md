@@ -32,7 +32,10 @@ a4ae6e5) and builds with `git checkout cd72fc8 && make signoff RELEASE=1`;
 release 1.1 is commit 76499f0.
 
 Release 1.3 is not signed off. Its first complete layout, run r22 on the work
-tree, met every release goal and own-check bar below, and the sign-off command
+tree, met every release goal and own-check bar below. The block's stages ran
+at 20ed48f, whose trim route still held minimum-area patches shortened, and the
+ECO and the column with the flow of 056ecd0 and the constraints of 654d2ed;
+later commits only gather repeated commands into procs. The sign-off command
 passed every check of the start block and of the ECO'd block but one of the
 specification's goals: utilization is 52.10% against the locked band of 53 to
 55%. The re-spin takes 49,000 um2 of clock cells out of an outline that was
