@@ -72,6 +72,18 @@ foreach region $regions {
 # Each tree buffer goes on the nearest free site of a row and is fixed there. Detailed
 # placement moves the logic out of its way later.
 set tree_buffers {}
+proc pin_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 proc place_buffer {name master x y} {
   global block tree_buffers
   set width [$master getWidth]
@@ -313,15 +325,7 @@ foreach inst [$block getInsts] {
 set by_macro {}
 foreach iterm $macro_pins { dict lappend by_macro [$iterm getInst] $iterm }
 dict for {macro pins} $by_macro {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
+  lassign [pin_centroid $pins] x y
   set best ""
   foreach inst $leaf_buffers {
     lassign [$inst getLocation] bx by
@@ -613,15 +617,8 @@ proc balance {inst above} {
   if {[dict exists $::flop_need $name] && [llength [dict get $::children $name]] > 0
       && [dict get $::flop_need $name] - [dict get $need $name] > 2 * $balance_tolerance} {
     set flops [lindex [below $inst] 1]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $flops {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $flops]
-    set group [place_buffer "${name}_group" [[ord::get_db] findMaster sg13g2_buf_4] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    lassign [pin_centroid $flops] x y
+    set group [place_buffer "${name}_group" [[ord::get_db] findMaster sg13g2_buf_4] $x $y]
     $group setPlacementStatus PLACED
     set net [odb::dbNet_create $::block "${name}_group"]
     $net setSigType CLOCK

@@ -61,7 +61,7 @@ run r22:
 | hold, slow / typical / fast | met, fast at least +0.026 ns (goal) | +0.180, +0.099, +0.026 ns | +0.212, +0.101, +0.040 ns | +0.212, +0.101, +0.040 ns |
 | `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.918/0.555, 1.280/0.376, 0.916/0.264 ns | 1.845/0.259, 1.204/0.165, 0.833/0.110 ns | 1.845/0.260, 1.204/0.165, 0.833/0.110 ns |
 | clock tree cells driving no sink (own check) | 0 (release) | 812 | 0 | 0 |
-| clock power on the workload (sign-off) | at most 28.0 mW (release) | 37.34 mW | 20.62 mW | 1.845/0.260, 1.204/0.165, 0.833/0.110 nsPOWER |
+| clock power on the workload (sign-off) | at most 28.0 mW (release) | 37.34 mW | 20.62 mW | 20.62 mW |
 | power on the workload (sign-off) | at most 105.0 mW (release) | 112.27 mW | 95.46 mW | 95.46 mW |
 | cell area (sign-off) | at most 995,287 um2 (release) | 995,296 um2 | 946,355 um2 | 946,455 um2 |
 | utilization | 53 to 55% (specification) | 54.04% | 52.10%, open | 52.10%, open |
