@@ -437,7 +437,7 @@ Its pins, views and port budgets keep their form, but the new tree moves the
 block's mean clock insertion from an ideal edge at its pin to 1.711 ns at slow
 and 0.737 ns at fast for ``clk`` (0.884 and 0.402 ns for ``ring_clk``), against
 1.665 and 0.755 ns (0.904 and 0.427 ns) in release 1.2, so the hand-off SDCs and
-the Liberty models of release 1.3 must be used together. In run r22 the own
+the Liberty models of release 1.3 must be used together. In runs r22 and r23 the own
 clock check gave an insertion of 1.845, 1.204 and 0.833 ns and a skew of 0.260,
 0.165 and 0.110 ns at the slow, typical and fast corners, and the column's flat
 timing a ``clk`` insertion of 2.472 ns and a skew of 0.286 ns at slow over every
@@ -558,24 +558,31 @@ Not checked
 
 * The sign-off DRC does not check density, and DRC and LVS treat the five SRAM
   macros as black boxes. The kit's extra DRC rules, which the sign-off command
-  leaves out of a release over 10,000 cells, were run once on their own on the
-  block's release GDS and found nothing. Density was not run there either.
+  leaves out of a release over 10,000 cells, were run on their own on the ECO'd
+  block's GDS of release 1.3 (run r23), which had not finished at this commit.
+* The block is delivered without fill. The kit's density rules, run on its own
+  on the ECO'd block's GDS in run r23, fail every minimum: Activ 24.9%, Metal1
+  to Metal5 19.8, 7.6, 8.7, 10.7 and 4.9% against 35%, and TopMetal1 5.7%
+  against 25%. Fill must be added over the block before the SoC passes them.
 * At the column level, DRC and LVS treat each instance as a black box, checked
   inside by the block's own run. They check the column's own shapes, the
   straps on the abutted pins and the spacing to the instances' pins and
   obstructions, not the inside of the blocks across a seam.
 * The LEF abstract was used in the column's route and antenna check, which
   found no violation with the LEF's antenna areas. The areas take no credit for
-  diodes, and the kit's antenna deck was not run on the column's GDS.
+  diodes. The kit's antenna deck, with the credit that it gives to a driver's
+  diffusion taken out, was run on the column's GDS with the blocks merged in
+  (run r23). It marks one gate inside the stage 1 period buffer's SRAM, on the
+  tie net of a BIST input, at a ratio of 200.5 against 200, which the kit's own
+  deck passes because the tie cell's diffusion protects it.
 * The column bench runs on the RTL and, in the sign-off gate-level check, on
   the column's netlists with the block as RTL. Both clocks have the same phase
   in all four instances. It leaves out bank writes near the 520 ns rule, resets
   swept across a transfer or of two channels together, and the scan ports.
-* The flat timing of the column reads no parasitics for 937 drivers in
-  each instance in run r19, all of them outputs that drive no load (dummy loads
-  of the clock tree and unused SRAM outputs, 812 and 125 in release 1.1).
-  Release 1.1 had one more, the clock tree buffer without a sink that release
-  1.2 removes. The flat timing times the column's ports against the mean
+* The flat timing of the column reads no parasitics for 125 drivers in
+  each instance in run r23, all of them unused SRAM outputs that drive no
+  load. In release 1.2 (run r19) there were 937, with the 812 dummy loads of
+  the clock tree that release 1.3 removes. The flat timing times the column's ports against the mean
   register arrival, not the hand-off constraints' reference pins, which
   OpenSTA does not take on a hierarchical pin.
 * The drop was computed statically, with ideal supplies at the stripes and the

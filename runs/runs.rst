@@ -217,6 +217,15 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0 after the ECO's diode and the held patches; one Metal2 space before
      - 946,455 um2 cells, 52.10% utilization (open), ``clk`` skew 0.260 ns at slow
+   * - r23
+     - 4008a7b, clean checkout
+     - all three levels, ``make signoff RELEASE=1``; extra DRC and density on r22's GDS
+     - +0.200 block and ECO'd block (sign-off)
+     - 0
+     - +0.040 block and ECO'd block (fast)
+     - 0
+     - 0; density below minimum (no fill)
+     - as r22: 946,455 um2 cells, 52.10% utilization (open, fails with ``--release``)
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -227,6 +236,7 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r13 to r15 <r15_column_signoff.rst>`_, `r16 <r16_release.rst>`_,
 `r17 <r17_release.rst>`_, `r18 <r18_eco_first_run.rst>`_,
 `r19 <r19_release.rst>`_, `r20 <r20_release_1_2_baseline.rst>`_,
-`r21 <r21_first_tree.rst>`_, `r22 <r22_first_complete_layout.rst>`_. ``signoff.csv`` holds the main figures of run r22 for
+`r21 <r21_first_tree.rst>`_, `r22 <r22_first_complete_layout.rst>`_,
+`r23 <r23_clean_release_run.rst>`_. ``signoff.csv`` holds the main figures of run r22 (equal in r23) for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.

@@ -31,27 +31,29 @@ release 1.1's, as locked. Release 1.2 is commit cd72fc8 (its documents at
 a4ae6e5) and builds with `git checkout cd72fc8 && make signoff RELEASE=1`;
 release 1.1 is commit 76499f0.
 
-Release 1.3 is not signed off. Its first complete layout, run r22 on the work
-tree, met every release goal and own-check bar below. The block's stages ran
-at 20ed48f, whose trim route still held minimum-area patches shortened, and the
-ECO and the column with the flow of 056ecd0 and the constraints of 654d2ed;
-later commits only gather repeated commands into procs. The sign-off command
-passed every check of the start block and of the ECO'd block but one of the
-specification's goals: utilization is 52.10% against the locked band of 53 to
-55%. The re-spin takes 49,000 um2 of clock cells out of an outline that was
-fixed at RTL freeze at 54.04%, and no cell is added to fill it, so the item is
-open in `signoff/pending` (with the own outline check for the same cause), and
-a sign-off run with `--release` fails on it. The column passed 29 checks in
-r22 and is open only on its level check, which reads the ECO level's OPEN
-report. Not run yet: the clean `make signoff RELEASE=1` from a fresh
-checkout, and the kit's extra DRC rules on the ECO'd GDS. Density is not
-checked by the sign-off DRC.
+Release 1.3 is not signed off. Run r23 built it from a clean checkout of
+4008a7b with `make signoff RELEASE=1` in 1 h 28 min, and gave the same figures
+as the first complete layout, run r22. Every release goal and own-check bar
+below is met, and the sign-off command passed every check of the three levels
+but one of the project's own goals: utilization is 52.10% against the band of
+53 to 55% that `signoff/block/layout.toml` holds the final layout to. The
+re-spin takes 49,000 um2 of clock cells out of an outline that was fixed at RTL
+freeze at 54.04%, and no cell is added to fill it, so the item is open in
+`signoff/pending` (with the own outline check for the same cause). With
+`--release` an open item fails, so the start block and the ECO'd block fail on
+it, and the column fails its level check on the ECO level's report.
+
+Run on their own on the same layout (run r23): the kit's extra DRC rules on the
+ECO'd block's GDS (not finished at this commit), its density rules, which fail because the
+block carries no fill, and the kit's antenna deck without the credit for
+drivers' diffusion on the column's GDS, which marks one SRAM gate on a tie net
+at a ratio of 200.5 against 200.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
 `signoff/cranesbill_mis_eco.toml`); release 1.2 from run r19, release 1.3 from
-run r22:
+runs r22 and r23 (equal figures):
 
-| target | specification or release goal | release 1.2 (ECO'd, r19) | release 1.3 start (r22) | release 1.3 ECO'd (r22) |
+| target | specification or release goal | release 1.2 (ECO'd, r19) | release 1.3 start (r23) | release 1.3 ECO'd (r23) |
 |---|---|---|---|---|
 | bench, twelve runs bit-exact against the model | pass | pass (ECO cases) | pass (release 1.1 cases) | pass (ECO cases, 0x1330) |
 | `ID` at ring address 0x07 | 0x1330 in release 1.3 | 0x1230 | 0x0000 (unlisted) | 0x1330 (bench) |
@@ -71,9 +73,9 @@ run r22:
 | scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass |
 | Liberty models within 5% of the routed block (own check) | slow, typical, fast | 1,263 arcs, worst 0.46% | 1,263 arcs, worst 0.09% | 1,263 arcs, worst 0.09% |
 | committed views equal a fresh build | LEF, Liberty, SDC, pin order | 7 of 7 | not compared | 7 of 7 |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 32 passed | FAIL on the utilization goal, 28 passed | OPEN on the utilization goal, 30 passed, frozen and the release goals included |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 32 passed | r22: FAIL on the utilization goal, 28 passed; r23 with `--release`: FAIL on it, 29 passed | r22: OPEN on the utilization goal, 30 passed; r23 with `--release`: FAIL on it, 31 passed, frozen and the release goals included |
 
-ECO figures, from the ECO level's frozen check and the ECO stages (r22):
+ECO figures, from the ECO level's frozen check and the ECO stages (r22 and r23):
 
 | figure | goal, from the netlist stage's list | measured |
 |---|---|---|
@@ -85,9 +87,9 @@ ECO figures, from the ECO level's frozen check and the ECO stages (r22):
 | wiring of every other net | as in the start | 59,407 nets equal |
 | router and antenna violations of the changed nets | 0 | 0 and 0 |
 
-Column, `cranesbill_mis_column`, on the ECO'd block (r22):
+Column, `cranesbill_mis_column`, on the ECO'd block (r22 and r23):
 
-| target | specification or release goal | release 1.2 (r19) | release 1.3 (r22) |
+| target | specification or release goal | release 1.2 (r19) | release 1.3 (r23) |
 |---|---|---|---|
 | column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1230 | pass, `ID` 0x1330 from every instance |
 | latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
@@ -100,10 +102,11 @@ Column, `cranesbill_mis_column`, on the ECO'd block (r22):
 | static IR drop, column and block added | at most 3% per rail | 0.17% + 0.12% | 0.15% + 0.08% |
 | power on the workload | | 449.3 mW | 382.1 mW |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 31 passed | OPEN, 29 passed; levels open on the ECO level's OPEN report |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 31 passed | r22: OPEN, 29 passed, levels open on the ECO level's report; r23 with `--release`: FAIL, 30 passed, levels failed on the ECO level's report |
 
 The run records are in `runs/` (r20 the release 1.2 baseline, r21 the first
-tree, r22 the first complete layout), and open items in `signoff/pending`.
+tree, r22 the first complete layout, r23 the clean release run), and open items
+in `signoff/pending`.
 
 ## Building and testing
 
@@ -139,7 +142,8 @@ ECO'd block's views and GDS, runs the sign-off command on it and the column's
 flat timing (`make check-column-timing`, with the release's 0.35 ns bar on
 the column's `clk` skew at slow), and fails where any part fails. Release 1.2's
 run r19 took 56 min for the start's build and 52 min 30 s for the rest on 8
-cores; release 1.3 has not been run in one piece yet.
+cores; release 1.3's run r23 took 1 h 28 min in one piece from a clean
+checkout.
 `make signoff RELEASE=1` gives the sign-off command `--release`, which allows
 nothing open.
 
