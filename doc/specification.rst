@@ -2027,7 +2027,9 @@ changes cells in the following order.
    buffers, the hold buffers, the clock cells and every cell on a path within
    the margin are kept, because the resizer's power recovery also takes paths
    below its margin.
-#. Hold repair again, as in step 3, and legalization.
+#. Setup repair again, as in step 2, because the power recovery still took
+   the worst path from +0.244 to +0.163 ns in runs r21 and r22. Then hold
+   repair again, as in step 3, and legalization.
 #. A global route of this placement. On its parasitics, design repair runs
    again, every macro input still above 70% of its slew limit gets a buffer,
    and hold is repaired again.

@@ -123,9 +123,8 @@ the placed block and on the synthesized netlist of the patched RTL (`make
 eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
-reads the copy. On a clean clone of b745da4 with an empty HOME and the lock
-beside it, it took 16 min beside a layout run on the same machine, and it
-passed on 30b6fba as well (9 min 24 s on 30b6fba beside a column sign-off run).
+reads the copy. On a clean clone of 86453e3 with an empty HOME and the lock
+beside it, `.ci/run` passed in 7 min 44 s, beside a DRC run on two cores.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
