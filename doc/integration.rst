@@ -559,7 +559,7 @@ Not checked
 * The sign-off DRC does not check density, and DRC and LVS treat the five SRAM
   macros as black boxes. The kit's extra DRC rules, which the sign-off command
   leaves out of a release over 10,000 cells, were run on their own on the ECO'd
-  block's GDS of release 1.3 (run r23), which had not finished at this commit.
+  block's GDS of release 1.3 (run r23) and found nothing.
 * The block is delivered without fill. The kit's density rules, run on its own
   on the ECO'd block's GDS in run r23, fail every minimum: Activ 24.9%, Metal1
   to Metal5 19.8, 7.6, 8.7, 10.7 and 4.9% against 35%, and TopMetal1 5.7%

@@ -79,14 +79,18 @@ within 4 ps. ``ring_clk`` has 0.435 ns of skew at slow over the column.
 Checks run on their own
 -----------------------
 
-These ran on the GDS of run r22, which has the same layout as r23's.
+These ran on the GDS of run r22. The ECO'd block's DEF of r23 is byte-identical
+to r22's, so they hold for r23's layout.
 
 The kit's full rule set without density (``run_drc.py --mp=2 --no_density``)
-on the ECO'd block's GDS as the sign-off DRC checked it:
+on the ECO'd block's GDS as the sign-off DRC checked it, 2 h 33 min, most of it
+the extra rules on one core:
 
 .. code-block:: text
 
-   not finished at this commit
+   Number of DRC errors for maximum rule set: 0
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+   Total DRC Run time: 9191.13 seconds (including execution, analysis, and reporting)
 
 Density (``run_drc.py --density_only``) on the same GDS fails every minimum,
 because the block carries no metal or active fill:

@@ -43,11 +43,11 @@ freeze at 54.04%, and no cell is added to fill it, so the item is open in
 `--release` an open item fails, so the start block and the ECO'd block fail on
 it, and the column fails its level check on the ECO level's report.
 
-Run on their own on the same layout (run r23): the kit's extra DRC rules on the
-ECO'd block's GDS (not finished at this commit), its density rules, which fail because the
-block carries no fill, and the kit's antenna deck without the credit for
-drivers' diffusion on the column's GDS, which marks one SRAM gate on a tie net
-at a ratio of 200.5 against 200.
+Run on their own on the same layout (run r23): the kit's whole DRC rule set with
+the extra rules on the ECO'd block's GDS, which found nothing; its density
+rules, which fail because the block carries no fill; and the kit's antenna deck
+without the credit for drivers' diffusion on the column's GDS, which marks one
+SRAM gate on a tie net at a ratio of 200.5 against 200.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
 `signoff/cranesbill_mis_eco.toml`); release 1.2 from run r19, release 1.3 from
