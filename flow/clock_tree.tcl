@@ -38,6 +38,18 @@ proc region_of {x y} {
 }
 set regions {north_west south_west centre east}
 
+proc pin_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
 # sinks of clk
 # Flops and clock gates go to the tap of their region. The macro clock pins are taken off
 # until the leaves exist, because the tree builder would give the macros a tree of their own.
@@ -55,35 +67,16 @@ foreach iterm [$clock_net getITerms] {
 }
 foreach region $regions {
   if {![dict exists $sinks $region]} { error "no clk sinks in the $region region" }
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [dict get $sinks $region] {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength [dict get $sinks $region]]
-  dict set taps $region [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  puts [format "%-10s %5d sinks, tap at %.1f %.1f" $region $count \
-    [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+  lassign [pin_centroid [dict get $sinks $region]] x y
+  dict set taps $region [list $x $y]
+  puts [format "%-10s %5d sinks, tap at %.1f %.1f" $region [llength [dict get $sinks $region]] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # buffer placement
 # Each tree buffer goes on the nearest free site of a row and is fixed there. Detailed
 # placement moves the logic out of its way later.
 set tree_buffers {}
-proc pin_centroid {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $iterms]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 proc place_buffer {name master x y} {
   global block tree_buffers
   set width [$master getWidth]
@@ -272,17 +265,12 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL" || $net in $gated_nets} continue
   set loads {}
-  set sum_x 0
-  set sum_y 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend loads $iterm
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {[llength $loads] == 0} continue
-  set drive [place_buffer "[$inst getName]_drive" $drive_master [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+  lassign [pin_centroid $loads] x y
+  set drive [place_buffer "[$inst getName]_drive" $drive_master $x $y]
   set driven [odb::dbNet_create $block "[$inst getName]_drive"]
   $driven setSigType CLOCK
   foreach iterm $loads {
