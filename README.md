@@ -10,8 +10,8 @@ SRAMs, placed four times in a column on the SoC.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed ECO'd block of release 1.3's run r22 on the
-2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
+The picture is the routed ECO'd block of release 1.3's run r22 (run r23's DEF
+is byte-identical) on the 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip. The column of four,
 `cranesbill_mis_column`, is pictured in the specification, section "Column of
@@ -33,7 +33,9 @@ release 1.1 is commit 76499f0.
 
 Release 1.3 is not signed off. Run r23 built it from a clean checkout of
 4008a7b with `make signoff RELEASE=1` in 1 h 28 min, and gave the same figures
-as the first complete layout, run r22. Every release goal and own-check bar
+as the first complete layout, run r22. Later commits change only documents and
+the clock tree script's centroid loops, whose stage gives the same database
+(md5) on r23's placement. Every release goal and own-check bar
 below is met, and the sign-off command passed every check of the three levels
 but one of the project's own goals: utilization is 52.10% against the band of
 53 to 55% that `signoff/block/layout.toml` holds the final layout to. The
