@@ -14,8 +14,11 @@ from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, layout_areas,
 def body():
     parser = argparse.ArgumentParser(description="utilization and outline ratio of the layout")
     parser.add_argument("--odb", default=os.path.join(PROJECT, "build/final/cranesbill_mis.odb"))
-    parser.add_argument("--final", action="store_true", help="hold utilization to its target")
-    parser.add_argument("--utilization", type=float, default=54.0, help="target, percent")
+    # The die is sized at RTL freeze so that the final layout fills 54% of the core, within
+    # one point, and is not changed afterwards. A later layout of the fixed die is held to
+    # the ceiling only: it must still fit the outline, and no cell is added to reach a size.
+    parser.add_argument("--final", action="store_true", help="hold utilization to its ceiling")
+    parser.add_argument("--utilization", type=float, default=54.0, help="percent that sized the outline")
     parser.add_argument("--utilization-margin", type=float, default=1.0, help="percentage points")
     parser.add_argument("--ratio", type=float, default=2.0, help="die width over die height")
     parser.add_argument("--ratio-margin", type=float, default=0.1, help="percent of the ratio")
@@ -47,6 +50,7 @@ def body():
     left_out, unplaced = areas["left_out"], areas["unplaced"]
     utilization = areas["utilization"]
     ratio = die_width / die_height
+    ceiling = args.utilization + args.utilization_margin
     ratio_error = 100.0 * abs(ratio - args.ratio) / args.ratio
 
     REPORT.add("| figure | value | target |", "|---|---|---|",
@@ -55,8 +59,8 @@ def body():
                f"| standard cells | {cells}, {cell_area:.0f} um2 | |",
                f"| macros | {macros}, {macro_area:.0f} um2 | |",
                f"| fill, decap and tap cells left out | {left_out} | |",
-               f"| utilization | {utilization:.2f}% | {args.utilization:.0f}% within {args.utilization_margin} "
-               f"points{'' if args.final else ', reported only'} |",
+               f"| utilization | {utilization:.2f}% | at most {ceiling:.1f}% ({args.utilization:.0f}% within "
+               f"{args.utilization_margin} points at RTL freeze){'' if args.final else ', reported only'} |",
                f"| width over height | {ratio:.4f} | {args.ratio} within {args.ratio_margin}% |")
 
     misses = []
@@ -64,9 +68,9 @@ def body():
         misses.append(f"{unplaced} instances are not placed")
     if ratio_error > args.ratio_margin:
         misses.append(f"width over height {ratio:.4f} is {ratio_error:.2f}% from {args.ratio}")
-    if args.final and abs(utilization - args.utilization) > args.utilization_margin:
+    if args.final and utilization > ceiling:
         misses.append(f"utilization {utilization:.2f}% is more than {args.utilization_margin} points "
-                      f"from {args.utilization}%")
+                      f"above the {args.utilization}% that sized the outline")
     summary = f"utilization {utilization:.2f}%, die {die_width:.2f} x {die_height:.2f} um, ratio {ratio:.4f}"
     if misses:
         REPORT.add("", "misses:", *("  " + miss for miss in misses))
