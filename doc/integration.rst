@@ -437,7 +437,7 @@ Its pins, views and port budgets keep their form, but the new tree moves the
 block's mean clock insertion from an ideal edge at its pin to 1.711 ns at slow
 and 0.737 ns at fast for ``clk`` (0.884 and 0.402 ns for ``ring_clk``), against
 1.665 and 0.755 ns (0.904 and 0.427 ns) in release 1.2, so the hand-off SDCs and
-the Liberty models of release 1.3 must be used together. In runs r22 and r23 the own
+the Liberty models of release 1.3 must be used together. In runs r22 to r24 the own
 clock check gave an insertion of 1.845, 1.204 and 0.833 ns and a skew of 0.260,
 0.165 and 0.110 ns at the slow, typical and fast corners, and the column's flat
 timing a ``clk`` insertion of 2.472 ns and a skew of 0.286 ns at slow over every

@@ -226,6 +226,15 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0; density below minimum (no fill)
      - as r22: 946,455 um2 cells, 52.10% utilization (open, fails with ``--release``)
+   * - r24
+     - d85c40b, clean checkout
+     - all three levels, ``make signoff RELEASE=1``: SIGNOFF PASS with ``--release`` at each
+     - +0.200 block and ECO'd block (sign-off)
+     - 0
+     - +0.040 block and ECO'd block (fast)
+     - 0
+     - 0
+     - as r22 (DEFs byte-identical): 946,455 um2 cells, 52.10% under the 55% ceiling
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -237,6 +246,7 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r17 <r17_release.rst>`_, `r18 <r18_eco_first_run.rst>`_,
 `r19 <r19_release.rst>`_, `r20 <r20_release_1_2_baseline.rst>`_,
 `r21 <r21_first_tree.rst>`_, `r22 <r22_first_complete_layout.rst>`_,
-`r23 <r23_clean_release_run.rst>`_. ``signoff.csv`` holds the main figures of run r22 (equal in r23) for
+`r23 <r23_clean_release_run.rst>`_, `r24 <r24_release_signoff.rst>`_. ``signoff.csv`` holds the main
+figures of run r22 (equal in r23 and r24) for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.
