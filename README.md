@@ -129,8 +129,8 @@ the placed block and on the synthesized netlist of the patched RTL (`make
 eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
-reads the copy. On a clean clone of 86453e3 with an empty HOME and the lock
-beside it, `.ci/run` passed in 7 min 44 s, beside a DRC run on two cores.
+reads the copy. On a clean clone of 4fb4a1a with an empty HOME and the lock
+beside it, `.ci/run` passed in 8 min 47 s.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
