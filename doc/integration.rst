@@ -559,9 +559,10 @@ Not checked
 * The sign-off DRC does not check density, and DRC and LVS treat the five SRAM
   macros as black boxes. The kit's extra DRC rules, which the sign-off command
   leaves out of a release over 10,000 cells, were run on their own on the ECO'd
-  block's GDS of release 1.3 (run r23) and found nothing.
+  block's GDS of release 1.3 (run r22's GDS, recorded in run r23; the DEFs of
+  runs r23 and r24 are byte-identical to it) and found nothing.
 * The block is delivered without fill. The kit's density rules, run on its own
-  on the ECO'd block's GDS in run r23, fail every minimum: Activ 24.9%, Metal1
+  on the same GDS, fail every minimum: Activ 24.9%, Metal1
   to Metal5 19.8, 7.6, 8.7, 10.7 and 4.9% against 35%, and TopMetal1 5.7%
   against 25%. Fill must be added over the block before the SoC passes them.
 * At the column level, DRC and LVS treat each instance as a black box, checked
@@ -571,8 +572,8 @@ Not checked
 * The LEF abstract was used in the column's route and antenna check, which
   found no violation with the LEF's antenna areas. The areas take no credit for
   diodes. The kit's antenna deck, with the credit that it gives to a driver's
-  diffusion taken out, was run on the column's GDS with the blocks merged in
-  (run r23). It marks one gate inside the stage 1 period buffer's SRAM, on the
+  diffusion taken out, was run on run r22's column GDS with the blocks merged
+  in (recorded in run r23). It marks one gate inside the stage 1 period buffer's SRAM, on the
   tie net of a BIST input, at a ratio of 200.5 against 200, which the kit's own
   deck passes because the tie cell's diffusion protects it.
 * The column bench runs on the RTL and, in the sign-off gate-level check, on
