@@ -38,8 +38,9 @@ FLOORPLAN_DB := $(FLOW_DIR)/2_1_floorplan.odb
 SCAN_DB := $(FLOW_DIR)/2_2_scan.odb
 GRID_DB := $(FLOW_DIR)/2_3_grid.odb
 GLOBAL_PLACE_DB := $(FLOW_DIR)/3_1_global_place.odb
-CHAINS_DB := $(FLOW_DIR)/3_2_chains.odb
-PLACE_DB := $(FLOW_DIR)/3_3_place.odb
+SPARES_DB := $(FLOW_DIR)/3_2_spares.odb
+CHAINS_DB := $(FLOW_DIR)/3_3_chains.odb
+PLACE_DB := $(FLOW_DIR)/3_4_place.odb
 CLOCK_TREE_DB := $(FLOW_DIR)/4_1_clock_tree.odb
 REPAIR_DB := $(FLOW_DIR)/4_2_repair.odb
 GLOBAL_ROUTE_DB := $(FLOW_DIR)/5_1_global_route.odb
@@ -53,7 +54,7 @@ export SYNTH_DB
 # Each stage runs again only when the content of its inputs or the flow settings differ from
 # the last successful run's, recorded as a hash in its stamp. Dates are never compared.
 SETTINGS := $(foreach name,DIE_WIDTH DIE_HEIGHT CORE_MARGIN MACRO_HALO PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST \
-	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY CLOCK_MACRO_LEAD CLOCK_TARGET_SHARE CLOCK_TRIM_LIMIT SETUP_MARGIN HOLD_MARGIN DOWNSIZE_MARGIN NUM_CORES,$(name)=$($(name)))
+	MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SPARE_PITCH CLOCK_MACRO_LEAD CLOCK_TARGET_SHARE CLOCK_TRIM_LIMIT SETUP_MARGIN HOLD_MARGIN DOWNSIZE_MARGIN NUM_CORES,$(name)=$($(name)))
 # $(call stage_in,folder,label,name,inputs,outputs,command,settings): the stamp, log and run
 # time go to the folder, and the messages start with the label
 define stage_in
@@ -80,7 +81,7 @@ define openroad_stage
 $(call stage,$(1),$(2) $(5) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
 endef
 
-.PHONY: synth unit-cells floorplan floorplan_stage scan grid global_place scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \
+.PHONY: synth unit-cells floorplan floorplan_stage scan grid global_place spares scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \
 	clock_tree cts repair global_route detail_route clock_trim route final_stage final gds
 
 # synthesis
@@ -115,8 +116,12 @@ grid: scan
 global_place: grid
 	$(call openroad_stage,global_place,flow/global_place.tcl,$(GRID_DB),$(GLOBAL_PLACE_DB))
 
-scan_chains: global_place
-	$(call openroad_stage,scan_chains,flow/scan_chains.tcl,$(GLOBAL_PLACE_DB),$(CHAINS_DB),flow/scan_trace.tcl)
+# spare clusters at fixed places, before the chains that take their flops
+spares: global_place
+	$(call openroad_stage,spares,flow/spares.tcl,$(GLOBAL_PLACE_DB),$(SPARES_DB),flow/scan_trace.tcl)
+
+scan_chains: spares
+	$(call openroad_stage,scan_chains,flow/scan_chains.tcl,$(SPARES_DB),$(CHAINS_DB),flow/scan_trace.tcl)
 
 detail_place: scan_chains
 	$(call openroad_stage,detail_place,flow/detail_place.tcl,$(CHAINS_DB),$(PLACE_DB))

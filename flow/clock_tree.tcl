@@ -74,11 +74,16 @@ foreach region $regions {
 }
 
 # buffer placement
-# Each tree buffer goes on the nearest free site of a row and is fixed there. Detailed
-# placement moves the logic out of its way later.
+# Each tree buffer goes on the nearest free site of a row, clear of the other tree buffers
+# and the spare clusters, and is fixed there. Detailed placement moves the logic out of its
+# way later.
 set tree_buffers {}
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { lappend spare_cells $inst }
+}
 proc place_buffer {name master x y} {
-  global block tree_buffers
+  global block tree_buffers spare_cells
   set width [$master getWidth]
   set best ""
   foreach row [$block getRows] {
@@ -92,11 +97,16 @@ proc place_buffer {name master x y} {
   lassign $best distance row row_x
   set box [$row getBBox]
   set site [[$row getSite] getWidth]
-  foreach other $tree_buffers {
+  set taken {}
+  foreach other [concat $tree_buffers $spare_cells] {
     set other_box [$other getBBox]
     if {[$other_box yMin] != [$box yMin]} continue
-    if {$row_x < [$other_box xMax] && [$other_box xMin] < $row_x + $width} {
-      set row_x [expr {[$other_box xMax] + $site}]
+    lappend taken [list [$other_box xMin] [$other_box xMax]]
+  }
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span other_low other_high
+    if {$row_x < $other_high && $other_low < $row_x + $width} {
+      set row_x [expr {$other_high + $site}]
     }
   }
   set inst [odb::dbInst_create $block $master ${name}_buffer]

@@ -44,6 +44,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+# spare clusters: at most one pitch apart, about 80 clusters of 16 cells over the free core
+export SPARE_PITCH = 165
 
 # clock tree: lead of the macro clock pins over the flops
 export CLOCK_MACRO_LEAD = 0.15

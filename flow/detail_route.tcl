@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 load_clocked_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-$::env(MAX_ROUTING_LAYER)
+set_route_layers
 if {![grt::have_routes]} { error "$::env(PREVIOUS_DB) has no global route" }
 
 # detailed route

@@ -5,6 +5,40 @@ set block [ord::get_db_block]
 
 set_route_layers
 
+# spare outputs
+# Every open output of a spare cell gets a Metal2 obstruction over its pin shapes, so that
+# no start net runs Metal2 across it and a metal ECO can still reach it with every other
+# net held.
+proc placed_box {inst box} {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]] }
+    MX { return [list [expr {$x + $x1}] [expr {$y + $height - $y2}] [expr {$x + $x2}] [expr {$y + $height - $y1}]] }
+    MY { return [list [expr {$x + $width - $x2}] [expr {$y + $y1}] [expr {$x + $width - $x1}] [expr {$y + $y2}]] }
+    R180 { return [list [expr {$x + $width - $x2}] [expr {$y + $height - $y2}] [expr {$x + $width - $x1}] [expr {$y + $height - $y1}]] }
+  }
+  error "[$inst getName] has orientation [$inst getOrient]"
+}
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+set obstructed 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        odb::dbObstruction_create $block $metal2 {*}[placed_box $inst $box]
+      }
+    }
+    incr obstructed
+  }
+}
+if {$obstructed == 0} { error "no open spare output found" }
+puts "spare outputs under a Metal2 obstruction: $obstructed"
+
 # global route
 # The route is written even when it overflows, so that its congestion can be read, and the
 # stage fails after that. Every overflowing gcell is a marker in the congestion report.
