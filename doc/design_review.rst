@@ -507,3 +507,88 @@ one changed endpoint behind the same decode and no flop, that the skew at
 typical and fast scales with the skew at slow (0.376 and 0.264 ns against
 0.555 ns in run r19), and that CI stops at global placement, which the re-spin
 does not change.
+
+Spare cells and a metal-only ECO (release 1.4)
+----------------------------------------------
+
+The plan of release 1.4 was reviewed for faults before the spare cells and the
+metal-only ECO were built, against the project as built in release 1.3. Four
+faults were found, three of them serious, and the plan was corrected. The fixes
+are described in the *Cranesbill-MIS specification*, sections "Spare cells
+(release 1.4)" and "Metal-only ECO (release 1.4)".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The plan tied the clock and reset of each of the 76 spare flops low.
+       The constraint check at the end of detailed placement then reports 76
+       unclocked register pins and stops the flow, so CI fails at its first
+       landing. The tree scripts stop on a register clock pin without an
+       arrival, and the floorplan and scan checks find 76 flops on no chain
+       at both block levels.
+     - serious
+     - The spare flop is an ordinary scan flop in the base layers. Its clock
+       pin is on the clock of the flops around it and becomes a leaf sink of
+       the tree, its reset is that domain's synchronized reset, its data input
+       is tied low, and the scan stage stitches it into a chain of its domain.
+       The clusters are therefore made before the chains are stitched. An ECO
+       rewires only the flop's data input and output.
+     - CI's flow and early checks on the placed database, the clock tree
+       stage, and the scan shift simulation at both block levels, in run
+       record r25 and the clean release run
+   * - S2
+     - The ECO route removes and routes again the whole wire of each changed
+       net. In release 1.3, 62 of the 128 changed nets were start nets reused
+       as cone inputs, and Metal5 carries signal wiring in the east strip
+       (4.9% of the die in run r23, about 2.8% of it the SRAM stripes). A
+       changed net with a Metal5 run comes back below Metal5, and the held
+       Via4 and Metal5 fail the frozen check and the mask list.
+     - serious
+     - The netlist stage lists the changed nets that have Via4 or Metal5
+       wiring in the start. The route keeps those segments held and cuts or
+       extends only the wiring below Metal5. Where that cannot be done, Via4
+       and Metal5 join the ECO's masks, and the frozen table and the run
+       record give the nets and the reason.
+     - a count of the Via4 and Metal5 shapes of the listed nets before and
+       after the ECO, the frozen check's layers item and the mask list, in
+       run record r25 and the clean release run
+   * - S3
+     - Spare outputs are open, so the start route may run Metal2 over them. An
+       ``sg13g2_nand2_1`` output has about two Metal2 access tracks, and with
+       every other net held, one crossed track can leave it unreachable while
+       no other spare is chosen. Metal2 takes about a fifth of its tracks over
+       the cell area, so among 60 to 80 patch outputs a blocked one is likely.
+     - serious
+     - From the global route on, every open spare output pin lies under a
+       Metal2 routing obstruction. A patch gate is assigned to the nearest
+       free spare of its type at which every pin has a free Metal2 landing,
+       by the test of the ECO placement.
+     - a pin access report of the spare pins on the start database, and the
+       ECO's scratch route without a violation, in run record r25
+   * - S4
+     - The spares were sized for about 47,000 cells, but run r22 placed 59,441
+       without fill and decap. Sixty clusters of 16 are 960 spares, 1.6% of
+       the block, under the plan's own bar of 2%. At the count needed, the
+       spares leave only about 2,650 um2 under the planned cell area goal of
+       965,000 um2 for the repair stages.
+     - minor
+     - With the spares counted among the cells, 2% asks for 1,213 spares, or
+       76 clusters of 16. A pitch of 165 um over the free cell area gives 80
+       clusters. The cell area goal is 970,000 um2: release 1.3's cell area,
+       the spares and about 0.8% for the repair stages.
+     - the own spare check on the start block and the sign-off cell area
+       goal, in run record r25 and the clean release run
+
+The review also found sound one tie cell in each cluster for its 24 loads,
+because design repair and the sign-off fanout check skip constant drivers, that
+the change to 0x1430 touches ``ring_out_data[4]``, ``[5]``, ``[10]`` and
+``[12]``, four cones in the ring domain with more than 20 ns of slack, and that
+the power, clock and utilization goals and the column's skew bar hold with the
+spares in place.
