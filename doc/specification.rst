@@ -1441,7 +1441,7 @@ the same ECO on its own layout, as described in `Clock tree and power recovery
      - reason
    * - function
      - read-only register ``ID`` at ring address 0x07, which reads 0x1230
-       (0x1330 from release 1.3)
+       (0x1330 in release 1.3, 0x1430 in release 1.4)
      - The SoC's software needs the number of range bins per period, which
        equals ``LANES`` (accepted from 48 to 80), and must tell a release 1.2
        block from release 1.1.
@@ -1454,7 +1454,7 @@ ID register
 
 ``ID`` holds the lane count in bits 7:0, the minor release number in bits 11:8
 and the major release number in bits 15:12. At 48 lanes it reads 0x1230 in
-release 1.2 and 0x1330 in release 1.3. It is
+release 1.2, 0x1330 in release 1.3 and 0x1430 in release 1.4. It is
 a constant in ``mis_ring``, which now takes ``LANES`` as a parameter from
 ``cranesbill_mis``, and it is read through the node's read replacement in front
 of the node register, in the ``ring_clk`` domain. Address 0x07 lies outside the
@@ -1465,9 +1465,9 @@ given in the *Cranesbill-MIS interface*, section "Registers".
 
 The RTL change is ``eco/rtl.patch``. It gives ``mis_ring`` the parameter
 ``LANES``, the address ``ADDR_ID`` (8'h07), the constants ``RELEASE_MAJOR`` (1)
-and ``RELEASE_MINOR`` (2 in release 1.2, 3 in release 1.3) and the read case
-``{RELEASE_MAJOR, RELEASE_MINOR, 8'(LANES)}``, and it passes ``LANES`` to
-``u_ring`` in ``cranesbill_mis``. The model and bench changes are
+and ``RELEASE_MINOR`` (2 in release 1.2, 3 in release 1.3, 4 in release 1.4)
+and the read case ``{RELEASE_MAJOR, RELEASE_MINOR, 8'(LANES)}``, and it passes
+``LANES`` to ``u_ring`` in ``cranesbill_mis``. The model and bench changes are
 ``eco/model.patch`` and ``eco/tb.patch``.
 ``make eco-sources`` copies ``rtl/``, ``tb/`` and ``model/`` to ``build/eco``
 and applies the three patches there. The patched model writes the block's cases
@@ -2154,3 +2154,332 @@ floor is gone. The ceiling stays because a layout above it would mean that the
 fixed outline no longer holds the design within one point of the figure that
 sized it. The check fails on run r23's database when the sizing figure is given
 as 50.5%. Releases 1.0 to 1.2, at 54.04%, pass both readings.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.3 has no spare cells, so any change to it after its masks are made
+needs new base layers. Release 1.4 places spare cells in the base layers of the
+start block and replays the ECO of release 1.2 on them as a change in metal only
+(see `Metal-only ECO (release 1.4)`_). The RTL and benches are still release
+1.1's. Release 1.3 is commit d85c40b, which run r24 built and signed off from a
+clean checkout, and it is still built from a checkout of that commit.
+
+The start block of release 1.4 is laid out again from detailed placement on. The
+synthesized netlist, floorplan, pins, power grid and global placement are those
+of release 1.3, and so are the clock tree, repair, route and trim stages. The
+stage ``spares`` (``flow/spares.tcl``) adds the clusters to the globally placed
+database and saves ``build/flow/3_2_spares.odb``. It runs before the scan chains
+are stitched, because the chains take the spare flops. Every spare cell is
+placed FIRM at a fixed grid position, and detailed placement then legalizes the
+logic around the clusters. The fixed buffer sites of the clock tree stage and
+the macro input buffers of the repair stage treat the clusters as obstacles.
+
+Clusters
+~~~~~~~~
+
+Every cluster holds the same 16 cells, 205.0 um2 by the Liberty areas. In the
+instance and net names, K is the cluster's number from 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 26 28
+
+   * - instances
+     - cell
+     - connections in the start block
+     - use
+   * - ``spare_K_nand2_0``, ``spare_K_nand2_1``
+     - ``sg13g2_nand2_1``
+     - inputs on ``spare_K_low``, output open
+     - general logic
+   * - ``spare_K_nor2_0``, ``spare_K_nor2_1``
+     - ``sg13g2_nor2_1``
+     - inputs on ``spare_K_low``, output open
+     - general logic
+   * - ``spare_K_inv_0``, ``spare_K_inv_1``
+     - ``sg13g2_inv_1``
+     - input on ``spare_K_low``, output open
+     - general logic
+   * - ``spare_K_a21oi``
+     - ``sg13g2_a21oi_1``
+     - inputs on ``spare_K_low``, output open
+     - an AND into a NOR in one cell
+   * - ``spare_K_o21ai``
+     - ``sg13g2_o21ai_1``
+     - inputs on ``spare_K_low``, output open
+     - an OR into a NAND in one cell
+   * - ``spare_K_mux2``
+     - ``sg13g2_mux2_1``
+     - inputs on ``spare_K_low``, output open
+     - a select, such as a bit of a read multiplexer
+   * - ``spare_K_xor2``
+     - ``sg13g2_xor2_1``
+     - inputs on ``spare_K_low``, output open
+     - a compare or an inversion under control
+   * - ``spare_K_buf``
+     - ``sg13g2_buf_4``
+     - input on ``spare_K_low``, output open
+     - drive on a long ECO net
+   * - ``spare_K_delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - input on ``spare_K_low``, output open
+     - hold repair on an ECO path
+   * - ``spare_K_flop``
+     - ``sg13g2_sdfrbpq_1``
+     - see `Spare flop`_
+     - a register, in a scan chain
+   * - ``spare_K_diode``
+     - ``sg13g2_antennanp``
+     - pin A open
+     - antenna repair of an ECO net
+   * - ``spare_K_tielo``
+     - ``sg13g2_tielo``
+     - drives ``spare_K_low``
+     - tie source of the cluster
+   * - ``spare_K_tiehi``
+     - ``sg13g2_tiehi``
+     - output open
+     - a constant 1 for an ECO
+
+The gates cover small changes of decode and data path logic with one cell per
+function where possible, so that a patch draws on few clusters. The two-input
+gates and inverters are the most common cells of a mapped patch, and each
+cluster has two of them. The buffer drives an ECO net that runs to a spare up
+to a pitch away, and the delay cell mends a hold miss that a change can bring.
+A changed net can break the antenna rule after its new route, and the ECO may
+add no cell, so each cluster carries a diode.
+
+Every instance except the flop is dont_touch, and so is the net
+``spare_K_low``. Tie repair in detailed placement would otherwise give each tie
+load a tie cell of its own, and the repair stages would size or buffer the
+spares. The flop is left free, because the tree builder stops on a dont_touch
+sink.
+
+Ties
+~~~~
+
+Every gate input of a cluster and the data input of its flop are tied low to
+the cluster's ``sg13g2_tielo``, through the net ``spare_K_low``. The tie net has
+24 loads, above the kit's fanout limit of 8. Design repair and the sign-off
+fanout check skip constant drivers, so the net stands as it is. Tied inputs keep
+every spare output at a defined level and draw no crossing current. The outputs
+are left open, with no net, so that an ECO connects them without cutting a start
+wire. The ``sg13g2_tiehi`` output is open as well. It is the constant 1 of an
+ECO, while ``spare_K_low`` gives the constant 0.
+
+Spare flop
+~~~~~~~~~~
+
+The spare flop is the scan flop of the chains, ``sg13g2_sdfrbpq_1``, and is an
+ordinary scan flop in the base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - pin
+     - connection
+   * - ``CLK``
+     - the clock that most flops around the cluster take (``clk`` or
+       ``ring_clk``), a leaf sink of that clock's tree after the tree stage
+   * - ``RESET_B``
+     - the synchronized reset of the same domain
+   * - ``D``
+     - ``spare_K_low``
+   * - ``SCE``
+     - ``scan_en``
+   * - ``SCD``, ``Q``
+     - stitched into a chain of its domain by the scan chain stage, with
+       ``Q`` on the net ``spare_K_q``
+
+A flop with a tied clock and reset would be an unclocked register to the
+constraint check at the end of detailed placement, which stops the flow on it,
+to the tree scripts, which stop on a sink without an arrival, and to the
+floorplan and scan checks, which find a flop on no chain. The spare flop is
+therefore clocked, reset and scanned like the flops around it, and shifts with
+its chain. In functional mode it holds 0. An ECO that uses it rewires only its
+data input and its output.
+
+Count and pitch
+~~~~~~~~~~~~~~~
+
+The spares must be at least 2% of the start block's standard cells by count,
+with fill and decap left out and the spares counted among the cells, and every
+logic cell must lie within 200 um of a cluster (Manhattan, centre to centre).
+The project's own spare check measures both on the start block and lists the
+clusters.
+
+Run r22 placed 59,441 standard cells without fill and decap. A count s of
+spares with s = 0.02 (59,441 + s) gives 1,213 spares, or 76 clusters of 16.
+The free standard-cell area is the middle band between the macro rows, about
+1,466 x 820 um, and the eastern strip, about 794 x 1,115 um, about 2.09 mm2 in
+all. Spread over it at a square pitch, 76 clusters are 166 um apart, so the
+pitch is set to ``SPARE_PITCH`` = 165 um (``flow/config.mk``).
+
+The stage cuts the core width into columns of at most one pitch, which gives 14
+columns of 161.4 um. In each column it finds the free heights between the macro
+halos and spreads clusters evenly over each, at most one pitch apart. The nine
+columns over the middle band have 819 um of free height and take five clusters
+each, 163.9 um apart. The five columns over the eastern strip have the full
+core height of 1,115.1 um and take seven each, 159.3 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure
+     - value
+   * - clusters
+     - 45 + 35 = 80
+   * - spare cells
+     - 1,280
+   * - share of 59,441 + 1,280 cells
+     - 2.11%
+   * - other cells at which the share falls to 2%
+     - 62,720, or 3,279 more than run r22
+   * - farthest cell from a cluster, half a column plus half a spacing
+     - 80.7 + 81.9 = 162.6 um
+   * - area by Liberty
+     - 16,402 um2
+   * - share of the core (2,519,948 um2)
+     - 0.65 points of utilization
+
+The cell area goal of release 1.4, 970,000 um2, is release 1.3's cell area
+(946,355 um2), the spares, and about 0.8% for the repair stages.
+
+Metal2 blockage over spare outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the global route stage on, every open output pin of a spare gate and of the
+``sg13g2_tiehi`` lies under a Metal2 routing obstruction over its pin shapes,
+so that no start net runs Metal2 across it. The flop's output is on its chain
+and has no obstruction. The ECO routes its changed nets with every other net
+held (see `Metal-only ECO (release 1.4)`_). An ``sg13g2_nand2_1`` output has
+about two Metal2 access tracks, and Metal2 takes about a fifth of its tracks
+over the cell area, so among the 60 to 80 outputs of a patch one that a start
+wire has made unreachable is likely. Inputs need no obstruction, because the
+tie net's own wire lands on every one of them and is routed again when a spare
+is used. The ECO removes the obstruction over each output that it connects.
+
+Metal-only ECO (release 1.4)
+----------------------------
+
+The ECO of release 1.4 is release 1.3's with the minor number 4 in ``ID``
+(0x1430 at 48 lanes). Its changed endpoints are the D pins of
+``u_ring/ring_out_data[4]``, ``[5]``, ``[10]`` and ``[12]``, the 1 bits of
+0x1430, four cones in the ring domain with more than 20 ns of slack. It is made
+in metal only. No cell is added, removed, moved or resized, fill is neither
+taken out nor put back, and no antenna diode is added. The patch is built from
+the spare cells of `Spare cells (release 1.4)`_ and from start gates that the
+change leaves without a load.
+
+Mapping onto spare types
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist stage synthesizes the patched RTL with the block's own settings and
+compares the cones of the two netlists as in release 1.2 (see `Netlist
+change`_). The new cones are then mapped onto the spare gate types alone:
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1`` and ``sg13g2_xor2_1``, with
+``sg13g2_buf_4`` for drive and ``sg13g2_dlygate4sd3_1`` for hold. The patch
+adds no register, so no spare flop is used.
+
+Assignment
+~~~~~~~~~~
+
+Each patch gate is assigned to the nearest free spare of its type, measured from
+the placed pins of its nets. A spare is taken only where every one of its pins
+has a free Metal2 landing apart from its own obstruction, by the test that the
+ECO placement of release 1.2 uses for a free site. Its inputs leave
+``spare_K_low`` for the patch nets, its output joins its patch net, and the
+obstruction over that output is removed.
+
+A start gate that the change leaves without a load stays in place. Its inputs
+are disconnected from their start nets and tied to the ``sg13g2_tielo`` of the
+nearest cluster, and it becomes a spare. Release 1.3's ECO removed such gates
+(39 of them). Release 1.4 keeps them, so the frozen check finds no removed
+cell.
+
+Route and held layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The changed nets are routed in the scratch session of release 1.2, with every
+other net held as special wiring (see `Placement and route`_). They are the
+patch nets, the start nets that gain or lose a pin, and the tie nets of the
+clusters that give up or take in a pin. Via4, Metal5, TopVia1 and TopMetal1 are
+held, so new wiring lies on Metal4 and below.
+
+The ECO route removes and rebuilds the whole wire of a changed net. A changed net
+that has Via4 or Metal5 wiring in the start keeps those segments held, and only
+its wiring below Metal5 is cut or extended. In release 1.3, 62 of the 128
+changed nets were start nets reused as cone inputs, and Metal5 carries signal
+wiring in the eastern strip, so such nets are likely. The netlist stage lists
+them, and the Via4 and Metal5 shapes of the listed nets are counted before and
+after the ECO. Where a changed net's Metal5 wiring cannot be kept, Via4 and
+Metal5 join the ECO's masks, the frozen table holds TopVia1 and TopMetal1 only,
+and the run record gives the nets and the reason.
+
+An antenna violation of a changed net is repaired with a spare
+``sg13g2_antennanp`` or a change of layer below Metal5, never with a new diode.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ``[frozen]`` table of the ECO level starts from the routed start block
+(``build/final/cranesbill_mis.odb``) and keeps the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - kept
+     - meaning
+   * - ports, pins, pin_order, outline
+     - as in release 1.2
+   * - base_layers
+     - the same cells in the same places, fill included
+   * - clock_tree
+     - the tree's cells, their places and its sinks
+   * - layers
+     - the wires, vias and fill of Via4, Metal5, TopVia1 and TopMetal1
+
+The ``except`` list is empty. The spare cells that the ECO uses and the start
+gates that it ties off stay in their places, so nothing is removed. The goals
+are set from the netlist stage's list before the change is applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - figure
+     - goal
+     - derivation
+   * - ``cells_added``
+     - 0
+     - the patch takes spares only
+   * - ``cells_removed``
+     - 0
+     - gates left without a load are tied off and kept
+   * - ``cells_moved``
+     - 0
+     - spares are used where they stand
+   * - ``cells_resized``
+     - 0
+     - each patch gate is mapped onto a spare of its own type
+   * - ``nets_rerouted``
+     - at most the netlist stage's count of changed nets
+     - the patch nets, the start nets that gain or lose a pin and the tie
+       nets that change. A changed net whose new route equals its old one is
+       not counted, so the bound is an upper one.
+
+Mask list
+~~~~~~~~~
+
+The project's own mask check compares the start GDS and the ECO'd GDS layer by
+layer and lists every layer that differs. It fails where a base layer (every
+layer below Metal1, Cont included), TopVia1 or TopMetal1 differs, or where Via4
+or Metal5 differs without the frozen table's reason. The expected list is
+Metal1 to Metal4 and Via1 to Via3, and Via4 and Metal5 only for listed nets that
+have start wiring there. The list is what a later metal ECO orders from the mask
+shop, and the *Cranesbill-MIS integration notes* give it for release 1.4.
