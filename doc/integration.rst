@@ -474,6 +474,8 @@ period.
 
    * - answer
      - instance
+   * - 0x1430
+     - release 1.4, 48 lanes
    * - 0x1330
      - release 1.3, 48 lanes
    * - 0x1230
@@ -486,6 +488,88 @@ period.
 
 A data word of 0 would make an instance in ring reset read like release 1.1.
 The rules are given in the *Cranesbill-MIS interface*, section "Registers".
+
+Spare cells and metal ECOs
+--------------------------
+
+From release 1.4 the block carries spare cells in its base layers, so that a
+late fix can be made in metal only. They stand in 80 clusters of 16 cells on a
+grid of about 165 um over the standard-cell area, and every logic cell lies
+within about 163 um of a cluster. Each cluster holds the cells below
+(*Cranesbill-MIS specification*, section "Spare cells (release 1.4)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cell
+     - count
+     - use in an ECO
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - general logic
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     - general logic
+   * - ``sg13g2_buf_4``
+     - 1
+     - drive on a long net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold repair
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a register, clocked, reset and scanned in its domain
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna repair
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - the constants 0 and 1
+
+The cells of cluster K are named ``spare_K_nand2_0``, ``spare_K_mux2``,
+``spare_K_flop`` and so on, and the cluster's ``sg13g2_tielo`` drives the net
+``spare_K_low``, on which every gate input and the flop's data input are tied.
+A spare gate is free while its output has no net. The start gates that the
+release 1.4 ECO left without a load are tied to the nearest ``spare_K_low`` in
+the same way and serve as spares too. They are listed in the report of the
+ECO's netlist stage. The spare flop is clocked by the clock that most flops
+around its cluster take, reset by that domain's synchronized reset and stitched
+into one of its chains. An ECO that needs a register takes a cluster whose flop
+is in the right domain, and rewires only the flop's data input and output. Its
+output stays on the chain as well, so the chains keep their length and order.
+
+Every open spare output lies under a Metal2 routing obstruction in the block's
+database, which keeps start wires off it. The obstruction is a routing blockage,
+not a mask shape. An ECO removes it over each output that it connects and leaves
+the others, so that the next ECO still finds them reachable. An ECO routes only
+its changed nets, with every other net held, as the block's own ECO route does.
+
+A metal ECO keeps the following.
+
+* Every cell and fill cell in its place and size, so no cell is added, removed,
+  moved or resized. An antenna is repaired with a spare diode or a change of
+  layer.
+* The ports, pins, pin order and outline, so the LEF abstract and the SoC's
+  floorplan stay as they are.
+* The clock tree.
+* Via4, Metal5, TopVia1 and TopMetal1, which hold the power grid and the
+  block's supply pins. A changed net with Via4 or Metal5 wiring in the start
+  keeps that wiring, and only its wiring below Metal5 changes.
+
+The ECO level's sign-off run checks these with its frozen table against the
+start database, and the project's own mask check compares the start and the
+ECO'd GDS layer by layer. It lists the layers that differ and fails where a base
+layer, TopVia1 or TopMetal1 differs, or Via4 or Metal5 without a reason given
+in the frozen table. The layers that it lists are the masks that the ECO orders.
+The Liberty models and the hand-off SDCs must be taken again from the ECO'd
+layout, because the changed nets can move arcs through the changed logic.
+
+The mask list of release 1.4's ECO is added to this section from the mask
+check's report on the clean release run, with the run that gave it. Until then
+the specification's expectation stands: Metal1 to Metal4 and Via1 to Via3, and
+Via4 and Metal5 only for listed nets with start wiring there.
 
 Scan
 ----
