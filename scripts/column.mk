@@ -10,3 +10,10 @@ column: eco-sources
 
 column-case:
 	python3 model/make_column_case.py
+
+# the column's port budgets, taken again from the committed hand-off SDC of the ECO'd block
+.PHONY: column-budgets
+column-budgets:
+	$(PYTHON_EXE) scripts/column_budgets.py --handoff views/cranesbill_mis_func.sdc \
+	  --sdc constraints/cranesbill_mis_column_flow.sdc constraints/cranesbill_mis_column_func.sdc constraints/cranesbill_mis_column_shift.sdc \
+	  --entries signoff/column/timing.toml
