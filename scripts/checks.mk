@@ -70,3 +70,25 @@ check-model:
 check-model-scaled:
 	$(PYTHON_EXE) scripts/model_accuracy.py --views $(MODEL_VIEWS) --load $(MODEL_LOAD) --corners typ \
 	  --typ-liberty $(TYP_LIB_FILES) --scaled-arc '$(MODEL_SCALED_ARC)'
+
+# spare clusters of the start block: cluster contents, spare share and distance to a cluster
+SPARE_FLAGS ?= --min-share 2.0 --max-distance 200
+
+.PHONY: check-spares check-masks
+
+check-spares:
+	$(OPENROAD_EXE) -python -no_init -no_splash -exit scripts/spares.py --odb $(CHECK_DB) $(SPARE_FLAGS) --out $(CHECK_DIR)
+
+# layers that the ECO changed, start GDS against ECO'd GDS
+# Via4 and Metal5 may change only when MASK_ALLOW names them and MASK_REASON gives the
+# frozen table's reason.
+MASK_START_GDS ?= build/final/$(DESIGN_NAME).gds
+MASK_ECO_GDS ?= build/eco/final/$(DESIGN_NAME).gds
+MASK_DIR ?= build/eco/checks
+MASK_ALLOW ?=
+MASK_REASON ?=
+
+check-masks:
+	$(PYTHON_EXE) scripts/mask_list.py --start $(MASK_START_GDS) --eco $(MASK_ECO_GDS) \
+	  $(foreach layer,$(MASK_ALLOW),--allow $(layer)) $(if $(MASK_REASON),--reason '$(MASK_REASON)') \
+	  --threads $(NUM_CORES) --out $(MASK_DIR)
