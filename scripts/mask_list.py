@@ -159,31 +159,24 @@ def body():
     REPORT.add(f"changed masks: {listing}")
 
     # the list for the integration notes
+    headings = ("mask", "layer", "GDS", "polygons", "area (um2)", "texts")
+    table = [(mask, name, gds, str(polygons), f"{area:.3f}", str(texts))
+             for mask, name, gds, polygons, area, texts in changed]
+    widths = [max(len(cell) for cell in column) for column in zip(headings, *table)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, headings, rule, *table, rule] if table else ["No layer differs between the two GDS files."]
     document = os.path.join(args.out, "mask_list.rst")
     os.makedirs(args.out, exist_ok=True)
     with open(document, "w") as out:
-        if changed:
-            widths = [max(len(heading), *(len(str(cell)) for cell in column)) for heading, column in
-                      zip(("mask", "layer", "GDS", "polygons", "area (um2)", "texts"),
-                          zip(*[(mask, name, gds, polygons, f"{area:.3f}", texts)
-                                for mask, name, gds, polygons, area, texts in changed]))]
-            rule = "  ".join("=" * width for width in widths)
-            out.write(rule + "\n")
-            out.write("  ".join(heading.ljust(width) for heading, width in
-                                zip(("mask", "layer", "GDS", "polygons", "area (um2)", "texts"), widths)).rstrip())
-            out.write("\n" + rule + "\n")
-            for mask, name, gds, polygons, area, texts in changed:
-                cells = (mask, name, gds, str(polygons), f"{area:.3f}", str(texts))
-                out.write("  ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip() + "\n")
-            out.write(rule + "\n")
-        else:
-            out.write("No layer differs between the start GDS and the ECO'd GDS.\n")
+        for line in lines:
+            text = line if isinstance(line, str) else "  ".join(cell.ljust(width) for cell, width in zip(line, widths))
+            out.write(text.rstrip() + "\n")
     REPORT.add(f"table for the documents: {document}")
 
     summary = f"changed masks: {listing}; {len(layers)} layers compared in {time.time() - began:.0f} s"
     if misses:
         REPORT.add("", "misses:", *(f"  {miss} differs" for miss in misses))
-        return False, f"{len(misses)} layers must not differ ({', '.join(misses)}); {summary}"
+        return False, f"differ but must not: {', '.join(misses)}; {summary}"
     return True, summary
 
 
