@@ -59,7 +59,7 @@ def read_layout(path, what):
     return layout, tops[0]
 
 
-def flat_texts(layout, top, index):
+def flat_texts(top, index):
     texts = collections.Counter()
     if index is None:
         return texts
@@ -121,8 +121,8 @@ def body():
         difference = start_region ^ eco_region
         polygons = difference.count()
         area = difference.area() * start.dbu ** 2 if polygons else 0.0
-        start_texts = flat_texts(start, start_top, start_index)
-        eco_texts = flat_texts(eco, eco_top, eco_index)
+        start_texts = flat_texts(start_top, start_index)
+        eco_texts = flat_texts(eco_top, eco_index)
         texts = sum(((start_texts - eco_texts) + (eco_texts - start_texts)).values())
 
         name = names.get((number, datatype), "not in the kit's table")

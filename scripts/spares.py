@@ -169,7 +169,7 @@ def body():
         state = f"used: {', '.join(sorted(gates))}" if gates else "free"
         rows.append(f"| {index} | {x:.2f}, {y:.2f} | {len(cells)} | {state} |")
 
-    REPORT.add(f"| cluster | centre (um) | cells | spare gates |", "|---|---|---|---|", *rows)
+    REPORT.add("| cluster | centre (um) | cells | spare gates |", "|---|---|---|---|", *rows)
     if not clusters:
         REPORT.add("| none | | | |")
 
