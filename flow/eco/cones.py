@@ -5,7 +5,8 @@ Registers, clock gates, macros and ports keep their names in both netlists, and 
 nets do not. Every input of a register, clock gate or macro is an endpoint. An endpoint is
 changed where its input cone computes another function of those named leaves. The new cone
 of a changed endpoint is then walked back until it meets a net whose function the start
-netlist already has, and the gates passed on the way are the ones to add.
+netlist already has. The gates passed on the way form the new cones, which are written out
+as a module of their own for the mapping onto spare cells.
 
 Functions are compared by random simulation over the leaves, and every equality that the
 change list relies on is proved with a SAT solver, because a rare condition such as one
@@ -25,6 +26,8 @@ sys.setrecursionlimit(100000)
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^()]*?)\s*\)")
 PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+?)\s*;", re.M)
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+?)\s*=\s*(\\\S+\s|\S+?)\s*;", re.M)
+CONSTANTS = {"1'h0": 0, "1'b0": 0, "1'h1": 1, "1'b1": 1}
 DRIVE = re.compile(r"_\d+$")
 WIDTH = 1024
 MASK = (1 << WIDTH) - 1
@@ -101,6 +104,7 @@ class Netlist:
             else:
                 high, low = int(match.group(2)), int(match.group(3))
                 self.inputs.update("%s[%d]" % (base, bit) for bit in range(min(high, low), max(high, low) + 1))
+        self.alias = {net_name(left): net_name(right) for left, right in ASSIGN.findall(body)}
         self.cells = {}
         self.driver = {}
         for match in INSTANCE.finditer(body):
@@ -111,9 +115,9 @@ class Netlist:
             for pin, net in CONNECTION.findall(match.group(3)):
                 if net.startswith("{"):
                     bits = [net_name(bit) for bit in net.strip("{}").split(",")]
-                    pins.update(("%s[%d]" % (pin, index), bit) for index, bit in enumerate(reversed(bits)))
+                    pins.update(("%s[%d]" % (pin, index), self.resolve(bit)) for index, bit in enumerate(reversed(bits)))
                 elif net.strip():
-                    pins[pin] = net_name(net)
+                    pins[pin] = self.resolve(net_name(net))
             self.cells[name] = (master, pins)
             for pin, net in pins.items():
                 if library.direction(master, pin) == "output":
@@ -124,8 +128,16 @@ class Netlist:
         self.hashes = {}
         self.values = {}
 
+    def resolve(self, net):
+        """The net behind a chain of assignments."""
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
     def leaf(self, net):
         """The name under which a net is a leaf of every cone, or None for a gate's output."""
+        if net in CONSTANTS:
+            return "constant %d" % CONSTANTS[net]
         if net in self.driver:
             name, pin = self.driver[net]
             return "%s/%s" % (name, pin) if self.library.is_leaf(self.cells[name][0]) else None
@@ -159,7 +171,9 @@ class Netlist:
         """The net's values over the random leaf vectors."""
         if net not in self.values:
             leaf = self.leaf(net)
-            if leaf is not None:
+            if net in CONSTANTS:
+                value = MASK * CONSTANTS[net]
+            elif leaf is not None:
                 value = self.leaf_values(leaf)
             else:
                 name, master, pin, pins = self.gate(net)
@@ -194,7 +208,9 @@ class Prover:
         self.count += 1
         output = self.count
         self.variables[key] = output
-        if netlist.leaf(net) is None:
+        if net in CONSTANTS:
+            self.solver.add_clause([output if CONSTANTS[net] else -output])
+        elif netlist.leaf(net) is None:
             name, master, pin, pins = netlist.gate(net)
             function, names = netlist.library.function(master, pin)
             inputs = [self.variable(side, pins[n]) for n in names]
@@ -217,7 +233,8 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the start")
     parser.add_argument("--new", required=True, help="netlist of the changed RTL")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--out", required=True, help="change list for the database stage")
+    parser.add_argument("--cone", required=True, help="Verilog of the new cones")
+    parser.add_argument("--interface", required=True, help="start nets and endpoints behind the cone's ports")
     arguments = parser.parse_args()
 
     library = Library(arguments.liberty)
@@ -272,32 +289,49 @@ def main():
         added[net] = (name, master, pins)
         pending.extend(n for p, n in pins.items() if p != pin)
 
-    cell_names = {net: "eco_%d" % index for index, net in enumerate(sorted(added, key=lambda n: added[n][0]))}
-    net_names = {net: "eco_net_%d" % index for index, net in enumerate(sorted(added, key=lambda n: added[n][0]))}
+    # the new cones as a module of their own, for the spare mapping
+    # Its inputs are the start nets that the cones reuse and its outputs feed the changed
+    # endpoints. The interface file names the start net or endpoint behind each port.
+    order = sorted(added, key=lambda n: added[n][0])
+    wires = {net: "cone_%d" % index for index, net in enumerate(order)}
+    inputs = {}
+    for net in sorted(set(reuse.values())):
+        inputs[net] = "in_%d" % len(inputs)
 
-    def reference(net):
-        if net in added:
-            return "new %s" % net_names[net]
-        start_net = reuse[net]
-        if start_net in start.driver:
-            return "pin %s %s" % start.driver[start_net]
-        return "port %s" % start_net
+    def port_of(net):
+        return wires[net] if net in added else inputs[reuse[net]]
 
-    with open(arguments.out, "w") as output:
+    with open(arguments.interface, "w") as output:
         for point in changed:
             output.write("# changed endpoint %s\n" % point)
-        for net in sorted(added, key=lambda n: cell_names[n]):
-            name, master, pins = added[net]
-            output.write("# %s from %s\n" % (cell_names[net], name))
-            output.write("cell %s %s\n" % (cell_names[net], master))
-            for pin, pin_net in sorted(pins.items()):
-                output.write("connect %s %s %s\n" % (cell_names[net], pin, reference(pin_net)))
-        for point in changed:
+        for net, port in inputs.items():
+            if net in start.driver:
+                output.write("input %s pin %s %s\n" % ((port,) + start.driver[net]))
+            else:
+                output.write("input %s port %s\n" % (port, net))
+        for index, point in enumerate(changed):
             instance, pin = point.rsplit("/", 1)
-            output.write("endpoint %s %s %s\n" % (instance, pin, reference(new_points[point])))
+            output.write("output out_%d %s %s\n" % (index, instance, pin))
+
+    ports = list(inputs.values()) + ["out_%d" % index for index in range(len(changed))]
+    with open(arguments.cone, "w") as output:
+        output.write("module eco_cone (%s);\n" % ", ".join(ports))
+        for port in inputs.values():
+            output.write("  input %s;\n" % port)
+        for index in range(len(changed)):
+            output.write("  output out_%d;\n" % index)
+        for net in order:
+            output.write("  wire %s;\n" % wires[net])
+        for index, net in enumerate(order):
+            name, master, pins = added[net]
+            connections = ", ".join(".%s(%s)" % (pin, port_of(pin_net)) for pin, pin_net in sorted(pins.items()))
+            output.write("  %s g_%d (%s); // %s\n" % (master, index, connections, name))
+        for index, point in enumerate(changed):
+            output.write("  assign out_%d = %s;\n" % (index, port_of(new_points[point])))
+        output.write("endmodule\n")
 
     print("cones: %d endpoints restructured, %d of them proved equal" % (restructured, restructured - len(changed)))
-    print("cones: %d endpoints changed, %d gates to add, %d start nets reused" % (len(changed), len(added), len(reuse)))
+    print("cones: %d endpoints changed, %d gates in the new cones, %d start nets reused" % (len(changed), len(added), len(inputs)))
     for point in changed:
         print("  changed %s" % point)
 

@@ -1,4 +1,4 @@
-# functional ECO on the routed block of release 1.1
+# metal-only ECO on the spare cells of the routed start block
 # The frozen RTL, model and benches are copied to build/eco and patched there. Every check of
 # the ECO level reads the copy, so the patch step comes first.
 ECO_DIR := $(CURDIR)/build/eco
@@ -37,14 +37,20 @@ eco-synth: eco-sources
 	  $(ORFS) WORK_HOME=$(ECO_ORFS_WORK) RTL_FILES="$(ECO_RTL_FILES)" synth && \
 	  mkdir -p $(dir $(ECO_SYNTH_NETLIST)) && cp $(ECO_ORFS_RESULTS)/1_2_yosys.v $(ECO_SYNTH_NETLIST))
 
-# netlist change on the routed start: cones compared, new gates copied in, dead gates swept
+# netlist change on the routed start: cones compared, the new cones mapped onto the spare
+# gate types, the gates left without a load tied off as spares
 ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_REPORT_DIR := $(ECO_DIR)/reports
 ECO_NETLIST_DB := $(ECO_FLOW_DIR)/1_netlist.odb
-ECO_CONES := $(ECO_REPORT_DIR)/cones.txt
+ECO_CONE := $(ECO_REPORT_DIR)/cone.v
+ECO_CONE_PORTS := $(ECO_REPORT_DIR)/cone_ports.txt
+ECO_MAPPED := $(ECO_REPORT_DIR)/cone_mapped.v
+ECO_PATCH_LIST := $(ECO_REPORT_DIR)/patch.txt
 ECO_CHANGE_REPORT := $(ECO_REPORT_DIR)/netlist_change.txt
+ECO_NETLIST_SUMMARY := $(ECO_REPORT_DIR)/netlist_summary.txt
 ECO_START_DB := $(FINAL_DB)
 ECO_LIBERTY := $(SLOW_LIB_FILES)
+ECO_CELL_LIBERTY := $(filter %/sg13g2_stdcell_slow_1p08V_125C.lib,$(SLOW_LIB_FILES))
 
 # The cone comparison proves its equalities with a SAT solver from PyPI.
 .PHONY: eco-netlist eco-python
@@ -53,11 +59,21 @@ eco-python:
 
 eco-netlist: eco-synth final_stage eco-python
 	@mkdir -p $(ECO_FLOW_DIR) $(ECO_REPORT_DIR)
-	$(call eco_stage,cones,flow/eco/cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_LIBERTY),$(ECO_CONES),\
-	  $(PYTHON_EXE) flow/eco/cones.py --start $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) --out $(ECO_CONES))
-	$(call eco_stage,netlist,flow/eco/netlist.tcl $(ECO_CONES) $(ECO_START_DB),$(ECO_NETLIST_DB) $(ECO_CHANGE_REPORT),\
-	  PREVIOUS_DB=$(ECO_START_DB) STAGE_DB=$(ECO_NETLIST_DB) ECO_CHANGES=$(ECO_CONES) ECO_REPORT=$(ECO_CHANGE_REPORT) $(OPENROAD) flow/eco/netlist.tcl)
+	$(call eco_stage,cones,flow/eco/cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_LIBERTY),$(ECO_CONE) $(ECO_CONE_PORTS),\
+	  $(PYTHON_EXE) flow/eco/cones.py --start $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	    --cone $(ECO_CONE) --interface $(ECO_CONE_PORTS))
+	$(call eco_stage,remap,flow/eco/remap.tcl $(ECO_CONE) $(ECO_CELL_LIBERTY),$(ECO_MAPPED),\
+	  ECO_CELL_LIBERTY=$(ECO_CELL_LIBERTY) ECO_CONE=$(ECO_CONE) ECO_MAPPED=$(ECO_MAPPED) \
+	    ECO_MAPPED_STAT=$(ECO_REPORT_DIR)/cone_mapped_cells.txt $(YOSYS_EXE) -c flow/eco/remap.tcl)
+	$(call eco_stage,spare_map,flow/eco/spare_map.py flow/eco/cones.py $(ECO_CONE) $(ECO_CONE_PORTS) $(ECO_MAPPED) $(ECO_CELL_LIBERTY),$(ECO_PATCH_LIST),\
+	  $(PYTHON_EXE) flow/eco/spare_map.py --cone $(ECO_CONE) --mapped $(ECO_MAPPED) --interface $(ECO_CONE_PORTS) \
+	    --liberty $(ECO_CELL_LIBERTY) --out $(ECO_PATCH_LIST))
+	$(call eco_stage,netlist,flow/eco/netlist.tcl flow/eco/changes.tcl flow/eco/clusters.tcl flow/held_shapes.tcl $(ECO_PATCH_LIST) $(ECO_START_DB),\
+	  $(ECO_NETLIST_DB) $(ECO_CHANGE_REPORT) $(ECO_NETLIST_SUMMARY),\
+	  PREVIOUS_DB=$(ECO_START_DB) STAGE_DB=$(ECO_NETLIST_DB) ECO_PATCHES=$(ECO_PATCH_LIST) ECO_REPORT=$(ECO_CHANGE_REPORT) \
+	    ECO_SUMMARY=$(ECO_NETLIST_SUMMARY) $(OPENROAD) flow/eco/netlist.tcl)
 	@grep -h "^cones:" $(ECO_DIR)/logs/cones.log
+	@grep -h "^spare map:" $(ECO_DIR)/logs/spare_map.log
 	@grep -h "^netlist change:" $(ECO_DIR)/logs/netlist.log
 
 # GDS, parasitics at three corners and the hand-off views of the ECO'd layout

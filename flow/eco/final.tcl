@@ -1,17 +1,44 @@
-source [file join [file dirname [info script]] .. load.tcl]
 source [file join [file dirname [info script]] changes.tcl]
-read_libraries
+source [file join [file dirname [info script]] clusters.tcl]
 read_db $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
 set changes [read_changes $::env(ECO_CHANGES)]
 
-# fill
-# Plain fill only, since decap cells break Metal1 spacing here.
-set before [llength [$block getInsts]]
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-puts "fill cells put back: [expr {[llength [$block getInsts]] - $before}]"
-global_connect
-check_placement -verbose
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START_DB)
+set start_block [[$start_db getChip] getBlock]
+
+# every cell as in the start, fill included
+# The ECO changes metal only, so fill is neither taken out nor placed again.
+set cells [compare_cells $start_block $block]
+dict for {kind count} $cells {
+  if {$count > 0} { error "[string map {_ " "} $kind] cells: $count against the start" }
+}
+set fill 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { incr fill }
+}
+puts "fill cells as in the start: $fill"
+
+# spares taken and gates tied off, as the change list says
+foreach {name master} [dict get $changes used] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "spare $name is not a $master in the database" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { error "spare $name has an open output" }
+  }
+}
+foreach {name master} [dict get $changes tied] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} { error "tied gate $name is not a $master in the database" }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { error "tied gate $name still drives [$net getName]" }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+      error "tied gate $name has input [[$iterm getMTerm] getName] off a spare tie net"
+    }
+  }
+}
 
 # views
 write_db $::env(STAGE_DB)
@@ -19,37 +46,20 @@ write_def [file rootname $::env(STAGE_DB)].def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file rootname $::env(STAGE_DB)].v
 
 # summary
-# Cells added and removed are checked against the database; moved cells and rerouted nets
-# come from the checks of the placement and route stages.
-set summary {}
-foreach {name master} [dict get $changes added] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || ![$inst isPlaced]} { error "added cell $name is not placed" }
-  lappend summary "added $name $master"
-}
-foreach {name master} [dict get $changes removed] {
-  if {[$block findInst $name] ne "NULL"} { error "removed cell $name is still in the database" }
-  lappend summary "removed $name $master"
-}
-set input [open $::env(REPORT_DIR)/eco_place.txt]
-regexp -line {^start cells moved (\d+)$} [read $input] -> moved
-close $input
 set input [open $::env(REPORT_DIR)/eco_route.txt]
-set text [read $input]
+set rerouted [regexp -all -inline -line {^rerouted \S+$} [read $input]]
 close $input
-set rerouted [regexp -all -inline -line {^rerouted \S+.*$} $text]
-set diodes [regexp -all -inline -line {^added \S+ \S+$} $text]
-foreach line $diodes {
-  if {[$block findInst [lindex $line 1]] eq "NULL"} { error "diode [lindex $line 1] is not in the database" }
-  lappend summary $line
-}
-set added [expr {[llength [dict get $changes added]] / 2 + [llength $diodes]}]
-set removed [expr {[llength [dict get $changes removed]] / 2}]
+if {[llength $rerouted] == 0} { error "eco_route.txt lists no rerouted net" }
+set used [expr {[llength [dict get $changes used]] / 2}]
+set tied [expr {[llength [dict get $changes tied]] / 2}]
 set report [open $::env(REPORT_DIR)/eco_summary.txt w]
-puts $report "cells added $added"
-puts $report "cells removed $removed"
-puts $report "cells moved $moved"
+foreach kind {added removed moved resized} { puts $report "cells $kind [dict get $cells $kind]" }
+puts $report "spares used $used"
+puts $report "gates tied off $tied"
 puts $report "nets rerouted [llength $rerouted]"
-puts $report [join [concat $summary $rerouted] \n]
+foreach {name master} [dict get $changes used] { puts $report "used $name $master" }
+foreach {name master} [dict get $changes tied] { puts $report "tied $name $master" }
+puts $report [join $rerouted \n]
 close $report
-puts "eco: $added cells added, $removed removed, $moved moved, [llength $rerouted] nets rerouted"
+puts "eco: [dict get $cells added] cells added, [dict get $cells removed] removed, [dict get $cells moved] moved,\
+  [dict get $cells resized] resized, $used spares used, $tied gates tied off, [llength $rerouted] nets rerouted"

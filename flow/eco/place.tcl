@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] clusters.tcl]
 source [file join [file dirname [info script]] .. held_shapes.tcl]
 read_db $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
@@ -6,302 +7,336 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set changes [read_changes $::env(ECO_CHANGES)]
 
-proc box_rect {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# the start, for its wiring and as the reference of every instance
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START_DB)
+set start_block [[$start_db getChip] getBlock]
+
+# patch gates
+set gates {}
+foreach {name master} [dict get $changes patch] { dict set gates $name $master }
+set gate_pins {}
+foreach entry [dict get $changes pin] {
+  lassign $entry name pin net
+  if {![dict exists $gates $name]} { error "pin of unknown patch gate: $entry" }
+  dict lappend gate_pins $name $pin $net
 }
+set changed {}
+foreach name [concat [dict get $changes nets] [dict get $changes gone]] { dict set changed $name 1 }
+
+# free spares by type
+# A spare is free while its output is open and its inputs are on its cluster's tie net.
+set spare_types {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4}
+set free {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+  set master [[$inst getMaster] getName]
+  if {$master ni $spare_types} continue
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} { set open 0 }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${cluster}_low")} { set open 0 }
+  }
+  if {$open} { dict lappend free $master $inst }
+}
+
 proc overlaps {a b} {
   lassign $a a_x1 a_y1 a_x2 a_y2
   lassign $b b_x1 b_y1 b_x2 b_y2
   return [expr {$a_x1 < $b_x2 && $b_x1 < $a_x2 && $a_y1 < $b_y2 && $b_y1 < $a_y2}]
 }
-
-# new cells
-set added {}
-foreach {name master} [dict get $changes added] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { error "added cell $name is not in the database" }
-  if {[[$inst getMaster] getName] ne $master} { error "added cell $name is not a $master" }
-  if {[$inst isPlaced]} { error "added cell $name is already placed" }
-  dict set added $name $inst
+proc box_rect {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-foreach {name master} [dict get $changes removed] {
-  if {[$block findInst $name] ne "NULL"} { error "removed cell $name is still in the database" }
-}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced] && ![dict exists $added [$inst getName]]} { error "[$inst getName] is unplaced and not a new cell" }
-}
-puts "new cells: [dict size $added]"
-
-# area of the change
-set x_low 1e12
-set y_low 1e12
-set x_high -1e12
-set y_high -1e12
-foreach inst [dict values $added] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach other [$net getITerms] {
-      if {![[$other getInst] isPlaced]} continue
-      lassign [box_rect [[$other getInst] getBBox]] x1 y1 x2 y2
-      set x_low [expr {min($x_low, $x1)}]
-      set y_low [expr {min($y_low, $y1)}]
-      set x_high [expr {max($x_high, $x2)}]
-      set y_high [expr {max($y_high, $y2)}]
-    }
-  }
-}
-set margin [expr {40 * $dbu}]
-set area [list [expr {$x_low - $margin}] [expr {$y_low - $margin}] [expr {$x_high + $margin}] [expr {$y_high + $margin}]]
 
 # obstacles, in bins of 10 um
-# The wires of every other net stay where they are, patches included, so a new cell only
-# goes where each of its pins has a free Metal2 landing. Wires of the changed nets are not
-# obstacles.
+# Metal2 shapes of the start's wiring are kept where they come near a spare cell, each with
+# the net that owns it. The spare clusters' obstructions over their open outputs are kept too.
 set bin [expr {10 * $dbu}]
-proc add_shape {bins_name rect {owner ""}} {
-  upvar $bins_name bins
+proc bins_of {rect} {
   lassign $rect x1 y1 x2 y2
+  set keys {}
   for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
     for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
-      dict lappend bins $i,$j [list $rect $owner]
+      lappend keys $i,$j
     }
   }
+  return $keys
 }
-proc find_shapes {bins_name rect} {
-  upvar $bins_name bins
-  lassign $rect x1 y1 x2 y2
-  set found {}
-  for {set i [expr {$x1 / $::bin}]} {$i <= $x2 / $::bin} {incr i} {
-    for {set j [expr {$y1 / $::bin}]} {$j <= $y2 / $::bin} {incr j} {
-      if {![dict exists $bins $i,$j]} continue
-      foreach entry [dict get $bins $i,$j] {
-        if {[overlaps [lindex $entry 0] $rect]} { lappend found $entry }
-      }
-    }
+set near_spares {}
+foreach inst [$start_block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  lassign [box_rect [$inst getBBox]] x1 y1 x2 y2
+  foreach key [bins_of [list [expr {$x1 - $dbu}] [expr {$y1 - $dbu}] [expr {$x2 + $dbu}] [expr {$y2 + $dbu}]]] {
+    dict set near_spares $key 1
   }
-  return $found
 }
-
-set metal2 [$tech findLayer Metal2]
-set changed {}
-foreach name [dict get $changes nets] { dict set changed $name 1 }
 set metal2_bins {}
-foreach net [$block getNets] {
-  if {[dict exists $changed [$net getName]]} continue
+proc add_shape {rect owner} {
+  set keys [bins_of $rect]
+  foreach key $keys {
+    if {[dict exists $::near_spares $key]} {
+      foreach key $keys { dict lappend ::metal2_bins $key [list $rect $owner] }
+      return
+    }
+  }
+}
+set metal2 [$tech findLayer Metal2]
+foreach net [$start_block getNets] {
   if {[$net getWire] ne "NULL"} {
     foreach shape [wire_shapes [$net getWire]] {
-      set rect [lrange $shape end-3 end]
-      if {![overlaps $rect $area]} continue
       lassign $shape kind object
-      if {$kind eq "via"} {
-        set layers [list [$object getBottomLayer] [$object getTopLayer]]
-      } else {
-        set layers [list $object]
+      set layers [expr {$kind eq "via" ? [list [$object getBottomLayer] [$object getTopLayer]] : [list $object]}]
+      if {[lsearch -exact [lmap layer $layers {$layer getName}] Metal2] >= 0} {
+        add_shape [lrange $shape end-3 end] [$net getName]
       }
-      if {$metal2 in $layers} { add_shape metal2_bins $rect }
     }
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      set rect [box_rect $box]
-      if {![overlaps $rect $area]} continue
       if {[$box isVia]} {
         set via [$box getTechVia]
         if {$via eq "NULL"} { set via [$box getBlockVia] }
-        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
       } else {
-        set layers [list [$box getTechLayer]]
+        set layers [list [[$box getTechLayer] getName]]
       }
-      if {$metal2 in $layers} { add_shape metal2_bins $rect }
+      if {"Metal2" in $layers} { add_shape [box_rect $box] [$net getName] }
     }
   }
 }
-set cell_bins {}
-foreach inst [$block getInsts] {
-  if {![$inst isPlaced]} continue
-  set rect [box_rect [$inst getBBox]]
-  if {![overlaps $rect $area]} continue
-  set fill [expr {[[$inst getMaster] getName] in {sg13g2_fill_1 sg13g2_fill_2}}]
-  add_shape cell_bins $rect [expr {$fill ? [$inst getName] : ""}]
+foreach obstruction [$start_block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "Metal2"} { add_shape [box_rect $box] obstruction }
 }
 
 # pin access
-# A landing is a Metal2 track inside the pin with 0.36 um clear all round, room for the
-# Via1 pad and its spacing.
+# A landing is a Metal2 track inside the pin with 0.36 um clear all round, room for the Via1
+# pad and its spacing. Shapes of the nets in the ignore list are no obstacle, and neither is
+# the obstruction over the cell's own output.
+proc overlaps_any {rect others} {
+  foreach other $others {
+    if {[overlaps $rect $other]} { return 1 }
+  }
+  return 0
+}
 set metal2_x [[$block findTrackGrid $metal2] getGridX]
 set clearance [expr {round(0.36 * $dbu)}]
-proc pins_reachable {inst} {
+proc pins_reachable {inst ignore {report ""}} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend outputs [box_rect [$iterm getBBox]] }
+  }
+  set all 1
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     lassign [box_rect [$iterm getBBox]] x1 y1 x2 y2
     set y [expr {($y1 + $y2) / 2}]
     set reachable 0
-    foreach x $::metal2_x {
+    set first [lsearch -sorted -integer -bisect $::metal2_x $x1]
+    foreach x [lrange $::metal2_x [expr {max(0, $first)}] end] {
       if {$x < $x1} continue
       if {$x > $x2} break
       set landing [list [expr {$x - $::clearance}] [expr {$y - $::clearance}] [expr {$x + $::clearance}] [expr {$y + $::clearance}]]
-      if {[llength [find_shapes ::metal2_bins $landing]] == 0} {
+      set blocked 0
+      foreach key [bins_of $landing] {
+        if {![dict exists $::metal2_bins $key]} continue
+        foreach entry [dict get $::metal2_bins $key] {
+          lassign $entry rect owner
+          if {![overlaps $rect $landing] || $owner in $ignore} continue
+          if {$owner eq "obstruction" && [overlaps_any $rect $outputs]} continue
+          set blocked 1
+          break
+        }
+        if {$blocked} break
+      }
+      if {!$blocked} {
         set reachable 1
         break
       }
     }
-    if {!$reachable} { return 0 }
+    if {$report ne ""} {
+      puts $report [format "%-24s %-6s %-6s %s" [$inst getName] [[$iterm getMTerm] getName] \
+        [expr {[$iterm isOutputSignal] ? "output" : "input"}] [expr {$reachable ? "reachable" : "unreachable"}]]
+    }
+    if {!$reachable} {
+      if {$report eq ""} { return 0 }
+      set all 0
+    }
   }
-  return 1
+  return $all
 }
 
-# sites
-# Each new cell takes the free site nearest the mean of its nets' centres (placed pins only)
-# at which all its pins reach Metal2, and the fill there is taken out. A cell that connects
-# only to other new cells waits for them.
-set rows [lmap row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  list $row_y $row_x [expr {$row_x + [$row getSiteCount] * [[$row getSite] getWidth]}] [$row getOrient]
-}]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach_x [expr {30 * $dbu}]
-set reach_y [expr {6 * $row_height}]
-set targets {}
-set fill_removed {}
-set pending [dict values $added]
+# pin access of every spare in the start, each pin with its own net as no obstacle
+set report [open $::env(REPORT_DIR)/spare_pins.txt w]
+set spare_count 0
+set blocked_spares 0
+foreach inst [lsort -dictionary [lmap inst [$start_block getInsts] {$inst getName}]] {
+  if {![string match spare_* $inst]} continue
+  set inst [$start_block findInst $inst]
+  set own {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend own [[$iterm getNet] getName] }
+  }
+  incr spare_count
+  if {![pins_reachable $inst $own $report]} { incr blocked_spares }
+}
+close $report
+set input [open $::env(REPORT_DIR)/spare_pins.txt]
+set text [read $input]
+close $input
+set pin_count [regexp -all -line {reachable$} $text]
+set unreachable [regexp -all -line {unreachable$} $text]
+puts "spare pins: $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing, on $blocked_spares cells"
+
+# assignment
+# Each patch gate takes the free spare of its type nearest the mean of its nets' centres
+# (placed pins only) whose pins all have a free Metal2 landing. The wires of the changed nets
+# and of the spare's own tie net are no obstacle, since they are routed again. A gate that
+# connects only to other patch gates waits for them.
+proc net_centre {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "patch net $name is not in the database" }
+  set points {}
+  foreach iterm [$net getITerms] { lappend points [inst_centre [$iterm getInst]] }
+  foreach bterm [$net getBTerms] {
+    lassign [box_rect [$bterm getBBox]] x1 y1 x2 y2
+    lappend points [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
+  if {[llength $points] == 0} { return "" }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+set assigned {}
+set used_clusters {}
+set obstructions 0
+set taken_ties {}
+set pending [lsort -dictionary [dict keys $gates]]
 while {[llength $pending] > 0} {
   set waiting {}
-  foreach inst $pending {
+  foreach name $pending {
     set sum_x 0
     set sum_y 0
     set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set centres {}
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
-        lassign [box_rect [[$other getInst] getBBox]] x1 y1 x2 y2
-        lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
-      }
-      foreach bterm [$net getBTerms] {
-        lassign [box_rect [$bterm getBBox]] x1 y1 x2 y2
-        lappend centres [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
-      }
-      if {[llength $centres] == 0} continue
-      set net_x 0
-      set net_y 0
-      foreach centre $centres {
-        incr net_x [lindex $centre 0]
-        incr net_y [lindex $centre 1]
-      }
-      incr sum_x [expr {$net_x / [llength $centres]}]
-      incr sum_y [expr {$net_y / [llength $centres]}]
+    foreach {pin net} [dict get $gate_pins $name] {
+      if {$net in {tie0 tie1}} continue
+      set centre [net_centre $net]
+      if {$centre eq ""} continue
+      incr sum_x [lindex $centre 0]
+      incr sum_y [lindex $centre 1]
       incr count
     }
     if {$count == 0} {
-      lappend waiting $inst
+      lappend waiting $name
       continue
     }
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$sum_x / $count - $width / 2}]
-    set y [expr {$sum_y / $count - $row_height / 2}]
-    dict set targets [$inst getName] [list $x $y]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
 
+    set master [dict get $gates $name]
+    if {![dict exists $free $master]} { error "no free $master left for $name" }
     set candidates {}
-    foreach row $rows {
-      lassign $row row_y row_x_low row_x_high orient
-      if {abs($row_y - $y) > $reach_y} continue
-      set first [expr {$row_x_low + max(0, ($x - $reach_x - $row_x_low) / $site_width) * $site_width}]
-      set last [expr {min($x + $reach_x, $row_x_high - $width)}]
-      for {set site_x $first} {$site_x <= $last} {incr site_x $site_width} {
-        lappend candidates [list [expr {abs($site_x - $x) + abs($row_y - $y)}] $site_x $row_y $orient]
-      }
+    foreach inst [dict get $free $master] {
+      lassign [inst_centre $inst] spare_x spare_y
+      lappend candidates [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $inst]
     }
-    set chosen {}
+    set chosen ""
     foreach candidate [lsort -integer -index 0 $candidates] {
-      lassign $candidate distance site_x row_y orient
-      set footprint [list $site_x $row_y [expr {$site_x + $width}] [expr {$row_y + $row_height}]]
-      set free 1
-      foreach entry [find_shapes cell_bins $footprint] {
-        if {[lindex $entry 1] eq ""} {
-          set free 0
-          break
-        }
-      }
-      if {!$free} continue
-      $inst setOrient $orient
-      $inst setLocation $site_x $row_y
-      if {[pins_reachable $inst]} {
-        set chosen $footprint
+      lassign $candidate distance inst
+      regexp {^spare_(\d+)_} [$inst getName] -> cluster
+      if {[pins_reachable $inst [concat [dict keys $changed] spare_${cluster}_low]]} {
+        set chosen $inst
         break
       }
     }
-    if {$chosen eq ""} { error "no free site with Metal2 access near the target of [$inst getName]" }
-    $inst setPlacementStatus PLACED
-    foreach entry [find_shapes cell_bins $chosen] {
-      set name [lindex $entry 1]
-      if {$name eq "" || [dict exists $fill_removed $name]} continue
-      odb::dbInst_destroy [$block findInst $name]
-      dict set fill_removed $name 1
+    if {$chosen eq ""} { error "no free $master with Metal2 access for $name" }
+    dict set free $master [lsearch -all -inline -exact -not [dict get $free $master] $chosen]
+
+    # connections
+    foreach {pin net} [dict get $gate_pins $name] {
+      set iterm [$chosen findITerm $pin]
+      if {$iterm eq "NULL"} { error "$master has no pin $pin" }
+      if {$net eq "tie0"} continue
+      if {$net eq "tie1"} {
+        lassign [tie_net $block $cluster 1] tie taken
+        if {$taken} { lappend taken_ties spare_${cluster}_tiehi sg13g2_tiehi }
+        reconnect $iterm $tie
+        continue
+      }
+      reconnect $iterm [$block findNet $net]
+      if {[$iterm isOutputSignal]} { incr obstructions [release_output $block $iterm] }
     }
-    add_shape cell_bins $chosen
+    foreach iterm [$chosen getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { error "[$chosen getName] output left open for $name" }
+    }
+    dict set used_clusters $cluster 1
+    dict set assigned $name [list [$chosen getName] $master [expr {$distance / double($dbu)}]]
   }
   if {[llength $waiting] == [llength $pending]} {
-    error "no placed neighbour for [lmap inst $waiting {$inst getName}]"
+    error "no placed neighbour for $waiting"
   }
   set pending $waiting
 }
-puts "fill cells removed: [dict size $fill_removed]"
+puts "spares used: [dict size $assigned] in [dict size $used_clusters] clusters"
 
-# start cells held
-set start {}
-set chosen_sites {}
-foreach inst [$block getInsts] {
-  if {[dict exists $added [$inst getName]]} {
-    dict set chosen_sites $inst [list [$inst getLocation] [$inst getOrient]]
-    continue
-  }
-  dict set start $inst [list [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]]
-  if {![$inst isFixed]} { $inst setPlacementStatus FIRM }
+# every instance as in the start
+# No cell is added, removed, moved or resized, fill included.
+set cells [compare_cells $start_block $block]
+puts "start cells moved: [dict get $cells moved], added [dict get $cells added], removed [dict get $cells removed],\
+  resized [dict get $cells resized]"
+puts "fill cells added: [dict get $cells fill_added], removed [dict get $cells fill_removed]"
+if {[dict get $cells added] + [dict get $cells removed] + [dict get $cells moved] + [dict get $cells resized] > 0} {
+  error "the assignment changed the cells of the start"
 }
 
-# legalizer as a check
-# The sites are legal already, so the legalizer must leave every cell where it is.
-detailed_placement
-foreach {inst record} $start {
-  $inst setPlacementStatus [lindex $record 0]
-}
-
-# no cell moved
-set moved {}
-foreach {inst record} $start {
-  if {[list [$inst getLocation] [$inst getOrient]] ne [lrange $record 1 2]} { lappend moved [$inst getName] }
-}
-puts "start cells moved: [llength $moved]"
-if {[llength $moved] > 0} { error "detailed placement moved start cells: [lrange $moved 0 9]" }
-foreach {inst site} $chosen_sites {
-  if {[list [$inst getLocation] [$inst getOrient]] ne $site} { error "detailed placement moved [$inst getName] off its site" }
-}
-
-# supplies
-global_connect
-foreach inst [dict values $added] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
-    }
+# change list for the route, with the tie nets of the clusters whose spares were taken
+set nets [dict get $changes nets]
+set held5 [dict get $changes held5]
+foreach cluster [dict keys $used_clusters] {
+  set name spare_${cluster}_low
+  if {$name in $nets} continue
+  lappend nets $name
+  lassign [upper_shapes [$block findNet $name]] via4 metal5
+  if {$via4 + $metal5 > 0} {
+    lappend held5 $name
+    puts "$name: $via4 Via4, $metal5 Metal5"
   }
 }
-check_placement -verbose
+dict set changes nets [lsort $nets]
+dict set changes held5 [lsort $held5]
+dict for {name record} $assigned {
+  dict lappend changes used {*}[lrange $record 0 1]
+}
+dict lappend changes used {*}$taken_ties
+write_changes $::env(ECO_ASSIGNED) $changes
+puts "nets to reroute: [llength $nets], [llength [dict get $changes gone]] routed nets gone"
 
 # report
 set report [open $::env(REPORT_DIR)/eco_place.txt w]
-puts $report "fill cells removed [dict size $fill_removed]"
-puts $report "start cells moved [llength $moved]"
-foreach {name inst} $added {
-  lassign [dict get $targets $name] x y
-  lassign [$inst getLocation] site_x site_y
-  puts $report [format "placed %s %s at %.2f %.2f %s, %.2f um from its target" $name [[$inst getMaster] getName] \
-    [expr {$site_x / double($dbu)}] [expr {$site_y / double($dbu)}] [$inst getOrient] \
-    [expr {(abs($site_x - $x) + abs($site_y - $y)) / double($dbu)}]]
+puts $report "spares used [dict size $assigned]"
+puts $report "clusters used [dict size $used_clusters]"
+puts $report "obstructions removed $obstructions"
+puts $report "start cells moved [dict get $cells moved]"
+puts $report "cells added [dict get $cells added]"
+puts $report "cells removed [dict get $cells removed]"
+puts $report "cells resized [dict get $cells resized]"
+puts $report "fill cells added [dict get $cells fill_added]"
+puts $report "fill cells removed [dict get $cells fill_removed]"
+puts $report "nets to reroute [llength $nets]"
+foreach name [lsort -dictionary [dict keys $assigned]] {
+  lassign [dict get $assigned $name] spare master distance
+  set inst [$block findInst $spare]
+  lassign [$inst getLocation] x y
+  puts $report [format "assigned %s %s to %s at %.2f %.2f, %.2f um from its target" $name $master $spare \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
 }
 close $report
 
