@@ -47,7 +47,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} [file rootname $::env(
 
 # summary
 set input [open $::env(REPORT_DIR)/eco_route.txt]
-set rerouted [regexp -all -inline -line {^rerouted \S+$} [read $input]]
+set rerouted [regexp -all -inline -line {^rerouted \S+.*$} [read $input]]
 close $input
 if {[llength $rerouted] == 0} { error "eco_route.txt lists no rerouted net" }
 set used [expr {[llength [dict get $changes used]] / 2}]

@@ -114,8 +114,8 @@ foreach obstruction [$start_block getObstructions] {
 
 # pin access
 # A landing is a Metal2 track inside the pin with 0.36 um clear all round, room for the Via1
-# pad and its spacing. Shapes of the nets in the ignore list are no obstacle, and neither is
-# the obstruction over the cell's own output.
+# pad and its spacing. Shapes of the pin's own net and of the nets in the ignore list are no
+# obstacle, and neither is the obstruction over the cell's own output.
 proc overlaps_any {rect others} {
   foreach other $others {
     if {[overlaps $rect $other]} { return 1 }
@@ -132,6 +132,8 @@ proc pins_reachable {inst ignore {report ""}} {
   set all 1
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set skip $ignore
+    if {[$iterm getNet] ne "NULL"} { lappend skip [[$iterm getNet] getName] }
     lassign [box_rect [$iterm getBBox]] x1 y1 x2 y2
     set y [expr {($y1 + $y2) / 2}]
     set reachable 0
@@ -145,7 +147,7 @@ proc pins_reachable {inst ignore {report ""}} {
         if {![dict exists $::metal2_bins $key]} continue
         foreach entry [dict get $::metal2_bins $key] {
           lassign $entry rect owner
-          if {![overlaps $rect $landing] || $owner in $ignore} continue
+          if {![overlaps $rect $landing] || $owner in $skip} continue
           if {$owner eq "obstruction" && [overlaps_any $rect $outputs]} continue
           set blocked 1
           break
@@ -169,19 +171,14 @@ proc pins_reachable {inst ignore {report ""}} {
   return $all
 }
 
-# pin access of every spare in the start, each pin with its own net as no obstacle
+# pin access of every spare cell in the start
 set report [open $::env(REPORT_DIR)/spare_pins.txt w]
 set spare_count 0
 set blocked_spares 0
-foreach inst [lsort -dictionary [lmap inst [$start_block getInsts] {$inst getName}]] {
-  if {![string match spare_* $inst]} continue
-  set inst [$start_block findInst $inst]
-  set own {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { lappend own [[$iterm getNet] getName] }
-  }
+foreach name [lsort -dictionary [lmap inst [$start_block getInsts] {$inst getName}]] {
+  if {![string match spare_* $name]} continue
   incr spare_count
-  if {![pins_reachable $inst $own $report]} { incr blocked_spares }
+  if {![pins_reachable [$start_block findInst $name] {} $report]} { incr blocked_spares }
 }
 close $report
 set input [open $::env(REPORT_DIR)/spare_pins.txt]
@@ -331,6 +328,7 @@ puts $report "cells resized [dict get $cells resized]"
 puts $report "fill cells added [dict get $cells fill_added]"
 puts $report "fill cells removed [dict get $cells fill_removed]"
 puts $report "nets to reroute [llength $nets]"
+puts $report "spare pins $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing"
 foreach name [lsort -dictionary [dict keys $assigned]] {
   lassign [dict get $assigned $name] spare master distance
   set inst [$block findInst $spare]
