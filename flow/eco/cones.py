@@ -334,6 +334,11 @@ def main():
     print("cones: %d endpoints changed, %d gates in the new cones, %d start nets reused" % (len(changed), len(added), len(inputs)))
     for point in changed:
         print("  changed %s" % point)
+    types = {}
+    for name, master, pins in added.values():
+        types[master] = types.get(master, 0) + 1
+    for master in sorted(types):
+        print("  %-16s %d" % (master, types[master]))
 
 
 if __name__ == "__main__":

@@ -214,6 +214,7 @@ proc net_centre {name} {
 
 set assigned {}
 set used_clusters {}
+set tie_nets {}
 set obstructions 0
 set taken_ties {}
 set pending [lsort -dictionary [dict keys $gates]]
@@ -266,6 +267,7 @@ while {[llength $pending] > 0} {
         lassign [tie_net $block $cluster 1] tie taken
         if {$taken} { lappend taken_ties spare_${cluster}_tiehi sg13g2_tiehi }
         reconnect $iterm $tie
+        dict set tie_nets [$tie getName] 1
         continue
       }
       reconnect $iterm [$block findNet $net]
@@ -297,8 +299,8 @@ if {[dict get $cells added] + [dict get $cells removed] + [dict get $cells moved
 # change list for the route, with the tie nets of the clusters whose spares were taken
 set nets [dict get $changes nets]
 set held5 [dict get $changes held5]
-foreach cluster [dict keys $used_clusters] {
-  set name spare_${cluster}_low
+foreach cluster [dict keys $used_clusters] { dict set tie_nets spare_${cluster}_low 1 }
+foreach name [dict keys $tie_nets] {
   if {$name in $nets} continue
   lappend nets $name
   lassign [upper_shapes [$block findNet $name]] via4 metal5
