@@ -33,12 +33,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets of the change list handed to the route (build/eco/reports/eco_changes.txt): the
-# netlist stage's changed nets and routed nets gone, and the tie nets of the clusters whose
-# spares the assignment takes
+# the change list handed to the route (build/eco/reports/eco_changes.txt): the netlist
+# stage's 164 changed nets and 36 routed nets gone, and the tie nets of the 15 further
+# clusters whose spares the assignment takes
 [[goal]]
 figure = "nets_rerouted"
-max = 228
+max = 215
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

@@ -172,21 +172,33 @@ proc pins_reachable {inst ignore {report ""}} {
 }
 
 # pin access of every spare cell in the start
+# The test is the assignment's: the cluster's tie net is routed again once one of its spares
+# is taken, so its wiring is no obstacle. The count with the tie net held is reported beside.
 set report [open $::env(REPORT_DIR)/spare_pins.txt w]
 set spare_count 0
 set blocked_spares 0
+set held_tie_report [open $::env(REPORT_DIR)/spare_pins_tie_held.txt w]
 foreach name [lsort -dictionary [lmap inst [$start_block getInsts] {$inst getName}]] {
-  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(\d+)_} $name -> cluster]} continue
   incr spare_count
-  if {![pins_reachable [$start_block findInst $name] {} $report]} { incr blocked_spares }
+  set inst [$start_block findInst $name]
+  if {![pins_reachable $inst spare_${cluster}_low $report]} { incr blocked_spares }
+  pins_reachable $inst {} $held_tie_report
 }
 close $report
-set input [open $::env(REPORT_DIR)/spare_pins.txt]
-set text [read $input]
-close $input
-set pin_count [regexp -all -line {reachable$} $text]
-set unreachable [regexp -all -line {unreachable$} $text]
-puts "spare pins: $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing, on $blocked_spares cells"
+close $held_tie_report
+proc count_lines {path pattern} {
+  set input [open $path]
+  set count [regexp -all -line $pattern [read $input]]
+  close $input
+  return $count
+}
+set pin_count [count_lines $::env(REPORT_DIR)/spare_pins.txt {reachable$}]
+set unreachable [count_lines $::env(REPORT_DIR)/spare_pins.txt {unreachable$}]
+set unreachable_tie_held [count_lines $::env(REPORT_DIR)/spare_pins_tie_held.txt {unreachable$}]
+file delete $::env(REPORT_DIR)/spare_pins_tie_held.txt
+puts "spare pins: $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing, on $blocked_spares cells\
+  ($unreachable_tie_held with the tie nets held)"
 
 # assignment
 # Each patch gate takes the free spare of its type nearest the mean of its nets' centres
@@ -330,7 +342,8 @@ puts $report "cells resized [dict get $cells resized]"
 puts $report "fill cells added [dict get $cells fill_added]"
 puts $report "fill cells removed [dict get $cells fill_removed]"
 puts $report "nets to reroute [llength $nets]"
-puts $report "spare pins $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing"
+puts $report "spare pins $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing\
+  ($unreachable_tie_held with the tie nets held)"
 foreach name [lsort -dictionary [dict keys $assigned]] {
   lassign [dict get $assigned $name] spare master distance
   set inst [$block findInst $spare]
