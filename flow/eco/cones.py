@@ -205,6 +205,12 @@ class Prover:
         key = netlist.cone_hash(net)
         if key in self.variables:
             return self.variables[key]
+        # A buffer shares its input's structure key, so it takes the input's variable. Given
+        # a variable of its own first, it would leave the input's driver out of the clauses.
+        if netlist.leaf(net) is None and net not in CONSTANTS:
+            name, master, pin, pins = netlist.gate(net)
+            if DRIVE.sub("", master) == "sg13g2_buf":
+                return self.variable(side, pins["A"])
         self.count += 1
         output = self.count
         self.variables[key] = output
