@@ -124,12 +124,14 @@ proc overlaps_any {rect others} {
 }
 set metal2_x [[$block findTrackGrid $metal2] getGridX]
 set clearance [expr {round(0.36 * $dbu)}]
-proc pins_reachable {inst ignore {report ""}} {
+# Returns name, direction and verdict of each signal pin, up to the first pin without a
+# landing where asked.
+proc pin_access {inst ignore {to_first_miss 0}} {
   set outputs {}
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { lappend outputs [box_rect [$iterm getBBox]] }
   }
-  set all 1
+  set pins {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set skip $ignore
@@ -159,16 +161,16 @@ proc pins_reachable {inst ignore {report ""}} {
         break
       }
     }
-    if {$report ne ""} {
-      puts $report [format "%-24s %-6s %-6s %s" [$inst getName] [[$iterm getMTerm] getName] \
-        [expr {[$iterm isOutputSignal] ? "output" : "input"}] [expr {$reachable ? "reachable" : "unreachable"}]]
-    }
-    if {!$reachable} {
-      if {$report eq ""} { return 0 }
-      set all 0
-    }
+    lappend pins [list [[$iterm getMTerm] getName] [expr {[$iterm isOutputSignal] ? "output" : "input"}] $reachable]
+    if {!$reachable && $to_first_miss} break
   }
-  return $all
+  return $pins
+}
+proc pins_reachable {inst ignore} {
+  foreach pin [pin_access $inst $ignore 1] {
+    if {![lindex $pin 2]} { return 0 }
+  }
+  return 1
 }
 
 # pin access of every spare cell in the start
@@ -176,27 +178,30 @@ proc pins_reachable {inst ignore {report ""}} {
 # is taken, so its wiring is no obstacle. The count with the tie net held is reported beside.
 set report [open $::env(REPORT_DIR)/spare_pins.txt w]
 set spare_count 0
+set pin_count 0
+set unreachable 0
+set unreachable_tie_held 0
 set blocked_spares 0
-set held_tie_report [open $::env(REPORT_DIR)/spare_pins_tie_held.txt w]
 foreach name [lsort -dictionary [lmap inst [$start_block getInsts] {$inst getName}]] {
   if {![regexp {^spare_(\d+)_} $name -> cluster]} continue
-  incr spare_count
   set inst [$start_block findInst $name]
-  if {![pins_reachable $inst spare_${cluster}_low $report]} { incr blocked_spares }
-  pins_reachable $inst {} $held_tie_report
+  incr spare_count
+  set blocked 0
+  foreach pin [pin_access $inst spare_${cluster}_low] {
+    lassign $pin pin_name direction reachable
+    puts $report [format "%-24s %-6s %-6s %s" $name $pin_name $direction [expr {$reachable ? "reachable" : "unreachable"}]]
+    incr pin_count
+    if {!$reachable} {
+      incr unreachable
+      set blocked 1
+    }
+  }
+  incr blocked_spares $blocked
+  foreach pin [pin_access $inst {}] {
+    if {![lindex $pin 2]} { incr unreachable_tie_held }
+  }
 }
 close $report
-close $held_tie_report
-proc count_lines {path pattern} {
-  set input [open $path]
-  set count [regexp -all -line $pattern [read $input]]
-  close $input
-  return $count
-}
-set pin_count [count_lines $::env(REPORT_DIR)/spare_pins.txt {reachable$}]
-set unreachable [count_lines $::env(REPORT_DIR)/spare_pins.txt {unreachable$}]
-set unreachable_tie_held [count_lines $::env(REPORT_DIR)/spare_pins_tie_held.txt {unreachable$}]
-file delete $::env(REPORT_DIR)/spare_pins_tie_held.txt
 puts "spare pins: $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing, on $blocked_spares cells\
   ($unreachable_tie_held with the tie nets held)"
 
