@@ -231,7 +231,7 @@ puts $report "routed nets gone [llength $gone]"
 puts $report "nets with Via4 or Metal5 wiring [llength $held5], $via4 Via4 and $metal5 Metal5 shapes"
 foreach name $held5 {
   lassign [dict get $upper $name] net_via4 net_metal5
-  puts $report "  $name: $net_via4 Via4, $net_metal5 Metal5"
+  puts $report "  $name: $net_via4 Via4, $net_metal5 Metal5[expr {$name in $gone ? ", routed net gone" : ""}]"
 }
 close $report
 puts "netlist change: [dict size $gates] patch gates, [dict size $tied] gates tied off, [llength $nets] nets to reroute,\
