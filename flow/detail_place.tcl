@@ -3,10 +3,81 @@ load_stage $::env(PREVIOUS_DB) $::env(FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# ties, port buffers and electrical repair
+# ties and port buffers
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports
+
+# memory inputs driven from afar
+# Behind each macro input lie a gate of 0.2 um2 and up to 17.5 um2 of the macro's own Metal2
+# and Metal3, which the router's antenna check leaves out. In release 1.3 a placement buffer
+# drove the stage 1 buffer's A_ADDR[3] over 210 um, with its Metal3 run joined to the driver
+# only through Metal4, and the kit's antenna deck without the drivers' diffusion credit read
+# 200.5 against 200 where the router read 186. So each data, address and control input
+# whose net spans more than 60 um gets its own buffer beside the pin. The buffers are
+# dont_touch, because setup repair removes buffers and downsizing would shrink them.
+proc macro_input_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[string match *_CLK [get_property $pin lib_pin_name]]} continue
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} { error "no macro input pins found" }
+  return $pins
+}
+
+# half perimeter of the box around every pin of the net
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no shape" }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength [$net getBTerms]] > 0} { error "[$net getName] reaches a port" }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set pin_buffers {}
+foreach pin [macro_input_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {[$net isDoNotTouch] || [tied $net] || [net_span $net] <= [ord::microns_to_dbu 60]} continue
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  lassign [$iterm getAvgXY] found x y
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set buffer_y [expr {[$box yMin] - $halo - [$buffer_master getHeight]}]
+  } else {
+    set buffer_y [expr {[$box yMax] + $halo}]
+  }
+  set location [list [ord::dbu_to_microns [expr {$x - [$buffer_master getWidth] / 2}]] [ord::dbu_to_microns $buffer_y]]
+  lappend pin_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+    -buffer_name macro_pin_buffer_ -net_name macro_pin_]
+}
+puts "macro inputs buffered at the pin: [llength $pin_buffers]"
+
+# global_connect skips dont_touch cells, so the buffers get their supplies first
+global_connect
+foreach buffer $pin_buffers { [sta::sta_to_db_inst $buffer] setDoNotTouch 1 }
+
+# electrical repair
 estimate_parasitics -placement
 repair_design -match_cell_footprint
 
@@ -18,6 +89,20 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# widest macro input net
+# At 80 um a macro input stays under a ratio of 175 even where its whole wire and the
+# macro's own metal are joined ahead of the driver.
+set widest 0
+foreach pin [macro_input_pins] {
+  set span [net_span [[sta::sta_to_db_pin $pin] getNet]]
+  if {$span > $widest} {
+    set widest $span
+    set widest_pin [get_full_name $pin]
+  }
+}
+puts [format "widest macro input net: %.1f um at %s" [ord::dbu_to_microns $widest] $widest_pin]
+if {$widest > [ord::microns_to_dbu 80]} { error "a macro input net spans more than 80 um" }
 
 check_constraints
 write_db $::env(STAGE_DB)
