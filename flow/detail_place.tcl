@@ -14,8 +14,9 @@ buffer_ports
 # drove the stage 1 buffer's A_ADDR[3] over 210 um, with its Metal3 run joined to the driver
 # only through Metal4, and the kit's antenna deck without the drivers' diffusion credit read
 # 200.5 against 200 where the router read 186. So each data, address and control input
-# whose net spans more than 60 um gets its own buffer beside the pin. The buffers are
-# dont_touch, because setup repair removes buffers and downsizing would shrink them.
+# whose net spans more than 60 um gets its own buffer beside the pin. The net from the buffer
+# to the pin is dont_touch, so that no repair puts a cell into it. The buffer itself stays
+# free, because hold repair stops (RSZ-3009) at a driver whose only loads are dont_touch.
 proc macro_input_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -54,7 +55,7 @@ proc tied {net} {
 
 set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set pin_buffers {}
+set pin_buffers 0
 foreach pin [macro_input_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
@@ -68,14 +69,12 @@ foreach pin [macro_input_pins] {
     set buffer_y [expr {[$box yMax] + $halo}]
   }
   set location [list [ord::dbu_to_microns [expr {$x - [$buffer_master getWidth] / 2}]] [ord::dbu_to_microns $buffer_y]]
-  lappend pin_buffers [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
-    -buffer_name macro_pin_buffer_ -net_name macro_pin_]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+    -buffer_name macro_pin_buffer_ -net_name macro_pin_
+  [$iterm getNet] setDoNotTouch 1
+  incr pin_buffers
 }
-puts "macro inputs buffered at the pin: [llength $pin_buffers]"
-
-# global_connect skips dont_touch cells, so the buffers get their supplies first
-global_connect
-foreach buffer $pin_buffers { [sta::sta_to_db_inst $buffer] setDoNotTouch 1 }
+puts "macro inputs buffered at the pin: $pin_buffers"
 
 # electrical repair
 estimate_parasitics -placement
