@@ -9,14 +9,12 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports
 
 # memory inputs driven from afar
-# Behind each macro input lie a gate of 0.2 um2 and up to 17.5 um2 of the macro's own Metal2
-# and Metal3, which the router's antenna check leaves out. In release 1.3 a placement buffer
-# drove the stage 1 buffer's A_ADDR[3] over 210 um, with its Metal3 run joined to the driver
-# only through Metal4, and the kit's antenna deck without the drivers' diffusion credit read
-# 200.5 against 200 where the router read 186. So each data, address and control input
-# whose net spans more than 60 um gets its own buffer beside the pin. The net from the buffer
-# to the pin is dont_touch, so that no repair puts a cell into it. The buffer itself stays
-# free, because hold repair stops (RSZ-3009) at a driver whose only loads are dont_touch.
+# A macro input has a gate of only 0.2 um2 and up to 17 um2 of the macro's own metal behind
+# it, which the router's antenna check does not count. Release 1.3's stage 1 A_ADDR[3], 210 um
+# from its driver, read 186 there and 200.5 against 200 in the kit's deck without the drivers'
+# diffusion credit. So every data, address and control input whose net spans over 60 um gets
+# a buffer beside the pin. Its net to the pin is dont_touch. The buffer is not, because hold
+# repair stops (RSZ-3009) at a driver whose only loads are dont_touch.
 proc macro_input_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
