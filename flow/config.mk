@@ -54,7 +54,10 @@ export CLOCK_TARGET_SHARE = 0.97
 export CLOCK_TRIM_LIMIT = 150
 
 # timing repair after the clock tree
-export SETUP_MARGIN = 0.3
+# Sign-off at maximum RC read the worst path 0.16 to 0.17 ns below the flow's last estimate
+# (0.374 to 0.200 ns in run r24, 0.321 to 0.158 ns in run r25), so the margin covers the
+# setup goal of 0.161 ns plus that gap.
+export SETUP_MARGIN = 0.35
 export HOLD_MARGIN = 0.05
-# downsizing margin: the 0.3 ns above and the 0.19 ns measured between nominal and maximum RC
+# downsizing margin: 0.15 ns above the setup margin, after which setup is repaired again
 export DOWNSIZE_MARGIN = 0.5

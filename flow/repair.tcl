@@ -83,6 +83,26 @@ puts "macro input buffers: [buffer_macro_inputs $over sg13g2_buf_4 routed_macro_
 estimate_parasitics -global_routing
 repair_design -match_cell_footprint
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verbose
+
+# spare flop shift hops
+# A spare flop hangs on an ungated leaf, ahead of the gated leaves of most flops that it
+# shifts into. Sign-off read the worst such hop at +0.025 ns of hold at the fast corner where
+# the flow read +0.05 ns (run r25), so every hop under 0.15 ns here gets a delay cell at the
+# scan input.
+set spare_hops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} continue
+  foreach path [find_timing_paths -from [get_pins [$inst getName]/CLK] -path_delay min -corner fast \
+                  -group_path_count 4 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= 0.15} continue
+    set endpoint [get_property $path endpoint]
+    lassign [[sta::sta_to_db_pin $endpoint] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $endpoint] -buffer_name hold_spare_$spare_hops \
+      -net_name hold_spare_$spare_hops -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr spare_hops
+  }
+}
+puts "spare flop shift hops given a delay cell: $spare_hops"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
