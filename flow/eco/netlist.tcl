@@ -111,7 +111,9 @@ if {[dict size $gates] == 0} { error "the patch list holds no gate" }
 
 # gates left without a load
 # Each stays in place as a spare: its output is disconnected and its inputs go to the tie net
-# of the nearest cluster. The output net goes, and its wiring with it.
+# of the nearest cluster. The output net goes, and its wiring with it. An output net with
+# Via4 or Metal5 wiring stays on its driver instead, so that those masks hold: the route
+# keeps its shapes there and cuts only the wiring below back to the driver.
 set tied {}
 set gone {}
 set upper {}
@@ -138,6 +140,10 @@ while {[llength $lost] > 0} {
     set pin_net [$iterm getNet]
     if {$pin_net eq "NULL" || [$pin_net isSpecial]} { continue }
     if {[$iterm isOutputSignal]} {
+      if {[tcl::mathop::+ {*}[upper_shapes $pin_net]] > 0} {
+        dict set touched [$pin_net getName] 1
+        continue
+      }
       reconnect $iterm NULL
       if {[$pin_net getITermCount] + [$pin_net getBTermCount] > 0} { error "[$pin_net getName] keeps pins after its driver went" }
       dict unset touched [$pin_net getName]
