@@ -283,6 +283,7 @@ signoff: gds final views
 	$(MAKE) --no-print-directory eco-views || failed="$$failed eco-flow"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN_NAME)_eco -j $(NUM_CORES) || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-own-checks"; \
+	$(MAKE) --no-print-directory check-masks || failed="$$failed masks"; \
 	$(MAKE) --no-print-directory column-gds || failed="$$failed column-flow"; \
 	signoff run signoff/cranesbill_mis_column.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cranesbill_mis_column -j $(NUM_CORES) \
 	  || failed="$$failed column-sign-off"; \

@@ -74,6 +74,8 @@ check-model-scaled:
 # spare clusters of the start block: cluster contents, spare share and distance to a cluster
 SPARE_FLAGS ?= --min-share 2.0 --max-distance 200
 
+CHECK_TARGETS += check-spares
+
 .PHONY: check-spares check-masks
 
 check-spares:
