@@ -26,6 +26,9 @@ set changes [read_changes $copy]
 file delete $copy
 set changed [dict get $changes nets]
 foreach name $held5 {
+  if {$name in [dict get $changes gone]} {
+    error "held5 net $name went with its driver before the route, so its Via4 and Metal5 cannot be held"
+  }
   if {$name ni $changed} { error "held5 net $name is not a changed net" }
 }
 
@@ -37,7 +40,7 @@ set upper_before {}
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  set shapes [upper_shapes [$net getWire]]
+  set shapes [wire_upper_shapes [$net getWire]]
   if {[llength $shapes] == 0} {
     if {$name in $held5} { error "held5 net $name has no Via4 or Metal5 wiring in $::env(PREVIOUS_DB)" }
     continue
@@ -161,8 +164,9 @@ proc connect_spare_diode {pin net} {
 # other net is special wiring. A detailed route on this database would also move their
 # neighbours' wires and the clock trunks. The .odb crashed in such a session, the DEF did not.
 # New wiring stays on Metal4 and below, so that Via4 and Metal5 keep the start's masks.
-# An antenna that the jumpers leave gets a spare diode. A second jumper pass with a margin of
-# 60% in place of 30% put in the same jumpers and left the same antenna (release 1.3's ECO).
+# An antenna that the jumpers leave gets a spare diode. A second jumper pass with a margin
+# of 60% in place of 30% put in the same jumpers and left the same antenna (release 1.3's
+# ECO of run r24).
 set scratch [file rootname $::env(STAGE_DB)]_scratch
 set diodes {}
 for {set attempt 1} {1} {incr attempt} {
@@ -201,7 +205,7 @@ if {$antennas > 0} { error "$antennas changed nets break the antenna rule" }
 set differing 0
 set added 0
 foreach name $names {
-  set after [upper_shapes [[$block findNet $name] getWire]]
+  set after [wire_upper_shapes [[$block findNet $name] getWire]]
   if {![dict exists $upper_before $name]} {
     incr added [llength $after]
     continue
@@ -215,7 +219,7 @@ foreach name $names {
   puts "held5 $name: Via4 $via_before before, $via_after after; Metal5 $metal_before before, $metal_after after"
   if {$after ne $before} { incr differing }
 }
-puts "held5 nets with other Via4 or Metal5 shapes than the start: $differing"
+puts "held5 nets whose Via4 or Metal5 shapes differ: $differing"
 puts "Via4 and Metal5 shapes on the other changed nets: $added"
 if {$differing > 0 || $added > 0} { error "the route changed Via4 or Metal5" }
 

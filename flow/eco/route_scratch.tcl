@@ -13,10 +13,9 @@ set names [split [string trim [read $input]] \n]
 close $input
 set routed {}
 foreach name $names { dict set routed $name 1 }
-set input [open $scratch/settings.txt]
-set settings [string trim [read $input]]
+set input [open $scratch/top_layer.txt]
+set top_layer [string trim [read $input]]
 close $input
-set top_layer [dict get $settings top_layer]
 set held [load_wires $scratch/held.txt]
 
 # every other net held
@@ -157,7 +156,7 @@ foreach port {clk ring_clk} { create_clock -name $port -period 10 [get_ports $po
 set clock_bottom [expr {$top_layer eq "Metal4" ? "Metal2" : "Metal4"}]
 set_routing_layers -signal Metal2-$top_layer -clock $clock_bottom-$top_layer
 global_route -verbose
-repair_antennas sg13g2_antennanp -jumper_only -ratio_margin [dict get $settings ratio_margin]
+repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 30
 
 # detailed route
 # Every neighbour is fixed, so the router gets more access points a pin than its default
@@ -167,7 +166,6 @@ repair_antennas sg13g2_antennanp -jumper_only -ratio_margin [dict get $settings 
 # repair_antennas put in no jumper in three rounds after the detailed route (run r24).
 detailed_route -droute_end_iter 16 -min_access_points 8 -output_drc $scratch/route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
-set antennas [check_antennas -report_file $scratch/antennas.txt]
 puts "router violations: $violations"
 
 # nothing routed above the top layer
@@ -185,7 +183,7 @@ puts "shapes routed above $top_layer: $above"
 
 # held wiring joined again
 # The parts of each net and its held records make its wire once more, and the parts' pins go
-# back to the net. The antennas are then checked on whole nets, since the held Metal5 counts
+# back to the net. The antennas are checked on whole nets only, since the held Metal5 counts
 # for every gate that it joins.
 dict for {name part_nets} $parts {
   set net [$block findNet $name]
@@ -200,7 +198,7 @@ dict for {name part_nets} $parts {
   }
   encode_wire $net [concat $records [dict get $held $name]]
 }
-if {[dict size $parts] > 0} { set antennas [check_antennas -report_file $scratch/antennas.txt] }
+set antennas [check_antennas -report_file $scratch/antennas.txt]
 puts "antenna violations: $antennas"
 write_wires $block $names $scratch/wires.txt
 if {$violations > 0} { error "the route of the changed nets has $violations violations; see $scratch/route_drc.rpt" }

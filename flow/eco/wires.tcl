@@ -189,9 +189,9 @@ proc split_upper {block name records} {
   return [list $lower $upper]
 }
 
-# Via4 and Metal5 shapes of a wire, each as {via name x y x1 y1 x2 y2} or {layer x1 y1 x2 y2},
-# sorted
-proc upper_shapes {wire} {
+# Via4 and Metal5 shapes of a wire, sorted, each as {via name x y x1 y1 x2 y2} or
+# {Metal5 x1 y1 x2 y2}, from wire_shapes of held_shapes.tcl
+proc wire_upper_shapes {wire} {
   set shapes {}
   foreach shape [wire_shapes $wire] {
     set box [lassign $shape kind object]
@@ -206,21 +206,21 @@ proc upper_shapes {wire} {
 
 # scratch route
 # The nets are routed in a session of their own, read from DEF, in which every other net is
-# held as special wiring. The top layer bounds the new wiring, and the margin is that of the
-# jumpers put in on the global route. Held pieces are records, by net, of Via4 and Metal5
-# wiring that the scratch session keeps as it is. Returns whether that route ended clean.
+# held as special wiring. The top layer bounds the new wiring. Held pieces are records, by
+# net, of Via4 and Metal5 wiring that the scratch session keeps as it is. Returns whether
+# that route ended clean.
 set scratch_route_script [file join [file dirname [info script]] route_scratch.tcl]
 set compare_wires_script [file join [file dirname [info script]] compare_wires.py]
 
-proc scratch_route {names scratch {top_layer Metal5} {held {}} {ratio_margin 30}} {
+proc scratch_route {names scratch {top_layer Metal5} {held {}}} {
   file delete -force $scratch
   file mkdir $scratch
   write_def $scratch/2_place.def
   set output [open $scratch/nets.txt w]
   puts $output [join $names \n]
   close $output
-  set output [open $scratch/settings.txt w]
-  puts $output [list top_layer $top_layer ratio_margin $ratio_margin]
+  set output [open $scratch/top_layer.txt w]
+  puts $output $top_layer
   close $output
   set output [open $scratch/held.txt w]
   dict for {name records} $held {
