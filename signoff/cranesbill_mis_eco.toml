@@ -34,7 +34,7 @@ figure = "cells_resized"
 max = 0
 
 # the change list handed to the route (build/eco/reports/eco_changes.txt): the netlist
-# stage's 164 changed nets and 36 routed nets gone, and the tie nets of the 15 further
+# stage's 166 changed nets and 34 routed nets gone, and the tie nets of the 15 further
 # clusters whose spares the assignment takes
 [[goal]]
 figure = "nets_rerouted"

@@ -24,22 +24,6 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The start route keeps Metal2 off every open spare output with an obstruction, which must go
-# once the output drives a net. Returns the number removed.
-proc release_output {block iterm} {
-  set pin [$iterm getBBox]
-  set removed 0
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "Metal2"} continue
-    if {[$box xMin] < [$pin xMax] && [$pin xMin] < [$box xMax] && [$box yMin] < [$pin yMax] && [$pin yMin] < [$box yMax]} {
-      odb::dbObstruction_destroy $obstruction
-      incr removed
-    }
-  }
-  return $removed
-}
-
 # A constant 0 is the cluster's tie net. A constant 1 takes the cluster's tiehi, whose output
 # is open in the start. Returns the net and whether the tiehi was taken here.
 proc tie_net {block index value} {
@@ -56,7 +40,6 @@ proc tie_net {block index value} {
   if {[$output getNet] ne "NULL"} { error "spare_${index}_tiehi already drives [[$output getNet] getName]" }
   set net [odb::dbNet_create $block spare_${index}_high]
   reconnect $output $net
-  release_output $block $output
   return [list $net 1]
 }
 

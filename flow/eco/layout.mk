@@ -20,13 +20,14 @@ eco-place: eco-netlist
 
 eco-route: eco-place
 	$(call eco_stage,route,flow/eco/route.tcl flow/eco/route_scratch.tcl flow/held_shapes.tcl flow/eco/wires.tcl flow/eco/compare_wires.py \
-	  flow/eco/changes.tcl $(ECO_ASSIGNED) $(ECO_PLACE_DB),$(ECO_ROUTE_DB),\
+	  flow/eco/changes.tcl flow/eco/clusters.tcl $(ECO_ASSIGNED) $(ECO_PLACE_DB),$(ECO_ROUTE_DB),\
 	  PREVIOUS_DB=$(ECO_PLACE_DB) STAGE_DB=$(ECO_ROUTE_DB) $(ECO_LAYOUT_ENV) $(OPENROAD) flow/eco/route.tcl,$(SETTINGS))
-	@grep -h "^router violations\|^antenna violations\|^nets rerouted\|^unchanged nets compared" $(ECO_DIR)/logs/route.log
+	@grep -h "^router violations\|^antenna violations\|^spare output obstructions\|^spare diodes connected\|^nets rerouted\|^held5\|^unchanged nets compared\|^obstructions compared" $(ECO_DIR)/logs/route.log
 
 eco-final: eco-route
 	@mkdir -p $(ECO_FINAL_DIR)
-	$(call eco_stage,final,flow/eco/final.tcl flow/eco/changes.tcl flow/eco/clusters.tcl $(ECO_ASSIGNED) $(ECO_ROUTE_DB) $(ECO_START_DB) \
+	$(call eco_stage,final,flow/eco/final.tcl flow/eco/changes.tcl flow/eco/clusters.tcl flow/eco/wires.tcl flow/held_shapes.tcl \
+	  $(ECO_ASSIGNED) $(ECO_ROUTE_DB) $(ECO_START_DB) \
 	  $(ECO_REPORT_DIR)/eco_place.txt $(ECO_REPORT_DIR)/eco_route.txt,$(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST),\
 	  PREVIOUS_DB=$(ECO_ROUTE_DB) STAGE_DB=$(ECO_FINAL_DB) $(ECO_LAYOUT_ENV) $(OPENROAD) flow/eco/final.tcl,$(SETTINGS))
 	@grep -h "^eco:" $(ECO_DIR)/logs/final.log

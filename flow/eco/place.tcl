@@ -209,7 +209,8 @@ puts "spare pins: $pin_count on $spare_count spare cells, $unreachable without a
 # Each patch gate takes the free spare of its type nearest the mean of its nets' centres
 # (placed pins only) whose pins all have a free Metal2 landing. The wires of the changed nets
 # and of the spare's own tie net are no obstacle, since they are routed again. A gate that
-# connects only to other patch gates waits for them.
+# connects only to other patch gates waits for them. The obstruction over a taken output stays
+# here, and the route removes it along with every other layout change.
 proc net_centre {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} { error "patch net $name is not in the database" }
@@ -232,7 +233,6 @@ proc net_centre {name} {
 set assigned {}
 set used_clusters {}
 set tie_nets {}
-set obstructions 0
 set taken_ties {}
 set pending [lsort -dictionary [dict keys $gates]]
 while {[llength $pending] > 0} {
@@ -288,7 +288,6 @@ while {[llength $pending] > 0} {
         continue
       }
       reconnect $iterm [$block findNet $net]
-      if {[$iterm isOutputSignal]} { incr obstructions [release_output $block $iterm] }
     }
     foreach iterm [$chosen getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { error "[$chosen getName] output left open for $name" }
@@ -339,7 +338,6 @@ puts "nets to reroute: [llength $nets], [llength [dict get $changes gone]] route
 set report [open $::env(REPORT_DIR)/eco_place.txt w]
 puts $report "spares used [dict size $assigned]"
 puts $report "clusters used [dict size $used_clusters]"
-puts $report "obstructions removed $obstructions"
 puts $report "start cells moved [dict get $cells moved]"
 puts $report "cells added [dict get $cells added]"
 puts $report "cells removed [dict get $cells removed]"

@@ -1,29 +1,14 @@
 source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] clusters.tcl]
 source [file join [file dirname [info script]] wires.tcl]
 source [file join [file dirname [info script]] .. held_shapes.tcl]
 read_db $::env(PREVIOUS_DB)
 set block [ord::get_db_block]
 
 # change list
-# A held5 line names a changed net with Via4 or Metal5 wiring in the start. read_changes
-# does not take these lines, so they are read here and it gets a copy without them.
-set held5 {}
-set lines {}
-set input [open $::env(ECO_CHANGES)]
-foreach line [split [read $input] \n] {
-  if {[regexp {^held5\s+(\S+)\s*$} $line -> name]} {
-    lappend held5 $name
-  } else {
-    lappend lines $line
-  }
-}
-close $input
-set copy [file rootname $::env(STAGE_DB)]_changes.txt
-set output [open $copy w]
-puts -nonewline $output [join $lines \n]
-close $output
-set changes [read_changes $copy]
-file delete $copy
+# A held5 line names a changed net with Via4 or Metal5 wiring in the start.
+set changes [read_changes $::env(ECO_CHANGES)]
+set held5 [dict get $changes held5]
 set changed [dict get $changes nets]
 foreach name $held5 {
   if {$name in [dict get $changes gone]} {
@@ -153,7 +138,7 @@ proc connect_spare_diode {pin net} {
   }
   if {$best eq ""} { error "no free spare diode is left for $pin" }
   lassign $best gap diode
-  [$diode findITerm A] connect [$block findNet $net]
+  reconnect [$diode findITerm A] [$block findNet $net]
   set free_diodes [lsearch -all -inline -not -exact $free_diodes $diode]
   puts [format "%s on %s at %s, %.1f um away" [$diode getName] $net $pin [ord::dbu_to_microns $gap]]
   return [list [$diode getName] $net]
@@ -204,6 +189,7 @@ if {$antennas > 0} { error "$antennas changed nets break the antenna rule" }
 # Via4 and Metal5 before and after
 set differing 0
 set added 0
+set held5_counts {}
 foreach name $names {
   set after [wire_upper_shapes [[$block findNet $name] getWire]]
   if {![dict exists $upper_before $name]} {
@@ -216,6 +202,7 @@ foreach name $names {
     lappend counts [llength [lsearch -all -index 0 $shapes via]] [llength [lsearch -all -index 0 $shapes Metal5]]
   }
   lassign $counts via_before metal_before via_after metal_after
+  dict set held5_counts $name $counts
   puts "held5 $name: Via4 $via_before before, $via_after after; Metal5 $metal_before before, $metal_after after"
   if {$after ne $before} { incr differing }
 }
@@ -234,9 +221,9 @@ if {![held_wires_unchanged $::env(PREVIOUS_DB) $::env(STAGE_DB) $changed $scratc
 set report [open $::env(REPORT_DIR)/eco_route.txt w]
 foreach diode $diodes { puts $report "connected [join $diode]" }
 foreach line $unblocked { puts $report "unblocked $line" }
-dict for {name before} $upper_before {
-  puts $report [format "held5 %s Via4 %d Metal5 %d" $name [llength [lsearch -all -index 0 $before via]] \
-    [llength [lsearch -all -index 0 $before Metal5]]]
+dict for {name counts} $held5_counts {
+  lassign $counts via_before metal_before via_after metal_after
+  puts $report "held5 $name Via4 $via_before $via_after Metal5 $metal_before $metal_after"
 }
 foreach name $names { puts $report "rerouted $name" }
 close $report
