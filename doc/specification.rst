@@ -2362,6 +2362,42 @@ wire has made unreachable is likely. Inputs need no obstruction, because the
 tie net's own wire lands on every one of them and is routed again when a spare
 is used. The ECO removes the obstruction over each output that it connects.
 
+Other changes to the start block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes of release 1.4's start block come from its first layout, run
+r25, and from the antenna deck without the drivers' diffusion credit on release
+1.3.
+
+Macro input buffers at detailed placement. The one marker of that deck in
+release 1.3 was not on a tie net. It was on stage 1's ``A_ADDR[3]``, driven by
+a buffer 210.6 um from the pin over 179.7 um of Metal3. The marked gate lies
+inside the macro, near ``B_BIST_CLK`` and ``B_BIST_MEN``, because the macro's
+own Metal3 runs west from the pin. That metal, up to 17 um2 a pin, is not in the
+LEF's antenna figures, so the flow's check read 186.3 where the deck read 200.5
+against 200. Every SRAM tie pin already had a tie cell of its own within
+61.3 um. Detailed placement now gives every macro data, address and control
+input whose net spans over 60 um an ``sg13g2_buf_4`` beside the pin, outside
+the halo, and makes the net from that buffer to the pin dont_touch, so that no
+later stage lengthens it. The stage stops if a macro input net spans over 80 um
+after legalization. In run r26 181 of the 197 signal inputs got a buffer, the
+widest macro input net spans 55.1 um, and the repair stage added no slew buffer at a
+macro input, where release 1.3 added 130.
+
+Spare flop shift hops. A spare flop hangs on an ungated leaf of its region,
+ahead of the gated leaves of most flops that it shifts into, which arrive up to
+0.17 ns later. Run r25 read the worst hold path of the block at +0.025 ns at the
+fast corner on such a hop, where the flow had read +0.090 ns. After the last
+hold repair, every hop out of a spare flop with less than 0.15 ns of hold at the
+fast corner gets an ``sg13g2_dlygate4sd1_1`` at the scan input (25 hops in run
+r26).
+
+Setup margin. Sign-off at maximum RC read the worst path 0.16 to 0.17 ns below
+the repair stage's last estimate (+0.374 to +0.200 ns in run r24, +0.321 to
++0.158 ns in run r25). ``SETUP_MARGIN`` is therefore 0.35 ns, the goal of
++0.161 ns plus that gap. The downsizing margin stays 0.5 ns, and setup is
+repaired again after the downsizing.
+
 Metal-only ECO (release 1.4)
 ----------------------------
 
