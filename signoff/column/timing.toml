@@ -15,7 +15,7 @@ sdc = ["constraints/cranesbill_mis_column_shift.sdc"]
 [[timing.port]]
 name = "ch*_smp_*"
 modes = ["func", "shift"]
-input_ns = [1.711, 3.637]
+input_ns = [1.727, 3.644]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -23,7 +23,7 @@ load_ff = 10
 [[timing.port]]
 name = "ch*_rb_*"
 modes = ["func", "shift"]
-output_ns = [-0.737, 1.889]
+output_ns = [-0.744, 1.873]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -31,28 +31,28 @@ load_ff = 20
 [[timing.port]]
 name = "ch*_scan_in[8]"
 modes = ["func", "shift"]
-input_ns = [0.884, 3.302]
+input_ns = [0.868, 3.295]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out[8]"
 modes = ["func", "shift"]
-output_ns = [-0.402, 2.716]
+output_ns = [-0.395, 2.732]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_in"
 modes = ["func", "shift"]
-input_ns = [1.711, 3.637]
+input_ns = [1.727, 3.644]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out"
 modes = ["func", "shift"]
-output_ns = [-0.737, 1.889]
+output_ns = [-0.744, 1.873]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -60,14 +60,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_in_*"
 modes = ["func", "shift"]
-input_ns = [1.711, 3.937]
+input_ns = [1.727, 3.944]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func", "shift"]
-input_ns = [0.884, 18.402]
+input_ns = [0.868, 18.395]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -75,14 +75,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.737, 1.489]
+output_ns = [-0.744, 1.473]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.402, 17.116]
+output_ns = [-0.395, 17.132]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
