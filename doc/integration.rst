@@ -574,9 +574,10 @@ Via4 and Metal5 only for listed nets with start wiring there.
 Scan
 ----
 
-All 7,153 flops are scan flops in nine chains, stitched by location after
-placement. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``ring_clk``. The
-lengths are those of the flow's chain report for the layout of run r12.
+All 7,153 flops of the design and the 80 spare flops are scan flops in nine
+chains, stitched by location after placement. Chains 0 to 7 are clocked by
+``clk`` and chain 8 by ``ring_clk``. The lengths are those of the flow's chain
+report for the layout of run r26 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -589,39 +590,39 @@ lengths are those of the flow's chain report for the layout of run r12.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 840
+     - 849
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 840
+     - 850
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 839
+     - 849
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 840
+     - 850
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 840
+     - 849
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 840
+     - 849
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 839
+     - 850
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 840
+     - 849
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
-     - 435
+     - 438
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
 25 MHz (40 ns), and ``rst_n`` and ``ring_rst_n`` are held high. ``scan_en``
@@ -634,7 +635,7 @@ and ``test_mode`` are 0.
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
-0. In run r12 a shift simulation of the final netlist passed 30,249 bits through
+0. In run r26 a shift simulation of the final netlist passed 30,609 bits through
 all nine chains without a mismatch.
 
 Not checked
