@@ -2456,8 +2456,22 @@ after the ECO. Where a changed net's Metal5 wiring cannot be kept, Via4 and
 Metal5 join the ECO's masks, the frozen table holds TopVia1 and TopMetal1 only,
 and the run record gives the nets and the reason.
 
+In the scratch session each held Via4 and Metal5 shape of such a net becomes a
+routing obstruction, and each Via4 gets a pin on its Metal4 pad. The net's cell
+pins are shared out, each to its nearest pad, and each pad is routed with its
+pins as a net of its own on Metal2 to Metal4, so that the held Metal5 joins the
+pieces again as in the start. After the route the pieces go back to one net,
+and the held shapes are written back into its wire exactly as they were. A
+start gate left without a load whose output net has Via4 or Metal5 wiring keeps
+that net, so that the wiring stays, and the route cuts it back to the driver.
+In run r26 four changed nets held 8 Via4 and 4 Metal5 shapes, and all of them
+are unchanged after the ECO.
+
 An antenna violation of a changed net is repaired with a spare
 ``sg13g2_antennanp`` or a change of layer below Metal5, never with a new diode.
+The global route of the scratch session puts in jumpers, and a violation that
+the detailed route leaves gets the free spare diode nearest to the violating
+pin, after which the nets are routed again (one diode in run r26).
 
 Frozen layout
 ~~~~~~~~~~~~~
