@@ -566,10 +566,47 @@ in the frozen table. The layers that it lists are the masks that the ECO orders.
 The Liberty models and the hand-off SDCs must be taken again from the ECO'd
 layout, because the changed nets can move arcs through the changed logic.
 
-The mask list of release 1.4's ECO is added to this section from the mask
-check's report on the clean release run, with the run that gave it. Until then
-the specification's expectation stands: Metal1 to Metal4 and Via1 to Via3, and
-Via4 and Metal5 only for listed nets with start wiring there.
+The release 1.4 ECO changed these masks (own mask check, run r26, start GDS
+against ECO'd GDS, flattened from the top cell). Every other layer of the GDS,
+the base layers, Via4, Metal5, TopVia1, TopMetal1 and every pin and text layer
+among them, is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 22
+
+   * - mask
+     - GDS layer
+     - polygons in the difference
+     - area of the difference (um2)
+   * - Metal1
+     - 8/0
+     - 93
+     - 1.0
+   * - Via1
+     - 19/0
+     - 3,696
+     - 9.9
+   * - Metal2
+     - 10/0
+     - 14,677
+     - 3,591.0
+   * - Via2
+     - 29/0
+     - 12,459
+     - 64.9
+   * - Metal3
+     - 30/0
+     - 4,297
+     - 4,452.8
+   * - Via3
+     - 49/0
+     - 421
+     - 15.2
+   * - Metal4
+     - 50/0
+     - 672
+     - 1,297.1
 
 Scan
 ----
