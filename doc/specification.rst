@@ -2428,8 +2428,9 @@ Each patch gate is assigned to the nearest free spare of its type, measured from
 the placed pins of its nets. A spare is taken only where every one of its pins
 has a free Metal2 landing apart from its own obstruction, by the test that the
 ECO placement of release 1.2 uses for a free site. Its inputs leave
-``spare_K_low`` for the patch nets, its output joins its patch net, and the
-obstruction over that output is removed.
+``spare_K_low`` for the patch nets and its output joins its patch net. The
+route stage removes the obstruction over each output that the change connects,
+and checks that every other obstruction stays.
 
 A start gate that the change leaves without a load stays in place. Its inputs
 are disconnected from their start nets and tied to the ``sg13g2_tielo`` of the
