@@ -235,6 +235,24 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - as r22 (DEFs byte-identical): 946,455 um2 cells, 52.10% under the 55% ceiling
+   * - r25
+     - 8c55cb6, release 1.4 spare clusters
+     - start block to GDS, sign-off of the block
+     - +0.158 (sign-off)
+     - 0
+     - +0.025 (fast, a spare flop's shift hop)
+     - 0
+     - 0
+     - 963,350 um2 cells, 52.77% utilization, 80 clusters; fails the setup and hold goals
+   * - r26
+     - 2bd21c4 for the block, the ECO and column at the commit of its record
+     - block, ECO'd block and column, GDS, views, sign-off runs with ``--record``
+     - +0.166 block (sign-off)
+     - 0
+     - +0.054 block (fast)
+     - 0
+     - 0
+     - 964,466 um2 cells, 52.81% utilization, ``clk`` skew 0.238 ns at slow
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -246,7 +264,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r17 <r17_release.rst>`_, `r18 <r18_eco_first_run.rst>`_,
 `r19 <r19_release.rst>`_, `r20 <r20_release_1_2_baseline.rst>`_,
 `r21 <r21_first_tree.rst>`_, `r22 <r22_first_complete_layout.rst>`_,
-`r23 <r23_clean_release_run.rst>`_, `r24 <r24_release_signoff.rst>`_. ``signoff.csv`` holds the main
-figures of run r22 (equal in r23 and r24) for
+`r23 <r23_clean_release_run.rst>`_, `r24 <r24_release_signoff.rst>`_,
+`r25 <r25_first_spare_layout.rst>`_, `r26 <r26_first_complete_layout.rst>`_.
+``signoff.csv`` holds the main figures of run r26 for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.
