@@ -542,7 +542,7 @@ are described in the *Cranesbill-MIS specification*, sections "Spare cells
        rewires only the flop's data input and output.
      - CI's flow and early checks on the placed database, the clock tree
        stage, and the scan shift simulation at both block levels, in run
-       record r25 and the clean release run
+       records r25 and r26 and the clean release run r27
    * - S2
      - The ECO route removes and routes again the whole wire of each changed
        net. In release 1.3, 62 of the 128 changed nets were start nets reused
@@ -558,7 +558,7 @@ are described in the *Cranesbill-MIS specification*, sections "Spare cells
        record give the nets and the reason.
      - a count of the Via4 and Metal5 shapes of the listed nets before and
        after the ECO, the frozen check's layers item and the mask list, in
-       run record r25 and the clean release run
+       run record r26 and the clean release run r27
    * - S3
      - Spare outputs are open, so the start route may run Metal2 over them. An
        ``sg13g2_nand2_1`` output has about two Metal2 access tracks, and with
@@ -571,7 +571,7 @@ are described in the *Cranesbill-MIS specification*, sections "Spare cells
        free spare of its type at which every pin has a free Metal2 landing,
        by the test of the ECO placement.
      - a pin access report of the spare pins on the start database, and the
-       ECO's scratch route without a violation, in run record r25
+       ECO's scratch route without a violation, in run record r26
    * - S4
      - The spares were sized for about 47,000 cells, but run r22 placed 59,441
        without fill and decap. Sixty clusters of 16 are 960 spares, 1.6% of
@@ -584,7 +584,7 @@ are described in the *Cranesbill-MIS specification*, sections "Spare cells
        clusters. The cell area goal is 970,000 um2: release 1.3's cell area,
        the spares and about 0.8% for the repair stages.
      - the own spare check on the start block and the sign-off cell area
-       goal, in run record r25 and the clean release run
+       goal, in run records r25 and r26 and the clean release run r27
 
 The review also found sound one tie cell in each cluster for its 24 loads,
 because design repair and the sign-off fanout check skip constant drivers, that

@@ -12,7 +12,7 @@ Running it
 
 ``python3 model/make_cases.py`` writes all twelve cases in a few seconds, and
 ``python3 model/make_cases.py NAME`` writes one. The read-only ``ID`` register
-of the ECO (ring address 0x07, 0x1330 at 48 lanes in release 1.3) is added by a
+of the ECO (ring address 0x07, 0x1430 at 48 lanes in release 1.4) is added by a
 patch, ``eco/model.patch``, which ``make eco-sources`` applies to a copy of the
 model in ``build/eco/model``. ``make eco-cases`` runs that copy and writes the ECO's
 cases into ``tests/cases/eco/``. ``python3 model/check_model.py``

@@ -637,7 +637,8 @@ ID register (release 1.2)
 -------------------------
 
 Release 1.2 adds the read-only ``ID`` register at ring address 0x07. It reads
-0x1330 at 48 lanes in release 1.3 and 0x1230 in release 1.2. The ECO's cases
+0x1430 at 48 lanes in release 1.4, 0x1330 in release 1.3 and 0x1230 in release
+1.2. The ECO's cases
 are written for the current value and differ from release 1.2's only in the
 returned ``ID`` words. The RTL, the model and both benches of release 1.1 are
 not edited. Their changes are patches in ``eco/`` (``rtl.patch``,
@@ -685,7 +686,7 @@ returns 0xFFFF and is told apart from a node that replaced the word.
      - none
      - ``ID`` before the first frame and 200 ns after the listen chip that
        starts it, and once with data word 0
-     - 0x1330
+     - 0x1430
    * - ring
      - none
      - reads of 0x03, 0x05, 0x06, 0x0F, 0x17, 0x27, 0x47 and 0x87, which
@@ -705,32 +706,32 @@ returns 0xFFFF and is told apart from a node that replaced the word.
      - after the last frame, a write of 0xFFFF, a broadcast write of 0xFFFF
        and one of 0x0001 with hop count 17 to 0x07, then every register and
        ``ID``
-     - every register as before the writes, ``ID`` 0x1330
+     - every register as before the writes, ``ID`` 0x1430
    * - reset_compute
      - ``rst_n``
      - ``ID`` across the end of the 29-cycle reset and inside the long reset
-     - 0x1330
+     - 0x1430
    * - reset_ring
      - ``ring_rst_n``
      - ``ID`` in the last two cycles of the long ring reset, which is 22 ring
        cycles instead of 20, and again among the first packets acted on after
        its release
-     - 0xFFFF in reset, 0x1330 after release
+     - 0xFFFF in reset, 0x1430 after release
    * - reset_both
      - both
      - ``ID`` while both resets are asserted, in each of the three resets, and
        among the first packets after each release of ``ring_rst_n``, the first
        reset included
-     - 0xFFFF in reset, 0x1330 after release
+     - 0xFFFF in reset, 0x1430 after release
 
 The column's ring case writes 0xFFFF to 0x07 in every instance (hop counts 0 to
 3) and by a broadcast write, then reads ``ID`` with hop counts 0 to 5 and 31.
-Instances 0 to 3 return 0x1330 with counts -4 to -1. The reads addressed beyond
+Instances 0 to 3 return 0x1430 with counts -4 to -1. The reads addressed beyond
 the column return 0xFFFF with counts 0, 1 and 27, which the bench prints with
 the other returned words. In the column's reset_ring case, the ring reset of
 instances 0, 2 and 3 lasts 12 ring cycles instead of 10. An ``ID`` read
 addressed to the instance in reset returns 0xFFFF, and one sent after its
-release returns 0x1330. The other three cases of the column equal release
+release returns 0x1430. The other three cases of the column equal release
 1.1's apart from the generator line.
 
 .. code-block:: sh
@@ -780,7 +781,11 @@ release returns 0x1330. The other three cases of the column equal release
      - not judged
 
 The 0x1230 columns are those of release 1.2, and the 0x1330 columns those of the
-same checks on release 1.3's patches and cases. The start level's lock, design
+same checks on release 1.3's patches and cases. Release 1.4's cases differ from
+release 1.3's only in the returned ``ID`` words (20 words of six files). On
+them the ECO level's sign-off run of run r26 passed its bench (12 runs, 6.0 s
+of simulation), coverage and mutants (90% caught, control logic included), and
+the column's passed its bench (5 runs, 5.2 s), coverage and mutants (90%). The start level's lock, design
 and bench checks still pass on the release 1.1 cases.
 
 The block's survivors are the five of release 1.1 (section "Mutants and

@@ -81,3 +81,81 @@ at 52.81% and the Liberty models (1,263 arcs, worst 0.15% off).
      - 0.08%
      - 0.09% (1.05 mV)
      - at most 3%
+
+Metal-only ECO. The cone comparison found the 4 endpoints of 0x1430
+(``u_ring/ring_out_data[4]``, ``[5]``, ``[10]`` and ``[12]``) and 40 gates in
+their new cones, which the mapping put on 74 gates of the spare types, proved
+equal to the synthesized cones. With 5 ``sg13g2_buf_4`` for start nets that
+would pass 8 loads, 79 patch gates were assigned to spares in 19 clusters, and
+36 start gates left without a load were tied off in place.
+
+.. code-block:: text
+
+   spare map: 4 outputs proved equal to the synthesized cones (40 gates), with 74 gates of spare types
+   netlist change: 79 patch gates, 36 gates tied off, 166 nets to reroute, 34 routed nets gone, 4 with Via4 or Metal5 wiring (8 Via4, 4 Metal5 shapes)
+   spare pins: 3440 on 1280 spare cells, 78 without a free Metal2 landing (629 with the tie nets held)
+   start cells moved: 0, added 0, removed 0, resized 0
+   spare_60_diode on net19345 at spare_60_o21ai/A1, 8.9 um away
+   held5 nets whose Via4 or Metal5 shapes differ: 0
+   unchanged nets compared: 59670, differing: 0
+   obstructions compared: 3016, removed: 264, differing: 0
+   mask_list: PASS changed masks: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4
+   SIGNOFF PASS cranesbill_mis_eco: 31 passed; not applicable: levels, faults, record
+
+The held route (findings S2 and S3) kept the 8 Via4 and 4 Metal5 shapes of the
+four listed nets exactly. Two of them, ``_32460_`` and ``_32588_``, are outputs
+of tied-off gates, which keep their net so that its Metal5 stays; the route cut
+their wiring below back to the driver. The first scratch route left one antenna
+violation, which the nearest free spare diode repaired. Of the 3,440 spare pins
+of the start database, 78 have no free Metal2 landing by the assignment's test
+with the tie nets as the ECO sees them (629 with the tie nets held as well).
+The frozen check gave 0 cells added, removed, moved and resized and 215 nets
+rerouted against the goal of 215 (181 routed, 34 gone with the outputs of
+tied-off gates), with Via4, Metal5, TopVia1, TopMetal1 and the base layers
+unchanged. The route took 456 s.
+
+Two trials came before this ECO. The first, with the route's obstruction
+removal duplicated in the assignment, gave the same assignment and route. The
+second carried a rule that blocked pins boxed in by spare output obstructions
+(found on run r25's start, where one tie net route had left a Metal2 marker)
+and held back the spares next to them. On this start it took other spares for
+several gates, and one start net that gained two far spare loads broke the
+slew limit at slow (9 pins at 2.606 ns against 2.507) in sign-off's electrical
+check. The rule was taken out again (commit 83a7d8a), since the route without
+it is clean here.
+
+Column. The column's port budgets were taken again from the ECO'd block's
+hand-off SDC by the new budget script (``clk`` 1.727 and 0.744 ns, ``ring_clk``
+0.868 and 0.395 ns of insertion at slow and fast), and the column was built on
+the ECO'd block.
+
+.. code-block:: text
+
+   column_timing: PASS 6 sessions, worst boundary slack 0.116 ns, every group within the Liberty models' tolerance, clock within 2.7 and 0.6 ns
+   SIGNOFF PASS cranesbill_mis_column: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - column figure
+     - release 1.3 (r24)
+     - release 1.4 (r26)
+   * - ``clk`` insertion and skew, flat, slow
+     - 2.472, 0.286 ns
+     - 2.484, 0.259 ns
+   * - ``ring_clk`` skew, flat, slow
+     - 0.435 ns
+     - 0.349 ns
+   * - instance clock pin spread
+     - 4 ps or less
+     - 4 ps or less
+   * - setup slow, hold fast (sign-off)
+     - +1.446, +0.144 ns
+     - +1.376, +0.144 ns
+   * - power on the workload
+     - 382.1 mW
+     - 385.9 mW
+
+The antenna deck without the drivers' diffusion credit, run on its own on this
+ECO'd GDS (md5 0e54dc77), gave no marker in 907 s on one core.
