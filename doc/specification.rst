@@ -2348,6 +2348,11 @@ core height of 1,115.1 um and take seven each, 159.3 um apart.
 The cell area goal of release 1.4, 970,000 um2, is release 1.3's cell area
 (946,355 um2), the spares, and about 0.8% for the repair stages.
 
+On run r26's start block the own spare check counted 1,280 spares among 60,833
+standard cells (2.10%), and the farthest logic cell, a tie cell of a macro input
+beside the listen buffer's halo, lies 166.71 um from its nearest cluster. The
+cell area was 964,466 um2 and the utilization 52.81%.
+
 Metal2 blockage over spare outputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
