@@ -36,6 +36,18 @@ def need_file(path, what):
     return path
 
 
+# the block of a database, for the checks that run under openroad -python
+def read_block(path):
+    import odb
+    need_file(path, "database")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        raise CheckError(f"{path} holds no design")
+    return chip.getBlock()
+
+
 def liberty_for(args, corner):
     files = getattr(args, f"{corner}_liberty")
     if not files:

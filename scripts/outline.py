@@ -9,7 +9,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", *sys.argv])
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, layout_areas, main, need_file
+from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, layout_areas, main, read_block
 
 def body():
     parser = argparse.ArgumentParser(description="utilization and outline ratio of the layout")
@@ -27,13 +27,7 @@ def body():
 
     REPORT.start(os.path.join(args.out, "outline.txt"),
                  "utilization and outline ratio", f"database {os.path.abspath(args.odb)}", "")
-    need_file(args.odb, "database")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.odb)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise CheckError(f"{args.odb} holds no design")
-    block = chip.getBlock()
+    block = read_block(args.odb)
     unit = block.getDbUnitsPerMicron()
 
     die = block.getDieArea()

@@ -10,7 +10,7 @@ except ImportError:
     os.execvp("openroad", ["openroad", "-python", "-no_init", "-no_splash", "-exit", *sys.argv])
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, need_file
+from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, read_block
 
 # north pin prefix, south partner prefix
 PAIRS = [("fm_in_", "fm_out_"), ("ring_in_", "ring_out_")]
@@ -44,13 +44,7 @@ def body():
     REPORT.start(os.path.join(args.out, "pin_match.txt"),
                  "x of every north pin against its south partner, within one routing track",
                  f"database {os.path.abspath(args.odb)}", "")
-    need_file(args.odb, "database")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.odb)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise CheckError(f"{args.odb} holds no design")
-    block = chip.getBlock()
+    block = read_block(args.odb)
     unit = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     terms = {bterm.getName(): bterm for bterm in block.getBTerms()}
@@ -73,7 +67,7 @@ def body():
             pairs.append((name, partner))
 
     # one track is the layer's pitch across its direction
-    layer = database.getTech().findLayer(TRACK_LAYER)
+    layer = block.getDataBase().getTech().findLayer(TRACK_LAYER)
     if layer is None:
         raise CheckError(f"the technology has no layer {TRACK_LAYER}")
     pitch = layer.getPitchX() if layer.getDirection() == "VERTICAL" else layer.getPitchY()

@@ -14,7 +14,7 @@ import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import (DEFAULT_OUT, PROJECT, REPORT, UNCOUNTED_NAMES, UNCOUNTED_TYPES, CheckError, main,
-                          need_file)
+                          read_block)
 
 # cell of a cluster and its master
 CLUSTER = {
@@ -100,13 +100,7 @@ def body():
     REPORT.start(os.path.join(args.out, "spares.txt"),
                  "spare cell clusters, their share of the standard cells and the distance from every logic cell",
                  f"database {os.path.abspath(args.odb)}", "")
-    need_file(args.odb, "database")
-    database = odb.dbDatabase.create()
-    odb.read_db(database, args.odb)
-    chip = database.getChip()
-    if chip is None or chip.getBlock() is None:
-        raise CheckError(f"{args.odb} holds no design")
-    block = chip.getBlock()
+    block = read_block(args.odb)
     unit = block.getDbUnitsPerMicron()
 
     # sort the instances
