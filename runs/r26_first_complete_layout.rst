@@ -159,3 +159,20 @@ the ECO'd block.
 
 The antenna deck without the drivers' diffusion credit, run on its own on this
 ECO'd GDS (md5 0e54dc77), gave no marker in 907 s on one core.
+
+Own checks added in this release, each seen to fail on a bad input before it
+was used here:
+
+.. code-block:: text
+
+   spares: FAIL no spare clusters (no instance named spare_K_*); spare share 0.00% is below 2.0%; 0 clusters, 0 spares of 59425 cells (0.00%)
+   mask_list: FAIL differ but must not: Activ.drawing 1/0, GatPoly.drawing 5/0, Cont.drawing 6/0, Via4.drawing 66/0, Metal5.drawing 67/0, TEXT.drawing 63/0, Recog.diode 99/31
+   mask_list: PASS changed masks: none; 34 layers compared in 102 s
+
+The first line is the spare check on release 1.3's start block (run r24), which
+has no spares. The second is the mask list on release 1.3's start GDS against
+its ECO'd GDS, whose ECO added and removed cells. The third compares a GDS with
+itself. The spare check also failed on a scratch copy with one cluster short of
+a cell and one cell of the wrong master, and the mask list passed a scratch copy
+changed on Metal2 alone and failed one changed on Via4 and Metal5 without a
+reason.
