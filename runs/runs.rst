@@ -253,6 +253,15 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - 964,466 um2 cells, 52.81% utilization, ``clk`` skew 0.238 ns at slow
+   * - r27
+     - 91b0ee4, clean checkout
+     - all three levels, ``make signoff RELEASE=1``: SIGNOFF PASS with ``--release`` at each
+     - +0.166 block and ECO'd block (sign-off)
+     - 0
+     - +0.054 block and ECO'd block (fast)
+     - 0
+     - 0; density below minimum (no fill)
+     - as r26 (DEFs byte-identical): 964,466 um2 cells, 52.81% utilization, 80 spare clusters
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -265,7 +274,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r19 <r19_release.rst>`_, `r20 <r20_release_1_2_baseline.rst>`_,
 `r21 <r21_first_tree.rst>`_, `r22 <r22_first_complete_layout.rst>`_,
 `r23 <r23_clean_release_run.rst>`_, `r24 <r24_release_signoff.rst>`_,
-`r25 <r25_first_spare_layout.rst>`_, `r26 <r26_first_complete_layout.rst>`_.
-``signoff.csv`` holds the main figures of run r26 for
+`r25 <r25_first_spare_layout.rst>`_, `r26 <r26_first_complete_layout.rst>`_,
+`r27 <r27_release_signoff.rst>`_. ``signoff.csv`` holds the main figures of run
+r26 (equal in r27) for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.

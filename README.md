@@ -10,8 +10,8 @@ SRAMs, placed four times in a column on the SoC.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed ECO'd block of release 1.3's run r22 (the DEFs of
-runs r23 and r24 are byte-identical) on the 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
+The picture is the routed ECO'd block of release 1.4's run r26 on the
+2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip. The column of four,
 `cranesbill_mis_column`, is pictured in the specification, section "Column of
@@ -19,100 +19,102 @@ four".
 
 ## Status
 
-This is release 1.3, a re-spin of the block's physical design from the clock
-tree on, on the same synthesized netlist, floorplan, pins, power grid and
-placement as release 1.2 (the placed database is byte-identical). The leaves of
-the `clk` tree have no dummy loads, are built from `sg13g2_buf_2` to `_8` and
-are balanced by pads of buffers and delay cells; every cell is added, sized or
-moved before the clock is routed; the routed skew is trimmed at the leaf
-drivers. The release 1.2 ECO is replayed on the new layout with the `ID`
-register's minor number 3, so `ID` reads 0x1330. The RTL and benches are
-release 1.1's, as locked. Release 1.2 is commit cd72fc8 (its documents at
-a4ae6e5) and builds with `git checkout cd72fc8 && make signoff RELEASE=1`;
-release 1.1 is commit 76499f0.
+This is release 1.4. The start block carries 80 clusters of 16 spare cells in
+its base layers (1,280 spares, 2.10% of its standard cells, every logic cell
+within 167 um of a cluster), and the ECO that sets the `ID` register is made
+on them as a change in metal only: `ID` reads 0x1430, and no cell is added,
+removed, moved or resized. The start block is a re-spin from detailed
+placement on, on release 1.3's synthesized netlist, floorplan, pins, power grid
+and global placement (the globally placed database is byte-identical to release
+1.3's), with release 1.3's tree, repair, route and trim stages. Detailed
+placement also buffers every long SRAM input net at the pin, which removes the
+cause of release 1.3's one marker in the antenna deck without the drivers'
+diffusion credit. The column is rebuilt on the new ECO'd block. The RTL and
+benches are release 1.1's, as locked. Release 1.3 is commit d85c40b (its
+documents at 02c6312) and builds with `git checkout d85c40b && make signoff
+RELEASE=1`; release 1.2 is commit cd72fc8 and release 1.1 commit 76499f0.
 
-Release 1.3 is signed off: SIGNOFF PASS with `--release` at all three levels,
-the start block, the ECO'd block and the column, with every own check passing, in
-run r24. Run r24 built it from a clean checkout of d85c40b with
-`make signoff RELEASE=1` in 1 h 26 min, and gave the same figures as the first
-complete layout, run r22, and the first clean run, r23. Every release goal and
-own-check bar below is met. Commits after d85c40b change only documents and run
-records, so the figures below hold for HEAD.
-
-Runs r22 and r23 failed `--release` on one item, the project's own
-utilization goal: 52.10% against a band of 53 to 55% on the final layout. The
-tree, the repair and the downsizing take 48,933 um2 of cells out of an outline
-that was fixed at RTL freeze, when the layout filled 54.64% of it. The floor of
-that band could be met only by adding cells, which the statement of work rules
-out, or by a new die, which the freeze rules out. From
-d85c40b the goal and the own outline check hold the fixed die to the ceiling
-of 55% only. The specification, section "Utilization after the freeze", gives
-the reason. The die goals and the specification's die area are unchanged.
-
-Run on their own on the same layout (r22's GDS, recorded in run r23): the kit's whole DRC rule set with
-the extra rules on the ECO'd block's GDS, which found nothing; its density
-rules, which fail because the block carries no fill; and the kit's antenna deck
-without the credit for drivers' diffusion on the column's GDS, which marks one
-SRAM gate on a tie net at a ratio of 200.5 against 200.
+Release 1.4 is signed off: SIGNOFF PASS with `--release` at all three levels,
+the start block, the ECO'd block and the column, with every own check passing,
+in run r27. Run r27 built it from a clean checkout of 91b0ee4 with
+`make signoff RELEASE=1` in 1 h 31 min 32 s on 8 threads, exit status 0. Its start block's routed database is
+byte-identical to run r26's, the first complete release 1.4 layout, on which
+the three levels gave SIGNOFF PASS with `--record` and renewed
+`runs/signoff.csv`. Every release goal and own-check bar below is met. Commits
+after 91b0ee4 change only documents, run records and the own checks' shared
+database reader (the checks' reports on r26 are unchanged), so the figures
+below hold for HEAD.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
-`signoff/cranesbill_mis_eco.toml`); release 1.2 from run r19, release 1.3 from
-runs r22, r23 and r24 (equal figures, byte-identical DEFs):
+`signoff/cranesbill_mis_eco.toml`); release 1.3 from run r24 (commit d85c40b),
+release 1.4 from runs r26 and r27 (commit 91b0ee4, equal figures):
 
-| target | specification or release goal | release 1.2 (ECO'd, r19) | release 1.3 start (r24) | release 1.3 ECO'd (r24) |
-|---|---|---|---|---|
-| bench, twelve runs bit-exact against the model | pass | pass (ECO cases) | pass (release 1.1 cases) | pass (ECO cases, 0x1330) |
-| `ID` at ring address 0x07 | 0x1330 in release 1.3 | 0x1230 | 0x0000 (unlisted) | 0x1330 (bench) |
-| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 1,035 cycles | 1,035 cycles |
-| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 32,806 cycles | 32,806 cycles |
-| setup, 140 MHz with OCV, slow / typical / fast | met, slow at least +0.161 ns (goal) | +0.161, +2.761, +2.998 ns | +0.200, +2.550, +3.019 ns | +0.200, +2.549, +3.019 ns |
-| hold, slow / typical / fast | met, fast at least +0.026 ns (goal) | +0.180, +0.099, +0.026 ns | +0.212, +0.101, +0.040 ns | +0.212, +0.101, +0.040 ns |
-| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.918/0.555, 1.280/0.376, 0.916/0.264 ns | 1.845/0.259, 1.204/0.165, 0.833/0.110 ns | 1.845/0.260, 1.204/0.165, 0.833/0.110 ns |
-| clock tree cells driving no sink (own check) | 0 (release) | 812 | 0 | 0 |
-| clock power on the workload (sign-off) | at most 28.0 mW (release) | 37.34 mW | 20.62 mW | 20.62 mW |
-| power on the workload (sign-off) | at most 105.0 mW (release) | 112.27 mW | 95.46 mW | 95.46 mW |
-| cell area (sign-off) | at most 995,287 um2 (release) | 995,296 um2 | 946,355 um2 | 946,455 um2 |
-| utilization | 54% within one point when the die was fixed at RTL freeze (54.64%, r08); at most 55% after | 54.04% | 52.10% | 52.10% |
-| hold buffers, pads, tree buffers | | 671, none, 1,605 (1,501 `buf_16`) | 352, 115, 1,650 (1,578 `buf_8`) | as the start |
-| static IR drop | at most 3% per rail | 0.12% | 0.08% (0.96 mV) | 0.08% (0.96 mV) |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass |
-| Liberty models within 5% of the routed block (own check) | slow, typical, fast | 1,263 arcs, worst 0.46% | 1,263 arcs, worst 0.09% | 1,263 arcs, worst 0.09% |
-| committed views equal a fresh build | LEF, Liberty, SDC, pin order | 7 of 7 | not compared | 7 of 7 |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 32 passed | PASS with `--release`, 30 passed (r24); r23 failed on the former utilization floor | PASS with `--release`, 32 passed, frozen and the release goals included (r24); r23 failed on the former floor |
+| target | specification or release goal | release 1.3 start (r24) | release 1.3 ECO'd (r24) | release 1.4 start (r26, r27) | release 1.4 ECO'd (r26, r27) |
+|---|---|---|---|---|---|
+| bench, twelve runs bit-exact against the model | pass | pass (release 1.1 cases) | pass (ECO cases, 0x1330) | pass (release 1.1 cases) | pass (ECO cases, 0x1430) |
+| `ID` at ring address 0x07 | 0x1430 in release 1.4 | 0x0000 (unlisted) | 0x1330 | 0x0000 (unlisted) | 0x1430 (bench) |
+| latency, west pins to east pins | at most 1,045 cycles | 1,035 cycles | 1,035 cycles | 1,035 cycles | 1,035 cycles |
+| interferer search, 16 codes | at most 32,832 cycles | 32,806 cycles | 32,806 cycles | 32,806 cycles | 32,806 cycles |
+| setup, 140 MHz with OCV, slow / typical / fast | met, slow at least +0.161 ns (goal) | +0.200, +2.550, +3.019 ns | +0.200, +2.549, +3.019 ns | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns |
+| hold, slow / typical / fast | met, fast at least +0.026 ns (goal) | +0.212, +0.101, +0.040 ns | +0.212, +0.101, +0.040 ns | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns |
+| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.845/0.259, 1.204/0.165, 0.833/0.110 ns | 1.845/0.260, 1.204/0.165, 0.833/0.110 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns |
+| clock tree cells driving no sink (own check) | 0 | 0 | 0 | 0 | 0 |
+| clock power on the workload (sign-off) | at most 22.0 mW (release) | 20.62 mW | 20.62 mW | 21.03 mW | 21.04 mW |
+| power on the workload (sign-off) | at most 97.0 mW (release) | 95.46 mW | 95.46 mW | 96.38 mW | 96.40 mW |
+| cell area (sign-off) | at most 970,000 um2 (release) | 946,355 um2 | 946,455 um2 | 964,466 um2 | 964,466 um2 |
+| utilization (own outline check) | at most 55%, die unchanged | 52.10% | 52.10% | 52.81% | 52.81% |
+| spare cells (own check) | at least 2% of standard cells, every logic cell within 200 um of a cluster | none | none | 80 clusters, 1,280 spares, 2.10%, 166.71 um | 80 spares taken (79 gates, 1 diode), 2.10%, 166.71 um |
+| static IR drop | at most 3% per rail | 0.08% | 0.08% | 0.09% (1.05 mV) | 0.09% (1.05 mV) |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass | pass |
+| Liberty models within 5% of the routed block (own check) | slow, typical, fast | 1,263 arcs, worst 0.09% | 1,263 arcs, worst 0.09% | 1,263 arcs, worst 0.15% | 1,263 arcs, worst 0.33% |
+| committed views equal a fresh build | LEF, Liberty, SDC, pin order | not compared | 7 of 7 | not compared | 7 of 7 |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release`, 30 passed | PASS with `--release`, 32 passed | PASS with `--release`, 30 passed (r27) | PASS with `--release`, 32 passed, frozen and the release goals included (r27) |
 
-ECO figures, from the ECO level's frozen check and the ECO stages (r22 to r24):
+ECO figures, from the ECO level's frozen check and the ECO stages:
 
-| figure | goal, from the netlist stage's list | measured |
-|---|---|---|
-| endpoints with another function | found by the cone comparison | 5 of 3,977 restructured (3,972 proved equal): `u_ring/ring_out_data[4]`, `[5]`, `[8]`, `[9]`, `[12]` |
-| cells added | exactly 54 | 54: 51 gates and 3 fanout buffers, and one antenna diode, which the frozen check does not count |
-| cells removed | exactly 39 | 39 swept gates; no clock cell, since the tree has none without a sink |
-| cells moved | 0 | 0 |
-| nets rerouted | at most 167 (128 changed, 39 removed with their cells) | 167 |
-| wiring of every other net | as in the start | 59,407 nets equal |
-| router and antenna violations of the changed nets | 0 | 0 and 0 |
-
-Column, `cranesbill_mis_column`, on the ECO'd block (r22 to r24):
-
-| target | specification or release goal | release 1.2 (r19) | release 1.3 (r24) |
+| figure | release 1.3 (r24) | release 1.4 goal | release 1.4 (r26, r27) |
 |---|---|---|---|
-| column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1230 | pass, `ID` 0x1330 from every instance |
-| latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
-| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.821 ns setup slow, +0.155 ns hold fast | +1.446 ns setup slow, +0.144 ns hold fast |
-| flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.128 ns | met, worst +0.116 ns |
-| flat timing between instances (own check) | met at every corner | markers +3.913 / +0.563 ns, ring +32.24 / +0.714 ns | markers +3.579 / +0.627 ns, ring +31.95 / +0.717 ns (setup slow / hold fast) |
-| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.526/0.576 slow, 1.643/0.380 typical, 1.141/0.260 fast ns | 2.472/0.286 slow, 1.567/0.168 typical, 1.061/0.113 fast ns |
-| instance clock pins, arrival spread (flat) | within 40 ps at every corner | 8 ps or less | 4 ps or less |
-| die | four abutted instances and a margin | 2,313.12 x 4,585.14 um | unchanged |
-| static IR drop, column and block added | at most 3% per rail | 0.17% + 0.12% | 0.15% + 0.08% |
-| power on the workload | | 449.3 mW | 382.1 mW |
-| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS, 31 passed | PASS with `--release`, 31 passed (r24); r23 failed its level check on the ECO level's report |
+| endpoints with another function | 5: `ring_out_data[4]`, `[5]`, `[8]`, `[9]`, `[12]` | found by the cone comparison | 4: `ring_out_data[4]`, `[5]`, `[10]`, `[12]` |
+| patch gates | 51 new gates and 3 new buffers | spare types only | 79 on spares: 29 `nand2`, 14 `nor2`, 14 `a21oi`, 11 `inv`, 6 `o21ai`, 5 `buf_4`, in 19 clusters |
+| cells added, removed, moved, resized (frozen) | 54, 39, 0, not measured | 0, 0, 0, 0, empty `except` list | 0, 0, 0, 0 |
+| start gates left without a load | 39 removed | tied off in place | 36 tied off to the nearest cluster's tie cell |
+| antenna repair | one new diode | spare diodes or layer changes | 1 spare diode connected, no cell added |
+| nets rerouted (frozen) | 167 | at most 215 (the change list) | 215 (181 routed, 34 gone with the outputs of tied-off gates) |
+| Via4 and Metal5 on the changed nets | rerouted whole | held | 4 nets with 8 Via4 and 4 Metal5 shapes, all kept |
+| layers changed (own mask list) | all | Metal1 to Metal4, Via1 to Via3 | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
+| wiring of every other net | as in the start | as in the start | 59,670 nets equal |
+| base layers (frozen), fill included | changed | unchanged | unchanged |
 
-The run records are in `runs/` (r20 the release 1.2 baseline, r21 the first
-tree, r22 the first complete layout, r23 the first clean release run, r24 the
-signed-off clean release run). `signoff/pending` is empty.
+Column, `cranesbill_mis_column`, on the ECO'd block:
+
+| target | specification or release goal | release 1.3 (r24) | release 1.4 (r26, r27) |
+|---|---|---|---|
+| column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1330 from every instance | pass, `ID` 0x1430 from every instance |
+| latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
+| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.446 ns setup slow, +0.144 ns hold fast | +1.376 ns setup slow, +0.144 ns hold fast |
+| flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.116 ns | met, worst +0.116 ns |
+| flat timing between instances (own check) | met at every corner | markers +3.579 / +0.627 ns, ring +31.95 / +0.717 ns (setup slow / hold fast) | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns (setup slow / hold fast) |
+| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.472/0.286 slow, 1.567/0.168 typical, 1.061/0.113 fast ns | 2.484/0.259 slow, 1.582/0.168 typical, 1.075/0.117 fast ns |
+| instance clock pins, arrival spread (flat) | within 40 ps at every corner | 4 ps or less | 4 ps or less |
+| static IR drop, column and block added | at most 3% per rail | 0.15% + 0.08% | 0.15% + 0.09% |
+| power on the workload | | 382.1 mW | 385.9 mW |
+| DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release`, 31 passed | PASS with `--release`, 31 passed (r27) |
+
+Run on their own on release 1.4's ECO'd GDS (run r26, recorded in run r27): the kit's antenna deck without
+the credit for drivers' diffusion, which found no marker (release 1.3: one, on
+stage 1's `A_ADDR[3]`, repaired at its cause); its density rules, which fail
+because the block carries no fill (Activ 30.7%, Metal1 to Metal5 25.4 to 5.0%,
+TopMetal1 5.7%, SRAMs included); and its full rule set with the extra rules,
+whose tables other than the extra rules found no marker outside the kit's SRAM
+cells (768 `metal1_pin_Offgrid` edges inside `RM_IHPSG13_1P_256x32_c2_bm_bist`,
+which the sign-off DRC leaves out as a black box). The extra rules themselves
+had not finished when this release landed and are open.
+
+The run records are in `runs/` (r25 the first start block with spares, r26 the
+first complete release 1.4 layout, r27 the signed-off clean release run). `signoff/pending` is empty. Open: the kit's extra DRC rules on release 1.4's
+GDS (running, not recorded).
 
 ## Building and testing
 
@@ -123,32 +125,36 @@ The test command, which CI runs:
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 of the start block, of the ECO level on the patched copy (`make eco-ci`) and of
 the column (`make column`), takes the block through synthesis, floorplan, scan
-flop replacement, power grid and placement, checks the constraints of both
+flop replacement, power grid, global placement, the spare clusters and detailed
+placement, checks the constraints of both
 modes and the floorplan targets, runs the sign-off command's early checks on
 the placed block and on the synthesized netlist of the patched RTL (`make
 eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
-reads the copy. On a clean clone of 4fb4a1a with an empty HOME and the lock
-beside it, `.ci/run` passed in 8 min 47 s.
+reads the copy. On a clean clone of 91b0ee4 with an empty HOME and the lock
+beside it, `.ci/run` passed in 10 min 28 s, at low priority beside run r27.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
 (scan shift simulation, four-state reset simulation, clock insertion and skew
 with the release's bars of 0.30 ns of skew and 1.90 ns of insertion at slow and
 no tree cell without a sink, utilization and outline, pin matching, model
-accuracy), and the clock check on the database of every stage from the tree to
-the trim (`make clock-stages`, figures only). It then applies the ECO
-(`make eco-views`: patched RTL synthesized, cones compared, netlist change on
-the routed start, placement, route of the changed nets, fill, GDS, extraction
-and views), runs the sign-off command and the own checks on the ECO'd block
-(`make eco-checks`), builds the column from its own netlist to GDS on the
+accuracy, spare count and distance), and the clock check on the database of
+every stage from the tree to the trim (`make clock-stages`, figures only). It
+then applies the ECO (`make eco-views`: patched RTL synthesized, cones compared
+and mapped onto the spare cell types, patch gates assigned to spares and start
+gates left without a load tied off, route of the changed nets below Metal5 with
+every other net and the Via4 and Metal5 shapes held, GDS, extraction and views),
+runs the sign-off command and the own checks on the ECO'd block
+(`make eco-checks`), lists the masks that the ECO changed (`make check-masks`,
+start GDS against ECO'd GDS), builds the column from its own netlist to GDS on the
 ECO'd block's views and GDS, runs the sign-off command on it and the column's
 flat timing (`make check-column-timing`, with the release's 0.35 ns bar on
 the column's `clk` skew at slow), and fails where any part fails. Release 1.2's
 run r19 took 56 min for the start's build and 52 min 30 s for the rest on 8
 cores; release 1.3's run r24 took 1 h 26 min in one piece from a clean
-checkout.
+checkout, release 1.4's run r27 1 h 31 min 32 s.
 `make signoff RELEASE=1` gives the sign-off command `--release`, which allows
 nothing open.
 
@@ -159,11 +165,14 @@ and pin order. The ECO'd block's LEF, Liberty, SDCs and pin order are committed
 under `views/` (`make eco-views-update` refreshes them), and the ECO level's
 sign-off run checks that they equal a fresh build. Other targets: `make synth`,
 `make place`, `make cts`, `make route` (through the clock trim), `make final`,
-`make gds`, `make own-checks`, `make check-clock-stage CLOCK_STAGE_DB=...`, `make check-model`, `make check-floorplan`, `make unit-cells`, for
+`make gds`, `make spares`, `make own-checks`, `make check-spares`,
+`make check-clock-stage CLOCK_STAGE_DB=...`, `make check-model`,
+`make check-floorplan`, `make unit-cells`, for
 the ECO `make eco-synth`, `make eco-netlist`, `make eco-place`, `make
 eco-route`, `make eco-final`, `make eco-gds`, and for the column `make
-column-place`, `make column-route`, `make column-gds`, `make column-pictures`
-and `make check-column-timing`. Each stage saves its database under
+column-place`, `make column-route`, `make column-gds`, `make column-pictures`,
+`make check-column-timing` and `make column-budgets`, which takes the column's
+port budgets again from the committed hand-off SDC. Each stage saves its database under
 `build/flow/` (the ECO's under `build/eco/`, the column's under
 `build/column/flow/`) and runs again only when the content of its inputs
 changes, and records its run time in `stage_times.txt` there. `NUM_CORES` sets
@@ -194,7 +203,7 @@ the Python of `$PYTHON_EXE` when it is missing.
 | `tb/` | self-checking benches of the block and of the column, and their shared include |
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | bench stimulus and expected outputs, generated by the model; the ECO's in `tests/cases/eco/` |
-| `eco/` | the release 1.2 patches of the RTL, the model and the benches, applied to a copy under `build/eco` |
+| `eco/` | the patches of the RTL, the model and the benches that add the `ID` register (0x1430), applied to a copy under `build/eco` |
 | `views/` | LEF abstract, Liberty models, hand-off SDCs and pin order of the ECO'd layout, written by `make eco-views` |
 | `constraints/` | SDC of the `func` and `shift` modes and of the flow, for the block and the column |
 | `flow/` | synthesis settings and the openroad stages of the block, of the ECO in `flow/eco/` and of the column in `flow/column/` |
