@@ -133,7 +133,8 @@ eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
 reads the copy. On a clean clone of 91b0ee4 with an empty HOME and the lock
-beside it, `.ci/run` passed in 10 min 28 s, at low priority beside run r27.
+beside it, `.ci/run` passed in 10 min 28 s, at low priority beside run r27, and on a
+clean clone of 4452e1a, the last commit that changes a script, in 7 min 58 s.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
