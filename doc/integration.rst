@@ -681,11 +681,15 @@ Not checked
 * The sign-off DRC does not check density, and DRC and LVS treat the five SRAM
   macros as black boxes. The kit's extra DRC rules, which the sign-off command
   leaves out of a release over 10,000 cells, were run on their own on the ECO'd
-  block's GDS of release 1.3 (run r22's GDS, recorded in run r23; the DEFs of
-  runs r23 and r24 are byte-identical to it) and found nothing.
-* The block is delivered without fill. The kit's density rules, run on its own
-  on the same GDS, fail every minimum: Activ 24.9%, Metal1
-  to Metal5 19.8, 7.6, 8.7, 10.7 and 4.9% against 35%, and TopMetal1 5.7%
+  block's GDS of release 1.4 (run r26's GDS, recorded in run r27, whose DEFs
+  are byte-identical to it) and found no marker in the block's own layout.
+  Their 774 markers lie inside the kit's SRAM cells (off-grid Metal1 pins in
+  the single-port SRAMs, Metal2 via enclosures in the two-port SRAM's row
+  decoder), which the sign-off DRC treats as black boxes. Release 1.3's run, on
+  a GDS without the SRAMs, found nothing.
+* The block is delivered without fill. The kit's density rules, run on their
+  own on the same GDS with the SRAMs, fail every minimum: Activ 30.7%, Metal1
+  to Metal5 25.4, 12.7, 14.9, 10.9 and 5.0% against 35%, and TopMetal1 5.7%
   against 25%. Fill must be added over the block before the SoC passes them.
 * At the column level, DRC and LVS treat each instance as a black box, checked
   inside by the block's own run. They check the column's own shapes, the

@@ -45,10 +45,14 @@ Activ 30.7%, Metal1 to Metal5 25.4, 12.7, 14.9, 10.9 and 5.0% against 35%, and
 TopMetal1 5.7% against 25%. These figures include the SRAMs, which run r23's
 density run, on the sign-off DRC's GDS without them, left out. The kit's full
 rule set with the extra rules (``run_drc.py --mp=3 --no_density``) ran on the
-whole GDS, SRAMs included. Every table but one ended before this record with no
-marker outside the kit's SRAM cells. The offgrid table marks 768
-``metal1_pin_Offgrid`` edges inside the kit's ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-cell, which run r23's GDS, with the SRAMs taken out, did not contain. The table
-of the extra rules (``sg13g2_maximal``) had run for two hours and not ended when
-this record was written, so the extra rules on release 1.4's GDS are not
-recorded as run.
+whole GDS, SRAMs included, in 2 h 40 min, most of it the extra rules
+(``sg13g2_maximal``) on one core. It found no marker in the block's own layout.
+All 774 of its markers lie inside the kit's SRAM cells, which the sign-off DRC
+leaves out as black boxes and which run r23's GDS did not contain:
+
+.. code-block:: text
+
+   Violated rules are : {'M2.c1', 'metal1_pin_Offgrid'}
+   metal1_pin_Offgrid  RM_IHPSG13_1P_256x32_c2_bm_bist   512
+   metal1_pin_Offgrid  RM_IHPSG13_1P_256x16_c2_bm_bist   256
+   M2.c1               RM_IHPSG13_2P_ROWDEC6 (r0, m90, r180, inside the 2P SRAM)   6

@@ -107,14 +107,14 @@ the credit for drivers' diffusion, which found no marker (release 1.3: one, on
 stage 1's `A_ADDR[3]`, repaired at its cause); its density rules, which fail
 because the block carries no fill (Activ 30.7%, Metal1 to Metal5 25.4 to 5.0%,
 TopMetal1 5.7%, SRAMs included); and its full rule set with the extra rules,
-whose tables other than the extra rules found no marker outside the kit's SRAM
-cells (768 `metal1_pin_Offgrid` edges inside `RM_IHPSG13_1P_256x32_c2_bm_bist`,
-which the sign-off DRC leaves out as a black box). The extra rules themselves
-had not finished when this release landed and are open.
+which found no marker in the block's own layout. All 774 of that run's markers
+lie inside the kit's SRAM cells, which the sign-off DRC leaves out as black
+boxes: 768 `metal1_pin_Offgrid` edges in the two single-port SRAMs and 6
+`M2.c1` enclosures in the row decoder of the two-port SRAM.
 
 The run records are in `runs/` (r25 the first start block with spares, r26 the
-first complete release 1.4 layout, r27 the signed-off clean release run). `signoff/pending` is empty. Open: the kit's extra DRC rules on release 1.4's
-GDS (running, not recorded).
+first complete release 1.4 layout, r27 the signed-off clean release run). `signoff/pending` is empty, and nothing of release 1.4 is open. The block
+still carries no fill, as in release 1.3.
 
 ## Building and testing
 
@@ -134,7 +134,7 @@ checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
 reads the copy. On a clean clone of 91b0ee4 with an empty HOME and the lock
 beside it, `.ci/run` passed in 10 min 28 s, at low priority beside run r27, and on a
-clean clone of 4452e1a, the last commit that changes a script, in 7 min 58 s.
+clean clone of 4452e1a, which holds every script change, in 7 min 58 s.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
