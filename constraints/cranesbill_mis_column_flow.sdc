@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
@@ -62,7 +62,7 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # Each channel's rst_n is asynchronous and is released through the block's synchronizer.
 # One clk period bounds the assertion to the block's pin, and no hold check applies.
 set_input_delay -clock clk 0.0 [get_ports {ch?_rst_n}]
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports {ch?_rst_n}]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports {ch?_rst_n}]
 set_false_path -hold -from [get_ports {ch?_rst_n}]
 # Each ring_rst_n likewise on ring_clk, bounded by the ring_clk period.
 set_input_delay -clock ring_clk 0.0 [get_ports {ch*_ring_rst_n}]
@@ -74,5 +74,5 @@ set_false_path -hold -from [get_ports {ch*_ring_rst_n}]
 # launched on clk and captured by the blocks' ring_clk flops. They change only between shift
 # and capture, so one clk period bounds them, as it bounds the blocks' own crossings, and
 # hold between the asynchronous clocks is not checked.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
@@ -66,7 +66,7 @@ set_output_delay -clock ring_clk -reference_pin [get_pins u_ch3/ring_clk] -min -
 # the next edge. The zero input delay only gives the port a clock. No hold check applies to
 # an asynchronous pin.
 set_input_delay -clock clk 0.0 [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
 set_false_path -hold -from [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
 # Each channel's ring_rst_n likewise on ring_clk, bounded by the ring_clk period.
 set_input_delay -clock ring_clk 0.0 [get_ports {ch0_ring_rst_n ch1_ring_rst_n ch2_ring_rst_n ch3_ring_rst_n}]

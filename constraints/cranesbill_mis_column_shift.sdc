@@ -63,11 +63,11 @@ set_output_delay -clock ring_clk -reference_pin [get_pins u_ch3/ring_clk] -min -
 
 # resets
 # Each channel's rst_n is asynchronous. With test_mode high it clears every flop of its
-# instance's clk domain directly, and the functional clk period (7.142 ns) bounds that tree
+# instance's clk domain directly, and the functional clk period (6.666 ns) bounds that tree
 # as in functional mode. The zero input delay only gives the port a clock. No hold check
 # applies to an asynchronous pin.
 set_input_delay -clock clk 0.0 [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
 set_false_path -hold -from [get_ports {ch0_rst_n ch1_rst_n ch2_rst_n ch3_rst_n}]
 # Each channel's ring_rst_n likewise on ring_clk, bounded by the ring_clk period.
 set_input_delay -clock ring_clk 0.0 [get_ports {ch0_ring_rst_n ch1_ring_rst_n ch2_ring_rst_n ch3_ring_rst_n}]

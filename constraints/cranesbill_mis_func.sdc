@@ -1,5 +1,5 @@
 # clocks
-create_clock -name clk -period 7.142 [get_ports clk]
+create_clock -name clk -period 6.666 [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.2 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
@@ -61,7 +61,7 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[8]}]
 # delay only lets the timer clock the first stage of the synchronizer that samples the pin.
 # No hold check applies to an asynchronous pin.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise on ring_clk, bounded by the ring_clk period.
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
@@ -72,9 +72,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Words held in the ring domain (shadow set, bank write) are captured in the clk domain only
 # after their request has passed a two-flop synchronizer. One clk period bounds their skew
 # against that request. Hold is meaningless between asynchronous clocks.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status, hits and acknowledges held in the clk domain are captured in the ring domain behind
 # a synchronized flag. The same bound of one clk period applies, and hold does not.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

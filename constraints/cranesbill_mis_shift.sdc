@@ -57,11 +57,11 @@ set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[8]}]
 
 # resets
 # rst_n is asynchronous. With test_mode high it clears every flop of the clk domain
-# directly, and the functional clk period (7.142 ns) bounds that tree as in functional mode.
+# directly, and the functional clk period (6.666 ns) bounds that tree as in functional mode.
 # The zero input delay only lets the timer clock the first stage of the synchronizer that
 # samples the pin. No hold check applies to an asynchronous pin.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise on ring_clk, bounded by the ring_clk period.
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
@@ -73,9 +73,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # after their request has passed a two-flop synchronizer. The functional clk period bounds
 # their skew against that request, as in functional mode. Hold is meaningless between
 # asynchronous clocks.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status, hits and acknowledges held in the clk domain are captured in the ring domain behind
 # a synchronized flag. The same bound applies, and hold does not.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -27,7 +27,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # synthesis
 export ABC_AREA = 1
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
-export ABC_CLOCK_PERIOD_IN_PS = 7142
+export ABC_CLOCK_PERIOD_IN_PS = 6666
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 export SYNTH_REPEATABLE_BUILD = 1

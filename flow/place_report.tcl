@@ -8,6 +8,9 @@ set reports $::env(REPORT_DIR)
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 3 > $reports/place_timing.txt
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {fanout} -digits 3 > $reports/place_paths.txt
 report_tns -digits 3 >> $reports/place_timing.txt
+
+# every failing endpoint, for the count by unit
+report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0 -format end -digits 3 > $reports/place_endpoints.txt
 report_worst_slack -max -digits 3 >> $reports/place_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/place_timing.txt
 

@@ -82,9 +82,9 @@ puts $result "referenced $::referenced"
 # Every path between clk and ring_clk passes a synchronized handshake inside an instance, so
 # the block's own bound of one clk period applies, and hold does not. The column's own SDC
 # has no such path, since the models hide the instances' registers.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_propagated_clock [all_clocks]
 

@@ -7,7 +7,7 @@ import textwrap
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import DEFAULT_OUT, PROJECT, REPORT, CheckError, main, read_netlist, simulate
 
-CLK_PERIOD_NS = 7.142
+CLK_PERIOD_NS = 6.666
 RING_PERIOD_NS = 40.0
 RESET_NS = 200.0
 FIRST_PERIOD_CYCLE = 64

@@ -1,5 +1,6 @@
-# Cranesbill-MIS: limits from the statement of work. Paths and lists that
-# follow the implementation belong in signoff/cranesbill_mis.toml.
+# Cranesbill-MIS: limits from the statement of work, with the compute clock
+# at the 150 MHz speed grade of release 2.0 (140 MHz up to release 1.4). Paths
+# and lists that follow the implementation belong in signoff/cranesbill_mis.toml.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000                   # ceiling: twice the estimate of 32,000
@@ -15,7 +16,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.142
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]

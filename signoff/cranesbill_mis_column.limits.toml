@@ -1,6 +1,7 @@
 # Cranesbill-MIS column: four instances of cranesbill_mis, one per receive
-# channel, as the SoC places them. Limits from the statement of work. Paths,
-# lists, port budgets and the hardened block's entry belong in
+# channel, as the SoC places them. Limits from the statement of work, with the
+# compute clock at the 150 MHz speed grade of release 2.0. Paths, lists, port
+# budgets and the hardened block's entry belong in
 # signoff/cranesbill_mis_column.toml.
 kind = "block"
 kit = "ihp-sg13g2"
@@ -16,7 +17,7 @@ top_supply_layer = "TopMetal2"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 7.142
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.2]
 
 [[timing.clock]]
