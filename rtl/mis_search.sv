@@ -68,7 +68,9 @@ module mis_search (
   logic [7:0]  rank_lag;
   logic [19:0] magnitude;
   logic        rank_hit;
+  logic        rank_open;
   logic [2:0]  beats;
+  (* keep *) logic [2:0] slot_load;
   logic [3:0]  kept_code [3];
   logic [7:0]  kept_lag [3];
   logic [19:0] kept_magnitude [3];
@@ -223,11 +225,18 @@ module mis_search (
   end
 
   // ranking: a candidate displaces a kept hit only if strictly stronger
-  assign rank_hit = rank_valid & busy & ~stop & (magnitude > threshold);
+  // The stop decode arrives late from the input unit. The slot loads are kept as nets of
+  // their own, so that synthesis applies the stop in the last gate before the kept hits.
+  assign rank_hit = rank_valid & (magnitude > threshold);
+  assign rank_open = busy & ~stop;
 
   for (genvar hit = 0; hit < 3; hit++) begin : g_beats
     assign beats[hit] = ~hit_present[hit] | (magnitude > kept_magnitude[hit]);
   end
+
+  assign slot_load[0] = rank_hit & beats[0];
+  assign slot_load[1] = rank_hit & (beats[0] | beats[1]);
+  assign slot_load[2] = rank_hit & (beats[0] | beats[1] | beats[2]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start || clear_hits) begin
@@ -236,41 +245,33 @@ module mis_search (
         kept_code[hit] <= 4'd0;
         kept_lag[hit] <= 8'd0;
       end
-    end else if (rank_hit) begin
-      if (beats[0]) begin
-        hit_present <= {hit_present[1:0], 1'b1};
-        kept_code[2] <= kept_code[1];
-        kept_lag[2] <= kept_lag[1];
-        kept_code[1] <= kept_code[0];
-        kept_lag[1] <= kept_lag[0];
+    end else if (rank_open) begin
+      if (slot_load[0]) begin
+        hit_present[0] <= 1'b1;
         kept_code[0] <= rank_code;
         kept_lag[0] <= rank_lag;
-      end else if (beats[1]) begin
-        hit_present <= {hit_present[1], 2'b11};
-        kept_code[2] <= kept_code[1];
-        kept_lag[2] <= kept_lag[1];
-        kept_code[1] <= rank_code;
-        kept_lag[1] <= rank_lag;
-      end else if (beats[2]) begin
-        hit_present <= 3'b111;
-        kept_code[2] <= rank_code;
-        kept_lag[2] <= rank_lag;
+      end
+      if (slot_load[1]) begin
+        hit_present[1] <= beats[0] ? hit_present[0] : 1'b1;
+        kept_code[1] <= beats[0] ? kept_code[0] : rank_code;
+        kept_lag[1] <= beats[0] ? kept_lag[0] : rank_lag;
+      end
+      if (slot_load[2]) begin
+        hit_present[2] <= (beats[0] | beats[1]) ? hit_present[1] : 1'b1;
+        kept_code[2] <= (beats[0] | beats[1]) ? kept_code[1] : rank_code;
+        kept_lag[2] <= (beats[0] | beats[1]) ? kept_lag[1] : rank_lag;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rank_hit) begin
-      if (beats[0]) begin
-        kept_magnitude[2] <= kept_magnitude[1];
-        kept_magnitude[1] <= kept_magnitude[0];
+    if (rank_open) begin
+      if (slot_load[0])
         kept_magnitude[0] <= magnitude;
-      end else if (beats[1]) begin
-        kept_magnitude[2] <= kept_magnitude[1];
-        kept_magnitude[1] <= magnitude;
-      end else if (beats[2]) begin
-        kept_magnitude[2] <= magnitude;
-      end
+      if (slot_load[1])
+        kept_magnitude[1] <= beats[0] ? kept_magnitude[0] : magnitude;
+      if (slot_load[2])
+        kept_magnitude[2] <= (beats[0] | beats[1]) ? kept_magnitude[1] : magnitude;
     end
   end
 
