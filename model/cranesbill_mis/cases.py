@@ -4,9 +4,16 @@ from . import arith
 from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL, FRAME_LENGTH, HIT,
                    OWN_CODE, SEARCH_CYCLES, STATUS, THRESHOLD_HI, THRESHOLD_LO)
 from .scenario import WRITE, Scenario
-from .timing import CLK_PS, LATENCY, PERIOD, ring_sample
+from .timing import (APPLY_CLEAR_CYCLES, BANK_SLOT, CLK_PS, CROSSING_PS, LATENCY, MARGIN_PS, PERIOD, RESET_MIN_PS,
+                     RING_PS, SEARCH_START, STATUS_PS, ring_sample, search_cycles)
 
 CASES = {}
+
+# a compute event is surely visible in the ring registers
+SEEN_PS = STATUS_PS + MARGIN_PS + 2 * RING_PS
+
+# an APPLY taken at a listen chip has surely cleared
+CLEARED_PS = APPLY_CLEAR_CYCLES * CLK_PS + MARGIN_PS + RING_PS
 
 
 def case(function):
@@ -64,7 +71,7 @@ def smoke():
 
     sc.at(sc.ring_after(starts[4]))
     sc.read(STATUS)
-    sc.at(sc.ring_after(starts[2], 1400 * 7142))
+    sc.at(sc.ring_after(starts[2], 1400 * CLK_PS))
     sc.write(THRESHOLD_LO, 0x5A5A)
     sc.read(THRESHOLD_LO)
     sc.read(THRESHOLD_HI)
@@ -126,7 +133,7 @@ def workload():
 
     # register traffic while the frames run
     listen_register = starts[1] + 1
-    search_final = listen_register + 780 + 32806
+    search_final = listen_register + SEARCH_START + search_cycles(16)
     for period in range(10, periods - 4, 20):
         sc.at(sc.ring_after(starts[period] + 100))
         sc.read(STATUS)
@@ -151,8 +158,8 @@ def code_zero_sources(lags, radii, phases=None):
 def apply_window(sc, taken_listen_cycle, next_listen_cycle, words=8):
     """Ring cycle to start the shadow writes and APPLY (words ring words in all) for the frame
     at next_listen_cycle: after the last APPLY has cleared, well before the listen chip."""
-    earliest = sc.ring_after(taken_listen_cycle, (1300 + 64) * 7142 + 40000)
-    latest = sc.ring_after(next_listen_cycle, -(400_000 + 2 * 457_088 + 300_000)) - words
+    earliest = sc.ring_after(taken_listen_cycle, CLEARED_PS)
+    latest = sc.ring_after(next_listen_cycle, -(CROSSING_PS + 2 * MARGIN_PS + 300_000)) - words
     if earliest > latest:
         raise ValueError("%s: no room for an APPLY before cycle %d" % (sc.name, next_listen_cycle))
     return latest
@@ -195,7 +202,7 @@ def active_stages():
             sc.at(apply_window(sc, listens[index - 1], listens[index]))
             sc.write(ACTIVE_STAGES, active)
             sc.apply()
-        sc.at(sc.ring_after(listens[index - 1], 3100 * 7142))
+        sc.at(sc.ring_after(listens[index - 1], 3100 * CLK_PS))
         sc.read(HIT)
         sc.read(HIT + 1)
         sc.read(HIT + 2)
@@ -213,7 +220,7 @@ def active_stages():
 
 def after_status(sc, cycle):
     """Ring cycle whose word is sure to see a compute event of clk cycle."""
-    return sc.ring_after(cycle, 640_000 + 457_088 + 80_000)
+    return sc.ring_after(cycle, SEEN_PS)
 
 
 @case
@@ -317,7 +324,7 @@ def framing():
         sc.write(STATUS, (1 << 3) | (1 << 4))
 
     # hits of frame 1 (complete) and of frame 2 (complete, kept after the missed flag)
-    sc.near(sc.ring_after(starts[1] + 1 + 780 + 2086, 1_200_000), 6)
+    sc.near(sc.ring_after(starts[1] + 1 + SEARCH_START + search_cycles(1), 1_200_000), 6)
     for index in range(3):
         sc.read(HIT + index)
     sc.near(sc.ring_after(starts[30], 1_200_000), 6)
@@ -413,12 +420,12 @@ def arithmetic():
     sc.near(sc.ring_after(listens[1], 1_000_000), 4)
     sc.write(BANK_ADDR, 0)
     sc.write(BANK_DATA, int(words[0]) | 1)
-    sc.near(sc.ring_after(listens[2] + 776, 1_000_000), 4)
+    sc.near(sc.ring_after(listens[2] + BANK_SLOT, 1_000_000), 4)
     sc.write(BANK_ADDR, 0)
     sc.write(BANK_DATA, int(words[0]))
 
     for index in range(4):
-        sc.near(sc.ring_after(listens[index] + 1 + 780 + 4134, 1_200_000), 8)
+        sc.near(sc.ring_after(listens[index] + 1 + SEARCH_START + search_cycles(2), 1_200_000), 8)
         for hit in range(3):
             sc.read(HIT + hit)
         sc.read(STATUS)
@@ -434,7 +441,7 @@ NO_OPERATION = 0
 def ring():
     sc = start("ring", 0, seed=7)
     rng = sc.rng
-    first_chip = 100
+    first_chip = 400
     periods = 30
     starts = sc.periods(first_chip, periods + 1)
     sc.noise(first_chip, PERIOD * (periods + 1), 200)
@@ -524,11 +531,11 @@ def ring():
     # taken at the listen period
     sc.at(sc.ring_after(listen_cycle, 200_000))
     sc.read(STATUS)
-    sc.at(sc.ring_after(listen_cycle, (1300 + 64) * 7142 + 40_000))
+    sc.at(sc.ring_after(listen_cycle, CLEARED_PS))
     sc.read(STATUS)
 
     # a broadcast APPLY 400 ns and the margin before a listen chip is taken there
-    sc.at(sc.ring_after(starts[14], -(400_000 + 457_088 + 120_000)) - 3)
+    sc.at(sc.ring_after(starts[14], -(CROSSING_PS + MARGIN_PS + RING_PS)) - 3)
     sc.write(OWN_CODE, 0x5A5A)
     sc.broadcast(CONTROL, 1, hop=9)
 
@@ -543,7 +550,7 @@ def ring():
     sc.read(STATUS)
 
     # once the APPLY has cleared, shadow writes are accepted again
-    sc.at(sc.ring_after(starts[14], (1300 + 64) * 7142 + 40_000))
+    sc.at(sc.ring_after(starts[14], CLEARED_PS))
     sc.read(STATUS)
     sc.write(THRESHOLD_LO, 0x0001)
     sc.read(THRESHOLD_LO)
@@ -551,7 +558,7 @@ def ring():
     sc.write(OWN_CODE + 1, 0xA5A5)
 
     # a broadcast APPLY that comes after the listen chip waits for the next frame
-    sc.at(sc.ring_after(starts[20], 457_088 + 40_000))
+    sc.at(sc.ring_after(starts[20], MARGIN_PS + RING_PS))
     sc.broadcast(CONTROL, 1, hop=30)
     sc.read(STATUS)
     sc.at(sc.ring_after(starts[26], 1_800_000))
@@ -604,7 +611,7 @@ def bank_writes():
     bank_write(listens[3] + 386, 91)
     bank_write(listens[5] + 644, 150)
     for index in (1, 2, 3, 5, 6):
-        sc.near(sc.ring_after(listens[index] + 776, 1_100_000), 4)
+        sc.near(sc.ring_after(listens[index] + BANK_SLOT, 1_100_000), 4)
         sc.read(STATUS)
         sc.write(STATUS, 1 << 2)
 
@@ -630,9 +637,25 @@ def bank_writes():
     return sc
 
 
-RESET_CYCLES = 29  # 207 ns, the shortest whole number of cycles that is at least 200 ns
-RING_RESET_CYCLES = 5  # 200 ns
-SEEN_PS = 640_000 + 457_088 + 80_000  # a compute event is surely visible in the ring registers
+# the shortest whole numbers of cycles that hold a reset for its minimum length
+RESET_CYCLES = -(-RESET_MIN_PS // CLK_PS)
+RING_RESET_CYCLES = -(-RESET_MIN_PS // RING_PS)
+
+
+# phases of ring_clk against clk, as the time from a ring edge to the next clk edge
+RESET_PHASES = (200, 500, 800, 1500, 3000, 5000)
+
+
+def at_phases(sc, phases, words, gap=0, offset=0):
+    """Moves the cursor to each phase in the order in which the drift of the clocks reaches
+    them, each at least gap ring cycles after the last, and yields the phase."""
+    left = list(phases)
+    while left:
+        found = {phase: sc.free_at_phase(sc.cursor + gap, words, phase, offset) for phase in left}
+        phase = min(left, key=found.get)
+        left.remove(phase)
+        sc.at(found[phase])
+        yield phase
 
 
 def free_release(starts, reset_start, length):
@@ -666,11 +689,11 @@ def reset_compute():
     interferers(sc, stream, range(30), words, code_zero_sources(lags, [380, 300, 240]))
     for period in (1, 14):
         sc.mark_listen(stream[period])
-    sc.near(sc.ring_after(stream[1] + 1 + 2866 + 200), 10)
+    sc.near(sc.ring_after(stream[1] + 1 + SEARCH_START + search_cycles(1) + 200), 10)
     sc.read(STATUS)
     sc.read(HIT)
 
-    # 29 cycles, released so that the next period start is the first one acted on
+    # at its minimum length, released so that the next period start is the first one acted on
     reset_start = stream[19] - 3 - RESET_CYCLES
     sc.reset(reset_start, RESET_CYCLES)
     sc.near(sc.ring_after(reset_start - 10), 10)
@@ -708,7 +731,7 @@ def reset_compute():
     for offset in offsets:
         sc.near(sc.ring_after(release, SEEN_PS), 4)
         word = sc.apply()
-        ready = sc.clk_after(word, 400_000 + 457_088 + 40_000)
+        ready = sc.clk_after(word, CROSSING_PS + MARGIN_PS + RING_PS)
         listen = next(cycle for cycle in stream if cycle >= ready)
         sc.mark_listen(listen)
         reset_start = free_release(stream, listen + offset, RESET_CYCLES)
@@ -731,7 +754,7 @@ def reset_compute():
         sc.write(STATUS, 1 << 2)
         sc.write(BANK_ADDR, address)
         word = sc.write(BANK_DATA, (int(words[address]) & 1) | (int(rng.integers(0, 1 << 15)) << 1))
-        reset_start = -(-(ring_sample(word) - 1000) // 7142) + step
+        reset_start = -(-(ring_sample(word) - 1000) // CLK_PS) + step
         sc.reset(reset_start, RESET_CYCLES)
         release = reset_start + RESET_CYCLES
 
@@ -745,7 +768,7 @@ def reset_compute():
     interferers(sc, stream, range(2 * length + 4), words, code_zero_sources(lags, [380, 300, 240]))
     for period in (1, 1 + length, 1 + 2 * length):
         sc.mark_listen(stream[period])
-    sc.near(sc.ring_after(stream[1] + 1 + 2866 + 200), 8)
+    sc.near(sc.ring_after(stream[1] + 1 + SEARCH_START + search_cycles(1) + 200), 8)
     sc.read(HIT)
     sc.read(HIT + 1)
     sc.read(HIT + 2)
@@ -753,6 +776,14 @@ def reset_compute():
 
     sc.set_length(bins_end(first_chip, 2 * length + 3) + 10)
     return sc
+
+
+def traffic(sc, first_chip, periods, words, lags):
+    """Periods with noise and three code 0 interferers; returns their chip-0 cycles."""
+    stream = sc.periods(first_chip, periods)
+    sc.noise(first_chip, PERIOD * periods, 60)
+    interferers(sc, stream, range(periods), words, code_zero_sources(lags, [380, 300, 240]))
+    return stream
 
 
 @case
@@ -773,11 +804,8 @@ def reset_ring():
 
     # frames of 8 periods throughout; each search is cut, but lags below 128 are ranked in time
     frames = 26
-    periods = 1 + length * frames + 2 * 13 + 4
     first_chip = sc.clk_after(apply_word) + 20
-    stream = sc.periods(first_chip, periods)
-    sc.noise(first_chip, PERIOD * periods, 60)
-    interferers(sc, stream, range(periods), words, code_zero_sources(lags, [380, 300, 240]))
+    stream = traffic(sc, first_chip, 1 + length * frames, words, lags)
     listens = [stream[1 + length * index] for index in range(frames)]
     for cycle in listens:
         sc.mark_listen(cycle)
@@ -824,7 +852,7 @@ def reset_ring():
             address = int(rng.integers(0, PERIOD))
             sc.write(BANK_ADDR, address)
             sc.write(BANK_DATA, (int(words[address]) & 1) | (int(rng.integers(0, 1 << 15)) << 1))
-            anchor = sc.ring_after(listens[frame] + 776)
+            anchor = sc.ring_after(listens[frame] + BANK_SLOT)
         else:
             anchor = sc.ring_after(listens[frame])
         sc.ring_reset(anchor + offset, RING_RESET_CYCLES)
@@ -855,10 +883,7 @@ def reset_ring():
     # ring_rst_n two ring cycles after an APPLY's data word, at several clk phases, so
     # that some fall inside the compute domain's four-cycle check of the request. Every
     # such APPLY is dropped, and a kept one would bring frames of 9 periods.
-    for phase_ps in (200, 500, 800, 1500, 3000, 5000):
-        cycle = sc.near(sc.cursor + 20, 12)
-        while abs(request_phase(cycle + 6) - phase_ps) > 150:
-            cycle = sc.near(cycle + 1, 12)
+    for _ in at_phases(sc, RESET_PHASES, 12, gap=20, offset=6):
         sc.write(FRAME_LENGTH, 9)
         word = sc.apply()
         sc.ring_reset(word + 3, RING_RESET_CYCLES)
@@ -869,22 +894,18 @@ def reset_ring():
     sc.configure(**dict(config, frame_length=13))
     word = sc.apply()
     restart = sc.clk_after(word, 1_000_000)
+    more = max(0, (restart - stream[-1]) // PERIOD + 30)
+    stream += traffic(sc, stream[-1] + PERIOD, more, words, lags)
     late = [cycle for cycle in stream if cycle >= restart]
     for index in (0, 13, 26):
         sc.mark_listen(late[index])
-    sc.near(sc.ring_after(late[0] + 1 + 2866 + 200), 8)
+    sc.near(sc.ring_after(late[0] + 1 + SEARCH_START + search_cycles(1) + 200), 8)
     for index in range(3):
         sc.read(HIT + index)
     sc.read(STATUS)
 
     sc.set_length(bins_end(first_chip, (late[28] - first_chip) // PERIOD) + 10)
     return sc
-
-
-def request_phase(ring_cycle):
-    """Time from the ring edge that opens ring_cycle to the next clk edge, in ps."""
-    edge = ring_sample(ring_cycle - 1)
-    return -edge % CLK_PS
 
 
 def random_config(rng):

@@ -4,7 +4,7 @@ from . import arith
 from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL, FRAME_LENGTH,
                    OWN_CODE, THRESHOLD_HI, THRESHOLD_LO)
 from .timing import (CLK_PS, CROSSING_PS, MARGIN_PS, PERIOD, RING_PS, clk_cycle_sampled_after,
-                     clk_sample, ring_cycle_sampled_after, ring_sample)
+                     clk_sample, ring_cycle_sampled_after, ring_phase, ring_sample)
 
 WRITE = 1
 READ = 2
@@ -13,6 +13,9 @@ BROADCAST = 3
 # an idle bank write is executed within 400 ns and its pending bit clears
 # within 400 ns more; the next one keeps the margin beyond that
 BANK_WRITE_SPACING = ring_cycle_sampled_after(2 * CROSSING_PS + MARGIN_PS + RING_PS) + 1
+
+# how close a ring edge must come to a chosen phase against clk
+PHASE_TOLERANCE_PS = 20
 
 
 class Scenario:
@@ -106,12 +109,28 @@ class Scenario:
         self.cursor = ring_cycle
         return self
 
-    def near(self, ring_cycle, words):
-        """Moves the cursor to the first stretch of free ring cycles at or after ring_cycle."""
+    def first_free(self, ring_cycle, words):
+        """First stretch of free ring cycles at or after ring_cycle."""
         while self.ring_used[ring_cycle:ring_cycle + words].any():
             ring_cycle += 1
-        self.cursor = ring_cycle
         return ring_cycle
+
+    def near(self, ring_cycle, words):
+        """Moves the cursor to the first stretch of free ring cycles at or after ring_cycle."""
+        self.cursor = self.first_free(ring_cycle, words)
+        return self.cursor
+
+    def free_at_phase(self, ring_cycle, words, phase_ps, offset=0):
+        """First stretch of free ring cycles at or after ring_cycle in which the cycle at
+        offset opens phase_ps before a clk edge."""
+        limit = ring_cycle + CLK_PS
+        while ring_cycle < limit:
+            ring_cycle = self.first_free(ring_cycle, words)
+            miss = (ring_phase(ring_cycle + offset) - phase_ps) % CLK_PS
+            if min(miss, CLK_PS - miss) <= PHASE_TOLERANCE_PS:
+                return ring_cycle
+            ring_cycle += 1
+        raise ValueError("%s: no ring cycle opens %d ps before a clk edge" % (self.name, phase_ps))
 
     def write(self, address, data, hop=0, gap=0):
         self.cursor = self.packet(self.cursor, WRITE, address, data, hop) + gap

@@ -2,7 +2,7 @@ LANES = 48
 PERIOD = 256
 LATENCY = 1035
 
-CLK_PS = 7142
+CLK_PS = 6666
 RING_PS = 40000
 RING_OFFSET_PS = 3000
 
@@ -39,6 +39,11 @@ def ring_start(ring_cycle):
     if ring_cycle == 0:
         return 0
     return ring_cycle * RING_PS + RING_OFFSET_PS
+
+
+def ring_phase(ring_cycle):
+    """Time from the ring edge that opens ring_cycle to the next clk edge, in ps."""
+    return -ring_start(ring_cycle) % CLK_PS
 
 
 def clk_cycle_sampled_after(time_ps):
