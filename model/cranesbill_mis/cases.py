@@ -5,7 +5,7 @@ from .chip import (ACTIVE_STAGES, BANK_ADDR, BANK_DATA, CODES_SEARCHED, CONTROL,
                    OWN_CODE, SEARCH_CYCLES, STATUS, THRESHOLD_HI, THRESHOLD_LO)
 from .scenario import WRITE, Scenario
 from .timing import (APPLY_CLEAR_CYCLES, BANK_SLOT, CLK_PS, CROSSING_PS, LATENCY, MARGIN_PS, PERIOD, RESET_MIN_PS,
-                     RING_PS, SEARCH_START, STATUS_PS, ring_sample, search_cycles)
+                     RING_PS, SEARCH_START, STATUS_PS, ring_sample, ring_start, search_cycles)
 
 CASES = {}
 
@@ -880,12 +880,18 @@ def reset_ring():
         sc.ring_reset(word + 1 + step, RING_RESET_CYCLES)
         sc.at(word + 1 + step + RING_RESET_CYCLES + 3)
 
-    # ring_rst_n two ring cycles after an APPLY's data word, at several clk phases, so
-    # that some fall inside the compute domain's four-cycle check of the request. Every
-    # such APPLY is dropped, and a kept one would bring frames of 9 periods.
-    for _ in at_phases(sc, RESET_PHASES, 12, gap=20, offset=6):
+    # ring_rst_n three ring cycles after the data word of an APPLY, and then of an idle bank
+    # write, at chosen clk phases. Below 1 ns the compute domain sees the request for one
+    # cycle, above it not at all. Every such request is dropped, and a kept APPLY would bring
+    # frames of 9 periods.
+    for _ in at_phases(sc, RESET_PHASES, 30, gap=20, offset=6):
         sc.write(FRAME_LENGTH, 9)
         word = sc.apply()
+        sc.ring_reset(word + 3, RING_RESET_CYCLES)
+        sc.at(word + 3 + RING_RESET_CYCLES + 3)
+        address = int(rng.integers(0, PERIOD))
+        sc.write(BANK_ADDR, address)
+        word = sc.write(BANK_DATA, (int(words[address]) & 1) | (int(rng.integers(0, 1 << 15)) << 1))
         sc.ring_reset(word + 3, RING_RESET_CYCLES)
         sc.at(word + 3 + RING_RESET_CYCLES + 3)
 
@@ -906,6 +912,11 @@ def reset_ring():
 
     sc.set_length(bins_end(first_chip, (late[28] - first_chip) // PERIOD) + 10)
     return sc
+
+
+# rst_n falls this long after ring_rst_n, so that the ring domain is released well before,
+# about with, and after the compute domain
+BOTH_RESET_LEADS_PS = (30_000, 0, -30_000)
 
 
 def random_config(rng):
@@ -970,10 +981,13 @@ def reset_both():
         sc.read(STATUS)
 
         # both resets together, at their shortest, away from any listen chip and slot
-        reset_start = low + 2 * PERIOD + 40 + int(rng.integers(0, 150))
-        reset_start = free_release(stream, reset_start, RESET_CYCLES)
+        ring_reset = sc.ring_after(low + 2 * PERIOD + 40 + int(rng.integers(0, 150)))
+        while True:
+            reset_start = round((ring_start(ring_reset) + BOTH_RESET_LEADS_PS[event]) / CLK_PS)
+            if free_release(stream, reset_start, RESET_CYCLES) == reset_start:
+                break
+            ring_reset += 1
         sc.reset(reset_start, RESET_CYCLES)
-        ring_reset = sc.ring_after(reset_start - 1)
         sc.ring_reset(ring_reset, RING_RESET_CYCLES)
         for index in flags:
             if stream[index] > reset_start:

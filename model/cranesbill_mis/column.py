@@ -570,8 +570,12 @@ def apply_timing():
     # before, because that one may be taken a frame late and must clear first. The
     # second is aimed five frames after the first, where the listen chip's phase against
     # the ring clock is 10 ns later, so that both can lie close to the rule.
+    # Each lead below the rule takes the ring cycle nearest to it, not the latest at or
+    # above it. The listen chip moves 2 ns a step against the ring clock, so the latest
+    # would let two steps land on one lead.
     sweep = [("inside", COLUMN_APPLY_PS, 0), ("outside", COLUMN_APPLY_PS, 1)]
-    sweep += [("lead %d ns" % (lead // 1000), lead, 0) for lead in range(COLUMN_APPLY_PS - 80_000, 0, -RING_PS)]
+    sweep += [("lead %d ns" % (lead // 1000), lead - RING_PS // 2, 0)
+              for lead in range(COLUMN_APPLY_PS - 80_000, 0, -RING_PS)]
     frame_length = 4
     targets = [2 + 3 * frame_length, 2 + 8 * frame_length]
     while len(targets) < len(sweep):
