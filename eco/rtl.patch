@@ -31,9 +31,9 @@
    localparam logic [7:0] ADDR_HIT2 = 8'h22;
    localparam logic [7:0] ADDR_SEARCH_CYCLES = 8'h23;
  
-+  // release 1.4
-+  localparam logic [3:0] RELEASE_MAJOR = 4'd1;
-+  localparam logic [3:0] RELEASE_MINOR = 4'd4;
++  // release 2.0
++  localparam logic [3:0] RELEASE_MAJOR = 4'd2;
++  localparam logic [3:0] RELEASE_MINOR = 4'd0;
 +
    logic         apply_acknowledge_synced;
    logic         bank_acknowledge_synced;
