@@ -12,7 +12,7 @@ Running it
 
 ``python3 model/make_cases.py`` writes all twelve cases in a few seconds, and
 ``python3 model/make_cases.py NAME`` writes one. The read-only ``ID`` register
-of the ECO (ring address 0x07, 0x1430 at 48 lanes in release 1.4) is added by a
+of the ECO (ring address 0x07, 0x2030 at 48 lanes in release 2.0) is added by a
 patch, ``eco/model.patch``, which ``make eco-sources`` applies to a copy of the
 model in ``build/eco/model``. ``make eco-cases`` runs that copy and writes the ECO's
 cases into ``tests/cases/eco/``. ``python3 model/check_model.py``
@@ -30,7 +30,8 @@ Organization
      - content
    * - ``timing.py``
      - clock periods, the bounds of the interface, the fixed schedule
-       (search start, bank slot, ranking cycle) and the time of each edge
+       (search start, bank slot, ranking cycle), the time of each edge and
+       the phase of a ring edge against ``clk``
    * - ``arith.py``
      - rounding, magnitude, saturation, 20-bit wrap, search sums, one period
        through an active stage, range bins
@@ -45,14 +46,15 @@ Organization
      - the three stages and the range correlator, period by period, from the
        frame record that ``chip.py`` leaves
    * - ``scenario.py``
-     - the stimulus of a case: pins per cycle, ring packets and traffic
+     - the stimulus of a case: pins per cycle, ring packets and traffic, and
+       the ring cycles at a chosen ``clk`` phase
    * - ``cases.py``
      - the twelve cases
    * - ``casefiles.py``
      - the five files of a case, in the format that the testbench reads
 
 The control part runs first. It steps both clocks in the order of their edges
-(``clk`` at 7.142 ns, ``ring_clk`` at 40 ns with its first edge at 43 ns) and
+(``clk`` at 6.666 ns, ``ring_clk`` at 40 ns with its first edge at 43 ns) and
 records for every period since the last chip alignment its frame, whether it is
 the frame's listen period, and the configuration in force. Each frame keeps its
 hit list, its ``ACTIVE_STAGES`` and a copy of the code bank as its stages load
@@ -83,10 +85,18 @@ A crossing that the interface gives only as a bound (an APPLY or bank write
 cleared within 400 ns or 1,300 cycles, a compute event seen in the ring
 registers within 16 ring cycles, ``rst_n`` and ``ring_rst_n`` releases) is
 modelled by its bound. A case keeps every event that depends on a bound at
-least 64 ``clk`` cycles (457 ns) away from either edge of the bound. The model
+least 64 ``clk`` cycles (427 ns) away from either edge of the bound. The model
 checks this on every run and stops with ``Ambiguity`` when a case breaks it.
 Times are taken at the sampling edge: a listen chip at the pins in cycle c at
-(c + 1) x 7.142 ns, a ring data word in ring cycle k at (k + 1) x 40 + 3 ns.
+(c + 1) x 6.666 ns, a ring data word in ring cycle k at (k + 1) x 40 + 3 ns.
+
+The ``clk`` period is held once, as ``CLK_PS`` in ``timing.py``. Every case
+and scenario takes its times from it and from the bounds beside it, so a new
+period needs only that constant and the case folders written again. The cycle
+counts of the design (``LATENCY``, ``SEARCH_START``, ``BANK_SLOT``,
+``RANK_OFFSET`` and the search length) are held there as well. A reset is held
+for the shortest whole number of cycles that reaches 200 ns, which is 31
+``clk`` cycles (207 ns) or 5 ring cycles.
 
 A ring read whose value is still free at its time has the free bits masked in
 ``ringout.hex``. Besides the windows of the bounds, three readings are
@@ -118,17 +128,62 @@ and any other state does not:
 * An APPLY swept by ``ring_rst_n`` carries the configuration already in force,
   which differs from the reset configuration in every field. A half-reset
   capture shows in the bins, the frame lengths and the hits.
-* A request that the ring domain accepts in the last 457 ns before ``rst_n``
+* A request that the ring domain accepts in the last 427 ns before ``rst_n``
   falls may also have been refused, so the refused bit and ``BANK_ADDR`` are
   masked until they are written again.
+
+Phases of the two clocks
+------------------------
+
+Six ``clk`` periods of 6.666 ns are 4 ps shorter than one ring period, so the
+phase of a ring edge against ``clk`` moves by only 4 ps a ring cycle and comes
+round once in about 1,667 ring cycles (67 us). Events that lie within a few
+microseconds of each other therefore meet the other clock at nearly the same
+phase. The phase is given here as the time from a ring edge to the next
+``clk`` edge (``ring_phase``). Where a case needs an event at several phases,
+it places each one at a chosen phase, within 20 ps, and takes the phases in the
+order in which the drift reaches them, so a set of phases costs at most one
+turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - case
+     - event
+     - phases
+   * - reset_ring
+     - ``ring_rst_n`` asserted 1 ns after the ring edge that raises the
+       request of an APPLY, and likewise of an idle bank write 14 ring cycles
+       later
+     - 200, 500, 800, 1,500, 3,000 and 5,000 ps, so the compute domain sees
+       the request for one cycle at the first three and not at all at the
+       others
+   * - reset_both
+     - ``rst_n`` falling against ``ring_rst_n`` in the three random states
+     - about 30 ns after, together and 30 ns before, to the nearest ``clk``
+       edge, so that the ring domain is released about 35 ns before, 6 ns
+       before and 24 ns after the compute domain
+   * - reset_compute
+     - ``rst_n`` swept one ``clk`` cycle at a time over an idle bank write (72
+       cycles) and at 26 offsets of an APPLY hand-over
+     - every one of the six ``clk`` edges within a ring period
+   * - column apply_timing
+     - the data word of a broadcast APPLY against the listen chip at instance 0
+     - 521 ns, 491 ns, then the ring cycle nearest each 40 ns step from 440 ns
+       down to 40 ns (449 to 29 ns)
+
+The 13 frames of reset_ring that sweep ``ring_rst_n`` across an APPLY
+hand-over or a bank slot are 8 periods long, which moves each listen chip 12 ns
+against ``ring_clk`` from one trial to the next.
 
 Cases
 -----
 
 Every case starts with both resets asserted. A case that searches first writes
-all 256 code bank words over the ring while no frame runs, one every 33 ring
+all 256 code bank words over the ring while no frame runs, one every 32 ring
 cycles (the 400 ns of execution and 400 ns of pending bit, plus the margin),
-which takes 46,000 cycles. Cases that need no codes keep ``THRESHOLD`` above the
+which takes 49,000 cycles. Cases that need no codes keep ``THRESHOLD`` above the
 largest possible magnitude.
 
 .. list-table::
@@ -191,14 +246,16 @@ largest possible magnitude.
      - ``ring_rst_n`` for 200 ns with packets in flight and the first word acted
        on after release, 20 cycles of headers decremented in reset,
        ``ring_rst_n`` swept across APPLY hand-overs, bank slots and idle bank
-       writes, ``ring_rst_n`` two ring cycles after an APPLY at six ``clk``
-       phases, then a search and cancellation with code 0
+       writes, ``ring_rst_n`` right after the request of an APPLY and of an
+       idle bank write rises, at six ``clk`` phases, then a search and
+       cancellation with code 0
      - D4, D11, R1
    * - reset_both
      - three random states (frames, framing errors, pending APPLY and bank
        write, refused requests), both resets together for their minimum
-       length, the first period start and ring word after release, a clean
-       configuration and frames
+       length with ``rst_n`` 30 ns after, with and 30 ns before
+       ``ring_rst_n``, the first period start and ring word after release, a
+       clean configuration and frames
      - D4
    * - sample_valid
      - single chips and whole periods with ``smp_valid`` low and junk on the
@@ -230,5 +287,5 @@ The testbench finds each bin's period start 1,000 to 1,100 cycles before its
 first bin. A missing period start is therefore placed where its bins fall after
 the end of the run, and extra period starts lie between chips 36 and 190.
 
-The twelve cases hold about 690,000 ``clk`` cycles and 8.7 MB of files. Seven
-of them carry the 46,000-cycle bank load.
+The twelve cases hold about 711,000 ``clk`` cycles and 8.8 MB of files. Seven
+of them carry the 49,000-cycle bank load.

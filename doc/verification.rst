@@ -22,10 +22,12 @@ precision 1 ps) and run once for each case, from the root of the repository:
    signoff run signoff/cranesbill_mis.toml --only design,bench
 
 Each run takes one case, named by ``+case=NAME``, and reads its files from
-``tests/cases/NAME/``. The ``clk`` period is taken from ``+period_ns`` (7.142
-when it is not given). The sign-off command adds ``+period_ns=7.142`` to every
-run. The case files are written by ``python3 model/make_cases.py`` and are
-described in the *Cranesbill-MIS reference model*.
+``tests/cases/NAME/``. The ``clk`` period is taken from ``+period_ns`` (7.142,
+release 1.4's period, when it is not given). The sign-off command adds
+``+period_ns=6.666`` to every run. The cases are timed for that period, so a
+run started by hand must give it too. The case files are written by
+``python3 model/make_cases.py`` and are described in the *Cranesbill-MIS
+reference model*.
 
 The clocks, the run loop, the watchdog and the opening and line checks of the
 case files are shared with the column's bench through ``tb/bench_common.svh``,
@@ -49,9 +51,9 @@ its cycle. Inputs of cycle 0 stand from time 0, since no edge precedes them.
      - inputs of cycle c
      - outputs of cycle c
    * - ``clk``
-     - n x 7.142 ns
-     - c x 7.142 + 1 ns
-     - (c + 1) x 7.142 - 1 ns
+     - n x 6.666 ns
+     - c x 6.666 + 1 ns
+     - (c + 1) x 6.666 - 1 ns
    * - ``ring_clk``
      - n x 40 + 3 ns
      - c x 40 + 4 ns
@@ -222,11 +224,13 @@ the second).
      - D4, D11, R3
    * - reset_ring
      - ``ring_rst_n`` alone likewise, headers decremented in reset, the first
-       ring word acted on after release, ``ring_rst_n`` two ring cycles after
-       an APPLY at several ``clk`` phases
+       ring word acted on after release, ``ring_rst_n`` right after the
+       request of an APPLY and of an idle bank write rises, at six chosen
+       ``clk`` phases
      - D4, D11, R1
    * - reset_both
      - both resets together at their minimum length from three random states,
+       with ``rst_n`` about 30 ns after, with and 30 ns before ``ring_rst_n``,
        then a clean configuration and frames
      - D4
    * - sample_valid
@@ -269,7 +273,8 @@ control logic, and a mutant is caught when some run fails or hangs. In the
 default draw the runs catch 27 of the 30 and 18 of the 20, where one more of
 the 20 is proved to change no output. All runs together
 reach 99.7% of the lines (667 of 669) and 97.7% of the branches (259 of 265),
-with no exclusion.
+with no exclusion. The cases for 6.666 ns give the same figures and the same
+five survivors.
 
 Two mutants that survived the earlier cases are caught by additions to the
 ring and arithmetic cases. A write header directly followed by another header must be
@@ -397,7 +402,7 @@ The bench is built and run by the sign-off command of the column's level, and
 
 Each run takes one case, named by ``+case=NAME``, from
 ``tests/cases/column/NAME/`` in release 1.1 and from
-``tests/cases/eco/column/NAME/`` in releases 1.2 and 1.3, whose column bench
+``tests/cases/eco/column/NAME/`` from release 1.2 on, whose column bench
 runs on the patched RTL (see "ID register (release 1.2)"). The release 1.1
 cases are written by ``python3 model/make_column_case.py`` (``make
 column-case``), the ECO's cases by the patched model (``make
@@ -513,7 +518,7 @@ stage cancels there.
        beyond the column. 3,401 cycles.
      - D1, R4
    * - reset_compute
-     - ``chN_rst_n`` of each channel alone for 29 cycles in mid-traffic,
+     - ``chN_rst_n`` of each channel alone for 31 cycles in mid-traffic,
        released three cycles before the period start that the instance acts
        on first, while the others run, with ``STATUS`` read in the reset.
        ``ch1_rst_n`` is held for 80 cycles across a listen chip, which still
@@ -537,34 +542,34 @@ stage cancels there.
        active. Each channel carries three code 0 interferers at lags and
        phases of its own and 24 chips with ``smp_valid`` low. The hits of each
        instance are read back after its search. Prints the latency figure.
-       55,848 cycles, of which the bank load takes about 47,000.
+       57,720 cycles, of which the bank load takes about 49,000.
      -
    * - apply_timing
      - Thirteen broadcast APPLYs in frames of four periods, each with new own
        code words 0 and 1. The data word of the first reaches the ring pins
-       of instance 0 522 ns before its listen chip, the second one ring cycle
-       later (489 ns), and the others follow at every 40 ns of lead below
-       520 ns, down to 72 ns. Instance i sees each 32.9 i ns less, so
-       instance 3 gets the first at 424 ns and the second at 391 ns, and the
-       last two after the listen chip. Each APPLY is aimed three frames after
-       the one before, so that the one before has cleared even if it was
-       taken a frame late. 45,754 cycles.
+       of instance 0 521 ns before its listen chip, the second one ring cycle
+       later (491 ns), and the others in the ring cycle nearest each 40 ns
+       step of lead from 440 ns down to 40 ns (449 to 29 ns). Instance i sees
+       each 33.3 i ns less, so instance 3 gets the first at 421 ns and the
+       second at 391 ns, and the last two after the listen chip. Each APPLY
+       is aimed three frames after the one before, so that the one before has
+       cleared even if it was taken a frame late. 45,753 cycles.
      - R5
 
 Result
 ~~~~~~
 
-The five runs pass on the RTL under the sign-off command, with a latency of
-1,035 cycles on every channel. They simulate 115,613 cycles of the column in
-about 4.1 s together (``rtl_simulation_s``), of which apply_timing takes 1.5 s.
-The checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` take
-35 to 41 s on four threads, depending on the load of the machine. The case
-files take 4.7 MB, most of them those of apply_timing and the workload.
+The five runs pass on the RTL under the sign-off command at 6.666 ns, with a
+latency of 1,035 cycles on every channel. They simulate 117,484 cycles of the
+column in about 4.1 s together (``rtl_simulation_s``), of which apply_timing
+takes 1.6 s and the workload 1.9 s. The checks ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` take about 35 s on four threads. The case files
+take 4.9 MB, most of them those of apply_timing and the workload.
 
 In apply_timing every channel takes each APPLY with two outcomes in one frame,
 the same for all its bins. The RTL takes an APPLY at the first frame start when
-its data word reaches the instance at least 132.4 ns before the listen chip, and
-one frame later at 118.6 ns or less, so the boundary lies well inside the
+its data word reaches the instance at least 121.4 ns before the listen chip, and
+one frame later at 112.7 ns or less, so the boundary lies well inside the
 400 ns of the rule on every instance. These leads hold for the bench's clock
 phases in a two-state simulation.
 
@@ -576,17 +581,17 @@ phases in a two-state simulation.
      - least lead taken at the first frame start
      - most lead taken one frame later
    * - 0
-     - 151.5 ns
-     - 91.7 ns
+     - 154.7 ns
+     - 112.7 ns
    * - 1
-     - 138.4 ns
-     - 118.6 ns
+     - 121.4 ns
+     - 79.4 ns
    * - 2
-     - 165.3 ns
-     - 105.5 ns
+     - 130.1 ns
+     - 88.1 ns
    * - 3
-     - 132.4 ns
-     - 72.7 ns
+     - 138.8 ns
+     - 96.8 ns
 
 .. list-table::
    :header-rows: 1
@@ -596,10 +601,10 @@ phases in a two-state simulation.
      - result
      - bar
    * - coverage, lines
-     - 96.7% (647 of 669)
+     - 96.7% (648 of 670)
      - 90%
    * - coverage, branches
-     - 92.8% (246 of 265)
+     - 92.9% (247 of 266)
      - 90%
    * - mutants
      - 27 of 30 caught
@@ -627,18 +632,19 @@ the compute resets of channels 1 and 2 crossed (reset_compute fails, ring
 passes), and one whose instance 3 takes its ring words from instance 1
 (every run fails on the returned ring words). apply_timing failed on cases
 written by two wrong models: one that takes every APPLY at the first frame
-start after its data word (channel 2 fails at the APPLY that reaches it
-105.5 ns before the listen chip), and one that always takes a free APPLY one
-frame late (channel 3 fails at 390.9 ns). It also failed with the two outcomes
-of one APPLY exchanged in the later bins of channel 0, and, as a case error,
-with one line of a pair removed.
+start after its data word (channel 3 fails at the APPLY that reaches it
+96.8 ns before the listen chip), and one that always takes a free APPLY one
+frame late (channel 3 fails at 391.1 ns). Both were run again on the cases for
+6.666 ns. It also failed with the two outcomes of one APPLY exchanged in the
+later bins of channel 0, and, as a case error, with one line of a pair
+removed.
 
 ID register (release 1.2)
 -------------------------
 
 Release 1.2 adds the read-only ``ID`` register at ring address 0x07. It reads
-0x1430 at 48 lanes in release 1.4, 0x1330 in release 1.3 and 0x1230 in release
-1.2. The ECO's cases
+0x2030 at 48 lanes in release 2.0, 0x1430 in release 1.4, 0x1330 in release 1.3
+and 0x1230 in release 1.2. The ECO's cases
 are written for the current value and differ from release 1.2's only in the
 returned ``ID`` words. The RTL, the model and both benches of release 1.1 are
 not edited. Their changes are patches in ``eco/`` (``rtl.patch``,
@@ -661,11 +667,11 @@ folder that they read their cases from.
      - ``make eco-column-cases``
 
 Both targets run the patched model in ``build/eco/model``, and the first line
-of every file they write names the target. The release 1.1 cases in
-``tests/cases/`` and ``tests/cases/column/`` stay as they are, and the release
-1.1 bench still reads them at the block's own level, where 0x07 reads 0. The
-column's design file names the patched RTL of the block and the patched column
-bench, so the column is verified on the ECO'd block.
+of every file they write names the target. The cases in ``tests/cases/`` and
+``tests/cases/column/`` are written by the model without the patch, and the
+release 1.1 bench still reads them at the block's own level, where 0x07 reads
+0. The column's design file names the patched RTL of the block and the patched
+column bench, so the column is verified on the ECO'd block.
 
 The twelve runs of the block keep their names and stimulus. Eight cases equal
 release 1.1's apart from the generator line. The ring, reset_compute,
@@ -686,7 +692,7 @@ returns 0xFFFF and is told apart from a node that replaced the word.
      - none
      - ``ID`` before the first frame and 200 ns after the listen chip that
        starts it, and once with data word 0
-     - 0x1430
+     - 0x2030
    * - ring
      - none
      - reads of 0x03, 0x05, 0x06, 0x0F, 0x17, 0x27, 0x47 and 0x87, which
@@ -706,32 +712,32 @@ returns 0xFFFF and is told apart from a node that replaced the word.
      - after the last frame, a write of 0xFFFF, a broadcast write of 0xFFFF
        and one of 0x0001 with hop count 17 to 0x07, then every register and
        ``ID``
-     - every register as before the writes, ``ID`` 0x1430
+     - every register as before the writes, ``ID`` 0x2030
    * - reset_compute
      - ``rst_n``
-     - ``ID`` across the end of the 29-cycle reset and inside the long reset
-     - 0x1430
+     - ``ID`` across the end of the 31-cycle reset and inside the long reset
+     - 0x2030
    * - reset_ring
      - ``ring_rst_n``
      - ``ID`` in the last two cycles of the long ring reset, which is 22 ring
        cycles instead of 20, and again among the first packets acted on after
        its release
-     - 0xFFFF in reset, 0x1430 after release
+     - 0xFFFF in reset, 0x2030 after release
    * - reset_both
      - both
      - ``ID`` while both resets are asserted, in each of the three resets, and
        among the first packets after each release of ``ring_rst_n``, the first
        reset included
-     - 0xFFFF in reset, 0x1430 after release
+     - 0xFFFF in reset, 0x2030 after release
 
 The column's ring case writes 0xFFFF to 0x07 in every instance (hop counts 0 to
 3) and by a broadcast write, then reads ``ID`` with hop counts 0 to 5 and 31.
-Instances 0 to 3 return 0x1430 with counts -4 to -1. The reads addressed beyond
+Instances 0 to 3 return 0x2030 with counts -4 to -1. The reads addressed beyond
 the column return 0xFFFF with counts 0, 1 and 27, which the bench prints with
 the other returned words. In the column's reset_ring case, the ring reset of
 instances 0, 2 and 3 lasts 12 ring cycles instead of 10. An ``ID`` read
 addressed to the instance in reset returns 0xFFFF, and one sent after its
-release returns 0x1430. The other three cases of the column equal release
+release returns 0x2030. The other three cases of the column equal release
 1.1's apart from the generator line.
 
 .. code-block:: sh
@@ -788,6 +794,13 @@ of simulation), coverage and mutants (90% caught, control logic included), and
 the column's passed its bench (5 runs, 5.2 s), coverage and mutants (90%). The start level's lock, design
 and bench checks still pass on the release 1.1 cases.
 
+Release 2.0's cases are timed for 6.666 ns, and differ from the same cases
+written with release 1.4's patch only in those 20 ``ID`` words. On them the ECO
+level passes its lock, design, bench, coverage and mutant checks (12 runs,
+6.2 s of simulation, 99.7% of lines and 97.7% of branches, 27 of 30 and 18 of
+20 mutants caught), and so does the column (5 runs, 4.1 s, 96.7% and 92.9%,
+27 of 30).
+
 The block's survivors are the five of release 1.1 (section "Mutants and
 coverage"). The column's three hold a scan input at 0, as in release 1.1. The
 default draw puts no mutant into the new read decode, so the decode was also
@@ -810,9 +823,8 @@ been run on the synthesized or final netlists of the ECO.
 Not covered
 -----------
 
-* apply_timing steps the lead of an APPLY by 40 ns at the SoC, which is 20 to
-  60 ns at an instance, so the boundary between the two outcomes is found only
-  to that step. Only a broadcast APPLY is swept. Bank writes near the column
+* apply_timing steps the lead of an APPLY by about 42 ns, so the boundary
+  between the two outcomes is found only to that step. Only a broadcast APPLY is swept. Bank writes near the column
   rule are not run at the column, because a bank word shows at the outputs only
   through a search hit, which needs the whole bank in every instance, and the
   column model gives a bank write no free outcome. Each channel's
@@ -830,7 +842,10 @@ Not covered
 * Range bins are not checked before two cycles after the first release of
   ``rst_n``, where the design may still hold its start state.
 * The simulation has two states and no delays. Unknown values, metastability
-  and the spread of synchronizer delays are not seen. The relative phase of the
-  two clocks moves by 4.29 ns (40 ns modulo 7.142 ns) every ring cycle, so the
-  crossings see many phases, but always in the same order.
+  and the spread of synchronizer delays are not seen. At 6.666 ns the phase of
+  ``ring_clk`` against ``clk`` moves by only 4 ps a ring cycle. The ring
+  resets across a request and the two resets of reset_both are placed at
+  chosen phases (*Cranesbill-MIS reference model*, section "Phases of the two
+  clocks"). Every other crossing meets the phase that its place in the run
+  gives it, which is nearly the same for events close together.
 * ``scan_out`` and the shift mode are outside the bench.
