@@ -8,7 +8,7 @@ listen period that opens each frame, subtracts up to three of them from the
 periods that follow, and correlates the result with the radar's own code. One
 complex range bin leaves the block in each of ``LANES`` cycles out of every 256.
 The block is a hard macro in IHP SG13G2 with five SRAM macros, closed at
-140 MHz. The SoC places four identical instances in a column, one for each
+150 MHz from release 2.0 (140 MHz up to release 1.4). The SoC places four identical instances in a column, one for each
 receive channel.
 
 What is seen at the ports and in the ring registers, with the figures that a
@@ -409,7 +409,7 @@ Clocking
      - shift
      - use
    * - ``clk``
-     - 7.142 ns
+     - 6.666 ns
      - 40 ns
      - compute domain, the five macros, scan chains 0 to 7
    * - ``ring_clk``
@@ -528,17 +528,18 @@ must see that the compute domain is in reset and drop its request before the
 compute domain leaves reset, or the freshly reset compute domain would take a
 transfer that the interface says is dropped. The compute domain's ready flag
 falls after the synchronous reset has passed its two flops and the flag's own
-register, which takes up to four ``clk`` edges (28.6 ns). The flag then passes a
+register, which takes up to four ``clk`` edges (26.7 ns). The flag then passes a
 two-flop synchronizer on ``ring_clk``, which takes up to three ring edges when
 the first flop goes metastable (120 ns), and the ring domain drops the request
-at the next ring edge (40 ns). The request is therefore low 188.6 ns after
+at the next ring edge (40 ns). The request is therefore low 186.7 ns after
 ``rst_n`` falls. The compute domain samples the request again no sooner than one
-``clk`` cycle after ``rst_n`` rises, so the reset must last at least 181.5 ns,
-and 200 ns leaves 18.5 ns of margin.
+``clk`` cycle after ``rst_n`` rises, so the reset must last at least 180.0 ns,
+and 200 ns leaves 20.0 ns of margin. At 7.142 ns (release 1.4) the same count
+gave 181.5 ns.
 
 For ``ring_rst_n`` the request levels and the ring's ready flag fall at once.
 The compute domain sees them within three ``clk`` edges, drops its
-acknowledges at the next edge (28.6 ns after assertion) and discards an
+acknowledges at the next edge (26.7 ns after assertion) and discards an
 unconfirmed capture. The ring domain's reset synchronizer keeps it in reset
 for at least one ring cycle (40 ns) after release, so a stale acknowledge is
 not taken. ``ring_rst_n`` alone would need well under 200 ns. The same figure
@@ -608,7 +609,7 @@ new request then takes up to 160 ns to set the sticky bit, about 540 ns or 14
 ring cycles in all. The interface allows 16.
 
 All paths from one clock to the other are bounded by a maximum delay of one
-``clk`` period (7.142 ns) and have no hold check. The held data are captured
+``clk`` period (6.666 ns) and have no hold check. The held data are captured
 only after their request has passed a two-flop synchronizer, which takes at
 least one full period of the capturing clock. The bound keeps the data ahead of
 the request.
@@ -810,24 +811,24 @@ inside path is derated by 5% and must fit.
      - inside (ns)
    * - ``smp_*``
      - clk
-     - 7.142
+     - 6.666
      - in 2.9
-     - 3.7, west pin to input register
+     - 3.27, west pin to input register
    * - ``fm_in_*``
      - clk
-     - 7.142
+     - 6.666
      - in 3.2
-     - 3.4, north pin to the register at mid height (about 520 um)
+     - 2.97, north pin to the register at mid height (about 520 um)
    * - ``fm_out_*``
      - clk
-     - 7.142
+     - 6.666
      - out 3.2
-     - 3.7, register to south pin (about 520 um)
+     - 3.27, register to south pin (about 520 um)
    * - ``rb_*``
      - clk
-     - 7.142
+     - 6.666
      - out 3.6
-     - 3.3, output register to east pin
+     - 2.87, output register to east pin
    * - ``ring_in_*``
      - ring_clk
      - 40
@@ -865,18 +866,19 @@ from the kit's Liberty at the slow corner (1.08 V, 125 C), for a clock slew of
 =============================================  ==========
 item                                           ns
 =============================================  ==========
-clock period                                   7.142
+clock period                                   6.666
 setup uncertainty                              -0.200
 2P 256x32 access, B_CLK to B_DOUT              -5.331
 5% late derate on the access                   -0.267
 capture flop setup                             -0.30
-remaining                                      1.04
+remaining                                      0.568
 =============================================  ==========
 
-The single-port macros read in 5.20 ns (256x32) and 5.07 ns (256x16) and have
-more margin. The macro's clock arrives no later than its capture flops' clock,
+The single-port macros read in 5.20 ns (256x32) and 5.07 ns (256x16) and
+leave 0.706 ns and 0.846 ns. The macro's clock arrives no later than its capture flops' clock,
 and skew between them only adds to the margin. Logic between a macro and its
-capture flops would come out of the remaining 1 ns and is not allowed.
+capture flops would come out of the remaining 0.57 ns and is not allowed. At
+7.142 ns (release 1.4) the period buffer read left 1.04 ns.
 
 Lane count
 ----------
@@ -904,7 +906,7 @@ on it.
 
 The 400 ns rule of the configuration hand-over holds for each instance on its
 own. A broadcast APPLY reaches instance i 40 i ns after instance 0, while the
-listen marker reaches it only 7.142 i ns later. For all four instances to switch
+listen marker reaches it only 6.666 i ns later. For all four instances to switch
 in the same frame, the SoC must send a broadcast APPLY whose data word reaches
 the first instance at least 400 ns plus three ring hops (120 ns), 520 ns in all,
 before the listen chip reaches that instance's west pins. Otherwise the SoC must

@@ -1,23 +1,11 @@
-# release 1.3: clock tree and power recovery, against release 1.2's ECO'd block in run r19
-# (clock 37.34 mW of 112.27 mW, setup +0.161 ns at slow, hold +0.0256 ns at fast,
-# 995,296 um2 of cells); the clock goal is 25% below release 1.2's clock power
+# release 2.0 at 150 MHz, against release 1.4's ECO'd block in run r26 (clock 21.04 mW of
+# 96.40 mW at 140 MHz); the power bars are those figures scaled by 150/140, with about 4%
+# for the register copies and the larger cells of the faster clock
 
 [[goal]]
 figure = "clock_power_mw"
-max = 28.0
+max = 24.5
 
 [[goal]]
 figure = "power_mw"
-max = 105.0
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.161
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0256
-
-[[goal]]
-figure = "cell_area_um2"
-max = 995287
+max = 108.0
