@@ -592,3 +592,67 @@ the change to 0x1430 touches ``ring_out_data[4]``, ``[5]``, ``[10]`` and
 ``[12]``, four cones in the ring domain with more than 20 ns of slack, and that
 the power, clock and utilization goals and the column's skew bar hold with the
 spares in place.
+
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+The plan of release 2.0 was reviewed for faults before the model, the RTL and
+the layout were changed, against the project as built in release 1.4. Three
+faults were found, one of them serious, and the plan was corrected. The fixes
+are described in the *Cranesbill-MIS specification*, section "150 MHz speed
+grade (release 2.0)", and in the *Cranesbill-MIS reference model*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The model held the period as 7,142 ps and as the literal 7142 in six
+       places of its case writer, and sized each case's ring stimulus from it.
+       The sign-off bench runs at the first clock's period, so in case
+       ``reset_compute`` (107,961 cycles) the watchdog fires at 720.3 us while
+       the ring stimulus lasts to 771.1 us, and ring events placed at
+       1,400 x 7,142 ps land in other frames than the model expects. At a
+       ratio of 6.0 the clocks drift by only 4 ps a ring cycle, so events
+       placed by drift would test few phases.
+     - serious
+     - The model holds the ``clk`` period once (6,666 ps) and every case takes
+       its times from it. Reset and crossing cases place their events at
+       chosen phases of the two clocks. Every case folder (block, ECO, column)
+       is written again, and the ECO's model patch is derived again.
+     - the locked benches at 6.666 ns on the block, the ECO copy and the
+       column, with coverage and mutants, in CI; run r29's commit
+   * - V2
+     - Eighty spare clusters hold 2% only up to 64,000 cells. Release 1.4 ended
+       at 60,833, and a 150 MHz layout adds register copies, their tie cells
+       and setup buffers, so at 62,800 other cells the share falls to 1.998%.
+     - minor
+     - The cluster pitch is set from the trial's projected final cell count
+       with about 2% in hand, and the distance check runs again.
+     - the trial of run r29 (61,371 cells after repair, 80 clusters needed no
+       more than 64,000) and the own spare check on the release 2.0 start
+       block
+   * - V3
+     - The release's mask-list bar named Metal1 to Metal4 and Via1 to Via3
+       only, while the ECO's frozen table lets Via4 and Metal5 join the masks,
+       with a reason, where a changed net's Metal5 wiring cannot be kept. On a
+       new start one such net would pass the frozen check and the mask list
+       and fail the bar.
+     - minor
+     - The bar is release 1.4's: Metal1 to Metal4 and Via1 to Via3, with Via4
+       and Metal5 only on listed nets that have start wiring there.
+     - the own mask list on the release 2.0 ECO'd GDS
+
+The review also found sound the budgets at 6.666 ns (0.568, 0.706 and 0.846 ns
+on the SRAM reads, 3.27, 2.97, 3.27 and 2.87 ns at the ports), the 0.476 ns of
+slack lost by every path, the 10 cycles of latency and 26 search cycles left,
+with a frame length of 132 periods still holding the full search, the power
+bars (about 107.4 and 23.4 mW expected), the 55,090 um2 of cell area left under
+55% utilization, the compute reset's minimum length of 180 ns at 6.666 ns
+against the 200 ns required, and ``ID`` 0x2030 for major 2, minor 0 and 48
+lanes.

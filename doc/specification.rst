@@ -2541,3 +2541,290 @@ or Metal5 differs without the frozen table's reason. The expected list is
 Metal1 to Metal4 and Via1 to Via3, and Via4 and Metal5 only for listed nets that
 have start wiring there. The list is what a later metal ECO orders from the mask
 shop, and the *Cranesbill-MIS integration notes* give it for release 1.4.
+
+150 MHz speed grade (release 2.0)
+---------------------------------
+
+Release 2.0 is the block of release 1.4 closed at 150 MHz, with ``clk`` at
+6.666 ns in the ``func`` mode. The function, ``LANES`` (48), the die of
+2,280 x 1,140 um, the macro places, the pins and pin order, the power grid, the
+spare clusters, the nine scan chains, the metal-only ECO and the column of four
+are those of release 1.4. Everything that the statement of work fixes in
+nanoseconds or cycles is unchanged: the port delays, ``ring_clk`` and the shift
+clocks at 40 ns, the uncertainty, the 5% OCV, the insertion and skew limits,
+the latency of at most 1,045 cycles and the search of at most 32,832 cycles.
+Hold does not depend on the period, so the block also meets 140 MHz. Release
+1.4 is commit 91b0ee4 and is still built from a checkout of that commit.
+
+The RTL changes only where a path misses 6.666 ns at its cause, and synthesis
+and every later stage run again on the new netlist, so the start block is a new
+layout on the old floorplan. The ECO sets ``ID`` to 0x2030 and is replayed as a
+change in metal only on the new start.
+
+Budgets
+~~~~~~~
+
+The table gives what each fixed path leaves at the slow corner with 0.2 ns of
+uncertainty and the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 42 18
+
+   * - path
+     - fixed part (ns)
+     - left (ns)
+   * - 2P 256x32 read, ``B_CLK`` to capture flop
+     - access 5.331, derate 0.267, setup 0.30
+     - 0.568
+   * - 1P 256x32 read
+     - 5.20, 0.26, 0.30
+     - 0.706
+   * - 1P 256x16 read
+     - 5.07, 0.25, 0.30
+     - 0.846
+   * - ``smp_*`` pin to input register
+     - input 2.9, setup 0.3
+     - 3.27
+   * - ``fm_in_*`` pin to the register at mid height
+     - input 3.2, setup 0.3
+     - 2.97
+   * - ``fm_out_*`` register to pin
+     - output 3.2
+     - 3.27
+   * - ``rb_*`` register to pin
+     - output 3.6
+     - 2.87
+
+The SRAM reads keep their capture flops at the macro pins with no logic in
+between, and each macro's clock still arrives ahead of its capture flops'. The
+port registers are placed as in release 1.4, and their paths fit.
+
+Paths that fail at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shorter period takes 0.476 ns from every setup path, so every path with less
+than 0.476 ns of setup slack at slow in release 1.4's sign-off fails at
+6.666 ns. Release 1.4's sign-off (run r27, ``func`` mode, slow corner) has 14
+such endpoints, all in the search unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - unit
+     - endpoints
+     - paths
+   * - search
+     - 14
+     - lane sums of six lanes in groups 0 to 2, from the lane's pass-start
+       tap (13) or code tap (1) through its buffer tree and the 21-bit
+       accumulate, worst +0.166 ns
+   * - every other unit
+     - 0
+     -
+
+No recovery, removal or output path is under 0.476 ns (recovery worst
++1.174 ns at a spare flop), and the ``shift`` mode keeps its 40 ns period.
+
+A trial synthesized release 1.4's RTL at 6.666 ns and placed it on the fixed
+floorplan with scan flops, spares and clock gates (run r28). Its placement,
+with ideal clocks, placement parasitics, OCV and uncertainty, read -0.521 ns
+(7.8% of the period) at 52 endpoints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - unit
+     - endpoints
+     - paths
+   * - search
+     - 41
+     - hit list (``kept_magnitude`` 21, ``kept_lag`` 12, ``kept_code`` 8),
+       from the input unit's frame decode through the ranking, worst
+       -0.521 ns
+   * - spare flops
+     - 11
+     - recovery, on the synchronized reset before design repair buffers its
+       net, worst -0.341 ns
+   * - every other unit
+     - 0
+     -
+
+After the clock tree and repair the same trial read +0.374 ns on placement
+parasitics, so the misses are at the paths' structure, not spread over the
+block.
+
+RTL changes
+~~~~~~~~~~~
+
+Two changes in the search unit remove both causes. Neither adds a cycle, so the
+latency stays 1,035 cycles and the 16-code search 32,806 cycles, as the
+workload run measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - change
+     - cause
+     - how
+   * - tap copies in each lane (``mis_search_lane``)
+     - one pass-start tap and one code tap drive the 42 adder inputs of both
+       sums through a buffer tree in front of the one-cycle accumulate
+     - the I and Q sums each take their own registered copies of the two taps
+       (``restart_i``, ``restart_q``, ``negate_i``, ``negate_q``), kept apart in
+       synthesis; the accumulate stays a one-cycle loop
+   * - stop applied last in the ranking (``mis_search``)
+     - the search stop (a frame start or end, decoded in the input unit from the
+       marker registers and the synchronized reset) entered the comparator and
+       shift logic of the hit list at its start
+     - the three slot loads are formed from the compares alone as nets that
+       synthesis keeps, and the stop gates them in the last gate before the
+       kept hits
+   
+The tap copies add 128 flops. The ranking change keeps every register, and a
+Yosys ``equiv_induct`` run of the old and new search units (both with the new
+lanes) proved all 5,879 register and output points equal. The one point left
+unproven is the internal net ``rank_hit``, which no longer carries the stop.
+The tap copies were not proved formally against the old lane. They are checked
+by the benches and by sign-off's equivalence of the RTL and the netlist.
+
+With both changes the trial placement (run r29) read -0.316 ns (4.7% of the
+period) at 11 endpoints: the 8 spare flop recovery paths, which design repair
+buffers, and three ``clk`` paths from the frame decode to stage 1's bank
+request (-0.205 ns), the code bank's read pin flop (-0.160 ns) and the input
+unit's alignment flag (-0.057 ns). After the tree and repair it read
++0.381 ns on placement parasitics, with 61,371 cells at 53.28% utilization.
+
+Crossings at a period ratio of 6.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between ``clk`` and ``ring_clk`` is a four-phase handshake on
+levels, or a single level, through two-flop synchronizers, and none depends on
+the ratio of the periods. The bounds that involve ``clk`` are given again at
+6.666 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - bound
+     - 7.142 ns
+     - 6.666 ns
+     - required
+   * - maximum delay of every path between the clocks (one ``clk`` period)
+     - 7.142 ns
+     - 6.666 ns
+     - ahead of the request's two synchronizer flops
+   * - compute ready flag low after ``rst_n`` falls (four ``clk`` edges)
+     - 28.6 ns
+     - 26.7 ns
+     - within one ring period
+   * - capture confirmation of APPLY and bank write (four ``clk`` cycles)
+     - 28.6 ns
+     - 26.7 ns
+     - after a ring-side drop has passed the synchronizer
+   * - slowest status update (14 ring cycles allowed 16)
+     - about 540 ns
+     - about 533 ns
+     - 640 ns
+
+A level held in the compute domain for a number of ``clk`` cycles is never
+relied on to be seen by the ring domain. Every compute-side request stays until
+the ring domain acknowledges it. At a ratio of 6.0 the edges of the two clocks
+drift by only 4 ps a ring cycle, so a sequence of events does not sweep the
+phases by itself. The reset and crossing cases of the bench therefore place
+their events at chosen phases (see the *Cranesbill-MIS reference model*,
+section "Phases of the two clocks").
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must still be held low for at least 200 ns. For ``rst_n`` the binding
+case needs 180.0 ns at 6.666 ns (181.5 ns at 7.142 ns), which leaves 20.0 ns
+(see `Minimum length`_). ``ring_rst_n`` needs about 67 ns (26.7 ns until the
+compute domain drops its acknowledges, and one ring cycle of release). The
+bench holds each reset for 31 ``clk`` cycles (206.6 ns), the fewest whole
+cycles that reach 200 ns.
+
+Spare count
+~~~~~~~~~~~
+
+The spares must stay at least 2% of the final standard cells. The trial of run
+r29 ended repair with 61,371 cells, and the route stages added 113 cells in
+release 1.4 (run r27), so about 61,500 are expected. With 2% in hand
+(62,700 cells) that needs 1,254 spares, or 79 clusters of 16. The grid of
+``flow/spares.tcl`` lays 80 clusters at a pitch of 165 um and 84 at 162 um, so
+the pitch stays 165 um. Its 80 clusters hold 2% up to 64,000 cells, 4% above
+the expected count, and the distance check runs again on the new layout.
+
+Setup margin
+~~~~~~~~~~~~
+
+Sign-off read the worst setup path 0.163 to 0.190 ns below the flow's last
+estimate at the end of repair in runs r24 to r27. The repair stages keep their
+margin of 0.35 ns, which covers the largest gap with 0.16 ns in hand, so the
+expected sign-off slack at slow is about +0.16 ns.
+
+ECO
+~~~
+
+The patch sets ``ID`` to 0x2030 (major 2, minor 0, 48 lanes). Against the start
+block, which reads 0 at address 0x07, it changes ``ring_out_data[4]``, ``[5]``
+and ``[13]``. The stages, the frozen table and the mask list are release 1.4's,
+and the ``nets_rerouted`` goal is taken again from the new change list.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - figure
+     - release 1.4 (r26, r27)
+     - release 2.0
+   * - ``clk`` period, ``func``
+     - 7.142 ns
+     - 6.666 ns
+   * - setup, every corner and both modes, every level (sign-off)
+     - +0.166 ns at slow
+     - met
+   * - hold at fast, every level (sign-off)
+     - +0.054 ns
+     - met
+   * - latency, search cycles (bench)
+     - 1,035, 32,806
+     - at most 1,045 and equal in every configuration, at most 32,832
+   * - ``clk`` skew at each corner, insertion at slow (own check)
+     - 0.238, 1.860 ns
+     - at most 0.30, at most 1.90 ns
+   * - clock tree cells driving no sink (own check)
+     - 0
+     - 0
+   * - ``clock_power_mw``, ``power_mw`` on the workload (sign-off)
+     - 21.04, 96.40 mW
+     - at most 24.5, at most 108 mW
+   * - utilization on the fixed die (own check)
+     - 52.81%
+     - at most 55%
+   * - spare cells (own check)
+     - 2.10%, 166.71 um
+     - at least 2% of the final cells, within 200 um
+   * - ECO cells added, removed, moved, resized (frozen)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - ``ID`` at ring address 0x07
+     - 0x1430
+     - 0x2030
+   * - column ``clk`` skew over every sink at slow (flat)
+     - 0.259 ns
+     - at most 0.35 ns
+   * - Liberty models against the routed block
+     - worst 0.33%
+     - within 5%
+
+The power bars are release 1.4's figures scaled by 150/140, with about 4% for
+the added registers and the larger cells of the faster clock.
