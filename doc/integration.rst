@@ -6,7 +6,7 @@ other radars in one receive channel. The SoC places four identical instances in
 a column, one for each receive channel. Each instance takes its channel's
 samples at the west edge and delivers range bins at the east edge. The frame
 markers and the control ring enter at the north edge and leave at the south edge
-for the next instance. The compute clock ``clk`` runs at 140 MHz and the ring
+for the next instance. The compute clock ``clk`` runs at 150 MHz and the ring
 clock ``ring_clk`` at 25 MHz. What is seen at the ports is given in the
 *Cranesbill-MIS interface*, and how the block is built in the
 *Cranesbill-MIS specification*.
@@ -261,7 +261,7 @@ Clocks
 
 ``clk`` enters at the middle of the east edge and ``ring_clk`` higher on the
 same edge, both on Metal3 (at y = 569.94 um and y = 763.14 um).
-``clk`` runs at 140 MHz (7.142 ns) in the ``func`` mode and at 25 MHz in the
+``clk`` runs at 150 MHz (6.666 ns) in the ``func`` mode and at 25 MHz in the
 ``shift`` mode, and ``ring_clk`` at 25 MHz in both. The two clocks are
 asynchronous, and the block needs no phase relation between them. Inside,
 ``clk`` feeds a pre-placed trunk to the centre of the core and a balanced H-tree
@@ -394,7 +394,7 @@ frame. While frames run, both follow the rules below.
      - at least 520 ns
 
 The 520 ns are the 400 ns of one instance plus three ring hops of 40 ns to
-instance 3. The listen chip reaches instance i 7.142 i ns after instance 0,
+instance 3. The listen chip reaches instance i 6.666 i ns after instance 0,
 which only adds to the margin. A frame whose listen chip comes before the data
 word never takes it. Between the two bounds an instance may take it in that
 frame or in the next, so a later broadcast can leave the instances switching in
@@ -474,6 +474,8 @@ period.
 
    * - answer
      - instance
+   * - 0x2030
+     - release 2.0, 48 lanes
    * - 0x1430
      - release 1.4, 48 lanes
    * - 0x1330

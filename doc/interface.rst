@@ -8,9 +8,11 @@ every 256 cycles. This document gives what is seen at the ports and in the
 ring registers, with every figure that a testbench needs. The function itself
 is described in the specification.
 
-This document describes release 1.4. Releases 1.2 and 1.3 differ from it only
-in the minor release number that ``ID`` returns, and release 1.1 in having no
-``ID`` register (see `Registers`_).
+This document describes release 2.0, which runs ``clk`` at 150 MHz. Releases
+1.2 to 1.4 run it at 140 MHz and differ from release 2.0 otherwise only in the
+release number that ``ID`` returns, and release 1.1 in having no ``ID`` register
+as well (see `Registers`_). Every figure below in ``clk`` cycles holds at both
+clock rates.
 
 ``LANES`` is 48. All arithmetic is two's complement.
 
@@ -30,7 +32,7 @@ Ports
      - 1
      - in
      -
-     - compute clock, 140 MHz
+     - compute clock, 150 MHz (6.666 ns)
    * - ``rst_n``
      - 1
      - in
@@ -303,8 +305,8 @@ listed, or to a read-only register, have no effect.
    * - 0x07
      - ``ID``
      - R
-     - 0x1430
-     - bits 15:12 major release (1), bits 11:8 minor release (4), bits 7:0
+     - 0x2030
+     - bits 15:12 major release (2), bits 11:8 minor release (0), bits 7:0
        ``LANES`` (48), a constant
    * - 0x08
      - ``BANK_ADDR``
@@ -387,8 +389,8 @@ and ``SEARCH_CYCLES`` reach the ring registers within 16 ring cycles of the
 event.
 
 ``ID`` gives the release and the number of range bins per period, which equals
-``LANES``. It reads 0x1430 in release 1.4, 0x1330 in release 1.3 and 0x1230 in
-release 1.2, and no reset changes it. A write or broadcast write to 0x07 changes
+``LANES``. It reads 0x2030 in release 2.0, 0x1430 in release 1.4, 0x1330 in
+release 1.3 and 0x1230 in release 1.2, and no reset changes it. A write or broadcast write to 0x07 changes
 no register and sets no status bit, whether or not an APPLY is pending. In
 release 1.1, 0x07 is an address not listed and reads 0. A node in ring reset
 returns the data word of a read unchanged, so a read sent with the data word 0
@@ -402,6 +404,8 @@ returned by the addressed node means the following.
 
    * - data word
      - meaning
+   * - 0x2030
+     - The node acted on the read and is of release 2.0 with 48 lanes.
    * - 0x1430
      - The node acted on the read and is of release 1.4 with 48 lanes.
    * - 0x1330
