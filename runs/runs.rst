@@ -263,6 +263,25 @@ Placement figures use ideal clocks and placement parasitics.
      - 0; density below minimum (no fill)
      - as r26 (DEFs byte-identical): 964,466 um2 cells, 52.81% utilization, 80 spare clusters
 
+   * - r28
+     - b7d43e9 (release 1.4 RTL at 6.666 ns)
+     - tree and repair, placement parasitics
+     - -0.521 placed, +0.374 after repair
+     - -14.688 placed
+     - +0.222 (slow), +0.043 (fast)
+     - not run
+     - not run
+     - 60,867 cells after repair, 52.86% utilization; 41 search and 11 spare flop endpoints fail at placement
+   * - r29
+     - b9da8e3 (search tap copies and ranking)
+     - tree and repair, placement parasitics
+     - -0.316 placed, +0.381 after repair
+     - -2.376 placed
+     - +0.229 (slow), +0.040 (fast)
+     - not run
+     - not run
+     - 61,371 cells after repair, 53.28% utilization; placement within 5% of the period
+
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
@@ -275,7 +294,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r21 <r21_first_tree.rst>`_, `r22 <r22_first_complete_layout.rst>`_,
 `r23 <r23_clean_release_run.rst>`_, `r24 <r24_release_signoff.rst>`_,
 `r25 <r25_first_spare_layout.rst>`_, `r26 <r26_first_complete_layout.rst>`_,
-`r27 <r27_release_signoff.rst>`_. ``signoff.csv`` holds the main figures of run
+`r27 <r27_release_signoff.rst>`_,
+`r28 and r29 <r29_trial_150mhz.rst>`_. ``signoff.csv`` holds the main figures of run
 r26 (equal in r27) for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.
