@@ -271,10 +271,13 @@ Mutants and coverage
 The sign-off command draws 30 mutants over the whole RTL and 20 more in the
 control logic, and a mutant is caught when some run fails or hangs. In the
 default draw the runs catch 27 of the 30 and 18 of the 20, where one more of
-the 20 is proved to change no output. All runs together
-reach 99.7% of the lines (667 of 669) and 97.7% of the branches (259 of 265),
-with no exclusion. The cases for 6.666 ns give the same figures and the same
-five survivors.
+the 20 is proved to change no output and one of the 30 is set aside by the
+command's rule for scan mode and drawn again. All runs together reach 99.7% of
+the lines (663 of 665) and 97.9% of the branches (279 of 285), with no
+exclusion. These are the figures of the release 2.0 RTL and of the cases timed
+for 6.666 ns. The search was changed for 6.666 ns, and the draw on the changed
+RTL holds the ranking's stop instead of the stage 3 ``entry_listen`` mutant of
+release 1.4's draw, so the survivors are still five.
 
 Two mutants that survived the earlier cases are caught by additions to the
 ring and arithmetic cases. A write header directly followed by another header must be
@@ -335,19 +338,27 @@ proved.
        first read returns, and every lane restarts its sum at its pass start,
        which arrives with that first read. The design drops the last word read
        at the same place.
-   * - stage 3, ``entry_listen`` loaded in every chip but chip 0
-     - At the start of period P + 1 the replay flag then takes stage 3's input
-       flag of chip 255 of period P instead of chip 0. The two are equal
-       because that flag is constant over each period of stage 3. It is stage
-       2's ``out_listen``, a register of stage 2's replay flag, which changes
-       only at stage 2's chip 0 and reaches stage 3 two cycles later, at stage
-       3's chip 0, since each stage's chip is that of the stage before less
-       one, registered. Once aligned, the chip counter runs without a break.
-       Misplaced period starts and listen flags do not realign it. It breaks
-       only where ``rst_n`` is asserted, and every stage's flags are cleared
-       at that same edge, and at the alignment after release, while the
-       replay flags of stages 1 and 2 are still 0. This holds for every reset
-       length.
+   * - ranking open in the cycle in which the search stops
+       (``u_search.rank_open``, ``~stop`` held at 1)
+     - The kept hits then also take a candidate that is in the rank stage in
+       the stop cycle. No candidate ever is, because the search keeps a fixed
+       phase against the chip counter. Once aligned, the chip counter runs
+       without a break until ``rst_n``, which clears the search at the same
+       edge. A search starts in the cycle after chip 9 of period 3 of its
+       frame, so step 0 falls on chip 11 and every busy cycle has the chip
+       counter 11 steps ahead, modulo 256. A stop comes only with chip 0 (a
+       frame start or a missed listen flag), which is step 245 of a pass. The
+       candidate at lag 32 (p mod 8) + j of pass p is in the rank stage at step
+       256 p + j + 264, which is step 8 to 39 of a pass (chips 19 to 50). A
+       stop therefore falls 19 cycles before the first candidate of a pass is
+       ranked and 206 cycles after the last one of the pass before. The next
+       search starts 778 cycles after the frame start that stopped the last
+       one, long after its rank stage has drained. Misplaced period starts,
+       early or missed listen flags, ``FRAME_LENGTH`` and ``CODES_SEARCHED``
+       move neither phase. A scratch copy of the RTL with this mutant passes
+       all twelve runs, and in every busy cycle of the twelve runs the chip
+       counter was found 11 steps ahead. Their 34 stops all fell on step 245
+       of a pass, and every rank cycle on steps 8 to 39.
    * - compute-side synchronizer of the bank request, second flop without reset
        (``u_config.u_bank_sync.q``, control)
      - The first flop keeps its reset. The second can differ from the design
@@ -561,9 +572,9 @@ Result
 
 The five runs pass on the RTL under the sign-off command at 6.666 ns, with a
 latency of 1,035 cycles on every channel. They simulate 117,484 cycles of the
-column in about 4.1 s together (``rtl_simulation_s``), of which apply_timing
-takes 1.6 s and the workload 1.9 s. The checks ``lock``, ``design``, ``bench``,
-``coverage`` and ``mutants`` take about 35 s on four threads. The case files
+column in about 5.0 s together (``rtl_simulation_s``), of which apply_timing
+takes 2.2 s and the workload 2.1 s. The checks ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` take about 42 s on four threads. The case files
 take 4.9 MB, most of them those of apply_timing and the workload.
 
 In apply_timing every channel takes each APPLY with two outcomes in one frame,
@@ -601,10 +612,10 @@ phases in a two-state simulation.
      - result
      - bar
    * - coverage, lines
-     - 96.7% (648 of 670)
+     - 96.7% (644 of 666)
      - 90%
    * - coverage, branches
-     - 92.9% (247 of 266)
+     - 93.4% (267 of 286)
      - 90%
    * - mutants
      - 27 of 30 caught
@@ -796,12 +807,12 @@ and bench checks still pass on the release 1.1 cases.
 
 Release 2.0's cases are timed for 6.666 ns, and differ from the same cases
 written with release 1.4's patch only in those 20 ``ID`` words. On them the ECO
-level passes its lock, design, bench, coverage and mutant checks (12 runs,
-6.2 s of simulation, 99.7% of lines and 97.7% of branches, 27 of 30 and 18 of
-20 mutants caught), and so does the column (5 runs, 4.1 s, 96.7% and 92.9%,
-27 of 30).
+level passes its lock, design, bench, coverage and mutant checks on the release
+2.0 RTL (12 runs, 7.3 s of simulation, 99.7% of lines (664 of 666) and 97.9% of
+branches (280 of 286), 27 of 30 and 18 of 20 mutants caught), and so does the
+column (5 runs, 5.0 s, 96.7% (644 of 666) and 93.4% (267 of 286), 27 of 30).
 
-The block's survivors are the five of release 1.1 (section "Mutants and
+The ECO level's survivors are the block's five (section "Mutants and
 coverage"). The column's three hold a scan input at 0, as in release 1.1. The
 default draw puts no mutant into the new read decode, so the decode was also
 checked by hand in a scratch copy of the patched RTL, one change at a time.
