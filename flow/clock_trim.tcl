@@ -8,6 +8,13 @@ if {[[$block findNet [[[$block findBTerm clk] getNet] getName]] getWire] eq "NUL
 # The tree's own delays are wanted, as the clock check measures them, so the derates go.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# The extraction is read back through a SPEF, as the clock check reads it. Annotated directly
+# over the placement estimate, it gave arrivals 0.10 to 0.20 ns later than the check's on the
+# routed block of run r30, unevenly enough to hide 0.08 ns of skew from the trim.
+set spef [file join $::env(REPORT_DIR) clock_trim_slow.spef]
+write_spef $spef
+read_spef $spef
 unset_timing_derate
 sta::worst_slack_cmd max
 
@@ -44,6 +51,38 @@ proc leaf_groups {} {
   return $groups
 }
 
+# latest arrival allowed at each macro leaf: the earliest of the flops that capture its read
+# data, since the read path needs the macro clocked no later than them
+proc macro_bounds {} {
+  global block
+  set arrival_of {}
+  foreach row [sink_arrivals] {
+    lassign $row name pin clock tap arrival
+    dict set arrival_of $name $arrival
+  }
+  set bounds {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set captures {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set flop [[$load getInst] getName]
+        if {[$load isInputSignal] && [dict exists $arrival_of $flop]} { lappend captures [dict get $arrival_of $flop] }
+      }
+    }
+    if {[llength $captures] == 0} { error "no capture flop found for [$inst getName]" }
+    foreach iterm [$inst getITerms] {
+      if {![string match *_CLK [[$iterm getMTerm] getName]]} continue
+      set driver [[[$iterm getNet] getFirstOutput] getInst]
+      set bound [tcl::mathfunc::min {*}$captures]
+      if {[dict exists $bounds [$driver getName]]} { set bound [expr {min($bound, [dict get $bounds [$driver getName]])}] }
+      dict set bounds [$driver getName] $bound
+    }
+  }
+  return $bounds
+}
+
 # cells whose swap moves a leaf alone: the driver, and the buffers and delay cells above it up
 # to the first net that also feeds other leaves, clock gates passed through
 proc trim_cells {driver} {
@@ -62,17 +101,25 @@ proc trim_cells {driver} {
   return $cells
 }
 
+# A macro clock pin bounds the spread early at its own arrival, as the clock check counts it,
+# and late at its arrival plus its lead, so that a trim never takes it closer to the flops
+# around it than the lead. Counted at arrival plus lead at both ends, the first north macro's
+# pins were left 0.33 ns ahead of the latest flop in run r30.
 proc skew_of {groups} {
   global macro_lead
   set values {}
   dict for {key arrivals} $groups {
     lassign $key name macro
-    foreach value $arrivals { lappend values [expr {$macro ? $value + $macro_lead : $value}] }
+    foreach value $arrivals {
+      lappend values $value
+      if {$macro} { lappend values [expr {$value + $macro_lead}] }
+    }
   }
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 set groups [leaf_groups]
+set bounds [macro_bounds]
 set all {}
 dict for {key arrivals} $groups { lappend all {*}$arrivals }
 puts [format "before trim: %d sinks from %.3f to %.3f ns, skew %.3f ns" [llength $all] \
@@ -121,7 +168,7 @@ for {set step 0} {$step < $limit} {incr step} {
   dict for {key arrivals} $groups {
     lassign $key name macro
     set late [expr {[tcl::mathfunc::max {*}$arrivals] + ($macro ? $macro_lead : 0)}]
-    set early [expr {[tcl::mathfunc::min {*}$arrivals] + ($macro ? $macro_lead : 0)}]
+    set early [tcl::mathfunc::min {*}$arrivals]
     foreach {end level} [list late $late early $early] {
       set distance [expr {abs($level - $middle)}]
       if {[dict exists $tried "$name $end"]} continue
@@ -136,7 +183,7 @@ for {set step 0} {$step < $limit} {incr step} {
   set top [lindex $cells end]
   set key [list $name $macro]
   set arrivals [dict get $groups $key]
-  set level [expr {($end eq "late" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]) + ($macro ? $macro_lead : 0)}]
+  set level [expr {$end eq "late" ? [tcl::mathfunc::max {*}$arrivals] + ($macro ? $macro_lead : 0) : [tcl::mathfunc::min {*}$arrivals]}]
 
   set best ""
   foreach inst $cells {
@@ -152,6 +199,7 @@ for {set step 0} {$step < $limit} {incr step} {
       replace_cell [get_cells [$inst getName]] [get_lib_cells */$original]
       set error [expr {abs($level + $change - $middle)}]
       if {$slew > $slew_bar} continue
+      if {$macro && [tcl::mathfunc::max {*}$arrivals] + $change > [dict get $bounds $name]} continue
       if {$error < abs($level - $middle) - 0.005 && ($best eq "" || $error < [lindex $best 0])} {
         set best [list $error $inst $cell $change]
       }
