@@ -433,6 +433,46 @@ puts "$lifted clock gates fed from higher up"
 detailed_placement
 estimate_parasitics -placement
 
+# large gates left on a leaf
+# A gate over more than eight flops that is still fed from a leaf buffer puts its flops a level
+# after those beside it, which no pad can take back. It gets a buffer of its own from the
+# highest net of its region with room, placed at that net's driver so that the long wire loads
+# no other branch, and the balance pads it back. Taking out the root buffer instead made the
+# bank write flops 0.22 ns later, because the gate cell is too weak to drive the leaf buffers.
+set fed 0
+foreach net $gated_nets {
+  set gate [[$net getFirstOutput] getInst]
+  set clock_pin [$gate findITerm CLK]
+  if {[lindex [clock_path [$clock_pin getNet]] 0] ne "clk"} continue
+  set leaf [[$clock_pin getNet] getFirstOutput]
+  if {$leaf eq "NULL" || ![string match clkbuf_* [[$leaf getInst] getName]]} continue
+  set upper [[[$leaf getInst] findITerm A] getNet]
+  set source ""
+  for {set level 1} {1} {incr level} {
+    set driver [$upper getFirstOutput]
+    if {$driver eq "NULL"} break
+    if {$level > 1 && [llength [$upper getITerms]] <= $fanout_limit} { set source $upper }
+    if {![string match clkbuf_* [[$driver getInst] getName]]} break
+    set upper [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$source eq ""} continue
+  lassign [[$source getFirstOutput] getAvgXY] found x y
+  set feed [place_buffer "[$gate getName]_feed" $drive_master $x $y]
+  set feed_net [odb::dbNet_create $block "[$gate getName]_feed"]
+  $feed_net setSigType CLOCK
+  $clock_pin disconnect
+  [$feed findITerm A] connect $source
+  [$feed findITerm X] connect $feed_net
+  $clock_pin connect $feed_net
+  incr fed
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  puts [format "%s fed from %s in place of %s, %.0f um away" [$gate getName] [$source getName] [[$leaf getNet] getName] \
+    [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]]
+}
+puts "large clock gates taken off their leaf buffers: $fed"
+detailed_placement
+estimate_parasitics -placement
+
 
 # leaf balance
 # The leaves are balanced by delay ahead of tree cells, one pad chain at most ahead of each
