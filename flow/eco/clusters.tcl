@@ -104,3 +104,60 @@ proc compare_cells {start_block block} {
   }
   return $counts
 }
+
+# Metal2 obstructions by columns of 10 um, with the layer figures that the boxed-pin test needs
+proc obstruction_columns {block} {
+  set tech [[$block getDataBase] getTech]
+  set metal2 [$tech findLayer Metal2]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns [dict create bin [expr {10 * $dbu}] half_width [expr {[$metal2 getWidth] / 2}] \
+    spacing [$metal2 getSpacing] run [expr {round([$metal2 getArea] * $dbu * $dbu / [$metal2 getWidth])}] \
+    tracks [[$block findTrackGrid $metal2] getGridX] bins {}]
+  set bin [dict get $columns bin]
+  set bins {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $metal2} continue
+    for {set key [expr {[$box xMin] / $bin}]} {$key <= [$box xMax] / $bin} {incr key} {
+      dict lappend bins $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  dict set columns bins $bins
+  return $columns
+}
+
+# Whether a pin's Metal2 tracks leave no run for a pad of the layer's minimum area between
+# the obstructions around it, as beside the obstructed output of a spare sg13g2_nor2_1 (its
+# B input). Such a pin can be left on Metal2 only sideways.
+proc boxed_pin {iterm columns} {
+  dict with columns {}
+  set shapes 0
+  foreach geometry [$iterm getGeometries] {
+    if {[[lindex $geometry 0] getName] ne "Metal1"} continue
+    incr shapes
+    set rect [lindex $geometry 1]
+    lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] x1 y1 x2 y2
+    set first [expr {max(0, [lsearch -sorted -integer -bisect $tracks $x1])}]
+    foreach x [lrange $tracks $first end] {
+      if {$x < $x1} continue
+      if {$x > $x2} break
+      set blocked {}
+      foreach key [list [expr {$x / $bin - 1}] [expr {$x / $bin}] [expr {$x / $bin + 1}]] {
+        if {![dict exists $bins $key]} continue
+        foreach obstacle [dict get $bins $key] {
+          lassign $obstacle ox1 oy1 ox2 oy2
+          if {$ox2 + $spacing <= $x - $half_width || $ox1 - $spacing >= $x + $half_width} continue
+          lappend blocked [list [expr {$oy1 - $spacing}] [expr {$oy2 + $spacing}]]
+        }
+      }
+      set free [expr {$y1 - $run}]
+      set end [expr {$y2 + $run}]
+      foreach interval [concat [lsort -integer -index 0 $blocked] [list [list $end $end]]] {
+        lassign $interval low high
+        if {$low - $free >= $run && max($free + $half_width, $y1) <= min($low - $half_width, $y2)} { return 0 }
+        set free [expr {max($free, $high)}]
+      }
+    }
+  }
+  return [expr {$shapes > 0}]
+}

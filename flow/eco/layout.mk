@@ -16,7 +16,7 @@ eco-place: eco-netlist
 	  $(ECO_CHANGE_REPORT) $(ECO_NETLIST_DB) $(ECO_START_DB),$(ECO_PLACE_DB) $(ECO_ASSIGNED) $(ECO_REPORT_DIR)/spare_pins.txt,\
 	  PREVIOUS_DB=$(ECO_NETLIST_DB) STAGE_DB=$(ECO_PLACE_DB) ECO_CHANGES=$(ECO_CHANGE_REPORT) ECO_ASSIGNED=$(ECO_ASSIGNED) \
 	    ECO_START_DB=$(ECO_START_DB) REPORT_DIR=$(ECO_REPORT_DIR) $(OPENROAD) flow/eco/place.tcl,$(SETTINGS))
-	@grep -h "^spare pins\|^spares used\|^start cells moved\|^fill cells\|^nets to reroute" $(ECO_DIR)/logs/place.log
+	@grep -h "^boxed tie pins\|^spare pins\|^spares used\|^start cells moved\|^fill cells\|^nets to reroute" $(ECO_DIR)/logs/place.log
 
 eco-route: eco-place
 	$(call eco_stage,route,flow/eco/route.tcl flow/eco/route_scratch.tcl flow/held_shapes.tcl flow/eco/wires.tcl flow/eco/compare_wires.py \

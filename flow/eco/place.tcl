@@ -51,6 +51,49 @@ proc box_rect {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# spares that a boxed tie pin leans on
+# A boxed tie pin (see boxed_pin) can reach its tie net through Metal2 run sideways to a pin
+# of a neighbouring spare, as in the start. Taking that neighbour puts a patch net on the pin
+# right beside the boxed one, and on cluster 73 of run r25 the route of the tie net then found
+# no clean way out of the boxed pin. Such a neighbour is held back from the assignment.
+set columns [obstruction_columns $start_block]
+set held_back {}
+set boxed 0
+foreach inst [$start_block getInsts] {
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getName] ne "spare_${cluster}_low"} continue
+    if {![boxed_pin $iterm $columns]} continue
+    incr boxed
+    set pin [box_rect [$iterm getBBox]]
+    set joined {}
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape kind object
+      set layers [expr {$kind eq "via" ? [list [$object getBottomLayer] [$object getTopLayer]] : [list $object]}]
+      set rect [lrange $shape end-3 end]
+      if {"Metal2" in [lmap layer $layers {$layer getName}] && [overlaps $rect $pin]} { lappend joined $rect }
+    }
+    foreach other [$net getITerms] {
+      set neighbour [[$other getInst] getName]
+      if {$neighbour eq [$inst getName] || ![string match spare_* $neighbour]} continue
+      foreach rect $joined {
+        if {[overlaps [box_rect [$other getBBox]] $rect]} {
+          dict set held_back $neighbour "[$inst getName]/[[$iterm getMTerm] getName]"
+          break
+        }
+      }
+    }
+  }
+}
+dict for {master instances} $free {
+  dict set free $master [lmap inst $instances {
+    if {[dict exists $held_back [$inst getName]]} continue
+    set inst
+  }]
+}
+puts "boxed tie pins: $boxed, spares held back beside them: [dict size $held_back]"
+
 # obstacles, in bins of 10 um
 # Metal2 shapes of the start's wiring are kept where they come near a spare cell, each with
 # the net that owns it. The spare clusters' obstructions over their open outputs are kept too.
@@ -337,6 +380,7 @@ puts "nets to reroute: [llength $nets], [llength [dict get $changes gone]] route
 # report
 set report [open $::env(REPORT_DIR)/eco_place.txt w]
 puts $report "spares used [dict size $assigned]"
+puts $report "boxed tie pins $boxed, spares held back beside them [dict size $held_back]"
 puts $report "clusters used [dict size $used_clusters]"
 puts $report "start cells moved [dict get $cells moved]"
 puts $report "cells added [dict get $cells added]"
@@ -347,6 +391,7 @@ puts $report "fill cells removed [dict get $cells fill_removed]"
 puts $report "nets to reroute [llength $nets]"
 puts $report "spare pins $pin_count on $spare_count spare cells, $unreachable without a free Metal2 landing\
   ($unreachable_tie_held with the tie nets held)"
+dict for {name pin} $held_back { puts $report "held back $name beside $pin" }
 foreach name [lsort -dictionary [dict keys $assigned]] {
   lassign [dict get $assigned $name] spare master distance
   set inst [$block findInst $spare]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] clusters.tcl]
 source [file join [file dirname [info script]] .. held_shapes.tcl]
 set scratch $::env(ECO_SCRATCH)
 read_lef $::env(TECH_LEF)
@@ -143,6 +144,34 @@ dict for {name records} $held {
   puts "held wiring of $name: [llength $landings] landings, [llength $pins] pins, [llength $part_nets] parts"
 }
 puts "landings of held wiring: $landing_count"
+
+# pins boxed in by obstructions
+# A pin whose Metal2 tracks leave no run for a pad of the layer's minimum area between the
+# obstructions around it, such as the B input of a spare sg13g2_nor2_1 beside its own
+# obstructed output, can be left on Metal2 only sideways. On cluster 73 of run r25 the router
+# stacked Via2 on such a pin and left a minimum-area patch against the obstruction, and with
+# Via2 blocked it ran Metal2 up the pin 5 nm too close to it. Via2 is therefore blocked over
+# these pins, and Metal2 above and below them at the layer's spacing from the pin.
+set metal2 [$tech findLayer Metal2]
+set via2 [$tech findLayer Via2]
+set columns [obstruction_columns $block]
+set spacing [dict get $columns spacing]
+set run [dict get $columns run]
+set boxed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![boxed_pin $iterm $columns]} continue
+    foreach geometry [$iterm getGeometries] {
+      if {[[lindex $geometry 0] getName] eq "Metal1"} { odb::dbObstruction_create $block $via2 {*}[box_of [lindex $geometry 1]] }
+    }
+    lassign [box_of [$iterm getBBox]] x1 y1 x2 y2
+    odb::dbObstruction_create $block $metal2 $x1 [expr {$y2 + $spacing}] $x2 [expr {$y2 + $spacing + $run}]
+    odb::dbObstruction_create $block $metal2 $x1 [expr {$y1 - $spacing - $run}] $x2 [expr {$y1 - $spacing}]
+    incr boxed
+  }
+}
+puts "pins boxed in by obstructions, with Via2 blocked over them: $boxed"
 
 # clocks
 # The global router keeps a clock net that reaches no flop on Metal4 and Metal5, as in the
