@@ -34,11 +34,11 @@ figure = "cells_resized"
 max = 0
 
 # the change list handed to the route (build/eco/reports/eco_changes.txt): the netlist
-# stage's 166 changed nets and 34 routed nets gone, and the tie nets of the 15 further
+# stage's 120 changed nets and 25 routed nets gone, and the tie nets of the 14 further
 # clusters whose spares the assignment takes
 [[goal]]
 figure = "nets_rerouted"
-max = 215
+max = 159
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

@@ -24,48 +24,48 @@ set_load 0.020 [get_ports {rb_*}]
 set_load 0.010 [get_ports {fm_out_* ring_out_* scan_out[*]}]
 
 # Port budgets count from the mean register clock arrival, here the block's insertion from an
-# ideal edge at the clock pin: clk 1.727 ns and ring_clk 0.868 ns at the slow corner, clk
-# 0.744 ns and ring_clk 0.395 ns at the fast corner. Each delay below counts from its clock port
+# ideal edge at the clock pin: clk 1.675 ns and ring_clk 0.877 ns at the slow corner, clk
+# 0.727 ns and ring_clk 0.396 ns at the fast corner. Each delay below counts from its clock port
 # and holds at both corners: an input adds the insertion and an output subtracts it, -max taking
 # the smaller result and -min the larger.
 
 # west: samples
-set_input_delay -clock clk -max 3.644 [get_ports {smp_*}]
-set_input_delay -clock clk -min 1.727 [get_ports {smp_*}]
+set_input_delay -clock clk -max 3.627 [get_ports {smp_*}]
+set_input_delay -clock clk -min 1.675 [get_ports {smp_*}]
 
 # east: range bins
-set_output_delay -clock clk -max 1.873 [get_ports {rb_*}]
-set_output_delay -clock clk -min -0.744 [get_ports {rb_*}]
+set_output_delay -clock clk -max 1.925 [get_ports {rb_*}]
+set_output_delay -clock clk -min -0.727 [get_ports {rb_*}]
 
 # north and south: frame markers
-set_input_delay -clock clk -max 3.944 [get_ports {fm_in_*}]
-set_input_delay -clock clk -min 1.727 [get_ports {fm_in_*}]
-set_output_delay -clock clk -max 1.473 [get_ports {fm_out_*}]
-set_output_delay -clock clk -min -0.744 [get_ports {fm_out_*}]
+set_input_delay -clock clk -max 3.927 [get_ports {fm_in_*}]
+set_input_delay -clock clk -min 1.675 [get_ports {fm_in_*}]
+set_output_delay -clock clk -max 1.526 [get_ports {fm_out_*}]
+set_output_delay -clock clk -min -0.727 [get_ports {fm_out_*}]
 
 # north and south: ring
-set_input_delay -clock ring_clk -max 18.395 [get_ports {ring_in_*}]
-set_input_delay -clock ring_clk -min 0.868 [get_ports {ring_in_*}]
-set_output_delay -clock ring_clk -max 17.132 [get_ports {ring_out_*}]
-set_output_delay -clock ring_clk -min -0.395 [get_ports {ring_out_*}]
+set_input_delay -clock ring_clk -max 18.396 [get_ports {ring_in_*}]
+set_input_delay -clock ring_clk -min 0.877 [get_ports {ring_in_*}]
+set_output_delay -clock ring_clk -max 17.123 [get_ports {ring_out_*}]
+set_output_delay -clock ring_clk -min -0.396 [get_ports {ring_out_*}]
 
 # east: scan chains 0 to 7 on clk, chain 8 on ring_clk, at the sample and range bin budgets
-set_input_delay -clock clk -max 3.644 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 1.727 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max 1.873 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -0.744 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -max 3.295 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -min 0.868 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -max 2.732 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -min -0.395 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -max 3.627 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 1.675 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -max 1.925 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -min -0.727 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -max 3.296 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -min 0.877 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -max 2.723 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -min -0.396 [get_ports {scan_out[8]}]
 
 # resets
 # rst_n is asynchronous. With test_mode high it clears every flop of the clk domain
-# directly, and the functional clk period (7.142 ns) bounds that tree as in functional mode.
+# directly, and the functional clk period (6.666 ns) bounds that tree as in functional mode.
 # The zero input delay only lets the timer clock the first stage of the synchronizer that
 # samples the pin. No hold check applies to an asynchronous pin.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_max_delay -ignore_clock_latency 7.142 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 6.666 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise on ring_clk, bounded by the ring_clk period.
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
@@ -77,9 +77,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # after their request has passed a two-flop synchronizer. The functional clk period bounds
 # their skew against that request, as in functional mode. Hold is meaningless between
 # asynchronous clocks.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Status, hits and acknowledges held in the clk domain are captured in the ring domain behind
 # a synchronized flag. The same bound applies, and hold does not.
-set_max_delay -ignore_clock_latency 7.142 -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 6.666 -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -15,7 +15,7 @@ sdc = ["constraints/cranesbill_mis_column_shift.sdc"]
 [[timing.port]]
 name = "ch*_smp_*"
 modes = ["func", "shift"]
-input_ns = [1.727, 3.644]
+input_ns = [1.675, 3.627]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -23,7 +23,7 @@ load_ff = 10
 [[timing.port]]
 name = "ch*_rb_*"
 modes = ["func", "shift"]
-output_ns = [-0.744, 1.873]
+output_ns = [-0.727, 1.925]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -31,28 +31,28 @@ load_ff = 20
 [[timing.port]]
 name = "ch*_scan_in[8]"
 modes = ["func", "shift"]
-input_ns = [0.868, 3.295]
+input_ns = [0.877, 3.296]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out[8]"
 modes = ["func", "shift"]
-output_ns = [-0.395, 2.732]
+output_ns = [-0.396, 2.723]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_in"
 modes = ["func", "shift"]
-input_ns = [1.727, 3.644]
+input_ns = [1.675, 3.627]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out"
 modes = ["func", "shift"]
-output_ns = [-0.744, 1.873]
+output_ns = [-0.727, 1.925]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -60,14 +60,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_in_*"
 modes = ["func", "shift"]
-input_ns = [1.727, 3.944]
+input_ns = [1.675, 3.927]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func", "shift"]
-input_ns = [0.868, 18.395]
+input_ns = [0.877, 18.396]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -75,14 +75,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.744, 1.473]
+output_ns = [-0.727, 1.526]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.395, 17.132]
+output_ns = [-0.396, 17.123]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
