@@ -568,8 +568,9 @@ in the frozen table. The layers that it lists are the masks that the ECO orders.
 The Liberty models and the hand-off SDCs must be taken again from the ECO'd
 layout, because the changed nets can move arcs through the changed logic.
 
-The release 1.4 ECO changed these masks (own mask check, run r26, start GDS
-against ECO'd GDS, flattened from the top cell). Every other layer of the GDS,
+The release 2.0 ECO changed these masks (own mask check, run r30, start GDS
+against ECO'd GDS, flattened from the top cell). Release 1.4's ECO (run r26)
+changed the same seven layers. Every other layer of the GDS,
 the base layers, Via4, Metal5, TopVia1, TopMetal1 and every pin and text layer
 among them, is unchanged.
 
@@ -583,40 +584,41 @@ among them, is unchanged.
      - area of the difference (um2)
    * - Metal1
      - 8/0
-     - 93
-     - 1.0
+     - 76
+     - 0.6
    * - Via1
      - 19/0
-     - 3,696
-     - 9.9
+     - 1,394
+     - 7.7
    * - Metal2
      - 10/0
-     - 14,677
-     - 3,591.0
+     - 9,842
+     - 2,396.9
    * - Via2
      - 29/0
-     - 12,459
-     - 64.9
+     - 2,209
+     - 46.9
    * - Metal3
      - 30/0
-     - 4,297
-     - 4,452.8
+     - 4,376
+     - 2,945.5
    * - Via3
      - 49/0
-     - 421
-     - 15.2
+     - 279
+     - 10.1
    * - Metal4
      - 50/0
-     - 672
-     - 1,297.1
+     - 433
+     - 1,067.4
 
 Scan
 ----
 
-All 7,153 flops of the design and the 80 spare flops are scan flops in nine
+All 7,281 flops of the design and the 80 spare flops are scan flops in nine
 chains, stitched by location after placement. Chains 0 to 7 are clocked by
 ``clk`` and chain 8 by ``ring_clk``. The lengths are those of the flow's chain
-report for the layout of run r26 (release 1.4).
+report for the layout of run r30 (release 2.0). Release 1.4 had 128 flops
+fewer, before the search lanes took copies of their taps.
 
 .. list-table::
    :header-rows: 1
@@ -629,35 +631,35 @@ report for the layout of run r26 (release 1.4).
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 849
+     - 865
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 850
+     - 866
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 849
+     - 865
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
-     - 850
+     - 866
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 849
+     - 865
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 849
+     - 865
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 850
+     - 866
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 849
+     - 865
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
@@ -674,7 +676,7 @@ and ``test_mode`` are 0.
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
-0. In run r26 a shift simulation of the final netlist passed 30,609 bits through
+0. In run r30 a shift simulation of the final netlist passed 31,185 bits through
 all nine chains without a mismatch.
 
 Not checked
@@ -688,7 +690,9 @@ Not checked
   Their 774 markers lie inside the kit's SRAM cells (off-grid Metal1 pins in
   the single-port SRAMs, Metal2 via enclosures in the two-port SRAM's row
   decoder), which the sign-off DRC treats as black boxes. Release 1.3's run, on
-  a GDS without the SRAMs, found nothing.
+  a GDS without the SRAMs, found nothing. These rules and the antenna deck
+  without the drivers' diffusion credit have not yet been run on release 2.0's
+  GDS.
 * The block is delivered without fill. The kit's density rules, run on their
   own on the same GDS with the SRAMs, fail every minimum: Activ 30.7%, Metal1
   to Metal5 25.4, 12.7, 14.9, 10.9 and 5.0% against 35%, and TopMetal1 5.7%

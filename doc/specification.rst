@@ -2828,3 +2828,17 @@ Targets
 
 The power bars are release 1.4's figures scaled by 150/140, with about 4% for
 the added registers and the larger cells of the faster clock.
+
+Results
+~~~~~~~
+
+The first complete release 2.0 layout (run r30) gave SIGNOFF PASS at the block,
+the ECO'd block and the column. The block read +0.492 ns of setup at slow and
++0.051 ns of hold at fast, 23.06 mW of clock power and 103.88 mW in all, with
+61,470 cells at 53.28% utilization and the spares at 2.08%. The ECO took 52
+spare gates in 17 clusters, tied off 25 start gates and rerouted 159 nets,
+changing Metal1 to Metal4 and Via1 to Via3 only. The column's flat ``clk`` skew
+was 0.330 ns at slow. The own clock check read 0.312 ns of skew at slow on the
+block, over the release's bar of 0.30 ns. The late end is the bank write gate
+of the configuration crossing, whose subtree is a level deeper than the flops
+around it, and the trim cannot make a leaf earlier.

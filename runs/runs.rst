@@ -282,6 +282,16 @@ Placement figures use ideal clocks and placement parasitics.
      - not run
      - 61,371 cells after repair, 53.28% utilization; placement within 5% of the period
 
+   * - r30
+     - 0142906 to the detailed route, 20f2af4 for the trim, a2c6c0d for the ECO and column
+     - block, ECO'd block and column, GDS, views, sign-off runs with ``--record``
+     - +0.492 block (sign-off)
+     - 0
+     - +0.051 block (fast)
+     - 0
+     - 0
+     - 976,149 um2 cells, 53.28% utilization, ``clk`` skew 0.312 ns at slow (own check, over the release's 0.30 ns)
+
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
@@ -295,7 +305,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r23 <r23_clean_release_run.rst>`_, `r24 <r24_release_signoff.rst>`_,
 `r25 <r25_first_spare_layout.rst>`_, `r26 <r26_first_complete_layout.rst>`_,
 `r27 <r27_release_signoff.rst>`_,
-`r28 and r29 <r29_trial_150mhz.rst>`_. ``signoff.csv`` holds the main figures of run
-r26 (equal in r27) for
+`r28 and r29 <r29_trial_150mhz.rst>`_,
+`r30 <r30_first_complete_layout.rst>`_. ``signoff.csv`` holds the main figures of run
+r30 for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.

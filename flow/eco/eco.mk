@@ -108,3 +108,8 @@ eco-ci: eco-sources
 
 eco-early: eco-synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out $(SIGNOFF_OUT)/eco_early -j $(NUM_CORES)
+
+# the README's picture: the routed ECO'd block
+.PHONY: layout-picture
+layout-picture: eco-final
+	DATABASE=$(ECO_FINAL_DB) PICTURE=doc/images/layout.png $(OPENROAD_EXE) -no_init -no_splash -exit flow/eco/picture.tcl
