@@ -9,9 +9,10 @@ cannot pull them in, because no pad and no cell that can be made faster sits
 above their leaf buffers.
 
 Both flows were built from scratch with 8 threads: ``make cts``, then ``make
-route final`` and ``make check-clock``. The unchanged flow was rebuilt from an
-export of commit 20f2af4 for this record, and its tree stage gave the same clock
-report as before (insertion 2.082, skew 0.256, mean 1.949 ns).
+route final`` and ``make check-clock``. This run is the flow of commit c767853.
+The unchanged flow was rebuilt from an export of commit 20f2af4 for this record,
+and its tree stage gave the same clock report as before (insertion 2.082, skew
+0.256, mean 1.949 ns).
 
 Cause
 -----
