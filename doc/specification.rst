@@ -2829,6 +2829,27 @@ Targets
 The power bars are release 1.4's figures scaled by 150/140, with about 4% for
 the added registers and the larger cells of the faster clock.
 
+Clock tree
+~~~~~~~~~~
+
+On the first complete layout (run r30) the own clock check read 0.312 ns of
+``clk`` skew at slow, over the release's bar of 0.30 ns. The latest sinks were
+the 24 flops behind the bank write clock gate of the configuration crossing, at
+1.883 to 1.886 ns, 0.05 ns after every other sink. The tree builder gives a gate
+over eight flops a subtree of its own, and this gate was still fed from a leaf
+buffer, so its flops sat a level after those beside the gate. No pad can make a
+leaf earlier, and the trim can only slow a leaf.
+
+From release 2.0 the tree stage gives such a gate a ``sg13g2_buf_8`` of its own,
+fed from the highest net of its region with room and placed at that net's
+driver, and the balance step then pads the gate's branch back to the target.
+Removing the subtree's root buffer instead was tried and made the bank write
+flops 0.22 ns later, because the gate cell is too weak to drive the leaf
+buffers. The clock trim also reads the extraction back through a SPEF, as the
+clock check does, counts a macro clock pin at its own arrival at the early end
+of the spread, and never takes a macro past the earliest flop that captures its
+read data.
+
 Results
 ~~~~~~~
 
