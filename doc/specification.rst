@@ -2829,8 +2829,8 @@ Targets
 The power bars are release 1.4's figures scaled by 150/140, with about 4% for
 the added registers and the larger cells of the faster clock.
 
-Clock tree
-~~~~~~~~~~
+Clock tree at 6.666 ns
+~~~~~~~~~~~~~~~~~~~~~~
 
 On the first complete layout (run r30) the own clock check read 0.312 ns of
 ``clk`` skew at slow, over the release's bar of 0.30 ns. The latest sinks were
@@ -2854,12 +2854,14 @@ Results
 ~~~~~~~
 
 The first complete release 2.0 layout (run r30) gave SIGNOFF PASS at the block,
-the ECO'd block and the column. The block read +0.492 ns of setup at slow and
-+0.051 ns of hold at fast, 23.06 mW of clock power and 103.88 mW in all, with
-61,470 cells at 53.28% utilization and the spares at 2.08%. The ECO took 52
-spare gates in 17 clusters, tied off 25 start gates and rerouted 159 nets,
-changing Metal1 to Metal4 and Via1 to Via3 only. The column's flat ``clk`` skew
-was 0.330 ns at slow. The own clock check read 0.312 ns of skew at slow on the
-block, over the release's bar of 0.30 ns. The late end is the bank write gate
-of the configuration crossing, whose subtree is a level deeper than the flops
-around it, and the trim cannot make a leaf earlier.
+the ECO'd block and the column, and missed only the own clock check's skew bar
+(0.312 ns at slow). With the tree corrected as above, run r31 gave SIGNOFF PASS
+at all three levels and passed every own check. Its block read +0.375 ns of
+setup at slow and +0.051 ns of hold at fast, 23.09 mW of clock power and
+103.91 mW in all, with 61,441 cells at 53.27% utilization and the spares at
+2.08%. The own clock check read 1.840 ns of insertion and 0.268 ns of skew at
+slow. The ECO took 52 spare gates and 2 spare diodes in 17 clusters, tied off 25
+start gates and rerouted 159 nets, changing Metal1 to Metal4 and Via1 to Via3
+only. Sign-off read setup 0.04 ns above the flow's last estimate at the end of
+repair (+0.335 ns), where runs r24 to r27 read it 0.16 to 0.19 ns below, so the
+setup margin of 0.35 ns keeps its hand.

@@ -154,12 +154,42 @@ worst setup path at slow is now ``u_rst_sync/sync_second`` to
 in the south-west, away from the changed branch. That loss of 0.038 ns was not
 traced further.
 
+Sign-off
+--------
+
+The block of this run was then taken through the rest of the release with the
+ECO of commit a2c6c0d merged (52de11d): the clock trim ran again because its
+scratch route script had changed, and gave a byte-identical database. The block,
+the ECO'd block and the column were signed off with ``--record``, which renewed
+``runs/signoff.csv``, and every own check ran.
+
+.. code-block:: text
+
+   SIGNOFF PASS cranesbill_mis: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cranesbill_mis_eco: 31 passed; not applicable: levels, faults, record
+   clock_tree: PASS insertion delay at most 1.840 ns, skew at most 0.268 ns over 6931 sinks at slow, typ, fast, every tree cell drives a sink
+   spares: PASS 80 clusters, 1280 spares of 61441 cells (2.08%), worst distance 166.71 um
+   model_accuracy: PASS 1263 arcs within 5% at slow, typ, fast, worst hold ring_in_first from ring_clk rise fall at fast 0.54% off
+   mask_list: PASS changed masks: Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4; 34 layers compared in 418 s
+   eco: 0 cells added, 0 removed, 0 moved, 0 resized, 54 spares used (2 of them diodes), 25 gates tied off, 134 nets rerouted
+
+The block read +0.375 ns of setup at slow and +0.051 ns of hold at fast,
+23.09 mW of clock power and 103.91 mW in all. The ECO'd block read +0.347 ns
+and +0.051 ns. The stage clock checks read 0.339 ns of skew at the tree, repair
+and global route stages (placement parasitics, figures only), 0.285 ns after the
+detailed route and 0.268 ns after the trim. The column, built on
+this ECO'd block with its budgets taken again, read a flat ``clk`` skew of
+0.280 ns at slow over every sink, with the four instance pins within 4 ps, and
+its flat timing passed. Its first sign-off run was started while the ECO level's
+sign-off still ran and had emptied its folder, so the power, IR and levels
+checks found no ECO report and failed. Run again after it, the column gave SIGNOFF PASS (30 passed) with +1.291 ns of setup at slow and +0.157 ns of hold at fast.
+
 Not checked
 -----------
 
 The own check on a placed database still leaves the clock wires out. Its tree
 stage figures count the pads but not the wires that they make up for, so they do
 not predict the routed block. On 20f2af4 it put the bank flops below the latest
-sinks, and routed they were the latest. Sign-off, the other own checks, the
-clock check at the stages between the tree and the trim, the ECO level and the
-column were not run on this layout.
+sinks, and routed they were the latest. No clean release run was made from
+these commits, and the kit's extra DRC rules and the antenna deck without the
+drivers' diffusion credit were not run on this GDS.

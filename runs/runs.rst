@@ -292,6 +292,16 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 976,149 um2 cells, 53.28% utilization, ``clk`` skew 0.312 ns at slow (own check, over the release's 0.30 ns)
 
+   * - r31
+     - c767853 for the block, 52de11d and later for the ECO and column
+     - block, ECO'd block and column, GDS, views, sign-off runs with ``--record``, every own check
+     - +0.375 block (sign-off)
+     - 0
+     - +0.051 block (fast)
+     - 0
+     - 0
+     - 976,047 um2 cells, 53.27% utilization, ``clk`` skew 0.268 ns at slow (own check)
+
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
@@ -306,7 +316,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r25 <r25_first_spare_layout.rst>`_, `r26 <r26_first_complete_layout.rst>`_,
 `r27 <r27_release_signoff.rst>`_,
 `r28 and r29 <r29_trial_150mhz.rst>`_,
-`r30 <r30_first_complete_layout.rst>`_. ``signoff.csv`` holds the main figures of run
-r30 for
+`r30 <r30_first_complete_layout.rst>`_,
+`r31 <r31_gated_tree_trial.rst>`_. ``signoff.csv`` holds the main figures of run
+r31 for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.

@@ -11,7 +11,7 @@ at 150 MHz (6.666 ns), releases 1.0 to 1.4 at 140 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed ECO'd block of release 2.0's run r30 on the
+The picture is the routed ECO'd block of release 2.0's run r31 on the
 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip. The column of four,
@@ -34,55 +34,57 @@ ranking), and keep the latency at 1,035 cycles and the search at 32,806 cycles.
 The model holds the period once and every case folder is written again at
 6.666 ns. The ECO sets `ID` to 0x2030 on spare cells in metal only.
 
-Run r30, the first complete release 2.0 layout (commits a2c6c0d and the
-records after it), gave SIGNOFF PASS at the start block and the ECO'd block
-with `--record`, which renewed `runs/signoff.csv`, and so did the column built
-on the ECO'd block. Every own check passes except one:
+Run r31 is the first release 2.0 layout on which every level and every own
+check passes: SIGNOFF PASS with `--record` at the start block, the ECO'd block
+and the column, which renewed `runs/signoff.csv`, and every own check at the
+release's bars. Its block was built at commit c767853, its ECO and column at
+the commits after it, and its figures are in the tables below. The run before
+it, r30, missed the own clock check's skew bar (0.312 ns at slow against
+0.30 ns), because the 24 flops behind the bank write clock gate sat a tree
+level after every other sink. From r31 the tree stage feeds such a gate from
+higher up, and the skew is 0.268 ns. `signoff/pending` is empty.
 
-* Open: the own clock check reads `clk` skew of 0.312 ns at slow on the start
-  block (0.313 ns on the ECO'd block) against the release's bar of 0.30 ns. The
-  specification's 0.6 ns is met. The 24 flops behind the bank write clock gate
-  sit a tree level deeper than every other sink, and the trim can only slow a
-  leaf. The row stands in `signoff/pending` with its cause.
-* Not run yet: the clean release run (`make signoff RELEASE=1` from a clean
-  checkout), and the kit's extra DRC rules and the antenna deck without the
-  drivers' diffusion credit on release 2.0's ECO'd GDS.
+Release 2.0 is still not signed off, because the clean release run
+(`make signoff RELEASE=1` from a clean checkout) has not been run on these
+commits yet, and the kit's extra DRC rules have not been run on release 2.0's
+ECO'd GDS. The antenna deck without the drivers' diffusion credit found no
+marker on run r30's ECO'd GDS (28 min on one core); it was not run on r31's.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
 `signoff/cranesbill_mis_eco.toml`); release 1.4 from runs r26 and r27 (commit
-91b0ee4), release 2.0 from run r30:
+91b0ee4), release 2.0 from run r31:
 
-| target | specification or release goal | release 1.4 start | release 1.4 ECO'd | release 2.0 start (r30) | release 2.0 ECO'd (r30) |
+| target | specification or release goal | release 1.4 start | release 1.4 ECO'd | release 2.0 start (r31) | release 2.0 ECO'd (r31) |
 |---|---|---|---|---|---|
 | `clk` period, `func` | 6.666 ns from release 2.0 | 7.142 ns | 7.142 ns | 6.666 ns | 6.666 ns |
 | bench, twelve runs bit-exact against the model | pass | pass | pass (0x1430) | pass | pass (0x2030) |
 | `ID` at ring address 0x07 | 0x2030 in release 2.0 | 0x0000 (unlisted) | 0x1430 | 0x0000 (unlisted) | 0x2030 (bench) |
 | latency, west pins to east pins | at most 1,045 cycles | 1,035 | 1,035 | 1,035 | 1,035 |
 | interferer search, 16 codes | at most 32,832 cycles | 32,806 | 32,806 | 32,806 | 32,806 |
-| setup with OCV, slow / typical / fast | met | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns | +0.492, +2.195, +2.525 ns | +0.492, +2.195, +2.525 ns |
-| hold, slow / typical / fast | met | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns | +0.233, +0.116, +0.051 ns | +0.233, +0.116, +0.051 ns |
-| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns | 1.886/**0.312**, 1.226/0.195, 0.846/0.126 ns | 1.887/**0.313**, 1.227/0.196, 0.847/0.127 ns |
+| setup with OCV, slow / typical / fast | met | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns | +0.375, +2.257, +2.536 ns | +0.347, +2.257, +2.536 ns |
+| hold, slow / typical / fast | met | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns | +0.236, +0.117, +0.051 ns | +0.233, +0.116, +0.051 ns |
+| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns | 1.840/0.268, 1.202/0.173, 0.846/0.127 ns | 1.840/0.268, 1.202/0.173, 0.846/0.127 ns |
 | clock tree cells driving no sink (own check) | 0 | 0 | 0 | 0 | 0 |
-| clock power on the workload (sign-off) | at most 24.5 mW | 21.03 mW | 21.04 mW | 23.06 mW | 23.07 mW |
-| power on the workload (sign-off) | at most 108 mW | 96.38 mW | 96.40 mW | 103.88 mW | 103.89 mW |
-| cell area (sign-off) | | 964,466 um2 | 964,466 um2 | 976,149 um2 | 976,149 um2 |
-| utilization (own outline check) | at most 55%, die unchanged | 52.81% | 52.81% | 53.28% | 53.28% |
-| spare cells (own check) | at least 2% of the final cells, every logic cell within 200 um of a cluster | 80 clusters, 2.10%, 166.71 um | 80 spares taken, 2.10%, 166.71 um | 80 clusters, 1,280 of 61,470 cells, 2.08%, 166.71 um | 52 spares taken (51 gates, 1 diode), 2.08%, 166.71 um |
-| static IR drop | at most 3% per rail | 0.09% (1.05 mV) | 0.09% (1.05 mV) | 0.09% (1.05 mV) | 0.09% (1.05 mV) |
+| clock power on the workload (sign-off) | at most 24.5 mW | 21.03 mW | 21.04 mW | 23.09 mW | 23.10 mW |
+| power on the workload (sign-off) | at most 108 mW | 96.38 mW | 96.40 mW | 103.91 mW | 103.92 mW |
+| cell area (sign-off) | | 964,466 um2 | 964,466 um2 | 976,047 um2 | 976,047 um2 |
+| utilization (own outline check) | at most 55%, die unchanged | 52.81% | 52.81% | 53.27% | 53.27% |
+| spare cells (own check) | at least 2% of the final cells, every logic cell within 200 um of a cluster | 80 clusters, 2.10%, 166.71 um | 80 spares taken, 2.10%, 166.71 um | 80 clusters, 1,280 of 61,441 cells, 2.08%, 166.71 um | 54 spares taken (52 gates, 2 diodes), 2.08%, 166.71 um |
+| static IR drop | at most 3% per rail | 0.09% (1.05 mV) | 0.09% (1.05 mV) | 0.09% (1.07 mV) | 0.09% (1.07 mV) |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass (31,185 bits) | pass |
-| Liberty models within 5% of the routed block (own check) | slow, typical, fast | worst 0.15% | worst 0.33% | 1,263 arcs, worst 0.05% | 1,263 arcs, worst 0.05% |
+| Liberty models within 5% of the routed block (own check) | slow, typical, fast | worst 0.15% | worst 0.33% | 1,263 arcs, worst 0.12% | 1,263 arcs, worst 0.54% |
 | sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r27) | PASS with `--record`, 29 passed | PASS with `--record`, 31 passed, frozen included |
 
 ECO figures, from the ECO level's frozen check and the ECO stages:
 
-| figure | release 1.4 (r26, r27) | release 2.0 goal | release 2.0 (r30) |
+| figure | release 1.4 (r26, r27) | release 2.0 goal | release 2.0 (r31) |
 |---|---|---|---|
 | endpoints with another function | 4: `ring_out_data[4]`, `[5]`, `[10]`, `[12]` | found by the cone comparison | 3: `ring_out_data[4]`, `[5]`, `[13]` |
 | patch gates | 79 on spares in 19 clusters | spare types only | 52 on spares in 17 clusters: 19 `nand2`, 12 `a21oi`, 10 `inv`, 5 `nor2`, 4 `o21ai`, 2 `buf_4` |
 | cells added, removed, moved, resized (frozen) | 0, 0, 0, 0 | 0, 0, 0, 0, empty `except` list | 0, 0, 0, 0 |
 | start gates left without a load | 36 tied off | tied off in place | 25 tied off to the nearest cluster's tie cell |
-| antenna repair | 1 spare diode | spare diodes or layer changes | 1 spare diode connected, no cell added |
+| antenna repair | 1 spare diode | spare diodes or layer changes | 2 spare diodes connected, no cell added |
 | nets rerouted (frozen) | 215 | at most 159 (the change list) | 159 (134 routed, 25 gone with the outputs of tied-off gates) |
 | Via4 and Metal5 on the changed nets | 4 nets, 8 Via4 and 4 Metal5 shapes, all kept | held | 2 nets, 5 Via4 and 3 Metal5 shapes, all kept |
 | layers changed (own mask list) | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4 and Via1 to Via3 | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
@@ -90,21 +92,21 @@ ECO figures, from the ECO level's frozen check and the ECO stages:
 
 Column, `cranesbill_mis_column`, on the ECO'd block:
 
-| target | specification or release goal | release 1.4 (r26, r27) | release 2.0 (r30) |
+| target | specification or release goal | release 1.4 (r26, r27) | release 2.0 (r31) |
 |---|---|---|---|
 | column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1430 | pass, `ID` 0x2030 |
 | latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
-| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.376 ns setup slow, +0.144 ns hold fast | +1.196 ns setup slow, +0.158 ns hold fast |
+| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.376 ns setup slow, +0.144 ns hold fast | +1.291 ns setup slow, +0.157 ns hold fast |
 | flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.116 ns | met, worst +0.130 ns |
-| flat timing between instances (own check) | met at every corner | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns | markers +3.622 / +0.493 ns, ring +29.04 / +0.663 ns |
-| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.484/0.259 slow ns | 2.506/0.330 slow, 1.591/0.201 typical, 1.070/0.128 fast ns |
-| instance clock pins, arrival spread (flat) | within 40 ps at every corner | 4 ps or less | 6 ps or less |
+| flat timing between instances (own check) | met at every corner | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns | markers +3.604 / +0.453 ns, ring +29.33 / +0.601 ns |
+| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.484/0.259 slow ns | 2.450/0.280 slow, 1.564/0.176 typical, 1.070/0.130 fast ns |
+| instance clock pins, arrival spread (flat) | within 40 ps at every corner | 4 ps or less | 4 ps or less |
 | static IR drop, column and block added | at most 3% per rail | 0.15% + 0.09% | 0.16% + 0.09% |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--record`, 30 passed |
 
 The run records are in `runs/` (r28 and r29 the trials at 6.666 ns, r30 the
-first complete release 2.0 layout).
+first complete release 2.0 layout, r31 the layout with the corrected tree).
 
 ## Building and testing
 
@@ -123,7 +125,8 @@ eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
 reads the copy. On a clean clone of bc85013 with an empty HOME and the lock
-beside it, `.ci/run` passed in 9 min 52 s, at low priority beside run r30.
+beside it, `.ci/run` passed in 9 min 52 s, and on a clean clone of 58f6522
+(the views of run r31) in 16 min 49 s, both at low priority beside layout runs.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
