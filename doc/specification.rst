@@ -1443,7 +1443,7 @@ the same ECO on its own layout, as described in `Clock tree and power recovery
      - reason
    * - function
      - read-only register ``ID`` at ring address 0x07, which reads 0x1230
-       (0x1330 in release 1.3, 0x1430 in release 1.4)
+       (0x1330 in release 1.3, 0x1430 in release 1.4, 0x2030 in release 2.0)
      - The SoC's software needs the number of range bins per period, which
        equals ``LANES`` (accepted from 48 to 80), and must tell a release 1.2
        block from release 1.1.
@@ -1456,7 +1456,8 @@ ID register
 
 ``ID`` holds the lane count in bits 7:0, the minor release number in bits 11:8
 and the major release number in bits 15:12. At 48 lanes it reads 0x1230 in
-release 1.2, 0x1330 in release 1.3 and 0x1430 in release 1.4. It is
+release 1.2, 0x1330 in release 1.3, 0x1430 in release 1.4 and 0x2030 in
+release 2.0. It is
 a constant in ``mis_ring``, which now takes ``LANES`` as a parameter from
 ``cranesbill_mis``, and it is read through the node's read replacement in front
 of the node register, in the ``ring_clk`` domain. Address 0x07 lies outside the
