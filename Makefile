@@ -78,7 +78,7 @@ stage = $(call stage_in,$(FLOW_DIR),,$(1),$(2),$(3),$(4),$(5))
 
 # $(call openroad_stage,name,script,input database,output database,other inputs)
 define openroad_stage
-$(call stage,$(1),$(2) $(5) flow/load.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
+$(call stage,$(1),$(2) $(5) flow/load.tcl flow/mirror.tcl flow/config.mk $(FLOW_SDC) $(3),$(4),PREVIOUS_DB=$(3) STAGE_DB=$(4) $(OPENROAD) $(2),$(SETTINGS))
 endef
 
 .PHONY: synth unit-cells floorplan floorplan_stage scan grid global_place spares scan_chains detail_place place constraints check-floorplan ci-flow clean-flow \

@@ -84,7 +84,7 @@ global_connect
 
 # legal placement
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # widest macro input net

@@ -65,3 +65,38 @@ proc set_route_layers {} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 }
+
+# optimize_mirroring in a session of its own
+# In a session that has run the resizer on several threads, optimize_mirroring takes one of
+# two results for the same database from run to run. Run r32's detailed placement stage,
+# repeated on its own input, gave HPWL 2,239,729.0 um five times in eight and 2,239,741.4 um
+# three times, and its repair stage gave another database in each of two runs, the logs equal
+# up to the mirroring's HPWL. That is why run r32's layout differed from run r31's at the same
+# commit. On a database just read, the mirroring gave the first result six times in six, and
+# the repair stage with it the same database twice. So the database is written, mirrored in a
+# new session, and the orientations and locations that changed are set here.
+set mirror_script [file join [file dirname [info script]] mirror.tcl]
+proc mirror_cells {} {
+  set base [file rootname $::env(STAGE_DB)]_mirror
+  write_db $base.odb
+  set ::env(MIRROR_IN) $base.odb
+  set ::env(MIRROR_OUT) $base.txt
+  exec [info nameofexecutable] -no_init -no_splash -exit $::mirror_script >@ stdout 2>@ stderr
+  set block [ord::get_db_block]
+  set changed 0
+  set file [open $base.txt]
+  while {[gets $file line] >= 0} {
+    lassign $line name orient x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "mirroring names $name, which the database does not hold" }
+    lassign [$inst getLocation] old_x old_y
+    if {[$inst getOrient] eq $orient && $old_x == $x && $old_y == $y} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr changed
+  }
+  close $file
+  if {$changed == 0} { error "mirroring changed no cell" }
+  puts "cells mirrored in a session of their own: $changed"
+  file delete $base.odb $base.txt
+}

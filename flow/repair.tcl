@@ -64,7 +64,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -match_cell_footprint -verb
 
 # legal placement
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # electrical repair on a global route
@@ -104,7 +104,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "spare flop shift hops given a delay cell: $spare_hops"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 # sinks and tree fixed
