@@ -312,6 +312,16 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 976,042 um2 cells, 53.27% utilization; another layout than r31 (mirroring differs from run to run), so the ECO level failed ``rebuilt`` and the column ``levels``
 
+   * - r33
+     - dd60bbc, clean checkout, ``make signoff``, stopped in the own checks, then ``make eco-views-update``
+     - block sign-off, ECO'd block to its views (committed as dcb27d8)
+     - +0.384 block (sign-off)
+     - 0
+     - +0.050 block (fast)
+     - 0
+     - 0
+     - 976,071 um2 cells, 53.27% utilization
+
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
@@ -328,7 +338,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r28 and r29 <r29_trial_150mhz.rst>`_,
 `r30 <r30_first_complete_layout.rst>`_,
 `r31 <r31_gated_tree_trial.rst>`_,
-`r32 <r32_release_run_mirroring.rst>`_. ``signoff.csv`` holds the main figures of run
+`r32 <r32_release_run_mirroring.rst>`_,
+`r33 <r33_views_build.rst>`_. ``signoff.csv`` holds the main figures of run
 r31 for
 the start block, the ECO'd block and the column, written by
 ``signoff run --record``.
