@@ -568,10 +568,10 @@ in the frozen table. The layers that it lists are the masks that the ECO orders.
 The Liberty models and the hand-off SDCs must be taken again from the ECO'd
 layout, because the changed nets can move arcs through the changed logic.
 
-The release 2.0 ECO changed these masks (own mask check, run r31, start GDS
-against ECO'd GDS, flattened from the top cell). Release 1.4's ECO (run r26)
-changed the same seven layers. Every other layer of the GDS,
-the base layers, Via4, Metal5, TopVia1, TopMetal1 and every pin and text layer
+The release 2.0 ECO changed these masks (own mask check, release run r34,
+start GDS against ECO'd GDS, flattened from the top cell). Release 1.4's ECO
+(run r26) changed the same seven layers. Every other layer of the GDS, the base
+layers, Via4, Metal5, TopVia1, TopMetal1 and every pin and text layer
 among them, is unchanged.
 
 .. list-table::
@@ -584,32 +584,32 @@ among them, is unchanged.
      - area of the difference (um2)
    * - Metal1
      - 8/0
-     - 74
-     - 0.6
+     - 76
+     - 0.5
    * - Via1
      - 19/0
-     - 1,631
-     - 7.8
+     - 1,686
+     - 8.0
    * - Metal2
      - 10/0
-     - 9,567
-     - 2,447.0
+     - 9,602
+     - 2,382.4
    * - Via2
      - 29/0
-     - 1,317
-     - 47.5
+     - 1,333
+     - 48.1
    * - Metal3
      - 30/0
-     - 3,776
-     - 2,976.5
+     - 3,464
+     - 2,931.8
    * - Via3
      - 49/0
-     - 295
+     - 294
      - 10.6
    * - Metal4
      - 50/0
-     - 462
-     - 1,056.0
+     - 449
+     - 1,093.0
 
 Scan
 ----
@@ -617,8 +617,9 @@ Scan
 All 7,281 flops of the design and the 80 spare flops are scan flops in nine
 chains, stitched by location after placement. Chains 0 to 7 are clocked by
 ``clk`` and chain 8 by ``ring_clk``. The lengths are those of the flow's chain
-report for the layout of run r31 (release 2.0). Release 1.4 had 128 flops
-fewer, before the search lanes took copies of their taps.
+report for the layout of release 2.0's release run r34 (the same as run r31's).
+Release 1.4 had 128 flops fewer, before the search lanes took copies of their
+taps.
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +677,7 @@ and ``test_mode`` are 0.
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
-0. In run r31 a shift simulation of the final netlist passed 31,185 bits through
+0. In run r34 a shift simulation of the final netlist passed 31,185 bits through
 all nine chains without a mismatch.
 
 Not checked
@@ -690,9 +691,12 @@ Not checked
   Their 774 markers lie inside the kit's SRAM cells (off-grid Metal1 pins in
   the single-port SRAMs, Metal2 via enclosures in the two-port SRAM's row
   decoder), which the sign-off DRC treats as black boxes. Release 1.3's run, on
-  a GDS without the SRAMs, found nothing. These rules and the antenna deck
-  without the drivers' diffusion credit have not yet been run on release 2.0's
-  final GDS. The antenna deck found no marker on run r30's ECO'd GDS.
+  a GDS without the SRAMs, found nothing. On release 2.0's ECO'd GDS of run
+  r31 they found the same 774 markers inside the SRAM cells and none in the
+  block's own layout. Their run on the release's ECO'd GDS (run r33's, the same
+  file as release run r34's) had not ended when this was written. The antenna
+  deck without the drivers' diffusion credit found no marker on the ECO'd GDS
+  of runs r30, r31 and r33.
 * The block is delivered without fill. The kit's density rules, run on their
   own on the same GDS with the SRAMs, fail every minimum: Activ 30.7%, Metal1
   to Metal5 25.4, 12.7, 14.9, 10.9 and 5.0% against 35%, and TopMetal1 5.7%

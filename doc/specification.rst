@@ -2866,3 +2866,17 @@ start gates and rerouted 159 nets, changing Metal1 to Metal4 and Via1 to Via3
 only. Sign-off read setup 0.04 ns above the flow's last estimate at the end of
 repair (+0.335 ns), where runs r24 to r27 read it 0.16 to 0.19 ns below, so the
 setup margin of 0.35 ns keeps its hand.
+
+The first release run (run r32, commit 76fabad) built another layout than run
+r31 from the same commit, because ``optimize_mirroring`` took one of two
+results for the same database in a session that had run the resizer on several
+threads. Its start block passed, and the ECO level failed only its ``rebuilt``
+check against run r31's committed views. From release 2.0's release commit the
+flow runs the mirroring on the database just written, in a session of its own,
+and sets the orientations that changed (flow detail in run record r32). The
+views were taken again from that flow (run r33), and the release run r34
+rebuilt the same layout from a clean checkout and gave SIGNOFF PASS with
+``--release`` at all three levels. Its start block reads +0.384 ns of setup at
+slow and +0.050 ns of hold at fast, 23.09 mW of clock power and 103.91 mW in
+all, 61,447 cells at 53.27% utilization, and the own clock check 1.839 ns of
+insertion and 0.267 ns of skew at slow.

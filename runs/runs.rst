@@ -322,6 +322,16 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 976,071 um2 cells, 53.27% utilization
 
+   * - r34
+     - dcb27d8, clean checkout, ``make signoff RELEASE=1``
+     - block, ECO'd block and column, GDS, views, sign-off runs with ``--release``, every own check; release 2.0 signed off
+     - +0.384 block, +0.355 ECO'd (sign-off)
+     - 0
+     - +0.050 block (fast)
+     - 0
+     - 0
+     - 976,071 um2 cells, 53.27% utilization, ``clk`` skew 0.267 ns at slow (own check); same layout as r33
+
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
 `r05 <r05_global_route.rst>`_,
@@ -339,7 +349,9 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r30 <r30_first_complete_layout.rst>`_,
 `r31 <r31_gated_tree_trial.rst>`_,
 `r32 <r32_release_run_mirroring.rst>`_,
-`r33 <r33_views_build.rst>`_. ``signoff.csv`` holds the main figures of run
+`r33 <r33_views_build.rst>`_,
+`r34 <r34_release_signoff.rst>`_. ``signoff.csv`` holds the main figures of run
 r31 for
 the start block, the ECO'd block and the column, written by
-``signoff run --record``.
+``signoff run --record``; the release run r34 passed the record check against
+them at every level.

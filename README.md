@@ -11,7 +11,7 @@ at 150 MHz (6.666 ns), releases 1.0 to 1.4 at 140 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed ECO'd block of release 2.0's run r31 on the
+The picture is the routed ECO'd block of release 2.0's run r34 on the
 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip. The column of four,
@@ -20,11 +20,11 @@ four".
 
 ## Status
 
-Release 2.0 is not signed off. The signed-off product is still release 1.4 at
-140 MHz, commit 91b0ee4, which run r27 built from a clean checkout with
-`make signoff RELEASE=1` (SIGNOFF PASS with `--release` at the block, the
-ECO'd block and the column), and which still builds with
-`git checkout 91b0ee4 && make signoff RELEASE=1`.
+Release 2.0 at 150 MHz is signed off: run r34 built commit dcb27d8 from a
+clean checkout with `make signoff RELEASE=1` and got SIGNOFF PASS with
+`--release` at the block, the ECO'd block and the column, with every own check
+at the release's bars. Release 1.4 at 140 MHz, commit 91b0ee4 (run r27), stays
+buildable with `git checkout 91b0ee4 && make signoff RELEASE=1`.
 
 Release 2.0 closes the same function, die, floorplan, pins, grid, spare
 clusters, scan chains, metal-only ECO and column at 6.666 ns. Two RTL changes
@@ -34,51 +34,57 @@ ranking), and keep the latency at 1,035 cycles and the search at 32,806 cycles.
 The model holds the period once and every case folder is written again at
 6.666 ns. The ECO sets `ID` to 0x2030 on spare cells in metal only.
 
-Run r31 is the first release 2.0 layout on which every level and every own
-check passes: SIGNOFF PASS with `--record` at the start block, the ECO'd block
-and the column, which renewed `runs/signoff.csv`, and every own check at the
-release's bars. Its block was built at commit c767853, its ECO and column at
-the commits after it, and its figures are in the tables below. The run before
-it, r30, missed the own clock check's skew bar (0.312 ns at slow against
-0.30 ns), because the 24 flops behind the bank write clock gate sat a tree
-level after every other sink. From r31 the tree stage feeds such a gate from
-higher up, and the skew is 0.268 ns. `signoff/pending` is empty.
+Run r30, the first complete release 2.0 layout, missed the own clock check's
+skew bar (0.312 ns at slow against 0.30 ns), because the 24 flops behind the
+bank write clock gate sat a tree level after every other sink; from run r31 the
+tree stage feeds such a gate from higher up. The first release run, r32 on
+commit 76fabad, built another layout than r31 and failed the ECO level's
+`rebuilt` check against r31's committed views: `optimize_mirroring` gave one of
+two results from run to run in the session that had run the resizer. From
+commit dd60bbc it runs in a session of its own; run r33 built the views of that
+flow, committed as dcb27d8, and the release run r34 rebuilt the same layout
+(start and ECO'd DEFs byte-identical to r33's, the ECO'd GDS equal record by
+record apart from its header dates). `signoff/pending` is
+empty.
 
-Release 2.0 is still not signed off, because the clean release run
-(`make signoff RELEASE=1` from a clean checkout) has not been run on these
-commits yet, and the kit's extra DRC rules have not been run on release 2.0's
-ECO'd GDS. The antenna deck without the drivers' diffusion credit found no
-marker on run r30's ECO'd GDS (28 min on one core); it was not run on r31's.
+Open: the kit's extra DRC rules (`run_drc.py`, which the sign-off command
+leaves out above 10,000 cells) run on the release's ECO'd GDS (r33's, the same
+file as r34's) and had not ended when this was written, since they take about
+3 h on one core. On run r31's ECO'd GDS they found no marker in the block's own
+layout; all 774 markers lie inside the kit's SRAM cells, as in release 1.4.
+The antenna deck without the drivers' diffusion credit found no marker on the
+release's ECO'd GDS (15 min on one core). `runs/signoff.csv` still holds run
+r31's figures, against which r34's record check passed at every level.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
 `signoff/cranesbill_mis_eco.toml`); release 1.4 from runs r26 and r27 (commit
-91b0ee4), release 2.0 from run r31:
+91b0ee4), release 2.0 from its release run r34 (commit dcb27d8):
 
-| target | specification or release goal | release 1.4 start | release 1.4 ECO'd | release 2.0 start (r31) | release 2.0 ECO'd (r31) |
+| target | specification or release goal | release 1.4 start | release 1.4 ECO'd | release 2.0 start (r34) | release 2.0 ECO'd (r34) |
 |---|---|---|---|---|---|
 | `clk` period, `func` | 6.666 ns from release 2.0 | 7.142 ns | 7.142 ns | 6.666 ns | 6.666 ns |
 | bench, twelve runs bit-exact against the model | pass | pass | pass (0x1430) | pass | pass (0x2030) |
 | `ID` at ring address 0x07 | 0x2030 in release 2.0 | 0x0000 (unlisted) | 0x1430 | 0x0000 (unlisted) | 0x2030 (bench) |
 | latency, west pins to east pins | at most 1,045 cycles | 1,035 | 1,035 | 1,035 | 1,035 |
 | interferer search, 16 codes | at most 32,832 cycles | 32,806 | 32,806 | 32,806 | 32,806 |
-| setup with OCV, slow / typical / fast | met | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns | +0.375, +2.257, +2.536 ns | +0.347, +2.257, +2.536 ns |
-| hold, slow / typical / fast | met | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns | +0.236, +0.117, +0.051 ns | +0.233, +0.116, +0.051 ns |
-| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns | 1.840/0.268, 1.202/0.173, 0.846/0.127 ns | 1.840/0.268, 1.202/0.173, 0.846/0.127 ns |
+| setup with OCV, slow / typical / fast | met | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns | +0.384, +2.593, +2.841 ns | +0.355, +2.592, +2.841 ns |
+| hold, slow / typical / fast | met | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns | +0.232, +0.115, +0.050 ns | +0.226, +0.112, +0.050 ns |
+| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns | 1.839/0.267, 1.201/0.172, 0.845/0.126 ns | 1.840/0.268, 1.201/0.172, 0.845/0.127 ns |
 | clock tree cells driving no sink (own check) | 0 | 0 | 0 | 0 | 0 |
-| clock power on the workload (sign-off) | at most 24.5 mW | 21.03 mW | 21.04 mW | 23.09 mW | 23.10 mW |
+| clock power on the workload (sign-off) | at most 24.5 mW | 21.03 mW | 21.04 mW | 23.09 mW | 23.09 mW |
 | power on the workload (sign-off) | at most 108 mW | 96.38 mW | 96.40 mW | 103.91 mW | 103.92 mW |
-| cell area (sign-off) | | 964,466 um2 | 964,466 um2 | 976,047 um2 | 976,047 um2 |
+| cell area (sign-off) | | 964,466 um2 | 964,466 um2 | 976,071 um2 | 976,071 um2 |
 | utilization (own outline check) | at most 55%, die unchanged | 52.81% | 52.81% | 53.27% | 53.27% |
-| spare cells (own check) | at least 2% of the final cells, every logic cell within 200 um of a cluster | 80 clusters, 2.10%, 166.71 um | 80 spares taken, 2.10%, 166.71 um | 80 clusters, 1,280 of 61,441 cells, 2.08%, 166.71 um | 54 spares taken (52 gates, 2 diodes), 2.08%, 166.71 um |
+| spare cells (own check) | at least 2% of the final cells, every logic cell within 200 um of a cluster | 80 clusters, 2.10%, 166.71 um | 80 spares taken, 2.10%, 166.71 um | 80 clusters, 1,280 of 61,447 cells, 2.08%, 166.71 um | 54 spares taken (52 gates, 2 diodes), 2.08%, 166.71 um |
 | static IR drop | at most 3% per rail | 0.09% (1.05 mV) | 0.09% (1.05 mV) | 0.09% (1.07 mV) | 0.09% (1.07 mV) |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
 | scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass (31,185 bits) | pass |
-| Liberty models within 5% of the routed block (own check) | slow, typical, fast | worst 0.15% | worst 0.33% | 1,263 arcs, worst 0.12% | 1,263 arcs, worst 0.54% |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r27) | PASS with `--record`, 29 passed | PASS with `--record`, 31 passed, frozen included |
+| Liberty models within 5% of the routed block (own check) | slow, typical, fast | worst 0.15% | worst 0.33% | 1,263 arcs, worst 0.17% | 1,263 arcs, worst 0.22% |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r27) | PASS with `--release` (r34), 30 passed | PASS with `--release` (r34), 32 passed, frozen and rebuilt included |
 
 ECO figures, from the ECO level's frozen check and the ECO stages:
 
-| figure | release 1.4 (r26, r27) | release 2.0 goal | release 2.0 (r31) |
+| figure | release 1.4 (r26, r27) | release 2.0 goal | release 2.0 (r34) |
 |---|---|---|---|
 | endpoints with another function | 4: `ring_out_data[4]`, `[5]`, `[10]`, `[12]` | found by the cone comparison | 3: `ring_out_data[4]`, `[5]`, `[13]` |
 | patch gates | 79 on spares in 19 clusters | spare types only | 52 on spares in 17 clusters: 19 `nand2`, 12 `a21oi`, 10 `inv`, 5 `nor2`, 4 `o21ai`, 2 `buf_4` |
@@ -92,21 +98,23 @@ ECO figures, from the ECO level's frozen check and the ECO stages:
 
 Column, `cranesbill_mis_column`, on the ECO'd block:
 
-| target | specification or release goal | release 1.4 (r26, r27) | release 2.0 (r31) |
+| target | specification or release goal | release 1.4 (r26, r27) | release 2.0 (r34) |
 |---|---|---|---|
 | column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1430 | pass, `ID` 0x2030 |
 | latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
-| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.376 ns setup slow, +0.144 ns hold fast | +1.291 ns setup slow, +0.157 ns hold fast |
+| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.376 ns setup slow, +0.144 ns hold fast | +1.304 ns setup slow, +0.157 ns hold fast |
 | flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.116 ns | met, worst +0.130 ns |
-| flat timing between instances (own check) | met at every corner | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns | markers +3.604 / +0.453 ns, ring +29.33 / +0.601 ns |
-| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.484/0.259 slow ns | 2.450/0.280 slow, 1.564/0.176 typical, 1.070/0.130 fast ns |
+| flat timing between instances (own check) | met at every corner | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns | markers +3.602 / +0.455 ns, ring +29.26 / +0.611 ns |
+| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.484/0.259 slow ns | 2.450/0.276 slow, 1.563/0.175 typical, 1.070/0.129 fast ns |
 | instance clock pins, arrival spread (flat) | within 40 ps at every corner | 4 ps or less | 4 ps or less |
 | static IR drop, column and block added | at most 3% per rail | 0.15% + 0.09% | 0.16% + 0.09% |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--record`, 30 passed |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r34), 31 passed |
 
 The run records are in `runs/` (r28 and r29 the trials at 6.666 ns, r30 the
-first complete release 2.0 layout, r31 the layout with the corrected tree).
+first complete release 2.0 layout, r31 the layout with the corrected tree, r32
+the release run that built another layout, r33 the views of the corrected
+flow, r34 the release run).
 
 ## Building and testing
 
@@ -125,8 +133,10 @@ eco-early`), then builds the column through placement and runs its early
 checks. `make eco-sources`, which copies `rtl/`, `tb/` and `model/` to
 `build/eco` and applies the patches in `eco/`, comes first in every target that
 reads the copy. On a clean clone of bc85013 with an empty HOME and the lock
-beside it, `.ci/run` passed in 9 min 52 s, and on a clean clone of 58f6522
-(the views of run r31) in 16 min 49 s, both at low priority beside layout runs.
+beside it, `.ci/run` passed in 9 min 52 s, on a clean clone of 58f6522
+(the views of run r31) in 16 min 49 s, and on a clean clone of abb3f03 (the
+flow with mirroring in a session of its own and the views of run r33) in
+12 min 46 s, all at low priority beside layout runs.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
@@ -148,7 +158,8 @@ the column's `clk` skew at slow), and fails where any part fails. Release 1.2's
 run r19 took 56 min for the start's build and 52 min 30 s for the rest on 8
 cores; release 1.3's run r24 took 1 h 26 min in one piece from a clean
 checkout, release 1.4's run r27 1 h 31 min 32 s. In release 2.0's run r30 the
-start block took 57 min from synthesis to its views on 8 threads.
+start block took 57 min from synthesis to its views on 8 threads, and release
+2.0's run r34 took 1 h 58 min 47 s in one piece, beside the kit DRC runs.
 `make signoff RELEASE=1` gives the sign-off command `--release`, which allows
 nothing open.
 
