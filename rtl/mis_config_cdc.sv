@@ -62,6 +62,7 @@ module mis_config_cdc (
     APPLY_CONFIRM,
     APPLY_STAGED,
     APPLY_TAKEN,
+    APPLY_WITHDRAWN,
     APPLY_DONE
   } apply_state_t;
 
@@ -168,7 +169,10 @@ module mis_config_cdc (
   // apply handshake
   // The shadow set is captured when the request is first seen and kept only if
   // the request is still there four cycles later, so a ring reset during the
-  // capture discards the half-reset copy.
+  // capture discards the half-reset copy. A taken request that falls before
+  // the search start was withdrawn by a ring reset: the taken set still
+  // completes, no acknowledge is raised for it, and a request raised after it
+  // is captured once the search has started.
   assign apply_live = apply_request_synced & ring_ready_synced;
   assign apply_capture = (apply_state == APPLY_IDLE) & apply_live;
   assign apply_take = (apply_state == APPLY_STAGED) & frame_start;
@@ -205,10 +209,16 @@ module mis_config_cdc (
             apply_state <= APPLY_IDLE;
         end
         APPLY_TAKEN: begin
-          if (search_start) begin
+          if (!apply_request_synced)
+            apply_state <= search_start ? APPLY_IDLE : APPLY_WITHDRAWN;
+          else if (search_start) begin
             apply_state <= APPLY_DONE;
             apply_acknowledge <= 1'b1;
           end
+        end
+        APPLY_WITHDRAWN: begin
+          if (search_start)
+            apply_state <= APPLY_IDLE;
         end
         APPLY_DONE: begin
           if (!apply_request_synced) begin
@@ -266,7 +276,7 @@ module mis_config_cdc (
   assign stage_active[2] = (active_now == 2'd3);
 
   // own code stays in the staged copy until the range has loaded it
-  assign own_load = range_listen & (apply_state == APPLY_TAKEN);
+  assign own_load = range_listen & ((apply_state == APPLY_TAKEN) | (apply_state == APPLY_WITHDRAWN));
 
   // bank write handshake
   assign bank_live = bank_request_synced & ring_ready_synced;
@@ -377,7 +387,9 @@ module mis_config_cdc (
     end
   end
 
-  // hit list and search cycles, refreshed whenever the ring has taken the last copy
+  // hit list and search cycles, refreshed whenever the ring has taken the last
+  // copy, and on every cycle while the ring domain is in reset, since the ring
+  // takes the copy behind a request that may have been raised before its reset
   assign snapshot_idle = (snapshot_request == snapshot_acknowledge_synced);
 
   always_ff @(posedge clk) begin
@@ -389,7 +401,7 @@ module mis_config_cdc (
 
   mis_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (rst_n & snapshot_idle),
+    .enable      (rst_n & (snapshot_idle | !ring_ready_synced)),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
