@@ -344,7 +344,7 @@ is low (*Cranesbill-MIS specification*, section "Minimum length").
      - The compute domain returns to its reset state, with no frame, an empty
        hit list and the reset configuration, and ``rb_valid`` stays low. The
        ring domain keeps its shadow set and sticky bits, refuses APPLY and bank
-       writes while the reset lasts, and drops any that were pending.
+       writes around the reset, and drops any that were pending.
      - fourth rising edge of ``clk``, for the markers
    * - ``ring_rst_n``
      - 200 ns
@@ -674,6 +674,9 @@ Each chain lies in one clock domain, and the two clocks need no phase relation
 during shift. ``scan_in`` has an input budget of 2.9 ns and ``scan_out`` an
 output budget of 3.6 ns on the chain's clock. In the ``func`` mode ``scan_en``
 and ``test_mode`` are 0.
+
+A shift leaves arbitrary words in the SRAMs, as the *Cranesbill-MIS interface*
+states in section "Resets".
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at

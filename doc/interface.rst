@@ -247,15 +247,19 @@ instance i sent with count i returns with count i - 4.
 
 After ``ring_rst_n`` is released, a word sampled at the ring input pins at the
 fourth rising edge of ``ring_clk`` or later is acted on. A word sampled at the
-first edge is not. At the second and third edges either may happen.
+first edge is not. At the second and third edges either may happen. For a
+packet, the edge at which its header is sampled counts. A node that acts at the
+second or third edge may still see the compute domain in reset (``STATUS`` bit
+5 set, an APPLY or bank write refused).
 
 Registers
 ---------
 
 A write takes effect in the ring cycle after its data word is at the input
 pins. A read returns the value in the cycle in which its data word is at the
-input pins. Reads of an address not listed return 0. Writes to an address not
-listed, or to a read-only register, have no effect.
+input pins. Reads of an address not listed return 0. Bits outside a register's
+fields read 0. Writes to an address not listed, or to a read-only register, have
+no effect.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +333,8 @@ listed, or to a read-only register, have no effect.
      - R
      - 0
      - bit 15 hit present, bits 11:8 code, bits 7:0 lag; ``HIT0`` is the
-       strongest
+       strongest. From R until the search ends they show its list as it is
+       ranked, which starts empty.
    * - 0x23
      - ``SEARCH_CYCLES``
      - R
@@ -386,7 +391,8 @@ value.
 
 Live bits from the compute domain, the sticky bits 3 and 4, the hit registers
 and ``SEARCH_CYCLES`` reach the ring registers within 16 ring cycles of the
-event.
+event. A framing error or search truncation in the first 200 ns after
+``ring_rst_n`` is released may be lost.
 
 ``ID`` gives the release and the number of range bins per period, which equals
 ``LANES``. It reads 0x2030 in release 2.0, 0x1430 in release 1.4, 0x1330 in
@@ -474,6 +480,8 @@ frame's stage loads, so a stage always loads the code that its hit was found
 with. In the second case the hit list is cleared when the write is executed,
 for the same reason. The bank-write-pending bit clears within 400 ns after the
 write is executed. Near the boundary between the two cases the outcome is free.
+A write that waits for a slot when a frame ends by a missed listen flag is
+executed within 400 ns, and the hit list is cleared.
 
 Search and hits
 ---------------
@@ -534,12 +542,16 @@ released through a synchronizer in its own domain.
      - effect
    * - ``rst_n``
      - The compute domain returns to its reset state: no chip alignment, no
-       frame, empty hit list, reset configuration, range bins off. The ring
-       domain sees the compute-in-reset bit, refuses APPLY and bank writes,
-       and drops any that were pending. A bank write whose execution had begun
-       is complete or not done at all. Markers at the north pins are acted on
-       from the fourth rising edge of ``clk`` after release; those at the first
-       edge are ignored, and at the second and third either may happen.
+       frame, empty hit list, reset configuration, range bins off. It sets no
+       sticky bit, and ``SEARCH_CYCLES`` reads 0 until a search finishes. The
+       ring domain sees the compute-in-reset bit and drops any APPLY or bank
+       write that was pending. It refuses APPLY and bank writes from at most
+       200 ns after ``rst_n`` falls until at most 200 ns after it rises. A bank
+       write whose execution had begun is complete or not done at all. A bank
+       write due in the first three ``clk`` cycles after ``rst_n`` falls may
+       still be executed. Markers at the north pins are acted on from the
+       fourth rising edge of ``clk`` after release; those at the first edge
+       are ignored, and at the second and third either may happen.
    * - ``ring_rst_n``
      - The ring domain returns to its reset state: shadow set, pending and
        sticky bits at their reset values. Headers are still decremented and
@@ -548,3 +560,5 @@ released through a synchronizer in its own domain.
        The compute domain keeps its configuration, frames and hits.
 
 The SRAM contents are not cleared by a reset, and a reset never writes a word.
+A scan shift writes arbitrary words into the SRAMs, so the code bank must be
+written again after a scan test.

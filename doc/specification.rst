@@ -120,8 +120,10 @@ executed in the slot at T + 776. It then takes effect for the search of that
 frame and for the loads of the next. A stage therefore loads the code with which
 its hit was found. While no frame runs, the write is executed as soon as the
 search has been idle for two cycles, and the hit list is cleared because the
-hits may refer to the old code. If a frame starts before that, the write moves
-to that frame's slot.
+hits may refer to the old code. A write that waits for the next frame's slot
+when a frame ends by a missed listen flag is executed in the same way once the
+frame has ended. If a frame starts before that, the write moves to that frame's
+slot.
 
 Cancellation stages
 ~~~~~~~~~~~~~~~~~~~
