@@ -231,6 +231,12 @@ to about 190 ns (four clk cycles and four ring cycles). The two-flop
 synchronizer and the four-cycle confirmation in the compute domain take 57 ns.
 The same figure serves a bank write.
 
+A ring reset between a frame start and its search start R leaves the APPLY
+taken at that frame start without its request. The compute domain completes it,
+and an APPLY accepted after the reset is staged when the search starts. The
+next frame start comes at least 243 cycles (1.6 us) after R, since a frame lasts
+at least four periods, so the rule above still holds for it.
+
 Units
 -----
 
@@ -540,12 +546,17 @@ and 200 ns leaves 20.0 ns of margin. At 7.142 ns (release 1.4) the same count
 gave 181.5 ns.
 
 For ``ring_rst_n`` the request levels and the ring's ready flag fall at once.
-The compute domain sees them within three ``clk`` edges, drops its
-acknowledges at the next edge (26.7 ns after assertion) and discards an
-unconfirmed capture. The ring domain's reset synchronizer keeps it in reset
-for at least one ring cycle (40 ns) after release, so a stale acknowledge is
-not taken. ``ring_rst_n`` alone would need well under 200 ns. The same figure
-is required of it so that one reset length serves both, alone and together.
+The compute domain sees them within three ``clk`` edges and acts at the next
+edge (26.7 ns after assertion). It drops an acknowledge that it has raised and
+discards an unconfirmed capture. An APPLY that it has taken at a frame start
+but not yet acknowledged keeps its staged set until the search start R, where
+it completes without an acknowledge, so that an APPLY accepted after the
+release is not answered by it and is staged after R. The ring domain's reset
+synchronizer keeps it in reset for at least one ring cycle (40 ns) after
+release, and its request rises no sooner than two ring cycles after that, so a
+stale acknowledge is not taken. ``ring_rst_n`` alone would need well under
+200 ns. The same figure is required of it so that one reset length serves both,
+alone and together.
 
 Clock-domain crossings
 ----------------------
@@ -570,7 +581,8 @@ reset.
        request is still there four cycles later, then taken at the next frame
        start
      - raised when the frame's search starts (R), after all units have
-       their values, and lowered when the request has fallen
+       their values, if the request taken is still there, and lowered when the
+       request has fallen
    * - bank write (ring to ``clk``)
      - raised when a ``BANK_DATA`` write is accepted, address and data held
      - staged and confirmed as for APPLY, then executed in the slot or while
@@ -583,8 +595,8 @@ reset.
      - raised by the ring domain, after which the request falls
    * - hits and ``SEARCH_CYCLES`` (``clk`` to ring)
      - toggled each time the ring domain has taken the last copy
-     - a snapshot, loaded with the toggle and held until the next, is taken
-       when the toggle is seen
+     - a snapshot, loaded with the toggle and on every cycle while the ring
+       domain is in reset, is taken when the toggle is seen
      - the ring domain returns the toggle
    * - live bits (``clk`` to ring)
      - compute ready and frame running, each a single synchronized level
@@ -594,14 +606,20 @@ reset.
 The confirmation protects the compute domain against a ring reset during a
 capture. A reset that changes the held data before the capture edge also drops
 the request before that edge, and the drop has passed the synchronizer by the
-fourth cycle. The status snapshot needs no confirmation. It has no reset and is
-loaded only on the clock edge at which the toggle changes, so it is stable
-whenever the ring domain sees a toggle. A toggle caused by a compute reset
-delivers the last snapshot again. While
-the ring domain sees the compute domain in reset, it holds its copies of the
-compute domain's live bits, hits and ``SEARCH_CYCLES`` at their reset values.
-After ``ring_rst_n`` the copies read their reset values until the next snapshot
-arrives.
+fourth cycle. The status snapshot needs no confirmation. It has no reset. It
+is loaded on the clock edge at which the toggle changes, and on every edge
+while the compute domain sees the ring's ready flag low, since the ring's reset
+clears its acknowledge and the toggle then pending was raised before the
+reset. After ``ring_rst_n`` is released, the ready flag rises at the first ring
+edge and reaches ``clk`` within three ``clk`` edges (20 ns). The ring domain
+takes a copy no sooner than two ring edges later (80 ns), when its own
+synchronized copy of the compute ready flag has risen. The snapshot is
+therefore stable whenever the ring domain can take it, and the first copy taken
+after a ring reset was loaded after the release. A toggle caused by a compute
+reset delivers the last snapshot again. While the ring domain sees the compute
+domain in reset, it holds its copies of the compute domain's live bits, hits and
+``SEARCH_CYCLES`` at their reset values. After ``ring_rst_n`` the copies read
+their reset values until that first copy arrives.
 
 The slowest status update is an event that arrives just after the previous
 event's request was raised. That handshake takes up to about 380 ns to finish

@@ -52,7 +52,7 @@ reason = "a bank write's address and data are held until acknowledged and are ca
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.snapshot"]
-reason = "the hit list and search cycles snapshot is held in clk until acknowledged and is captured in ring_clk behind the synchronized snapshot request"
+reason = "the hit list and search cycles snapshot is held in clk until acknowledged, reloaded only while the ring domain is in reset, and captured in ring_clk behind the synchronized snapshot request"
 
 [[retimed]]
 registers = ["u_stage*.u_buffer.write_data", "u_stage*.u_buffer.write_address", "u_stage*.sum_sample_i", "u_stage*.sum_sample_q", "u_stage*.sum_code", "u_stage*.read_address", "u_stage*.buffer_enable", "u_search.code_pipe", "u_input.period_listen"]
