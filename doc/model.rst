@@ -109,10 +109,17 @@ deliberately loose, because the interface does not fix them:
   search finishes.
 * After ``ring_rst_n`` the ring copies of the hits and of ``SEARCH_CYCLES`` may
   read 0 until the compute domain next changes them, and the live bits for 16
-  ring cycles.
+  ring cycles. Besides 0, a copy of the hits or of ``SEARCH_CYCLES`` shows only
+  a value that the compute domain still held 427 ns before the release or
+  later, since the ring takes them from a snapshot loaded after the release.
 
 The sticky bits 3 and 4 are ring registers and keep their value through
 ``rst_n``.
+
+A pending bit follows its own request. ``ring_rst_n`` ends every APPLY and bank
+write accepted before it, so the bound in which a taken APPLY or an executed
+bank write clears its pending bit does not apply after the reset. A request
+accepted after the reset clears only when it is taken or executed itself.
 
 Resets swept across a transfer
 ------------------------------

@@ -663,7 +663,7 @@ class Chip:
         self.bank_pending = False
         for name in STATUS_TRACKS:
             if name not in COMPUTE_LIVE:
-                self.tracks[name].exact(time, 0)
+                self.tracks[name].reset(time)
         self.ring_reset_reaches_compute(time)
 
     def ring_released(self, ring_cycle):
@@ -754,14 +754,28 @@ class Chip:
         history = sorted(self.compute_history[name], key=lambda change: change[0])
         earliest = time - STATUS_PS - MARGIN_PS
         latest = time + MARGIN_PS
+
+        # After ring_rst_n the ring takes the hits and SEARCH_CYCLES from a snapshot loaded
+        # after the release, so a value that the compute domain replaced before then never
+        # returns.
+        cut = -FOREVER
+        if name in COMPUTE_VALUES:
+            releases = [released for asserted, released in self.ring_resets
+                        if released is not None and released <= time]
+            if releases:
+                cut = max(releases) - MARGIN_PS
+        replaced = [change[1] for change in history[1:]] + [FOREVER]
         settled = 0
+        settled_until = history[0][1] if history else FOREVER
         values = set()
-        for low, high, value in history:
+        for (low, high, value), until in zip(history, replaced):
             if high < earliest:
                 settled = value
-            elif low <= latest:
+                settled_until = until
+            elif low <= latest and until >= cut:
                 values.add(value)
-        values.add(settled)
+        if settled_until >= cut:
+            values.add(settled)
         if any(value is ANY for value in values):
             return ANY
         flat = set()

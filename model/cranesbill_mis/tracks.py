@@ -15,9 +15,15 @@ class Track:
         self.name = name
         self.initial = initial
         self.changes = []
+        self.resets = []
 
     def exact(self, time_ps, value):
         self.changes.append((time_ps, time_ps, value, False))
+
+    def reset(self, time_ps):
+        """ring_rst_n: the register reads 0, and every request accepted before it has ended."""
+        self.exact(time_ps, 0)
+        self.resets.append(time_ps)
 
     def loose(self, low_ps, high_ps, value, after=None):
         """after: a change caused by an earlier one never comes before it."""
@@ -32,11 +38,21 @@ class Track:
             start = max(start, after)
         return start, high + MARGIN_PS
 
+    def _ended(self, change, time_ps):
+        """A change that answers a request (one with after) is void once a ring reset has
+        ended that request, so an acknowledge never clears the bit of a later request."""
+        after = change[3]
+        if after is False or after is None:
+            return False
+        return any(after <= reset <= time_ps for reset in self.resets)
+
     def candidates(self, time_ps):
         """Every value the register may hold at time_ps, or ANY."""
         possible = []
         latest_certain = None
         for change in self.changes:
+            if self._ended(change, time_ps):
+                continue
             start, end = self._window(change)
             loose = change[3] is not False
             if (start <= time_ps) if loose else (start < time_ps):
