@@ -255,7 +255,18 @@ largest possible magnitude.
        ``ring_rst_n`` swept across APPLY hand-overs, bank slots and idle bank
        writes, ``ring_rst_n`` right after the request of an APPLY and of an
        idle bank write rises, at six ``clk`` phases, then a search and
-       cancellation with code 0
+       cancellation with code 0. After both resets, five frames of 8 periods
+       whose frame start takes an APPLY, each with ``ring_rst_n`` for 200 ns
+       0.5 to 1.6 us after its listen chip and a new set in every field with
+       its APPLY 3.2 to 4.7 us after it, before the search start at 5.2 us
+       (the fifth at 6.0 us, after it), with ``STATUS`` read around the search
+       start and the next frame start. After both resets again, frames of 26
+       periods searching one and two codes in turn, code 0 at lag 0xC9 and a
+       stronger code 1 at lag 0xAA ranked after it, ``ring_rst_n`` from 2,060
+       to 4,370 cycles after the search start of both two-code frames, the
+       hits and ``SEARCH_CYCLES`` read back to back from the first packet
+       acted on after release, and ``ring_rst_n`` for 200 ns ending 600 ns
+       after a hit list is final
      - D4, D11, R1
    * - reset_both
      - three random states (frames, framing errors, pending APPLY and bank
@@ -294,5 +305,5 @@ The testbench finds each bin's period start 1,000 to 1,100 cycles before its
 first bin. A missing period start is therefore placed where its bins fall after
 the end of the run, and extra period starts lie between chips 36 and 190.
 
-The twelve cases hold about 711,000 ``clk`` cycles and 8.8 MB of files. Seven
-of them carry the 49,000-cycle bank load.
+The twelve cases hold about 838,000 ``clk`` cycles and 10.4 MB of files.
+Seven of them carry the 49,000-cycle bank load, reset_ring twice.

@@ -226,7 +226,14 @@ the second).
      - ``ring_rst_n`` alone likewise, headers decremented in reset, the first
        ring word acted on after release, ``ring_rst_n`` right after the
        request of an APPLY and of an idle bank write rises, at six chosen
-       ``clk`` phases
+       ``clk`` phases. ``ring_rst_n`` between a frame start that has taken an
+       APPLY and its search start, then a new set and APPLY before the search
+       start: the apply-pending bit stays set until the next frame start takes
+       the new set, whose own code, frame length and codes searched show in
+       the bins and ``SEARCH_CYCLES``. ``ring_rst_n`` while the hit list and
+       ``SEARCH_CYCLES`` change, with the copies read back to back from the
+       first packet acted on after release: each reads 0 or a value that the
+       compute domain holds since the release
      - D4, D11, R1
    * - reset_both
      - both resets together at their minimum length from three random states,
@@ -273,11 +280,11 @@ control logic, and a mutant is caught when some run fails or hangs. In the
 default draw the runs catch 27 of the 30 and 18 of the 20, where one more of
 the 20 is proved to change no output and one of the 30 is set aside by the
 command's rule for scan mode and drawn again. All runs together reach 99.7% of
-the lines (663 of 665) and 97.9% of the branches (279 of 285), with no
-exclusion. These are the figures of the release 2.0 RTL and of the cases timed
-for 6.666 ns. The search was changed for 6.666 ns, and the draw on the changed
-RTL holds the ranking's stop instead of the stage 3 ``entry_listen`` mutant of
-release 1.4's draw, so the survivors are still five.
+the lines (668 of 670) and 97.6% of the branches (284 of 291), with no
+exclusion. These are the figures of the current RTL and cases. The search was
+changed for 6.666 ns, and the draw on the changed RTL holds the ranking's stop
+instead of the stage 3 ``entry_listen`` mutant of release 1.4's draw, so the
+survivors are still five.
 
 Two mutants that survived the earlier cases are caught by additions to the
 ring and arithmetic cases. A write header directly followed by another header must be
@@ -388,7 +395,11 @@ proved.
 The lines and branches not reached are the default arms of the APPLY and bank
 write state machines (no unused state code is ever entered), their wait for a
 request to fall after ``rst_n`` (the ring drops it before any legal ``rst_n``
-ends), and the test mode arms of the reset synchronizer.
+ends), the test mode arms of the reset synchronizer, and the arm in which the
+request of a taken APPLY falls in the cycle of the search start itself. That
+arm needs ``ring_rst_n`` in one particular ``clk`` cycle before the search
+start, and the ring resets of the reset_ring case fall 0.5 to 1.6 us after the
+listen chip.
 
 Column of four
 --------------
@@ -811,6 +822,9 @@ level passes its lock, design, bench, coverage and mutant checks on the release
 2.0 RTL (12 runs, 7.3 s of simulation, 99.7% of lines (664 of 666) and 97.9% of
 branches (280 of 286), 27 of 30 and 18 of 20 mutants caught), and so does the
 column (5 runs, 5.0 s, 96.7% (644 of 666) and 93.4% (267 of 286), 27 of 30).
+On the current RTL and cases the ECO level passes the same checks (12 runs,
+10.3 s of simulation, 99.7% of lines (669 of 671) and 97.6% of branches (285 of
+292), 27 of 30 and 18 of 20 mutants caught).
 
 The ECO level's survivors are the block's five (section "Mutants and
 coverage"). The column's three hold a scan input at 0, as in release 1.1. The

@@ -786,6 +786,185 @@ def traffic(sc, first_chip, periods, words, lags):
     return stream
 
 
+def both_resets(sc, origin):
+    """Both domains reset at clk cycle origin as at the start of a case; returns the ring
+    cycle of the ring reset."""
+    ring_origin = sc.ring_after(origin)
+    sc.reset(origin, 40)
+    sc.ring_reset(ring_origin, 6)
+    return ring_origin
+
+
+# ring_rst_n after the listen chip of a frame start that took an APPLY, and the data word
+# of the next APPLY, both in ns after that listen chip; the search starts 5,206 ns after it
+RESET_APPLY_TRIALS = ((500, 3200), (800, 4700), (1200, 3700), (1600, 4200), (800, 6000))
+
+
+def distinct_config(rng, frame_length, codes, active):
+    return dict(threshold=int(rng.integers(0xC0000, 0x100000)), active=active, codes=codes,
+                frame_length=frame_length, own=random_own(rng))
+
+
+def apply_after_ring_reset(sc, origin):
+    """Both resets at clk cycle origin, then the trials; returns the cycle after them."""
+    rng = np.random.default_rng(13)
+    ring_origin = both_resets(sc, origin)
+    short_length = 8
+    long_length = 24
+
+    # Each trial pairs a frame of 8 periods and three codes, whose search is always cut, with
+    # one of 24 periods whose search of one or two codes finishes. THRESHOLD stays out of
+    # reach, since no code is written, so THRESHOLD and ACTIVE_STAGES show at no port.
+    first = distinct_config(rng, long_length, 1, 3)
+    trials = []
+    for index in range(len(RESET_APPLY_TRIALS)):
+        trials.append((distinct_config(rng, short_length, 3, 1), distinct_config(rng, long_length, 2 - index % 2, 3)))
+
+    sc.at(ring_origin + 10)
+    sc.configure(**first)
+    apply_word = sc.apply()
+
+    # frames alternate 24 and 8 periods from period 1
+    lengths = [long_length] + [short_length, long_length] * len(trials)
+    owns = [first["own"]] + [config["own"] for pair in trials for config in pair]
+    periods = 1 + sum(lengths) + 3
+    first_chip = sc.clk_after(apply_word) + 20
+    stream = sc.periods(first_chip, periods + 1)
+    sc.noise(first_chip, PERIOD * (periods + 1), 200)
+    listen_periods = [1 + sum(lengths[:index]) for index in range(len(lengths) + 1)]
+    listens = [stream[period] for period in listen_periods]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+    for index, own in enumerate(owns):
+        begin = stream[listen_periods[index]]
+        sc.echo(begin, own_chips(own), 17, 160, -110, PERIOD * lengths[index])
+
+    for index, ((taken, withdrawn), (reset_ns, apply_ns)) in enumerate(zip(trials, RESET_APPLY_TRIALS)):
+        taken_listen = listens[1 + 2 * index]
+        next_listen = listens[2 + 2 * index]
+        search_start = taken_listen + 1 + SEARCH_START
+
+        # APPLY 1, taken by the frame start at taken_listen
+        sc.near(apply_window(sc, listens[2 * index], taken_listen, words=46), 46)
+        sc.configure(**taken)
+        sc.apply()
+        sc.read(STATUS)
+
+        # ring_rst_n before the search start, then the whole set again and APPLY 2
+        ring_reset = sc.ring_after(taken_listen, reset_ns * 1000)
+        sc.ring_reset(ring_reset, RING_RESET_CYCLES)
+        sc.at(ring_reset + RING_RESET_CYCLES + 3)
+        sc.read(STATUS)
+        sc.configure(**withdrawn)
+        apply_data = sc.ring_after(taken_listen, apply_ns * 1000)
+        if sc.cursor + 1 > apply_data:
+            raise ValueError("ring_reset_apply: no room for the set before %d ns" % apply_ns)
+        sc.at(apply_data - 1)
+        sc.apply()
+        sc.read(STATUS)
+
+        # APPLY 2 stays pending past the search start until the next frame start takes it
+        for offset_ps in (400_000, 2_000_000):
+            sc.near(sc.ring_after(max(search_start, sc.clk_after(sc.cursor)), offset_ps), 2)
+            sc.read(STATUS)
+        sc.near(sc.ring_after(next_listen, -(MARGIN_PS + 10 * RING_PS)), 2)
+        sc.read(STATUS)
+        sc.at(sc.ring_after(next_listen, CLEARED_PS))
+        sc.read(STATUS)
+
+        # the search of APPLY 2's frame finishes with its own CODES_SEARCHED
+        search_final = next_listen + 1 + SEARCH_START + search_cycles(withdrawn["codes"])
+        sc.near(after_status(sc, search_final), 4)
+        sc.read(SEARCH_CYCLES)
+        sc.read(STATUS)
+
+    return bins_end(first_chip, periods) + 10
+
+
+def hits_after_ring_reset(sc, origin):
+    """Both resets at clk cycle origin, then the trials; returns the cycle after them."""
+    rng = np.random.default_rng(14)
+    ring_origin = both_resets(sc, origin)
+    words = random_bank(rng)
+    own = random_own(rng)
+    length = 26
+    config = dict(threshold=60000, active=3, codes=1, frame_length=length, own=own)
+
+    sc.at(ring_origin + 10)
+    sc.configure(**config)
+    sc.at(ring_origin + 60)
+    sc.load_bank(words)
+    apply_word = sc.apply()
+
+    # code 1 at lag 0xAA is the strongest and is ranked after code 0 at lag 0xC9, which is
+    # stronger than code 1 at lag 0x69
+    frames = 4
+    periods = 1 + length * frames
+    first_chip = sc.clk_after(apply_word) + 20
+    stream = sc.periods(first_chip, periods + 1)
+    listens = [stream[1 + length * index] for index in range(frames)]
+    for cycle in listens:
+        sc.mark_listen(cycle)
+    sc.noise(first_chip, PERIOD * (periods + 1), 60)
+    sc.echo(first_chip, own_chips(own), 40, 120, -100, PERIOD * (periods + 1))
+    interferers(sc, stream, range(periods + 1), words, [(0, 0xC9, 300, 0.4), (1, 0xAA, 380, 1.1), (1, 0x69, 260, 2.3)])
+
+    def read_copies(first=None):
+        """The hits and SEARCH_CYCLES back to back, the first one three times over, since the
+        ring holds a copy for only a few ring cycles before it takes the next."""
+        for _ in range(3 if first is not None else 0):
+            sc.read(first)
+        for address in (HIT, HIT + 1, HIT + 2, SEARCH_CYCLES):
+            sc.read(address)
+
+    # frames 0 and 2 search code 0, frames 1 and 3 codes 0 and 1
+    sc.near(apply_window(sc, listens[0], listens[1], words=4), 4)
+    sc.write(CODES_SEARCHED, 2)
+    sc.apply()
+    sc.near(after_status(sc, listens[0] + 1 + SEARCH_START + search_cycles(1)), 10)
+    read_copies()
+    sc.read(STATUS)
+
+    # ring_rst_n from before code 1 is ranked until after the search of two codes has
+    # finished, then the copies from the first packet acted on after release
+    def long_reset(frame, first):
+        search_start = listens[frame] + 1 + SEARCH_START
+        ring_reset = sc.ring_after(search_start + 2060)
+        release = sc.ring_after(search_start + 4370)
+        sc.ring_reset(ring_reset, release - ring_reset)
+        sc.at(release + 3)
+        read_copies(first)
+        read_copies()
+        sc.at(after_status(sc, sc.clk_after(release)))
+        read_copies()
+        sc.read(STATUS)
+
+    long_reset(1, HIT)
+
+    # the whole set again for frame 2, and a ring reset of minimum length that ends 600 ns
+    # after frame 2's hit list is final
+    sc.near(apply_window(sc, listens[1], listens[2], words=44), 44)
+    sc.configure(**config)
+    sc.apply()
+    search_final = listens[2] + 1 + SEARCH_START + search_cycles(1)
+    ring_reset = sc.ring_after(search_final, 400_000)
+    sc.ring_reset(ring_reset, RING_RESET_CYCLES)
+    sc.at(ring_reset + RING_RESET_CYCLES + 3)
+    read_copies()
+    read_copies()
+    sc.at(after_status(sc, sc.clk_after(sc.cursor)))
+    read_copies()
+    sc.read(STATUS)
+
+    # the set with two codes for frame 3, whose SEARCH_CYCLES differs from frame 2's
+    sc.near(apply_window(sc, listens[2], listens[3], words=44), 44)
+    sc.configure(**dict(config, codes=2))
+    sc.apply()
+    long_reset(3, SEARCH_CYCLES)
+
+    return bins_end(first_chip, periods) + 10
+
+
 @case
 def reset_ring():
     sc = start("reset_ring", 0, seed=10)
@@ -910,7 +1089,12 @@ def reset_ring():
         sc.read(HIT + index)
     sc.read(STATUS)
 
-    sc.set_length(bins_end(first_chip, (late[28] - first_chip) // PERIOD) + 10)
+    # an APPLY after ring_rst_n between a frame start and its search start, and the hit
+    # copies read right after a long ring reset, each after both resets
+    end = bins_end(first_chip, (late[28] - first_chip) // PERIOD) + 10
+    end = apply_after_ring_reset(sc, end)
+    end = hits_after_ring_reset(sc, end)
+    sc.set_length(end)
     return sc
 
 
