@@ -1998,7 +1998,11 @@ tree cell, at most one chain ahead of each cell.
 
 The pads are placed from the top of each region down. A cell gets the least
 delay that every leaf below it still needs, so a branch that is early as a whole
-takes one pad at its top instead of one at each leaf. The balance runs up to
+takes one pad at its top instead of one at each leaf. A chain never passes that
+delay, except ahead of a macro's own clock buffer. There the last pad may pass
+it by up to 0.06 ns (0.4 of the lead) where that comes nearer, since the
+shortest pad is about 0.16 ns and a macro left that much early widens the skew
+by as much. The balance runs up to
 four rounds. After each round the median measured delay of each pad cell
 replaces its delay, the measured delay of a chain scales the next chain ahead of
 the same cell, and a chain is changed only when the change brings it closer to

@@ -486,6 +486,12 @@ set pad_delay [dict create sg13g2_buf_4 0.12 sg13g2_dlygate4sd1_1 0.30 sg13g2_dl
 set macro_lead $::env(CLOCK_MACRO_LEAD)
 set balance_tolerance 0.02
 
+# The shortest pad is about 0.16 ns, so a macro clock buffer could be left up to that much
+# ahead of its aim, and the single-port macros in the south-west were 0.12 ns early, which
+# alone took the skew past 0.30 ns. A macro's own pads may pass its aim by up to 0.4 of the
+# lead, which still clocks it ahead of the flops around it.
+set macro_late [expr {0.4 * $macro_lead}]
+
 proc clock_input {inst} {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
   return [$inst findITerm A]
@@ -570,7 +576,9 @@ proc pads_of {inst} {
 }
 
 # cells for a delay, longest first, with no more than the delay in total
-proc pad_chain {delay} {
+# With late above 0, the chain may end with a cell that passes the delay by up to late where
+# that comes nearer than stopping short.
+proc pad_chain {delay {late 0.0}} {
   global pad_cells pad_delay balance_tolerance
   set chain {}
   set left $delay
@@ -580,7 +588,14 @@ proc pad_chain {delay} {
       set value [dict get $pad_delay $cell]
       if {$value <= $left + $balance_tolerance && ($best eq "" || $value > [dict get $pad_delay $best])} { set best $cell }
     }
-    if {$best eq ""} break
+    if {$best eq ""} {
+      foreach cell $pad_cells {
+        set value [dict get $pad_delay $cell]
+        if {$value <= $left + $late && $value - $left < $left && ($best eq "" || $value < [dict get $pad_delay $best])} { set best $cell }
+      }
+      if {$best ne ""} { lappend chain $best }
+      break
+    }
     lappend chain $best
     set left [expr {$left - [dict get $pad_delay $best]}]
   }
@@ -638,7 +653,9 @@ proc balance {inst above} {
     set current [lmap pad $pads { [$pad getMaster] getName }]
     set scale 1.0
     if {[llength $current] > 0 && $present > 0} { set scale [expr {$present / [chain_delay $current]}] }
-    set chain [pad_chain [expr {$wanted / $scale}]]
+    lassign [below $inst] children flops macros
+    set late [expr {[llength $children] == 0 && [llength $flops] == 0 && [llength $macros] > 0 ? $::macro_late : 0.0}]
+    set chain [pad_chain [expr {$wanted / $scale}] [expr {$late / $scale}]]
     set closer [expr {abs($scale * [chain_delay $chain] - $wanted) < abs($present - $wanted) - $balance_tolerance / 2}]
     if {$chain ne $current && $closer} {
       set_pads $inst $chain
