@@ -34,11 +34,11 @@ figure = "cells_resized"
 max = 0
 
 # the change list handed to the route (build/eco/reports/eco_changes.txt): the netlist
-# stage's 120 changed nets and 25 routed nets gone, and the tie nets of the 14 further
-# clusters whose spares the assignment takes
+# stage's 92 changed nets and 17 routed nets gone, and the 9 tie nets of the clusters
+# whose spares the assignment takes
 [[goal]]
 figure = "nets_rerouted"
-max = 159
+max = 118
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

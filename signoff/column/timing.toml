@@ -15,7 +15,7 @@ sdc = ["constraints/cranesbill_mis_column_shift.sdc"]
 [[timing.port]]
 name = "ch*_smp_*"
 modes = ["func", "shift"]
-input_ns = [1.672, 3.626]
+input_ns = [1.723, 3.644]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -23,7 +23,7 @@ load_ff = 10
 [[timing.port]]
 name = "ch*_rb_*"
 modes = ["func", "shift"]
-output_ns = [-0.726, 1.928]
+output_ns = [-0.744, 1.877]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -31,28 +31,28 @@ load_ff = 20
 [[timing.port]]
 name = "ch*_scan_in[8]"
 modes = ["func", "shift"]
-input_ns = [0.876, 3.295]
+input_ns = [0.937, 3.330]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out[8]"
 modes = ["func", "shift"]
-output_ns = [-0.395, 2.724]
+output_ns = [-0.430, 2.663]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_in"
 modes = ["func", "shift"]
-input_ns = [1.672, 3.626]
+input_ns = [1.723, 3.644]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out"
 modes = ["func", "shift"]
-output_ns = [-0.726, 1.928]
+output_ns = [-0.744, 1.877]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -60,14 +60,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_in_*"
 modes = ["func", "shift"]
-input_ns = [1.672, 3.926]
+input_ns = [1.723, 3.944]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func", "shift"]
-input_ns = [0.876, 18.395]
+input_ns = [0.937, 18.430]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -75,14 +75,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.726, 1.528]
+output_ns = [-0.744, 1.477]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.395, 17.124]
+output_ns = [-0.430, 17.063]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
