@@ -207,6 +207,46 @@ clock_tree_synthesis -clk_nets [join [lmap net $clock_nets {$net getName}] " "] 
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -apply_ndr none -repair_clock_nets -dont_use_dummy_load
 
+# wide tree nets
+# The tree builder leaves out the buffers of H-tree levels whose wires are short, so a tree
+# buffer can be left driving more than eight loads (sixteen at the root of the apply gate's
+# tree). Such a buffer gets copies beside it, on its own input net, and its loads are split
+# among them in runs along the longer side of their spread.
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
+  }
+  set count [llength $loads]
+  if {$count <= $fanout_limit} continue
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set parts [expr {($count + $fanout_limit - 1) / $fanout_limit}]
+  lassign [$inst getLocation] x y
+  for {set part 1} {$part < $parts} {incr part} {
+    set copy [place_buffer "[$inst getName]_split_$part" [$inst getMaster] $x $y]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split_$part"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach load [lrange $loads [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]] {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $copy_net
+    }
+  }
+  puts "[$net getName]: $count loads split over $parts buffers"
+}
+
 # stray leaves
 # The tree builder now and then puts a far sink into a leaf cluster (the ring reset
 # synchronizer, 900 um from its leaf buffer). Sinks over 400 um from their leaf buffer get
@@ -268,7 +308,6 @@ proc gate_above {net} {
 # small gated clocks
 # A gate over eight or fewer flops gets one buffer amid them, because the gate cell alone
 # gives its flops too slow an edge (0.154 ns at the typical corner).
-set fanout_limit 8
 set raised 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
