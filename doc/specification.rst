@@ -1959,7 +1959,11 @@ built of ``sg13g2_buf_16`` with the double-width rule (see `Clock tree`_). CTS
 builds the leaves below the taps, below ``ring_clk`` and below each clock gate
 over more than eight flops, with ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
 ``sg13g2_buf_8``, clusters of eight sinks within 60 um, and no dummy loads
-(``-dont_use_dummy_load``).
+(``-dont_use_dummy_load``). CTS leaves out the buffers of H-tree levels whose
+segments are shorter than the 300 um between buffers, so a tree buffer can be
+left driving more than eight loads. Such a buffer gets copies beside it on its
+own input net, and its loads are split among them along the longer side of
+their spread, which adds no level.
 
 A gate over eight flops or fewer drives them through a buffer amid them, since
 the gate cell alone gives them too slow an edge. Because the buffer adds a stage
