@@ -35,10 +35,11 @@ max = 0
 
 # the change list handed to the route (build/eco/reports/eco_changes.txt): the netlist
 # stage's 92 changed nets and 17 routed nets gone, and the 9 tie nets of the clusters
-# whose spares the assignment takes
+# whose spares the assignment takes; and the 2 held nets that the route took up
+# (build/eco/reports/eco_route.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 118
+max = 120
 
 # hand-off views of the ECO'd block, refreshed by make eco-views-update
 

@@ -56,10 +56,12 @@ close $input
 set rerouted {}
 set diodes {}
 set held5 {}
+set taken_up {}
 foreach line $route_lines {
   switch -regexp -matchvar fields -- $line {
     {^rerouted\s+(\S+)\s*$} { lappend rerouted [lindex $fields 1] }
     {^connected\s+(\S+)\s+(\S+)\s*$} { lappend diodes [lrange $fields 1 2] }
+    {^taken up\s+(\S+)\s*$} { lappend taken_up [lindex $fields 1] }
     {^held5\s+(\S+)\s+Via4\s+(\d+)\s+(\d+)\s+Metal5\s+(\d+)\s+(\d+)\s*$} { lappend held5 [lrange $fields 1 5] }
     {^unblocked\s} - {^\s*$} {}
     default { error "eco_route.txt: cannot read line '$line'" }
@@ -75,7 +77,11 @@ foreach diode $diodes {
   set pin_net [[$inst findITerm A] getNet]
   if {$pin_net eq "NULL" || [$pin_net getName] ne $net} { error "spare diode $name is not on $net" }
 }
-if {[lsort [lmap entry $held5 {lindex $entry 0}]] ne [lsort [dict get $changes held5]]} {
+set expected_held5 [dict get $changes held5]
+foreach entry $held5 {
+  if {[lindex $entry 0] in $taken_up} { lappend expected_held5 [lindex $entry 0] }
+}
+if {[lsort [lmap entry $held5 {lindex $entry 0}]] ne [lsort $expected_held5]} {
   error "eco_route.txt counts other held5 nets than the change list names"
 }
 foreach entry $held5 {

@@ -152,13 +152,63 @@ proc connect_spare_diode {pin net} {
 # An antenna that the jumpers leave gets a spare diode. A second jumper pass with a margin
 # of 60% in place of 30% put in the same jumpers and left the same antenna (release 1.3's
 # ECO of run r24).
+#
+# A held signal net that the router cannot route around, as a short or a spacing violation
+# against a changed net, is taken up and routed again with the changed nets, its Via4 and
+# Metal5 held as theirs. In run r37 the tie net of a cluster whose nor2 the patch took could
+# reach its inverter's input only across the held Metal2 of the output net beside it.
+proc blocking_nets {report} {
+  global block names
+  set found {}
+  set input [open $report]
+  foreach line [split [read $input] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    set listed 0
+    set others {}
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      if {[$net getName] in $names} { set listed 1 } else { lappend others $net }
+    }
+    if {!$listed} continue
+    foreach net $others {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {[$net getName] ni $found} { lappend found [$net getName] }
+    }
+  }
+  close $input
+  return $found
+}
+proc take_up {name} {
+  global block names held upper_before taken_up
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    set shapes [wire_upper_shapes [$net getWire]]
+    if {[llength $shapes] > 0} {
+      dict set upper_before $name $shapes
+      dict set held $name [lindex [split_upper $block $name [wire_records [$net getWire]]] 1]
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net clearGuides
+  lappend names $name
+  lappend taken_up $name
+  puts "held net $name taken up and routed again"
+}
 set scratch [file rootname $::env(STAGE_DB)]_scratch
 set diodes {}
+set taken_up {}
 for {set attempt 1} {1} {incr attempt} {
   if {[scratch_route $names $scratch Metal4 $held]} break
-  if {$attempt == 3 || ![file exists $scratch/antennas.txt] || ![file exists $scratch/route_drc.rpt]
-      || [file size $scratch/route_drc.rpt] > 0} {
+  if {$attempt == 4 || ![file exists $scratch/antennas.txt] || ![file exists $scratch/route_drc.rpt]} {
     error "the scratch route of the changed nets failed"
+  }
+  if {[file size $scratch/route_drc.rpt] > 0} {
+    set blocking [blocking_nets $scratch/route_drc.rpt]
+    if {[llength $blocking] == 0} { error "the scratch route of the changed nets failed" }
+    foreach name $blocking { take_up $name }
+    continue
   }
   set input [open $scratch/antennas.txt]
   set violating {}
@@ -172,6 +222,7 @@ for {set attempt 1} {1} {incr attempt} {
   dict for {pin net} $violating { lappend diodes [connect_spare_diode $pin $net] }
 }
 puts "spare diodes connected: [llength $diodes]"
+puts "held nets taken up: [llength $taken_up]"
 
 # splice
 set spliced [read_wires $block $scratch/wires.txt]
@@ -213,13 +264,14 @@ if {$differing > 0 || $added > 0} { error "the route changed Via4 or Metal5" }
 write_db $::env(STAGE_DB)
 
 # every other net and obstruction as before
-if {![held_wires_unchanged $::env(PREVIOUS_DB) $::env(STAGE_DB) $changed $scratch $removed]} {
+if {![held_wires_unchanged $::env(PREVIOUS_DB) $::env(STAGE_DB) [concat $changed $taken_up] $scratch $removed]} {
   file delete $::env(STAGE_DB)
   error "wires outside the changed nets or obstructions differ from $::env(PREVIOUS_DB)"
 }
 
 set report [open $::env(REPORT_DIR)/eco_route.txt w]
 foreach diode $diodes { puts $report "connected [join $diode]" }
+foreach name $taken_up { puts $report "taken up $name" }
 foreach line $unblocked { puts $report "unblocked $line" }
 dict for {name counts} $held5_counts {
   lassign $counts via_before metal_before via_after metal_after
