@@ -20,36 +20,36 @@ set_load 0.010 [get_ports {fm_out_* ring_out_* ch*_scan_out[*]}]
 # port paths, which makes setup at inputs and hold at outputs pessimistic by that delay.
 
 # west: samples
-set_input_delay -clock clk -max 3.644 [get_ports {ch*_smp_*}]
-set_input_delay -clock clk -min 1.723 [get_ports {ch*_smp_*}]
+set_input_delay -clock clk -max 3.642 [get_ports {ch*_smp_*}]
+set_input_delay -clock clk -min 1.715 [get_ports {ch*_smp_*}]
 
 # east: range bins
-set_output_delay -clock clk -max 1.877 [get_ports {ch*_rb_*}]
-set_output_delay -clock clk -min -0.744 [get_ports {ch*_rb_*}]
+set_output_delay -clock clk -max 1.885 [get_ports {ch*_rb_*}]
+set_output_delay -clock clk -min -0.742 [get_ports {ch*_rb_*}]
 
 # north and south: frame markers
-set_input_delay -clock clk -max 3.944 [get_ports {fm_in_*}]
-set_input_delay -clock clk -min 1.723 [get_ports {fm_in_*}]
-set_output_delay -clock clk -max 1.477 [get_ports {fm_out_*}]
-set_output_delay -clock clk -min -0.744 [get_ports {fm_out_*}]
+set_input_delay -clock clk -max 3.942 [get_ports {fm_in_*}]
+set_input_delay -clock clk -min 1.715 [get_ports {fm_in_*}]
+set_output_delay -clock clk -max 1.485 [get_ports {fm_out_*}]
+set_output_delay -clock clk -min -0.742 [get_ports {fm_out_*}]
 
 # north and south: ring
-set_input_delay -clock ring_clk -max 18.430 [get_ports {ring_in_*}]
-set_input_delay -clock ring_clk -min 0.937 [get_ports {ring_in_*}]
-set_output_delay -clock ring_clk -max 17.063 [get_ports {ring_out_*}]
-set_output_delay -clock ring_clk -min -0.430 [get_ports {ring_out_*}]
+set_input_delay -clock ring_clk -max 18.429 [get_ports {ring_in_*}]
+set_input_delay -clock ring_clk -min 0.935 [get_ports {ring_in_*}]
+set_output_delay -clock ring_clk -max 17.065 [get_ports {ring_out_*}]
+set_output_delay -clock ring_clk -min -0.429 [get_ports {ring_out_*}]
 
 # east: scan chains 0 to 7 on clk, chain 8 on ring_clk
 set chains [get_ports {ch*_scan_in[0] ch*_scan_in[1] ch*_scan_in[2] ch*_scan_in[3] ch*_scan_in[4] ch*_scan_in[5] ch*_scan_in[6] ch*_scan_in[7]}]
-set_input_delay -clock clk -max 3.644 $chains
-set_input_delay -clock clk -min 1.723 $chains
+set_input_delay -clock clk -max 3.642 $chains
+set_input_delay -clock clk -min 1.715 $chains
 set chains [get_ports {ch*_scan_out[0] ch*_scan_out[1] ch*_scan_out[2] ch*_scan_out[3] ch*_scan_out[4] ch*_scan_out[5] ch*_scan_out[6] ch*_scan_out[7]}]
-set_output_delay -clock clk -max 1.877 $chains
-set_output_delay -clock clk -min -0.744 $chains
-set_input_delay -clock ring_clk -max 3.330 [get_ports {ch*_scan_in[8]}]
-set_input_delay -clock ring_clk -min 0.937 [get_ports {ch*_scan_in[8]}]
-set_output_delay -clock ring_clk -max 2.663 [get_ports {ch*_scan_out[8]}]
-set_output_delay -clock ring_clk -min -0.430 [get_ports {ch*_scan_out[8]}]
+set_output_delay -clock clk -max 1.885 $chains
+set_output_delay -clock clk -min -0.742 $chains
+set_input_delay -clock ring_clk -max 3.329 [get_ports {ch*_scan_in[8]}]
+set_input_delay -clock ring_clk -min 0.935 [get_ports {ch*_scan_in[8]}]
+set_output_delay -clock ring_clk -max 2.665 [get_ports {ch*_scan_out[8]}]
+set_output_delay -clock ring_clk -min -0.429 [get_ports {ch*_scan_out[8]}]
 
 # test controls
 # scan_en and test_mode are left free, so that placement and repair see the shift paths.

@@ -30,35 +30,35 @@ foreach channel {0 1 2 3} {
   set clk_pin [get_pins u_ch$channel/clk]
   set ring_pin [get_pins u_ch$channel/ring_clk]
 
-  set_input_delay -clock clk -reference_pin $clk_pin -max 3.644 [get_ports ch${channel}_smp_*]
-  set_input_delay -clock clk -reference_pin $clk_pin -min 1.723 [get_ports ch${channel}_smp_*]
+  set_input_delay -clock clk -reference_pin $clk_pin -max 3.642 [get_ports ch${channel}_smp_*]
+  set_input_delay -clock clk -reference_pin $clk_pin -min 1.715 [get_ports ch${channel}_smp_*]
 
-  set_output_delay -clock clk -reference_pin $clk_pin -max 1.877 [get_ports ch${channel}_rb_*]
-  set_output_delay -clock clk -reference_pin $clk_pin -min -0.744 [get_ports ch${channel}_rb_*]
+  set_output_delay -clock clk -reference_pin $clk_pin -max 1.885 [get_ports ch${channel}_rb_*]
+  set_output_delay -clock clk -reference_pin $clk_pin -min -0.742 [get_ports ch${channel}_rb_*]
 
   set clk_scan_in [get_ports [lmap bit {0 1 2 3 4 5 6 7} { string cat ch${channel}_scan_in\[$bit\] }]]
   set clk_scan_out [get_ports [lmap bit {0 1 2 3 4 5 6 7} { string cat ch${channel}_scan_out\[$bit\] }]]
-  set_input_delay -clock clk -reference_pin $clk_pin -max 3.644 $clk_scan_in
-  set_input_delay -clock clk -reference_pin $clk_pin -min 1.723 $clk_scan_in
-  set_output_delay -clock clk -reference_pin $clk_pin -max 1.877 $clk_scan_out
-  set_output_delay -clock clk -reference_pin $clk_pin -min -0.744 $clk_scan_out
-  set_input_delay -clock ring_clk -reference_pin $ring_pin -max 3.330 [get_ports ch${channel}_scan_in\[8\]]
-  set_input_delay -clock ring_clk -reference_pin $ring_pin -min 0.937 [get_ports ch${channel}_scan_in\[8\]]
-  set_output_delay -clock ring_clk -reference_pin $ring_pin -max 2.663 [get_ports ch${channel}_scan_out\[8\]]
-  set_output_delay -clock ring_clk -reference_pin $ring_pin -min -0.430 [get_ports ch${channel}_scan_out\[8\]]
+  set_input_delay -clock clk -reference_pin $clk_pin -max 3.642 $clk_scan_in
+  set_input_delay -clock clk -reference_pin $clk_pin -min 1.715 $clk_scan_in
+  set_output_delay -clock clk -reference_pin $clk_pin -max 1.885 $clk_scan_out
+  set_output_delay -clock clk -reference_pin $clk_pin -min -0.742 $clk_scan_out
+  set_input_delay -clock ring_clk -reference_pin $ring_pin -max 3.329 [get_ports ch${channel}_scan_in\[8\]]
+  set_input_delay -clock ring_clk -reference_pin $ring_pin -min 0.935 [get_ports ch${channel}_scan_in\[8\]]
+  set_output_delay -clock ring_clk -reference_pin $ring_pin -max 2.665 [get_ports ch${channel}_scan_out\[8\]]
+  set_output_delay -clock ring_clk -reference_pin $ring_pin -min -0.429 [get_ports ch${channel}_scan_out\[8\]]
 }
 
 # north: frame markers and ring into u_ch0
-set_input_delay -clock clk -reference_pin [get_pins u_ch0/clk] -max 3.944 [get_ports {fm_in_*}]
-set_input_delay -clock clk -reference_pin [get_pins u_ch0/clk] -min 1.723 [get_ports {fm_in_*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins u_ch0/ring_clk] -max 18.430 [get_ports {ring_in_*}]
-set_input_delay -clock ring_clk -reference_pin [get_pins u_ch0/ring_clk] -min 0.937 [get_ports {ring_in_*}]
+set_input_delay -clock clk -reference_pin [get_pins u_ch0/clk] -max 3.942 [get_ports {fm_in_*}]
+set_input_delay -clock clk -reference_pin [get_pins u_ch0/clk] -min 1.715 [get_ports {fm_in_*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins u_ch0/ring_clk] -max 18.429 [get_ports {ring_in_*}]
+set_input_delay -clock ring_clk -reference_pin [get_pins u_ch0/ring_clk] -min 0.935 [get_ports {ring_in_*}]
 
 # south: frame markers and ring out of u_ch3
-set_output_delay -clock clk -reference_pin [get_pins u_ch3/clk] -max 1.477 [get_ports {fm_out_*}]
-set_output_delay -clock clk -reference_pin [get_pins u_ch3/clk] -min -0.744 [get_ports {fm_out_*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins u_ch3/ring_clk] -max 17.063 [get_ports {ring_out_*}]
-set_output_delay -clock ring_clk -reference_pin [get_pins u_ch3/ring_clk] -min -0.430 [get_ports {ring_out_*}]
+set_output_delay -clock clk -reference_pin [get_pins u_ch3/clk] -max 1.485 [get_ports {fm_out_*}]
+set_output_delay -clock clk -reference_pin [get_pins u_ch3/clk] -min -0.742 [get_ports {fm_out_*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins u_ch3/ring_clk] -max 17.065 [get_ports {ring_out_*}]
+set_output_delay -clock ring_clk -reference_pin [get_pins u_ch3/ring_clk] -min -0.429 [get_ports {ring_out_*}]
 
 # resets
 # Each channel's rst_n is asynchronous and is released through the synchronizer inside its

@@ -24,40 +24,40 @@ set_load 0.020 [get_ports {rb_*}]
 set_load 0.010 [get_ports {fm_out_* ring_out_* scan_out[*]}]
 
 # Port budgets count from the mean register clock arrival, here the block's insertion from an
-# ideal edge at the clock pin: clk 1.723 ns and ring_clk 0.937 ns at the slow corner, clk
-# 0.744 ns and ring_clk 0.430 ns at the fast corner. Each delay below counts from its clock port
+# ideal edge at the clock pin: clk 1.715 ns and ring_clk 0.935 ns at the slow corner, clk
+# 0.742 ns and ring_clk 0.429 ns at the fast corner. Each delay below counts from its clock port
 # and holds at both corners: an input adds the insertion and an output subtracts it, -max taking
 # the smaller result and -min the larger.
 
 # west: samples
-set_input_delay -clock clk -max 3.644 [get_ports {smp_*}]
-set_input_delay -clock clk -min 1.723 [get_ports {smp_*}]
+set_input_delay -clock clk -max 3.642 [get_ports {smp_*}]
+set_input_delay -clock clk -min 1.715 [get_ports {smp_*}]
 
 # east: range bins
-set_output_delay -clock clk -max 1.877 [get_ports {rb_*}]
-set_output_delay -clock clk -min -0.744 [get_ports {rb_*}]
+set_output_delay -clock clk -max 1.885 [get_ports {rb_*}]
+set_output_delay -clock clk -min -0.742 [get_ports {rb_*}]
 
 # north and south: frame markers
-set_input_delay -clock clk -max 3.944 [get_ports {fm_in_*}]
-set_input_delay -clock clk -min 1.723 [get_ports {fm_in_*}]
-set_output_delay -clock clk -max 1.477 [get_ports {fm_out_*}]
-set_output_delay -clock clk -min -0.744 [get_ports {fm_out_*}]
+set_input_delay -clock clk -max 3.942 [get_ports {fm_in_*}]
+set_input_delay -clock clk -min 1.715 [get_ports {fm_in_*}]
+set_output_delay -clock clk -max 1.485 [get_ports {fm_out_*}]
+set_output_delay -clock clk -min -0.742 [get_ports {fm_out_*}]
 
 # north and south: ring
-set_input_delay -clock ring_clk -max 18.430 [get_ports {ring_in_*}]
-set_input_delay -clock ring_clk -min 0.937 [get_ports {ring_in_*}]
-set_output_delay -clock ring_clk -max 17.063 [get_ports {ring_out_*}]
-set_output_delay -clock ring_clk -min -0.430 [get_ports {ring_out_*}]
+set_input_delay -clock ring_clk -max 18.429 [get_ports {ring_in_*}]
+set_input_delay -clock ring_clk -min 0.935 [get_ports {ring_in_*}]
+set_output_delay -clock ring_clk -max 17.065 [get_ports {ring_out_*}]
+set_output_delay -clock ring_clk -min -0.429 [get_ports {ring_out_*}]
 
 # east: scan chains 0 to 7 on clk, chain 8 on ring_clk, at the sample and range bin budgets
-set_input_delay -clock clk -max 3.644 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -min 1.723 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -max 1.877 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -min -0.744 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock ring_clk -max 3.330 [get_ports {scan_in[8]}]
-set_input_delay -clock ring_clk -min 0.937 [get_ports {scan_in[8]}]
-set_output_delay -clock ring_clk -max 2.663 [get_ports {scan_out[8]}]
-set_output_delay -clock ring_clk -min -0.430 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -max 3.642 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -min 1.715 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -max 1.885 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -min -0.742 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock ring_clk -max 3.329 [get_ports {scan_in[8]}]
+set_input_delay -clock ring_clk -min 0.935 [get_ports {scan_in[8]}]
+set_output_delay -clock ring_clk -max 2.665 [get_ports {scan_out[8]}]
+set_output_delay -clock ring_clk -min -0.429 [get_ports {scan_out[8]}]
 
 # resets
 # rst_n is asynchronous. With test_mode high it clears every flop of the clk domain

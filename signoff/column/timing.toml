@@ -15,7 +15,7 @@ sdc = ["constraints/cranesbill_mis_column_shift.sdc"]
 [[timing.port]]
 name = "ch*_smp_*"
 modes = ["func", "shift"]
-input_ns = [1.723, 3.644]
+input_ns = [1.715, 3.642]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -23,7 +23,7 @@ load_ff = 10
 [[timing.port]]
 name = "ch*_rb_*"
 modes = ["func", "shift"]
-output_ns = [-0.744, 1.877]
+output_ns = [-0.742, 1.885]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -31,28 +31,28 @@ load_ff = 20
 [[timing.port]]
 name = "ch*_scan_in[8]"
 modes = ["func", "shift"]
-input_ns = [0.937, 3.330]
+input_ns = [0.935, 3.329]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out[8]"
 modes = ["func", "shift"]
-output_ns = [-0.430, 2.663]
+output_ns = [-0.429, 2.665]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_in"
 modes = ["func", "shift"]
-input_ns = [1.723, 3.644]
+input_ns = [1.715, 3.642]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ch*_scan_out"
 modes = ["func", "shift"]
-output_ns = [-0.744, 1.877]
+output_ns = [-0.742, 1.885]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -60,14 +60,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_in_*"
 modes = ["func", "shift"]
-input_ns = [1.723, 3.944]
+input_ns = [1.715, 3.942]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func", "shift"]
-input_ns = [0.937, 18.430]
+input_ns = [0.935, 18.429]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
@@ -75,14 +75,14 @@ load_ff = 10
 [[timing.port]]
 name = "fm_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.744, 1.477]
+output_ns = [-0.742, 1.485]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func", "shift"]
-output_ns = [-0.430, 17.063]
+output_ns = [-0.429, 17.065]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
