@@ -568,7 +568,7 @@ in the frozen table. The layers that it lists are the masks that the ECO orders.
 The Liberty models and the hand-off SDCs must be taken again from the ECO'd
 layout, because the changed nets can move arcs through the changed logic.
 
-The release 2.0 ECO changed these masks (own mask check, release run r34,
+The release 2.0 ECO changed these masks (own mask check on run r37's layout,
 start GDS against ECO'd GDS, flattened from the top cell). Release 1.4's ECO
 (run r26) changed the same seven layers. Every other layer of the GDS, the base
 layers, Via4, Metal5, TopVia1, TopMetal1 and every pin and text layer
@@ -614,12 +614,13 @@ among them, is unchanged.
 Scan
 ----
 
-All 7,281 flops of the design and the 80 spare flops are scan flops in nine
+All 7,282 flops of the design and the 80 spare flops are scan flops in nine
 chains, stitched by location after placement. Chains 0 to 7 are clocked by
 ``clk`` and chain 8 by ``ring_clk``. The lengths are those of the flow's chain
-report for the layout of release 2.0's release run r34 (the same as run r31's).
-Release 1.4 had 128 flops fewer, before the search lanes took copies of their
-taps.
+report for the layout of run r37, whose sign-off is run r38. A spare flop takes
+the clock of the flops nearest to it, so chain 8 has one flop fewer than in run
+r34. Release 1.4 had 129 flops fewer, before the search lanes took copies of
+their taps and the apply state machine its seventh state.
 
 .. list-table::
    :header-rows: 1
@@ -632,15 +633,15 @@ taps.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 865
+     - 866
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 866
+     - 865
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 865
+     - 866
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
@@ -652,19 +653,19 @@ taps.
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 865
+     - 866
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 866
+     - 865
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``clk``
-     - 865
+     - 866
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``ring_clk``
-     - 438
+     - 437
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run at
 25 MHz (40 ns), and ``rst_n`` and ``ring_rst_n`` are held high. ``scan_en``
@@ -680,7 +681,7 @@ states in section "Resets".
 
 The chains exist only in the netlist. The RTL ties ``scan_out`` low, and the
 equivalence of RTL and netlist is proved with ``scan_en`` and ``test_mode`` at
-0. In run r34 a shift simulation of the final netlist passed 31,185 bits through
+0. On run r37's layout a shift simulation of the final netlist passed 31,185 bits through
 all nine chains without a mismatch.
 
 Not checked
@@ -696,10 +697,9 @@ Not checked
   decoder), which the sign-off DRC treats as black boxes. Release 1.3's run, on
   a GDS without the SRAMs, found nothing. On release 2.0's ECO'd GDS of run
   r31 they found the same 774 markers inside the SRAM cells and none in the
-  block's own layout. Their run on the release's ECO'd GDS (run r33's, the same
-  file as release run r34's) had not ended when this was written. The antenna
-  deck without the drivers' diffusion credit found no marker on the ECO'd GDS
-  of runs r30, r31 and r33.
+  block's own layout. They were not run on the ECO'd GDS of run r37, the
+  layout of the release. The antenna deck without the drivers' diffusion
+  credit found no marker on the ECO'd GDS of runs r30, r31, r33 and r37.
 * The block is delivered without fill. The kit's density rules, run on their
   own on the same GDS with the SRAMs, fail every minimum: Activ 30.7%, Metal1
   to Metal5 25.4, 12.7, 14.9, 10.9 and 5.0% against 35%, and TopMetal1 5.7%

@@ -2908,3 +2908,14 @@ rebuilt the same layout from a clean checkout and gave SIGNOFF PASS with
 slow and +0.050 ns of hold at fast, 23.09 mW of clock power and 103.91 mW in
 all, 61,447 cells at 53.27% utilization, and the own clock check 1.839 ns of
 insertion and 0.267 ns of skew at slow.
+
+The mended configuration crossing (see `Clock-domain crossings`_) adds a state
+to the apply state machine and was laid out again on the same floorplan. Run
+r35 missed the skew bar (0.338 ns), because the clock pins of the code bank and
+the listen buffer were left 0.12 ns ahead of their aim by the shortest pad; run
+r36 passed it but left the apply gate's root driving sixteen buffers; run r37
+passed both, and its ECO route took up two held nets that blocked the changed
+ones. Its sign-off (run r38) reads +0.368 ns of setup at slow and +0.050 ns of
+hold at fast at the start block, 22.45 mW of clock power and 103.17 mW in all,
+61,098 cells at 53.19% utilization with the spares at 2.09%, and the own clock
+check 1.886 ns of insertion and 0.251 ns of skew at slow.

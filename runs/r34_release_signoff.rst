@@ -75,8 +75,9 @@ the kit's SRAM cells, as in release 1.4:
    M2.c1               RM_IHPSG13_2P_ROWDEC6 (r0, m90, r180, inside the 2P SRAM)   6
 
 The same run on run r33's ECO'd GDS, which is this run's layout, was started
-as soon as that GDS was written and had not ended when this record was written;
-its result is open. A
+as soon as that GDS was written and had not ended when this record was written.
+It was lost with the machine it ran on before it ended, and its result is not
+known. A
 run of the extra rules in flat mode, tried on run r32's GDS to save time, was
 stopped unfinished after 80 min. Density was not run again; the block still
 carries no fill.

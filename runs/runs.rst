@@ -331,6 +331,42 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - 976,071 um2 cells, 53.27% utilization, ``clk`` skew 0.267 ns at slow (own check); same layout as r33
+   * - r35
+     - 0acd579 (mended configuration crossing), ``make gds final views eco-views``, stopped in the ECO route
+     - block to GDS and views
+     - +0.355 (flow, extracted)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - own clock check failed: ``clk`` skew 0.338 ns at slow, code bank and listen buffer clock pins 0.08 ns ahead of every other sink
+   * - r36
+     - 65f59e4 (macro pads may pass their aim by 0.06 ns), from the tree stage
+     - block and ECO'd block to views (committed as 063c828)
+     - +0.355 (flow, extracted)
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0
+     - clock check passed (1.890 ns, 0.273 ns); sign-off ``electrical`` failed, apply gate root at fanout 16
+   * - r37
+     - d5aa065 (tree buffers over eight loads split), then 81d07c6 (ECO route takes up blocking held nets)
+     - block and ECO'd block to views (committed as 866219a), column to GDS
+     - +0.368 block (sign-off)
+     - 0
+     - +0.050 block (fast)
+     - 0
+     - 0
+     - 974,030 um2 cells, 53.19% utilization, ``clk`` skew 0.251 ns at slow (own check); the first ECO route left 4 violations, the second took up 2 held nets
+   * - r38
+     - 6d10616, development folder on r37's layout, ``signoff run --record`` then ``--release`` at each level, own checks
+     - sign-off of block, ECO'd block and column
+     - +0.368 block, +0.368 ECO'd (sign-off)
+     - 0
+     - +0.050 block (fast)
+     - 0
+     - 0
+     - release 2.0 with the mended crossing signed off, not from a clean checkout
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -350,8 +386,11 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r31 <r31_gated_tree_trial.rst>`_,
 `r32 <r32_release_run_mirroring.rst>`_,
 `r33 <r33_views_build.rst>`_,
-`r34 <r34_release_signoff.rst>`_. ``signoff.csv`` holds the main figures of run
-r31 for
-the start block, the ECO'd block and the column, written by
-``signoff run --record``; the release run r34 passed the record check against
-them at every level.
+`r34 <r34_release_signoff.rst>`_,
+`r35 <r35_crossing_mend_layout.rst>`_,
+`r36 <r36_macro_pads.rst>`_,
+`r37 <r37_split_tree_buffers.rst>`_,
+`r38 <r38_signoff_mended_crossing.rst>`_. ``signoff.csv`` holds the main figures
+of run r38 for the start block, the ECO'd block and the column, written by
+``signoff run --record``; the ``--release`` runs of r38 passed the record check
+against them at every level.

@@ -11,7 +11,7 @@ at 150 MHz (6.666 ns), releases 1.0 to 1.4 at 140 MHz.
 
 ![routed layout](doc/images/layout.png)
 
-The picture is the routed ECO'd block of release 2.0's run r34 on the
+The picture is the routed ECO'd block of release 2.0's run r37 on the
 2,280 x 1,140 um die: period buffers of stages 1 and 2 along the north edge,
 code bank, listen buffer and stage 3's period buffer along the south edge, logic
 in the middle band and the eastern strip. The column of four,
@@ -20,10 +20,13 @@ four".
 
 ## Status
 
-Release 2.0 at 150 MHz is signed off: run r34 built commit dcb27d8 from a
-clean checkout with `make signoff RELEASE=1` and got SIGNOFF PASS with
-`--release` at the block, the ECO'd block and the column, with every own check
-at the release's bars. Release 1.4 at 140 MHz, commit 91b0ee4 (run r27), stays
+Release 2.0 at 150 MHz is signed off at commit 6d10616 (run r38), and the
+commits after it change documents only. The sign-off command gave SIGNOFF PASS
+with `--release` at the block, the ECO'd block and the column, and every own
+check passed at the release's bars. The runs were made in the development
+folder on the layout of run r37, whose stages run again only when their
+inputs' content changes; a release run from a clean checkout of that commit was
+not made (open). Release 1.4 at 140 MHz, commit 91b0ee4 (run r27), stays
 buildable with `git checkout 91b0ee4 && make signoff RELEASE=1`.
 
 Release 2.0 closes the same function, die, floorplan, pins, grid, spare
@@ -34,87 +37,85 @@ ranking), and keep the latency at 1,035 cycles and the search at 32,806 cycles.
 The model holds the period once and every case folder is written again at
 6.666 ns. The ECO sets `ID` to 0x2030 on spare cells in metal only.
 
-Run r30, the first complete release 2.0 layout, missed the own clock check's
-skew bar (0.312 ns at slow against 0.30 ns), because the 24 flops behind the
-bank write clock gate sat a tree level after every other sink; from run r31 the
-tree stage feeds such a gate from higher up. The first release run, r32 on
-commit 76fabad, built another layout than r31 and failed the ECO level's
-`rebuilt` check against r31's committed views: `optimize_mirroring` gave one of
-two results from run to run in the session that had run the resizer. From
-commit dd60bbc it runs in a session of its own; run r33 built the views of that
-flow, committed as dcb27d8, and the release run r34 rebuilt the same layout
-(start and ECO'd DEFs byte-identical to r33's, the ECO'd GDS equal record by
-record apart from its header dates). `signoff/pending` is
-empty.
+The configuration crossing answers only the APPLY that it has taken, and
+reloads the hit list snapshot while the ring domain is in reset. Commit dcb27d8
+(run r34), the earlier sign-off of release 2.0, does neither: it loses an APPLY
+written after a ring reset between a frame start and its search start, and
+after a ring reset its hit registers and `SEARCH_CYCLES` first return the copy
+taken when the reset began. It stays buildable with `git checkout dcb27d8 &&
+make signoff RELEASE=1`. The mend was laid out afresh (runs r35 to r37), so no
+ECO script or patch of it exists. `runs/signoff.csv` holds run r38's figures,
+written by `signoff run --record` in runs of their own, and the `--release`
+runs' record checks passed against them. `signoff/pending` is empty.
 
-Open: the kit's extra DRC rules (`run_drc.py`, which the sign-off command
-leaves out above 10,000 cells) run on the release's ECO'd GDS (r33's, the same
-file as r34's) and had not ended when this was written, since they take about
-3 h on one core. On run r31's ECO'd GDS they found no marker in the block's own
-layout; all 774 markers lie inside the kit's SRAM cells, as in release 1.4.
-The antenna deck without the drivers' diffusion credit found no marker on the
-release's ECO'd GDS (15 min on one core). `runs/signoff.csv` still holds run
-r31's figures, against which r34's record check passed at every level.
+Open: a release run from a clean checkout of 6d10616; the kit's extra DRC
+rules (`run_drc.py`, which the sign-off command leaves out above 10,000 cells,
+about 3.5 h on one core) on run r37's ECO'd GDS. On run r31's ECO'd GDS they
+found no marker in the block's own layout; all 774 markers lay inside the kit's
+SRAM cells. The antenna deck without the drivers' diffusion credit found no
+marker on run r37's ECO'd GDS (1,496 s on one core).
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
 `signoff/cranesbill_mis_eco.toml`); release 1.4 from runs r26 and r27 (commit
-91b0ee4), release 2.0 from its release run r34 (commit dcb27d8):
+91b0ee4), release 2.0 from the sign-off runs r38 on run r37's layout (commit
+6d10616):
 
-| target | specification or release goal | release 1.4 start | release 1.4 ECO'd | release 2.0 start (r34) | release 2.0 ECO'd (r34) |
+| target | specification or release goal | release 1.4 start | release 1.4 ECO'd | release 2.0 start (r38) | release 2.0 ECO'd (r38) |
 |---|---|---|---|---|---|
 | `clk` period, `func` | 6.666 ns from release 2.0 | 7.142 ns | 7.142 ns | 6.666 ns | 6.666 ns |
 | bench, twelve runs bit-exact against the model | pass | pass | pass (0x1430) | pass | pass (0x2030) |
 | `ID` at ring address 0x07 | 0x2030 in release 2.0 | 0x0000 (unlisted) | 0x1430 | 0x0000 (unlisted) | 0x2030 (bench) |
 | latency, west pins to east pins | at most 1,045 cycles | 1,035 | 1,035 | 1,035 | 1,035 |
 | interferer search, 16 codes | at most 32,832 cycles | 32,806 | 32,806 | 32,806 | 32,806 |
-| setup with OCV, slow / typical / fast | met | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns | +0.384, +2.593, +2.841 ns | +0.355, +2.592, +2.841 ns |
-| hold, slow / typical / fast | met | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns | +0.232, +0.115, +0.050 ns | +0.226, +0.112, +0.050 ns |
-| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns | 1.839/0.267, 1.201/0.172, 0.845/0.126 ns | 1.840/0.268, 1.201/0.172, 0.845/0.127 ns |
+| setup with OCV, slow / typical / fast | met | +0.166, +2.510, +2.997 ns | +0.166, +2.509, +2.997 ns | +0.368, +2.117, +2.543 ns | +0.368, +2.117, +2.544 ns |
+| hold, slow / typical / fast | met | +0.233, +0.120, +0.054 ns | +0.233, +0.120, +0.054 ns | +0.228, +0.115, +0.050 ns | +0.228, +0.115, +0.050 ns |
+| `clk` insertion and skew over every sink, slow / typical / fast (own check) | 2.7 and 0.6 ns; release: 1.90 ns at slow, skew 0.30 ns | 1.860/0.238, 1.219/0.164, 0.852/0.119 ns | 1.860/0.238, 1.219/0.164, 0.852/0.118 ns | 1.886/0.251, 1.232/0.166, 0.865/0.130 ns | 1.886/0.251, 1.232/0.166, 0.865/0.130 ns |
 | clock tree cells driving no sink (own check) | 0 | 0 | 0 | 0 | 0 |
-| clock power on the workload (sign-off) | at most 24.5 mW | 21.03 mW | 21.04 mW | 23.09 mW | 23.09 mW |
-| power on the workload (sign-off) | at most 108 mW | 96.38 mW | 96.40 mW | 103.91 mW | 103.92 mW |
-| cell area (sign-off) | | 964,466 um2 | 964,466 um2 | 976,071 um2 | 976,071 um2 |
-| utilization (own outline check) | at most 55%, die unchanged | 52.81% | 52.81% | 53.27% | 53.27% |
-| spare cells (own check) | at least 2% of the final cells, every logic cell within 200 um of a cluster | 80 clusters, 2.10%, 166.71 um | 80 spares taken, 2.10%, 166.71 um | 80 clusters, 1,280 of 61,447 cells, 2.08%, 166.71 um | 54 spares taken (52 gates, 2 diodes), 2.08%, 166.71 um |
-| static IR drop | at most 3% per rail | 0.09% (1.05 mV) | 0.09% (1.05 mV) | 0.09% (1.07 mV) | 0.09% (1.07 mV) |
+| clock power on the workload (sign-off) | at most 24.5 mW | 21.03 mW | 21.04 mW | 22.45 mW | 22.46 mW |
+| power on the workload (sign-off) | at most 108 mW | 96.38 mW | 96.40 mW | 103.17 mW | 103.17 mW |
+| cell area (sign-off) | | 964,466 um2 | 964,466 um2 | 974,030 um2 | 974,030 um2 |
+| utilization (own outline check) | at most 55%, die unchanged | 52.81% | 52.81% | 53.19% | 53.19% |
+| spare cells (own check) | at least 2% of the final cells, every logic cell within 200 um of a cluster | 80 clusters, 2.10%, 166.71 um | 80 spares taken, 2.10%, 166.71 um | 80 clusters, 1,280 of 61,098 cells, 2.09%, 166.71 um | 41 spares taken (39 gates, 2 diodes), 2.09%, 166.71 um |
+| static IR drop | at most 3% per rail | 0.09% (1.05 mV) | 0.09% (1.05 mV) | 0.09% (1.09 mV) | 0.09% (1.09 mV) |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass (31,185 bits) | pass |
-| Liberty models within 5% of the routed block (own check) | slow, typical, fast | worst 0.15% | worst 0.33% | 1,263 arcs, worst 0.17% | 1,263 arcs, worst 0.22% |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r27) | PASS with `--release` (r34), 30 passed | PASS with `--release` (r34), 32 passed, frozen and rebuilt included |
+| scan shift, four-state reset, pin match (own checks) | pass | pass | pass | pass (31,185 bits) | pass (31,185 bits) |
+| Liberty models within 5% of the routed block (own check) | slow, typical, fast | worst 0.15% | worst 0.33% | 1,263 arcs, worst 0.18% | 1,263 arcs, worst 0.15% |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r27) | PASS with `--release` (r38), 30 passed | PASS with `--release` (r38), 32 passed, frozen and rebuilt included |
 
 ECO figures, from the ECO level's frozen check and the ECO stages:
 
-| figure | release 1.4 (r26, r27) | release 2.0 goal | release 2.0 (r34) |
+| figure | release 1.4 (r26, r27) | release 2.0 goal | release 2.0 (r37, r38) |
 |---|---|---|---|
 | endpoints with another function | 4: `ring_out_data[4]`, `[5]`, `[10]`, `[12]` | found by the cone comparison | 3: `ring_out_data[4]`, `[5]`, `[13]` |
-| patch gates | 79 on spares in 19 clusters | spare types only | 52 on spares in 17 clusters: 19 `nand2`, 12 `a21oi`, 10 `inv`, 5 `nor2`, 4 `o21ai`, 2 `buf_4` |
+| patch gates | 79 on spares in 19 clusters | spare types only | 39 on spares in 12 clusters: 15 `nand2`, 10 `a21oi`, 6 `inv`, 5 `nor2`, 2 `o21ai`, 1 `buf_4` |
 | cells added, removed, moved, resized (frozen) | 0, 0, 0, 0 | 0, 0, 0, 0, empty `except` list | 0, 0, 0, 0 |
-| start gates left without a load | 36 tied off | tied off in place | 25 tied off to the nearest cluster's tie cell |
+| start gates left without a load | 36 tied off | tied off in place | 20 tied off to the nearest cluster's tie cell |
 | antenna repair | 1 spare diode | spare diodes or layer changes | 2 spare diodes connected, no cell added |
-| nets rerouted (frozen) | 215 | at most 159 (the change list) | 159 (134 routed, 25 gone with the outputs of tied-off gates) |
-| Via4 and Metal5 on the changed nets | 4 nets, 8 Via4 and 4 Metal5 shapes, all kept | held | 2 nets, 5 Via4 and 3 Metal5 shapes, all kept |
+| nets rerouted (frozen) | 215 | at most 120 (the change list's 118 and 2 held nets taken up by the route) | 120 (103 routed, 17 gone with the outputs of tied-off gates) |
+| Via4 and Metal5 on the changed nets | 4 nets, 8 Via4 and 4 Metal5 shapes, all kept | held | 4 nets, 8 Via4 and 6 Metal5 shapes, all kept |
 | layers changed (own mask list) | Metal1 to Metal4, Via1 to Via3 | Metal1 to Metal4 and Via1 to Via3 | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 |
 | base layers (frozen), fill included | unchanged | unchanged | unchanged |
 
 Column, `cranesbill_mis_column`, on the ECO'd block:
 
-| target | specification or release goal | release 1.4 (r26, r27) | release 2.0 (r34) |
+| target | specification or release goal | release 1.4 (r26, r27) | release 2.0 (r38) |
 |---|---|---|---|
 | column bench, five runs bit-exact against the model, on the patched RTL | pass | pass, `ID` 0x1430 | pass, `ID` 0x2030 |
 | latency of every channel | at most 1,045 cycles, all equal | 1,035 cycles | 1,035 cycles |
-| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.376 ns setup slow, +0.144 ns hold fast | +1.304 ns setup slow, +0.157 ns hold fast |
-| flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.116 ns | met, worst +0.130 ns |
-| flat timing between instances (own check) | met at every corner | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns | markers +3.602 / +0.455 ns, ring +29.26 / +0.611 ns |
-| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.484/0.259 slow ns | 2.450/0.276 slow, 1.563/0.175 typical, 1.070/0.129 fast ns |
+| setup and hold, hand-off budgets from the instance clock pins | met at every corner | +1.376 ns setup slow, +0.144 ns hold fast | +1.042 ns setup slow, +0.140 ns hold fast |
+| flat timing, every port against the mean register arrival (own check) | 2.9, 3.6, 3.2 and 18 ns | met, worst +0.116 ns | met, worst +0.113 ns |
+| flat timing between instances (own check) | met at every corner | markers +3.555 / +0.648 ns, ring +29.96 / +0.701 ns | markers +3.418 / +0.451 ns, ring +32.15 / +0.693 ns |
+| `clk` insertion and skew over every sink of the column, flat (own check) | 2.7 and 0.6 ns; release: skew at most 0.35 ns at slow | 2.484/0.259 slow ns | 2.502/0.270 slow, 1.595/0.169 typical, 1.088/0.133 fast ns |
 | instance clock pins, arrival spread (flat) | within 40 ps at every corner | 4 ps or less | 4 ps or less |
 | static IR drop, column and block added | at most 3% per rail | 0.15% + 0.09% | 0.16% + 0.09% |
 | DRC, LVS, antennas, router | clean | 0, clean, 0, 0 | 0, clean, 0, 0 |
-| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r34), 31 passed |
+| sign-off verdict | SIGNOFF PASS with `--release` | PASS with `--release` (r27) | PASS with `--release` (r38), 31 passed |
 
 The run records are in `runs/` (r28 and r29 the trials at 6.666 ns, r30 the
 first complete release 2.0 layout, r31 the layout with the corrected tree, r32
 the release run that built another layout, r33 the views of the corrected
-flow, r34 the release run).
+flow, r34 the first release 2.0 sign-off, r35 to r37 the layouts of the mended
+crossing, r38 their sign-off).
 
 ## Building and testing
 
@@ -136,7 +137,9 @@ reads the copy. On a clean clone of bc85013 with an empty HOME and the lock
 beside it, `.ci/run` passed in 9 min 52 s, on a clean clone of 58f6522
 (the views of run r31) in 16 min 49 s, and on a clean clone of abb3f03 (the
 flow with mirroring in a session of its own and the views of run r33) in
-12 min 46 s, all at low priority beside layout runs.
+12 min 46 s, and on a clean clone of 866219a (the views of run r37) in
+27 min 28 s beside the sign-off runs of r38, all at low priority beside other
+runs.
 
 `make signoff` builds the start block from a clean checkout to GDS and the
 hand-off views, runs the sign-off command on them and the project's own checks
