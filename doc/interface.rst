@@ -392,7 +392,9 @@ value.
 Live bits from the compute domain, the sticky bits 3 and 4, the hit registers
 and ``SEARCH_CYCLES`` reach the ring registers within 16 ring cycles of the
 event. A framing error or search truncation in the first 200 ns after
-``ring_rst_n`` is released may be lost.
+``ring_rst_n`` is released may be lost. So may one decided from markers sampled
+in the last 50 ns before ``rst_n`` falls, and markers sampled at the first or
+second rising edge of ``clk`` after ``rst_n`` falls may still set bit 3 or 4.
 
 ``ID`` gives the release and the number of range bins per period, which equals
 ``LANES``. It reads 0x2030 in release 2.0, 0x1430 in release 1.4, 0x1330 in
@@ -549,7 +551,8 @@ released through a synchronizer in its own domain.
        200 ns after ``rst_n`` falls until at most 200 ns after it rises. A bank
        write whose execution had begun is complete or not done at all. A bank
        write due in the first three ``clk`` cycles after ``rst_n`` falls may
-       still be executed. Markers at the north pins are acted on from the
+       still be executed. Status events near the fall are given in
+       "Registers". Markers at the north pins are acted on from the
        fourth rising edge of ``clk`` after release; those at the first edge
        are ignored, and at the second and third either may happen.
    * - ``ring_rst_n``

@@ -139,6 +139,15 @@ and any other state does not:
   falls may also have been refused, so the refused bit and ``BANK_ADDR`` are
   masked until they are written again.
 
+The model counts every framing error and search truncation decided before the
+first edge that samples ``rst_n`` low, and none decided at or after it. It does
+not model the window around the fall of ``rst_n`` in which the interface lets
+such an event be lost or lets markers sampled after the fall still set bit 3 or
+4, and it does not check on each run that a case keeps clear of that window.
+The present cases, at the block, the ECO level and the column, decide none of
+these events in the last 550 ns before a fall of ``rst_n``, and none at the
+first edge after it.
+
 Phases of the two clocks
 ------------------------
 
