@@ -268,7 +268,7 @@ asynchronous, and the block needs no phase relation between them. Inside,
 to four regions, whose leaves are built by CTS. ``ring_clk`` has a separate
 small tree (*Cranesbill-MIS specification*, section "Clock tree").
 
-.. list-table:: Insertion delay in the Liberty models, run r12
+.. list-table:: Insertion delay in the Liberty models of the ECO'd block, run r37
    :header-rows: 1
    :widths: 22 39 39
 
@@ -276,23 +276,25 @@ small tree (*Cranesbill-MIS specification*, section "Clock tree").
      - ``clk``, earliest to latest register (ns)
      - ``ring_clk``, earliest to latest register (ns)
    * - slow
-     - 1.357 to 1.928
-     - 0.804 to 1.070
+     - 1.638 to 1.904
+     - 0.756 to 1.156
    * - typical
-     - 0.878 to 1.255
-     - 0.525 to 0.703
+     - 1.040 to 1.206
+     - 0.501 to 0.734
    * - fast
-     - 0.618 to 0.875
-     - 0.363 to 0.499
+     - 0.692 to 0.822
+     - 0.346 to 0.493
 
 The models give these as ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs, from a pin edge of the models' input transition, without derates. The
-project's own clock check counts from the ``clk`` pin driven by an
-``sg13g2_buf_2`` to each of the 6,726 sinks, the eight SRAM clock pins
-included, and gives an insertion of 1.919, 1.281 and 0.916 ns and a skew of
-0.555, 0.376 and 0.264 ns at the slow, typical and fast corners, against limits
-of 2.7 ns and 0.6 ns. The SRAM clock pins are among the earliest sinks, because
-each macro is clocked slightly ahead of its capture flops.
+arcs, from a rising pin edge of the models' input transition, without derates.
+The project's own clock check counts from the ``clk`` pin driven by an
+``sg13g2_buf_2`` to each of the 6,933 sinks, the eight SRAM clock pins
+included. On the ECO'd block of run r37 (checked in run r38) it gives an
+insertion of 1.886, 1.232 and 0.865 ns and a skew of 0.251, 0.166 and 0.130 ns
+at the slow, typical and fast corners, against limits of 2.7 ns and 0.6 ns. The
+SRAM clock pins arrive 1.647 to 1.698 ns at slow, among the earliest tenth of
+the sinks (1.635 to 1.886 ns), because each macro is clocked slightly ahead of
+its capture flops.
 
 Every instance is the same layout, with the same netlist, placement and routed
 tree, and with its clock pins in the same place. The insertion delay is
