@@ -2918,4 +2918,6 @@ passed both, and its ECO route took up two held nets that blocked the changed
 ones. Its sign-off (run r38) reads +0.368 ns of setup at slow and +0.050 ns of
 hold at fast at the start block, 22.45 mW of clock power and 103.17 mW in all,
 61,098 cells at 53.19% utilization with the spares at 2.09%, and the own clock
-check 1.886 ns of insertion and 0.251 ns of skew at slow.
+check 1.886 ns of insertion and 0.251 ns of skew at slow. The release run r39
+rebuilt the same layout from a clean checkout and gave SIGNOFF PASS with
+``--release`` at all three levels, with the same figures.

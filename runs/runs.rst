@@ -367,6 +367,15 @@ Placement figures use ideal clocks and placement parasitics.
      - 0
      - 0
      - release 2.0 with the mended crossing signed off, not from a clean checkout
+   * - r39
+     - e3803d6 (6d10616 and documents), clean checkout, ``make signoff NUM_CORES=8 RELEASE=1``
+     - block, ECO'd block and column to GDS and sign-off
+     - +0.368 block, +0.368 ECO'd (sign-off)
+     - 0
+     - +0.050 block (fast)
+     - 0
+     - 0
+     - release 2.0 built and signed off from a clean checkout in 2 h 38 min; GDS equal to run r37's
 
 Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r04 <r04_clock_tree.rst>`_,
@@ -390,7 +399,8 @@ Records: `r01 <r01_first_synthesis.rst>`_, `r02 <r02_placement_48_lanes.rst>`_,
 `r35 <r35_crossing_mend_layout.rst>`_,
 `r36 <r36_macro_pads.rst>`_,
 `r37 <r37_split_tree_buffers.rst>`_,
-`r38 <r38_signoff_mended_crossing.rst>`_. ``signoff.csv`` holds the main figures
+`r38 <r38_signoff_mended_crossing.rst>`_,
+`r39 <r39_clean_release_run.rst>`_. ``signoff.csv`` holds the main figures
 of run r38 for the start block, the ECO'd block and the column, written by
-``signoff run --record``; the ``--release`` runs of r38 passed the record check
-against them at every level.
+``signoff run --record``; the ``--release`` runs of r38 and r39 passed the
+record check against them at every level.

@@ -23,11 +23,12 @@ four".
 Release 2.0 at 150 MHz is signed off at commit 6d10616 (run r38), and the
 commits after it change documents only. The sign-off command gave SIGNOFF PASS
 with `--release` at the block, the ECO'd block and the column, and every own
-check passed at the release's bars. The runs were made in the development
-folder on the layout of run r37, whose stages run again only when their
-inputs' content changes; a release run from a clean checkout of that commit was
-not made (open). Release 1.4 at 140 MHz, commit 91b0ee4 (run r27), stays
-buildable with `git checkout 91b0ee4 && make signoff RELEASE=1`.
+check passed at the release's bars. Run r38 was made in the development folder
+on the layout of run r37. Run r39, `make signoff NUM_CORES=8 RELEASE=1` on a
+clean checkout of e3803d6 (6d10616 and documents), rebuilt the same GDS in
+2 h 38 min and passed at every level with the same figures. Release 1.4 at
+140 MHz, commit 91b0ee4 (run r27), stays buildable with `git checkout 91b0ee4
+&& make signoff RELEASE=1`.
 
 Release 2.0 closes the same function, die, floorplan, pins, grid, spare
 clusters, scan chains, metal-only ECO and column at 6.666 ns. Two RTL changes
@@ -48,7 +49,7 @@ ECO script or patch of it exists. `runs/signoff.csv` holds run r38's figures,
 written by `signoff run --record` in runs of their own, and the `--release`
 runs' record checks passed against them. `signoff/pending` is empty.
 
-Open: a release run from a clean checkout of 6d10616; the kit's extra DRC
+Open: the kit's extra DRC
 rules (`run_drc.py`, which the sign-off command leaves out above 10,000 cells,
 about 3.5 h on one core) on run r37's ECO'd GDS. On run r31's ECO'd GDS they
 found no marker in the block's own layout; all 774 markers lay inside the kit's
