@@ -698,9 +698,9 @@ Not checked
   the single-port SRAMs, Metal2 via enclosures in the two-port SRAM's row
   decoder), which the sign-off DRC treats as black boxes. Release 1.3's run, on
   a GDS without the SRAMs, found nothing. On release 2.0's ECO'd GDS of run
-  r31 they found the same 774 markers inside the SRAM cells and none in the
-  block's own layout. They were not run on the ECO'd GDS of run r37, the
-  layout of the release. The antenna deck without the drivers' diffusion
+  r31, and on the ECO'd GDS of run r37, the layout of the release (rebuilt
+  equal by run r39), they found the same 774 markers inside the SRAM cells and
+  none in the block's own layout. The antenna deck without the drivers' diffusion
   credit found no marker on the ECO'd GDS of runs r30, r31, r33 and r37.
 * The block is delivered without fill. The kit's density rules, run on their
   own on the same GDS with the SRAMs, fail every minimum: Activ 30.7%, Metal1

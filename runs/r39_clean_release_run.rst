@@ -57,3 +57,18 @@ Stage times of the start block on 8 threads: detailed placement 33 s, clock
 tree 122 s, repair 334 s, global route 248 s, detailed route 1,317 s, clock
 trim 610 s, Liberty views 312 s; of the ECO: synthesis 44 s, placement 38 s,
 route 705 s.
+
+Kit decks run on their own
+--------------------------
+
+Beside this run, the kit's full rule set with the extra rules and without
+density (``run_drc.py --mp=3 --no_density``) ran on run r37's ECO'd GDS (md5
+7604909812893e1abce9d6449afe63d5, equal in content to this run's) in 16,546 s.
+It reported 774 markers, all inside the kit's SRAM cells and none in the
+block's own layout:
+
+.. code-block:: text
+
+   RM_IHPSG13_1P_256x32_c2_bm_bist  metal1_pin_Offgrid  512
+   RM_IHPSG13_1P_256x16_c2_bm_bist  metal1_pin_Offgrid  256
+   RM_IHPSG13_2P_ROWDEC6            M2.c1                 6

@@ -49,12 +49,13 @@ ECO script or patch of it exists. `runs/signoff.csv` holds run r38's figures,
 written by `signoff run --record` in runs of their own, and the `--release`
 runs' record checks passed against them. `signoff/pending` is empty.
 
-Open: the kit's extra DRC
-rules (`run_drc.py`, which the sign-off command leaves out above 10,000 cells,
-about 3.5 h on one core) on run r37's ECO'd GDS. On run r31's ECO'd GDS they
-found no marker in the block's own layout; all 774 markers lay inside the kit's
-SRAM cells. The antenna deck without the drivers' diffusion credit found no
-marker on run r37's ECO'd GDS (1,496 s on one core).
+The kit's extra DRC rules (`run_drc.py --mp=3 --no_density`, which the
+sign-off command leaves out above 10,000 cells) ran on their own on run r37's
+ECO'd GDS in 4 h 36 min: all 774 markers lie inside the kit's SRAM cells
+(768 off-grid Metal1 pins in the single-port SRAMs, 6 of rule M2.c1 in the
+two-port SRAM's row decoder), none in the block's own layout, as on run r31's.
+The antenna deck without the drivers' diffusion credit found no marker on the
+same GDS (1,496 s on one core). No sign-off item of release 2.0 is open.
 
 Start block and ECO'd block, `cranesbill_mis` (the ECO level's configuration is
 `signoff/cranesbill_mis_eco.toml`); release 1.4 from runs r26 and r27 (commit
