@@ -5,7 +5,8 @@ The repository was cloned at e3803d6 (the sign-off commit 6d10616 and
 documents) into an empty build folder, and ``make signoff NUM_CORES=8
 RELEASE=1`` ran in one piece in 2 h 38 min, beside the kit's full rule set on
 run r37's ECO'd GDS (one to three cores). HOME was the machine's own, not an
-empty one. The make exited without a failed part:
+empty one. Its log shows no failed part and no make error; the exit status
+itself was not recorded:
 
 .. code-block:: text
 
